@@ -1,0 +1,525 @@
+Huai-TNR specification
+======================
+
+Huai-TNR is the temporal noise-reduction block of a 320x240 thermal camera
+ASIC. It takes the readout's 14-bit pixel stream, removes column offsets,
+runs a small convolutional network in four image stripes, blends each pixel
+with state kept from the previous frame, and streams the result to the AGC
+block. It is built in IHP SG13G2 at 120 MHz as one top level (``tnr_top``)
+and four copies of one hardened partition (``tnr_stripe``), with 18 SRAM
+macros. Ports and registers are listed in :doc:`interface`. The floorplan and
+clocking are in :doc:`floorplan` and :doc:`clocking`.
+
+Levels and data flow
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - estimate (cells)
+   * - top
+     - ``tnr_top``
+     - 1
+     - 13,000 of its own logic
+   * - partition
+     - ``tnr_stripe``
+     - ``u_stripe0`` to ``u_stripe3``
+     - 18,000 each
+
+Stripe ``s`` produces image columns ``80s`` to ``80s+79``. It holds 84
+columns, its own 80 and a halo of two on each side, so its local column
+``j`` (0 to 83) is image column ``80s + j - 2``. Output pixels are at local
+columns 2 to 81. Stripe 0 sits furthest west and stripe 3 furthest east.
+
+A pixel goes through these steps:
+
+1. The top reads the column's offset, corrects the pixel and converts it to
+   INT8.
+2. The top writes the INT8 value into the raw line buffer of the stripe (or
+   the two stripes, for a halo column) that holds the column.
+3. The top's sequencer broadcasts one 64-bit weight word and one command per
+   cycle to the four stripes, which run in lockstep.
+4. Each stripe runs conv1, conv2, the gate, the blend and the output layer
+   over 84 steps per output pixel, and returns the 16-bit output pixel and
+   its residual.
+5. The top packs the four stripes' pixels into one 64-bit output word, and
+   adds each residual to its column's sum for offset learning.
+
+Arithmetic
+----------
+
+All values are two's complement integers. ``sat(v, lo, hi)`` clamps ``v``
+to the range, ``>>>`` is an arithmetic shift right (rounding towards minus
+infinity) and ``H`` is the configured frame height. The reference model
+(``model/tnr_model.py``) follows these formulas bit for bit.
+
+Offset correction and INT8 conversion, for input pixel ``p`` (14 bits,
+unsigned) at image column ``c``::
+
+    corrected = sat(p - (offset[c] >>> 4), 0, 16383)
+    x         = sat((corrected - black) >>> shift, -128, 127)
+
+``offset[c]`` is signed 16-bit with four fraction bits. ``black`` (14 bits)
+and ``shift`` (0 to 7) come from the control register. ``X(i, j)`` is ``x``
+at row ``i`` and image column ``j``, and 0 outside the image (``i < 0``,
+``i >= H``, ``j < 0`` or ``j >= 320``).
+
+Conv1 (3x3, 1 to 8 channels), for lane ``k`` and tap ``t = 3(dy+1) + (dx+1)``
+with ``dy, dx`` in -1, 0, 1::
+
+    a1[k]   = bias1[k] + sum over t of w1[k][t] * X(i+dy, j+dx)
+    F[k](i, j) = sat(a1[k] >>> shift1[k], 0, 127)
+
+``F`` is 0 at every position outside the image. Those positions are forced
+to 0 and never computed from padded pixels.
+
+Conv2 (3x3, 8 to 8 channels), for output pixel ``(r, c)``::
+
+    a2[k] = bias2[k] + sum over t, ch of w2[k][ch][t] * F[ch](r+dy, c+dx)
+    h[k]  = sat(a2[k] >>> shift2[k], 0, 127)
+
+Gate (1x1, 8 to 1) and blend, with ``s[0..3]`` the INT8 state of the
+pixel's 4x4 block from the previous frame::
+
+    ag = gbias + sum over k of wg[k] * h[k]
+    g  = sat((ag >>> gshift) + 64, 0, 128)        (0 when the state is invalid)
+    b[n] = h[n] + ((g * (s[n] - h[n])) >>> 7)     for n = 0 to 3
+    b[n] = h[n]                                   for n = 4 to 7
+
+So ``g/128`` is the weight that the previous frame gets. When the state is
+invalid, ``b = h`` is selected directly, without using ``s``.
+
+Output layer (1x1, a sum across the eight lanes) and residual::
+
+    ao       = obias + sum over k of wo[k] * b[k]
+    y        = ao >>> oshift
+    out      = sat(black + y * 2^shift, 0, 16383)
+    residual = sat(black + x(r, c) * 2^shift - out, -32768, 32767)
+
+Accumulators are 24 bits wide, and no sum above can overflow them
+(conv2 reaches at most 72 x 128 x 127 + 32,768, under 2^21).
+
+Block state. Block ``(by, bx)`` covers rows ``4by`` to ``4by+3`` and image
+columns ``4bx`` to ``4bx+3``. Over the 16 pixels of a block, the stripe sums
+``b[0..3]`` and at the end of the block row stores ``sum >> 4`` (the floor of
+the mean, 0 to 127) as the block's new state. The new state is used by the
+next frame.
+
+Offset learning. Over a frame, each column's residuals are summed in a
+32-bit signed sum. When every residual of a frame has arrived, and if the
+frame is good and learning is enabled, each column's offset becomes
+``sat(offset + (sum >>> rate), -32768, 32767)``. Every sum is then cleared,
+whatever the frame's outcome.
+
+Network parameters
+------------------
+
+The weight SRAM (256x64) holds two sets of 128 words, set 0 at words 0 to 127
+and set 1 at words 128 to 255. Byte ``k`` of a word is bits ``8k+7:8k`` and
+feeds lane ``k``. Within a set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 0 to 8
+     - conv1 step ``t``: byte ``k`` is ``w1[k][t]``
+   * - 9 to 80
+     - conv2 step ``9 + 8t + ch``: byte ``k`` is ``w2[k][ch][t]``
+   * - 81
+     - gate: byte ``k`` is ``wg[k]``
+   * - 82
+     - blend step (not read as weights, should be 0)
+   * - 83
+     - output layer: byte ``k`` is ``wo[k]``
+   * - 84, 85
+     - ``bias1[0..3]``, ``bias1[4..7]``, 16 bits each, lane ``n`` at bits ``16n+15:16n``
+   * - 86, 87
+     - ``bias2[0..3]``, ``bias2[4..7]``
+   * - 88
+     - ``shift1[k]`` at bits ``4k+3:4k``, ``shift2[k]`` at bits ``32+4k+3:32+4k``
+   * - 89
+     - ``gbias`` [15:0], ``gshift`` [19:16], ``obias`` [35:20], ``oshift`` [39:36]
+   * - 90 to 127
+     - unused
+
+The sequencer reads word ``s`` of the active set at step ``s`` of every
+pixel. At the start of each frame it reads words 84 to 89 once and broadcasts
+them, with the top's control register, into registers in every stripe.
+
+Input stream
+------------
+
+Each input word with ``in_valid`` high is one of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``in_data[15:14]``
+     - meaning
+   * - ``11`` or ``10``
+     - frame start: the first pixel of line 0 of a new frame
+   * - ``01``
+     - line start: the first pixel of the next line
+   * - ``00``
+     - within a line (words 1 to 319 after a line start), the next pixel; otherwise a configuration word
+
+``in_data[13:0]`` is the pixel. A line has exactly 320 pixels, image column 0
+first. ``in_valid`` has no backpressure.
+
+A frame has ``H`` lines (the control register's height, 240 after reset).
+After its last line the frame is complete and the input is in vertical
+blanking until the next frame start. Configuration words are accepted only
+in vertical blanking, and only after a complete frame has been seen since
+reset, so words that arrive after a reset in mid-frame are never taken as
+configuration. Words with both flags low that arrive between lines of a frame
+are ignored and set the sticky ``format_error`` flag. Lines after the
+``H``-th are ignored and set it too.
+
+Configuration packets
+---------------------
+
+A packet is a sequence of configuration words, each with
+``in_data[15:14] = 00``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - ``in_data[13:0]``
+   * - header
+     - ``[13:10] = 1011``, ``[9:8]`` type (0 weights, 1 registers), ``[7:0]`` count ``N`` of 64-bit words (1 to 255)
+   * - address
+     - ``[7:0]`` first word address (weights: 0 to 127 within a set; registers: register index), ``[13:8] = 0``
+   * - data
+     - ``8N`` words, one byte each in ``[7:0]``, byte 0 of each 64-bit word first, ``[13:8] = 0``
+   * - checksum
+     - ``[7:0]`` chosen so that the address, every data byte and the checksum sum to 0 modulo 256, ``[13:8] = 0``
+
+A weight packet writes set words ``address`` to ``address + N - 1`` of the
+set that is not in use. Each write takes one cycle from the sequencer,
+which broadcasts a bubble in that cycle. A register packet writes staging
+copies of the registers in :doc:`interface`.
+
+A packet is dropped, and the sticky ``cfg_error`` flag is set, when its
+header is wrong, a word has ``[13:8]`` not zero, the checksum fails, an
+address runs past 127 (weights) or past the last register, or a frame start
+arrives before its last word. A dropped weight packet leaves the inactive
+set marked invalid. A packet that passes marks the inactive set (weights) or
+the staged registers as pending.
+
+At the next frame start that the input sees, pending registers become the
+input side's active registers. The pending weight set becomes the active set
+when the sequencer starts that frame, after it has finished every row of
+the frame before. So a frame is computed with one set of weights and one set
+of registers throughout. Weights count as valid from the first frame start
+after a complete weight packet (all 90 words need not be in one packet, but
+the set must have been written since the last reset or BIST run).
+
+Input contract
+--------------
+
+* Within a line, pixels may come at any pace up to one per cycle.
+* The average line period must cover the row schedule plus the pipeline:
+  at least 6,800 cycles (56.7 us), measured from line start to line start.
+* At most three lines may be ahead of processing. The raw line buffer has six
+  row slots. Processing output row ``r`` needs raw rows ``r`` to ``r+2``.
+* A gap-free burst (consecutive cycles with ``in_valid`` high) may be at most
+  960 words long (three lines).
+* The vertical blanking (from the last pixel of line ``H-1`` to the next frame
+  start) must be at least 22,000 cycles (183 us). Three output rows remain
+  after the last line (rows ``H-3`` to ``H-1``, 3 x 6,747 steps), then the
+  output FIFO, the residual queue and the 320-column offset update. At 240
+  lines that gives a frame time of 1,654,000 cycles, 13.8 ms of the 16.7 ms
+  at 60 Hz.
+
+With lines at the minimum spacing the block delivers
+320 x 120 MHz / 6,800 = 5.65 Mpix/s against 4.61 Mpix/s for 60 Hz.
+
+What breaks the contract, and what happens:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - effect
+   * - a line would overwrite a raw row that is still needed
+     - the line is dropped, sticky ``overflow`` is set, the frame is abandoned
+   * - a line start or frame start before 320 pixels of a line
+     - the frame is abandoned (``format_error``); a frame start also begins the new frame
+   * - a frame start before ``H`` lines
+     - the old frame is abandoned and the new frame begins
+   * - a frame start before the previous frame's offset update has ended
+     - the new frame is processed but marked bad (``early_frame``), since its pixels were corrected with old offsets
+   * - the residual queue is full when residuals arrive
+     - sticky ``queue_overflow``, the frame is marked bad and its offset update is skipped
+
+An abandoned frame is marked bad. The sequencer finishes the row that it has
+started, skips the frame's other rows, frees its raw rows and skips its
+offset update and state write-back. A bad frame's output rows that were
+already sent stay sent, and the first word of the next frame has
+``out_prev_bad`` high.
+
+Output stream
+-------------
+
+Each output word carries one output pixel of each stripe from the same
+step: stripe ``s`` in ``out_data[16s+15:16s]``, with bits 15:14 of each pixel
+zero. A row is 80 words, image column ``80s + j - 2`` for local column
+``j = 2`` to 81 in order, and a frame is ``H`` rows. ``out_sof`` is high with
+the first word of each frame, and ``out_prev_bad`` is high with that word when
+the frame before it was bad or abandoned (it is low on the first frame after
+reset). A transfer happens in each cycle in which ``out_valid`` and
+``out_ready`` are both high. ``out_valid`` stays low until the weights are
+valid. A word, once offered, stays on the port until it is taken.
+
+The output path has a 16-word FIFO. The sequencer starts a pixel only when
+the FIFO has room for that pixel and every pixel still in flight, so
+backpressure of any length never drops a result. It only stalls the
+schedule, at pixel boundaries.
+
+Sequencer and schedule
+----------------------
+
+Each output pixel takes 84 steps. Lane ``k`` works on output channel ``k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - steps
+     - work (pixel ``p`` at local column ``c`` of row ``r``)
+   * - 0 to 8
+     - conv1 at ``(r+1, c+1)``, tap ``t = step``
+   * - 9 to 80
+     - conv2 at ``(r, c)``, tap ``t = (step - 9) / 8``, input channel ``(step - 9) mod 8``
+   * - 81
+     - gate of pixel ``p-1``
+   * - 82
+     - blend of pixel ``p-2`` (lanes 0 to 3)
+   * - 83
+     - output layer and residual of pixel ``p-3``
+
+Gate, blend and output depend on each other, so each runs one pixel later
+than the one before it, and every hand-off gets a whole pixel period. A row
+is:
+
+* two conv1-only computations of 9 steps (row ``r+1`` at local columns 1 and 2)
+  to prime the window,
+* 80 pixels of 84 steps (``c = 2`` to 81),
+* three tail groups of steps 81 to 83 that drain the gate, blend and output
+  stages,
+
+6,747 steps in all. Each frame starts with a parameter load (7 cycles) and a
+conv1-only pass over row 0 (82 computations of 9 steps) once line 1 is in,
+because the interleaved schedule computes conv1 one row ahead.
+
+Output row ``r`` starts when raw line ``min(r+2, H-1)`` has reached every
+stripe. Raw row ``r`` is freed when output row ``r`` ends. At the end of a
+frame the remaining rows are freed.
+
+Every cycle carries one step or a bubble. A bubble is sent when the weight
+SRAM is being written, when the next row's lines are not in, or when the
+FIFO has no room at a pixel boundary. Each stripe's pipelines run every
+cycle, so a bubble delays the following steps and breaks no dependency.
+
+Stripe command interface
+------------------------
+
+The sequencer decides everything, and the stripes follow its commands. The
+command fields (``cmd_*`` ports of ``tnr_stripe``) are listed in
+:doc:`interface`. The operations are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cmd_op``
+     - name
+     - meaning
+   * - 0
+     - ``PIXEL``
+     - step ``cmd_step`` (0 to 83) of output pixel at local column ``cmd_col``
+   * - 1
+     - ``CONV1``
+     - step ``cmd_step`` (0 to 8) of a conv1-only computation at local column ``cmd_col``
+   * - 2
+     - ``TAIL``
+     - step ``cmd_step`` (81 to 83) of a drain group
+   * - 3
+     - ``PARAM``
+     - load parameter word ``cmd_step`` (0 to 5: set words 84 to 89; 6: black and shift)
+
+For ``PIXEL`` and ``CONV1`` the conv1 position's raw rows ``dy = -1, 0, +1``
+are in raw slots ``cmd_raw_slot0`` to ``cmd_raw_slot2``; ``cmd_raw_pad0`` and
+``cmd_raw_pad2`` say that the first or last of them lies outside the image,
+and ``cmd_c1_pad`` that the conv1 position itself does (its result is then
+written as 0). The conv1 result is written to feature slot ``cmd_feat_slot``.
+Conv2 reads feature rows ``r-1``, ``r`` and ``r+1`` from slots
+``cmd_feat_slot + 1``, ``+ 2`` and ``+ 0`` (modulo 3), with ``cmd_feat_pad0``
+saying that row ``r-1`` lies outside the image. ``cmd_block_row`` and
+``cmd_row_phase`` are ``r >> 2`` and ``r & 3``. ``cmd_wb_en`` and
+``cmd_wb_block_row`` ask the stripe to write back the block row named,
+which is in the other state bank, during this row. ``cmd_state_valid`` low
+forces the gate to 0.
+
+Raw line buffer (256x16). Raw row slot ``n`` (0 to 5) holds local columns
+``2m`` and ``2m+1`` in word ``42n + m``, the even column in bits 7:0. A
+stripe writes a word when it has both pixels of a pair, and reads have
+priority over writes, which wait in a small queue. Local columns that lie
+outside the image (columns 0 and 1 of stripe 0, 82 and 83 of stripe 3, as
+the ``edge_west`` and ``edge_east`` ports say) are read as 0.
+
+Feature line buffer (256x64). Feature slot ``n`` (0 to 2) holds local
+columns 1 to 82 in words ``82n + j - 1``, channel ``k`` in byte ``k``.
+
+State banks (two 512x64). Block row ``by`` lives in bank ``by & 1``. Local
+block ``b = 0`` to 19 (image block ``20s + b``) of block row ``by`` is at word
+``10(by >> 1) + (b >> 1)``, the even block in bits 31:0, channel ``n`` in
+byte ``n``. Words 300 to 319 of the bank hold the block row's running sums,
+four 16-bit channels per block. The first row of a block row writes its sums
+directly rather than adding to the old word, so the sums never need
+clearing. Write-back reads the 20 sum words of the finished block row and
+writes the means over its old state, in the bank that the current row does
+not use. So no bank needs two accesses in one cycle. ``H`` must be a
+multiple of 8, so that the last block row of a frame and the first of the
+next lie in different banks.
+
+Offset SRAM (512x64). Word ``c`` (0 to 319) holds column ``c``'s offset in
+bits 15:0 and its residual sum in bits 47:16. Bits 63:48 and words 320 to
+511 are unused. Each input pixel reads its column's word, and this read has
+priority. Residuals wait in a 16-entry queue (one entry per pixel period, the
+four stripes' residuals together) and are added by read-modify-write of the
+sum field, with the byte mask keeping the offset, in cycles with no input.
+So a pixel read between the read and the write of a residual update sees the
+right offset. The frame-end update rewrites all 320 words once.
+
+Resets and start-up
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+     - what it does alone
+   * - ``rst_n``
+     - CLK, both levels
+     - 8 CLK cycles
+     - Clears every CLK-domain register, aborts a BIST run, drops the current frame and any packet, and clears the sticky flags. TCK-domain registers and a TAP access in progress are unaffected.
+   * - ``trst_n``
+     - TCK
+     - 2 TCK cycles (or five TCK cycles with ``tms`` high)
+     - Puts the TAP in Test-Logic-Reset and clears its registers. A running BIST run and the frame in progress go on.
+
+Both are asserted asynchronously and released synchronously to their clock.
+``rst_n`` is synchronized once at the top (two stages) and then retimed by
+two more stages in every group, so the top and all four stripes leave reset
+on the same CLK edge. In ``test_mode`` the synchronizer is bypassed, so that
+scan controls the reset directly.
+
+While ``rst_n`` is low and until the clear pass ends, ``out_valid`` is low,
+every input word is ignored and ``out_ready`` has no effect. The clear pass
+zeroes the 320 offset words and marks the weights and the block state
+invalid. It takes 320 cycles. The first frame start is taken 512 CLK cycles
+after ``rst_n`` rises at the latest. The first frame after reset only serves
+to find the frame boundary, so the first output comes from the first frame
+after a frame in whose blanking a weight packet arrived.
+
+A BIST start request is the rising edge of the TAP's ``BIST_CTRL.start``
+bit. After ``rst_n`` the CLK side waits to see that bit low before it takes
+a new rising edge, so a reset never restarts a run.
+
+Memory BIST
+-----------
+
+A March C- runs over all 18 memories at once, at 120 MHz, started from the
+TAP::
+
+    up/down(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up/down(r0)
+
+Here 0 is the data background and 1 its inverse. The address counter spans
+512 words; the 256-word memories take part only in the lower half. One
+background takes 10 x 512 = 5,120 cycles.
+
+The data backgrounds follow the iterative two-dimensional scaling of
+Yarmolik, Mrozek and Brantsevich on controlled random tests (section 2, its
+corollary and Table 6). The two-bit template ``{11, 01}`` is scaled with the
+test ``{00, 01}``: each step replaces each word ``T`` by ``T T`` and appends
+``T ~T``. After ``k`` steps there are ``2^(k+1)`` words of ``2^(k+1)`` bits,
+and any two differ in exactly half their bits. Written with bit position
+``j`` counted from the left of the table (the most significant bit), word
+``w`` of the test is::
+
+    bit(w, j) = (j[0] | ~w[0]) ^ (w[1] & j[1]) ^ ... ^ (w[k] & j[k])
+
+and bit ``j`` from the left is bit ``width - 1 - j`` of the memory word. The
+64-bit memories use ``k = 5`` (64 backgrounds) and the 16-bit raw buffers
+``k = 3`` (16 backgrounds, the raw buffers idle for backgrounds 16 to 63).
+Examples that the tests use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - background
+     - 16 bits
+     - 64 bits
+   * - 0
+     - ``FFFF``
+     - ``FFFFFFFFFFFFFFFF``
+   * - 1
+     - ``5555``
+     - ``5555555555555555``
+   * - 2
+     - ``CCCC``
+     - ``CCCCCCCCCCCCCCCC``
+   * - 3
+     - ``6666``
+     - ``6666666666666666``
+   * - 4
+     - ``F0F0``
+     - ``F0F0F0F0F0F0F0F0``
+   * - 15
+     - ``6996``
+     - ``6996699669966996``
+   * - 16
+     - (idle)
+     - ``FFFF0000FFFF0000``
+   * - 63
+     - (idle)
+     - ``6996966996696996...`` (the model prints it)
+
+A full run takes 64 x 5,120 = 327,680 cycles (2.7 ms). ``BIST_CTRL.last``
+sets the last background index, 63 after reset; a smaller value gives a
+shorter run.
+
+Procedure from the TAP:
+
+1. Write ``BIST_CTRL`` with ``start = 0``, then with ``start = 1`` and
+   ``last``.
+2. The block stops taking input (the current frame is abandoned), lets the
+   sequencer finish its current pixel, drains the stripe write pipelines and
+   the residual queue, and then raises ``A_BIST_EN`` in every wrapper.
+3. The march runs. Each stripe builds the background locally, compares each
+   registered read word and keeps a sticky fail bit per memory.
+4. ``A_BIST_EN`` falls, the clear pass runs, and ``BIST_STATUS.done`` rises
+   with the 18-bit fail map.
+
+After a run the weights and the state are invalid and the offsets are zero,
+as after reset. The input waits for a frame start again.
+
+Test clocks and scan
+--------------------
+
+See :doc:`clocking`. Scan is full. In shift mode the top derives five 10 MHz
+clocks from SCLK; group 0 (the top's own logic and the TAP) shifts at slot 0
+and groups 1 to 4 (stripes 0 to 3) at slots 1 to 4, 20 ns apart. The ring
+that makes them is held at slot 0 while ``scan_en`` is low, so every load
+starts with group 0, and the ``scan_phase`` output is high during the SCLK
+cycle of slot 0. The scan inputs of group ``g`` are sampled by that group's
+rising edge, so the tester changes them at the falling edge of the group's
+shift clock, 10 ns after it rises, and reads the group's ``scan_out`` before
+its next rising edge.
