@@ -380,7 +380,7 @@ Requests that meet
      - The write wins, and the sequencer sends a bubble in that cycle. Writes go only to the inactive set, so no read sees a half-written set.
    * - offset SRAM
      - input pixel read, residual read-modify-write, frame-end update, clear pass
-     - The pixel read wins. Residual updates wait in the queue. The frame-end update and the clear pass take cycles with no pixel read; a pixel that arrives during the update belongs to an early frame (marked bad).
+     - The pixel read wins. Residual updates wait in the queue. The frame-end update and the clear pass take cycles with no pixel read. A pixel that arrives during the update belongs to an early frame (marked bad).
    * - offset word
      - residual write and pixel read of the same column
      - The residual write changes only the sum field (byte mask), so the order is free.
@@ -392,7 +392,7 @@ Requests that meet
      - The line is dropped and the frame abandoned (``overflow``).
    * - feature buffer
      - conv1 write, conv2 reads
-     - Fixed steps of the schedule; the write of column ``c+1`` lands before conv2 reads it at step 73.
+     - Fixed steps of the schedule. The write of column ``c+1`` lands before conv2 reads it at step 73.
    * - state bank
      - state read, sum update, write-back
      - State read and sum update use the bank of the current block row, write-back the other one.

@@ -106,7 +106,7 @@ Block state. Block ``(by, bx)`` covers rows ``4by`` to ``4by+3`` and image
 columns ``4bx`` to ``4bx+3``. Over the 16 pixels of a block, the stripe sums
 ``b[0..3]`` and at the end of the block row stores ``sum >> 4`` (the floor of
 the mean, 0 to 127) as the block's new state. The new state is used by the
-next frame.
+next frame, unless this frame is bad or abandoned (see Input contract).
 
 Offset learning. Over a frame, each column's residuals are summed in a
 32-bit signed sum. When every residual of a frame has arrived, and if the
@@ -180,6 +180,9 @@ configuration. Words with both flags low that arrive between lines of a frame
 are ignored and set the sticky ``format_error`` flag. Lines after the
 ``H``-th are ignored and set it too.
 
+While the weights are invalid, the input side still counts lines, so that it
+finds the end of every frame, but writes none of them to the stripes.
+
 Configuration packets
 ---------------------
 
@@ -250,7 +253,7 @@ What breaks the contract, and what happens:
    * - a line would overwrite a raw row that is still needed
      - the line is dropped, sticky ``overflow`` is set, the frame is abandoned
    * - a line start or frame start before 320 pixels of a line
-     - the frame is abandoned (``format_error``); a frame start also begins the new frame
+     - the frame is abandoned (``format_error``), and a frame start also begins the new frame
    * - a frame start before ``H`` lines
      - the old frame is abandoned and the new frame begins
    * - a frame start before the previous frame's offset update has ended
@@ -262,7 +265,8 @@ An abandoned frame is marked bad. The sequencer finishes the row that it has
 started, skips the frame's other rows, frees its raw rows and skips its
 offset update and state write-back. A bad frame's output rows that were
 already sent stay sent, and the first word of the next frame has
-``out_prev_bad`` high.
+``out_prev_bad`` high. A bad or abandoned frame also leaves the block state
+invalid, so the next frame is computed with the gate at 0, as after reset.
 
 Output stream
 -------------
@@ -353,7 +357,7 @@ command fields (``cmd_*`` ports of ``tnr_stripe``) are listed in
      - load parameter word ``cmd_step`` (0 to 5: set words 84 to 89; 6: black and shift)
 
 For ``PIXEL`` and ``CONV1`` the conv1 position's raw rows ``dy = -1, 0, +1``
-are in raw slots ``cmd_raw_slot0`` to ``cmd_raw_slot2``; ``cmd_raw_pad0`` and
+are in raw slots ``cmd_raw_slot0`` to ``cmd_raw_slot2``. ``cmd_raw_pad0`` and
 ``cmd_raw_pad2`` say that the first or last of them lies outside the image,
 and ``cmd_c1_pad`` that the conv1 position itself does (its result is then
 written as 0). The conv1 result is written to feature slot ``cmd_feat_slot``.
@@ -383,9 +387,9 @@ four 16-bit channels per block. The first row of a block row writes its sums
 directly rather than adding to the old word, so the sums never need
 clearing. Write-back reads the 20 sum words of the finished block row and
 writes the means over its old state, in the bank that the current row does
-not use. So no bank needs two accesses in one cycle. ``H`` must be a
-multiple of 8, so that the last block row of a frame and the first of the
-next lie in different banks.
+not use. So no bank needs two accesses in one cycle. ``H`` must be at least
+8, and a multiple of 8 so that the last block row of a frame and the first
+of the next lie in different banks.
 
 Offset SRAM (512x64). Word ``c`` (0 to 319) holds column ``c``'s offset in
 bits 15:0 and its residual sum in bits 47:16. Bits 63:48 and words 320 to
@@ -442,7 +446,7 @@ TAP::
     up/down(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up/down(r0)
 
 Here 0 is the data background and 1 its inverse. The address counter spans
-512 words; the 256-word memories take part only in the lower half. One
+512 words, and the 256-word memories take part only in the lower half. One
 background takes 10 x 512 = 5,120 cycles.
 
 The data backgrounds follow the iterative two-dimensional scaling of
@@ -493,7 +497,7 @@ Examples that the tests use:
      - ``6996966996696996...`` (the model prints it)
 
 A full run takes 64 x 5,120 = 327,680 cycles (2.7 ms). ``BIST_CTRL.last``
-sets the last background index, 63 after reset; a smaller value gives a
+sets the last background index, 63 after reset, and a smaller value gives a
 shorter run.
 
 Procedure from the TAP:
@@ -515,7 +519,7 @@ Test clocks and scan
 --------------------
 
 See :doc:`clocking`. Scan is full. In shift mode the top derives five 10 MHz
-clocks from SCLK; group 0 (the top's own logic and the TAP) shifts at slot 0
+clocks from SCLK. Group 0 (the top's own logic and the TAP) shifts at slot 0
 and groups 1 to 4 (stripes 0 to 3) at slots 1 to 4, 20 ns apart. The ring
 that makes them is held at slot 0 while ``scan_en`` is low, so every load
 starts with group 0, and the ``scan_phase`` output is high during the SCLK

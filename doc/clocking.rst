@@ -1,0 +1,242 @@
+Clocking and test modes
+=======================
+
+In normal operation the whole block runs on CLK at 120 MHz, and the TAP
+runs on TCK. For scan we split the flops into five groups that shift at
+different times, because the wafer-sort probe card cannot supply every flop
+switching at once. Group 0 is the top's logic with the TAP, and groups 1
+to 4 are stripes 0 to 3. Each group has a clock mux at the top, so a
+stripe's ``clk`` port carries CLK, its shift clock or SCLK, depending on the
+mode.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (constraint name)
+     - source
+     - period
+     - modes
+   * - ``clk``
+     - port ``clk``
+     - 8.333 ns
+     - func, bist
+   * - ``tck``
+     - port ``tck``, asynchronous to the others
+     - 40 ns
+     - func, bist
+   * - ``sclk``
+     - port ``sclk``
+     - 20 ns
+     - shift, capture
+   * - ``shift_clk0`` to ``shift_clk4``
+     - SCLK gated by bit ``g`` of the ring
+     - 100 ns, 10 ns high, rising at 20g ns
+     - shift
+
+Inside a stripe the only clock is its ``clk`` port. It is 8.333 ns in func
+and bist, 20 ns in capture and 100 ns with a 10 ns pulse in shift. The
+constraints use a setup uncertainty of 3% of each period and a hold
+uncertainty of 50 ps.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - group clocks
+     - TAP flops
+     - memories
+   * - func
+     - 0
+     - 0
+     - CLK
+     - TCK
+     - functional access
+   * - bist
+     - 0
+     - 0
+     - CLK
+     - TCK
+     - march from the BIST controller
+   * - shift
+     - 1
+     - 1
+     - ``shift_clk0`` to ``shift_clk4``, one per group
+     - ``shift_clk0``
+     - held idle
+   * - capture
+     - 1
+     - 0
+     - SCLK, every group together
+     - SCLK
+     - held idle
+
+Func and bist differ only in whether a BIST run is in progress, so they share
+the clock setup. ``scan_en`` must be low whenever ``test_mode`` is low.
+``test_mode`` and ``scan_en`` are the static selects of the clock muxes and
+must change only while CLK, SCLK and TCK are all stopped. SCLK is stopped
+low, because the clock gates take their enables while SCLK is low.
+
+In ``test_mode`` the memory wrappers hold both enables low and
+``A_BIST_EN`` at 0 from a flop outside the chains, so random shift data cannot
+make a memory access. In shift ``scan_en`` also opens all functional clock
+gates through their test enables.
+
+Shift clock generation
+----------------------
+
+The top divides SCLK by five with a one-hot ring of five flops on SCLK. Bit
+``g`` of the ring drives the enable of a latch-based clock gate
+(``sg13g2_slgcp_1``) on SCLK, whose output is ``shift_clk<g>``. The gate
+latches its enable while SCLK is low, so a pulse appears one SCLK cycle after
+the ring bit is set and is always a whole 10 ns SCLK high phase, with no
+glitch. This gives five 10 MHz clocks rising 20 ns apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - clock
+     - group
+     - rises at
+     - chains
+   * - 0
+     - ``shift_clk0``
+     - top logic and TAP
+     - 0 ns
+     - ``scan_in[3:0]``
+   * - 1
+     - ``shift_clk1``
+     - stripe 0
+     - 20 ns
+     - ``scan_in[7:4]``
+   * - 2
+     - ``shift_clk2``
+     - stripe 1
+     - 40 ns
+     - ``scan_in[11:8]``
+   * - 3
+     - ``shift_clk3``
+     - stripe 2
+     - 60 ns
+     - ``scan_in[15:12]``
+   * - 4
+     - ``shift_clk4``
+     - stripe 3
+     - 80 ns
+     - ``scan_in[19:16]``
+
+While ``scan_en`` is low the ring is held at slot 0 without needing an SCLK
+edge. So the first SCLK rising edge after ``scan_en`` rises always clocks
+group 0, and each load starts with group 0. The ``scan_phase`` output is
+high during the SCLK cycle of slot 0, which starts at the rising edge that
+clocks group 0. A tester that loses count can find the phase again from it.
+
+The ring flops, the five clock gates, the group clock muxes, the TAP clock
+mux and the wrappers' ``A_BIST_EN`` flops are not in any chain.
+
+Clock muxes
+-----------
+
+Each group has a mux of two ``tnr_clock_mux`` stages at the top. The first
+picks the shift clock or SCLK by ``scan_en``, the second picks that test
+clock or CLK by ``test_mode``. The group's clock tree starts at the mux
+output, and for a stripe the tree continues inside the partition from its
+``clk`` port.
+
+The TAP flops have a separate mux, which picks TCK in func and bist and
+group 0's test clock in shift and capture. Without it the TAP would be
+unclocked in both scan modes.
+
+Separation at the flops
+-----------------------
+
+The shift clocks leave the gates 20 ns apart. At the flops, adjacent slots
+must stay at least 16 ns apart at each corner, measured from the latest
+edge of one group to the earliest edge of the next. The pairs are 0 and 1, 1
+and 2, 2 and 3, 3 and 4, and 4 and the next period's 0. This leaves 4 ns for
+the spread of insertion delay between the groups, so the trees of the five
+groups are balanced to within 4 ns of each other in shift.
+
+Lockup rule
+-----------
+
+No chain crosses a group today. If a chain ever has to run from an earlier
+group into a later one, it passes a lockup flop clocked on the falling edge
+of the later group's shift clock. Without it the later group would take, 20
+ns later, the bit that the earlier group has just shifted, and the chain
+would lose a bit. The lockup flop takes the bit 10 ns after the later group's
+rising edge and holds it for a whole period, which leaves about 10 ns of hold
+margin at the later group. A chain that runs from a later group into an
+earlier one needs nothing, because the earlier group takes the bit 80 ns
+after it was launched.
+
+Reset synchronization
+---------------------
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer (``tnr_reset_sync``) at the top. Its output is retimed by two
+more stages in each group, including group 0, so the top and all four
+stripes leave reset on the same CLK edge. The path from the synchronizer to
+each group's first retiming stage is an ordinary one-cycle path. ``trst_n`` is
+released through a two-stage synchronizer on TCK.
+
+In ``test_mode`` both synchronizers and the retiming stages are bypassed, so
+the reset ports drive the flops' resets directly during scan.
+
+Crossings
+---------
+
+TCK and CLK are the only asynchronous pair. ``BIST_CTRL.start`` crosses
+into CLK through a two-stage synchronizer (``tnr_sync``), and the CLK side
+takes ``BIST_CTRL.last`` only on the synchronized rising edge of ``start``,
+after it has been stable for at least two CLK cycles. ``BIST_STATUS`` and
+``STATUS`` cross into TCK the same way. The fail map is stable before
+``done`` rises and stays stable until the next run.
+
+Scan port timing
+----------------
+
+The scan inputs of group ``g`` are sampled by the group's rising edge. The
+tester changes them at the group's falling edge and reads the group's
+``scan_out`` before the next rising edge of the same group. All times below
+are at the block's pins, relative to the SCLK rising edge that clocks group
+``g``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - event
+     - time
+   * - ``scan_in`` of group ``g``
+     - changes
+     - 10 ns (the falling edge)
+   * - ``scan_in`` of group ``g``
+     - sampled
+     - 0 ns and 100 ns
+   * - ``scan_out`` of group ``g``
+     - changes
+     - after 0 ns
+   * - ``scan_out`` of group ``g``
+     - read by the tester
+     - by 90 ns
+   * - ``scan_phase``
+     - high
+     - from the edge that clocks group 0 to the next SCLK rising edge
+
+The constraints therefore give ``scan_in`` an input delay of 10 ns and
+``scan_out`` an output delay of 10 ns, both against the group's shift
+clock. In capture the scan ports carry no data, and all groups run on SCLK
+with its 20 ns period.
+
+A load of chains of length ``n`` takes ``5n`` SCLK cycles, because each
+group shifts once every five cycles. The chain lengths are known only after
+scan insertion.
