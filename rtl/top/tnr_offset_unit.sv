@@ -1,0 +1,424 @@
+// Offset SRAM and offset learning. Every input pixel reads its column's word,
+// and that read always gets the port. In the other cycles we clear the
+// memory, write back computed words and issue the reads of the residual
+// read-modify-write and the frame-end update, so a write is never starved by
+// new reads. Residuals that arrive after a frame end wait behind the update.
+module tnr_offset_unit (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  // pixel read
+  input  logic        pix_valid,
+  input  logic [8:0]  pix_col,
+  output logic [11:0] offset_whole,
+
+  // residuals of the four stripes
+  input  logic        res_valid,
+  input  logic [6:0]  res_col,
+  input  logic [63:0] res_residual,
+
+  // frame control
+  input  logic        frame_begin,
+  input  logic        fe_valid,
+  input  logic        fe_apply,
+  input  logic [3:0]  fe_rate,
+  input  logic        clear_start,
+  output logic        qovf_frame,
+  output logic        qovf_set,
+  output logic        clear_busy,
+  output logic        update_owed,
+  output logic        idle,
+
+  // memory test
+  input  logic        bist_en,
+  input  logic        bist_valid,
+  input  logic        bist_write,
+  input  logic [8:0]  bist_addr,
+  input  logic [63:0] bist_wdata,
+  input  logic [5:0]  bist_bg,
+  input  logic        bist_inv,
+  input  logic        bist_clear,
+  output logic        bist_fail
+);
+
+  localparam logic [1:0] P_IDLE = 2'd0;
+  localparam logic [1:0] P_WAIT = 2'd1;
+  localparam logic [1:0] P_READ = 2'd2;
+  localparam logic [1:0] P_DRAIN = 2'd3;
+
+  // memory
+  logic        mem_req;
+  logic        mem_we;
+  logic [8:0]  mem_addr;
+  logic [63:0] mem_wdata;
+  logic [63:0] mem_wmask;
+  logic [63:0] mem_rdata;
+  logic [63:0] rdata_q;
+  logic        bist_on;
+  logic        blocked;
+
+  tnr_sram #(.WORDS(512), .BITS(64)) u_sram (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .req(mem_req),
+    .we(mem_we),
+    .addr(mem_addr),
+    .wdata(mem_wdata),
+    .wmask(mem_wmask),
+    .rdata(mem_rdata),
+    .bist_en_req(bist_en),
+    .bist_req(bist_valid),
+    .bist_we(bist_write),
+    .bist_addr(bist_addr),
+    .bist_wdata(bist_wdata),
+    .bist_on(bist_on),
+    .blocked(blocked)
+  );
+
+  // read data capture, nothing in front of it
+  always_ff @(posedge clk) begin
+    rdata_q <= mem_rdata;
+  end
+
+  assign offset_whole = rdata_q[15:4];
+
+  // residual queue
+  logic [6:0]  q_col [16];
+  logic [63:0] q_res [16];
+  logic [3:0]  q_head;
+  logic [3:0]  q_tail;
+  logic [4:0]  q_count;
+  logic        q_push;
+  logic        q_pop;
+
+  assign q_push = res_valid && (q_count != 5'd16);
+
+  always_ff @(posedge clk) begin
+    if (q_push) begin
+      q_col[q_tail] <= res_col;
+      q_res[q_tail] <= res_residual;
+    end
+  end
+
+  // engine state
+  logic        clear_active;
+  logic [8:0]  clear_addr;
+  logic [1:0]  phase;
+  logic [4:0]  marker;
+  logic [8:0]  pass_addr;
+  logic        pass_apply;
+  logic [3:0]  pass_rate;
+  logic [1:0]  owed;
+
+  logic        w_valid;
+  logic [1:0]  w_k;
+  logic [8:0]  w_addr;
+  logic [63:0] w_res;
+
+  logic        r1_valid;
+  logic        r1_update;
+  logic [8:0]  r1_addr;
+  logic [15:0] r1_res;
+  logic        r2_valid;
+  logic        r2_update;
+  logic [8:0]  r2_addr;
+  logic [15:0] r2_res;
+
+  // write queue
+  logic [8:0]  wq_addr [4];
+  logic [47:0] wq_data [4];
+  logic        wq_full [4];
+  logic [1:0]  wq_head;
+  logic [1:0]  wq_tail;
+  logic [2:0]  wq_count;
+
+  // port arbitration, a read only when no write waits, so at most three
+  // computed words are ever queued
+  logic        port_free;
+  logic        pipe_empty;
+  logic        read_want;
+  logic        grant_clear;
+  logic        grant_write;
+  logic        grant_read;
+  logic        residual_open;
+  logic        work_load;
+
+  assign port_free = !pix_valid;
+  assign pipe_empty = !r1_valid && !r2_valid && (wq_count == 3'd0);
+  assign read_want = (phase == P_READ) || w_valid;
+  assign grant_clear = port_free && clear_active;
+  assign grant_write = port_free && !clear_active && (wq_count != 3'd0);
+  assign grant_read = port_free && !clear_active && (wq_count == 3'd0) && read_want;
+
+  assign residual_open = (phase == P_IDLE) || ((phase == P_WAIT) && (marker != 5'd0));
+  assign work_load = !w_valid && (q_count != 5'd0) && residual_open && !clear_active;
+  assign q_pop = work_load;
+
+  // memory inputs
+  logic [8:0] read_addr;
+
+  assign read_addr = (phase == P_READ) ? pass_addr : w_addr;
+
+  always_comb begin
+    mem_req = 1'b0;
+    mem_we = 1'b0;
+    mem_addr = read_addr;
+    mem_wdata = 64'd0;
+    mem_wmask = 64'd0;
+    if (pix_valid) begin
+      mem_req = 1'b1;
+      mem_addr = pix_col;
+    end else if (grant_clear) begin
+      mem_req = 1'b1;
+      mem_we = 1'b1;
+      mem_addr = clear_addr;
+      mem_wmask = {64{1'b1}};
+    end else if (grant_write) begin
+      mem_req = 1'b1;
+      mem_we = 1'b1;
+      mem_addr = wq_addr[wq_head];
+      mem_wdata = {16'd0, wq_data[wq_head]};
+      mem_wmask = wq_full[wq_head] ? {64{1'b1}} : {16'd0, {32{1'b1}}, 16'd0};
+    end else if (grant_read) begin
+      mem_req = 1'b1;
+    end
+  end
+
+  // word computation
+  logic signed [31:0] sum_old;
+  logic signed [15:0] offset_old;
+  logic signed [31:0] sum_new;
+  logic signed [31:0] delta;
+  logic signed [32:0] total;
+  logic [15:0]        offset_new;
+  logic [47:0]        computed;
+
+  assign sum_old = $signed(rdata_q[47:16]);
+  assign offset_old = $signed(rdata_q[15:0]);
+  assign sum_new = sum_old + 32'(signed'(r2_res));
+  assign delta = sum_old >>> pass_rate;
+  assign total = 33'(offset_old) + 33'(delta);
+
+  always_comb begin
+    if (!pass_apply) begin
+      offset_new = rdata_q[15:0];
+    end else if (total > 33'sd32767) begin
+      offset_new = 16'h7fff;
+    end else if (total < -33'sd32768) begin
+      offset_new = 16'h8000;
+    end else begin
+      offset_new = total[15:0];
+    end
+  end
+
+  assign computed = r2_update ? {32'd0, offset_new} : {sum_new, 16'd0};
+
+  // queue bookkeeping
+  logic [4:0] q_count_next;
+
+  assign q_count_next = q_count + {4'd0, q_push} - {4'd0, q_pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_head <= 4'd0;
+      q_tail <= 4'd0;
+      q_count <= 5'd0;
+      clear_active <= 1'b1;
+      clear_addr <= 9'd0;
+      phase <= P_IDLE;
+      marker <= 5'd0;
+      pass_addr <= 9'd0;
+      pass_apply <= 1'b0;
+      pass_rate <= 4'd0;
+      owed <= 2'd0;
+      w_valid <= 1'b0;
+      w_k <= 2'd0;
+      w_addr <= 9'd0;
+      w_res <= 64'd0;
+      r1_valid <= 1'b0;
+      r1_update <= 1'b0;
+      r1_addr <= 9'd0;
+      r1_res <= 16'd0;
+      r2_valid <= 1'b0;
+      r2_update <= 1'b0;
+      r2_addr <= 9'd0;
+      r2_res <= 16'd0;
+      wq_head <= 2'd0;
+      wq_tail <= 2'd0;
+      wq_count <= 3'd0;
+      for (int n = 0; n < 4; n++) begin
+        wq_addr[n] <= 9'd0;
+        wq_data[n] <= 48'd0;
+        wq_full[n] <= 1'b0;
+      end
+      qovf_frame <= 1'b0;
+      qovf_set <= 1'b0;
+    end else begin
+      qovf_set <= 1'b0;
+
+      // queue
+      if (q_push) begin
+        q_tail <= q_tail + 4'd1;
+      end
+      if (q_pop) begin
+        q_head <= q_head + 4'd1;
+      end
+      q_count <= q_count_next;
+      if (res_valid && (q_count == 5'd16)) begin
+        qovf_set <= 1'b1;
+        qovf_frame <= 1'b1;
+      end
+
+      // residual work entry
+      if (work_load) begin
+        w_valid <= 1'b1;
+        w_k <= 2'd0;
+        w_addr <= {2'b00, q_col[q_head]} - 9'd2;
+        w_res <= q_res[q_head];
+        if (phase == P_WAIT) begin
+          marker <= marker - 5'd1;
+        end
+      end else if (grant_read && (phase != P_READ)) begin
+        w_k <= w_k + 2'd1;
+        w_addr <= w_addr + 9'd80;
+        w_res <= {16'd0, w_res[63:16]};
+        if (w_k == 2'd3) begin
+          w_valid <= 1'b0;
+        end
+      end
+
+      // read pipeline
+      r1_valid <= grant_read;
+      r1_update <= (phase == P_READ);
+      r1_addr <= read_addr;
+      r1_res <= w_res[15:0];
+      r2_valid <= r1_valid;
+      r2_update <= r1_update;
+      r2_addr <= r1_addr;
+      r2_res <= r1_res;
+
+      // write queue
+      if (r2_valid) begin
+        wq_addr[wq_tail] <= r2_addr;
+        wq_data[wq_tail] <= computed;
+        wq_full[wq_tail] <= r2_update;
+        wq_tail <= wq_tail + 2'd1;
+      end
+      if (grant_write) begin
+        wq_head <= wq_head + 2'd1;
+      end
+      wq_count <= wq_count + {2'd0, r2_valid} - {2'd0, grant_write};
+
+      // frame-end update
+      case (phase)
+        P_IDLE: begin
+          if (fe_valid) begin
+            phase <= P_WAIT;
+            marker <= q_count_next;
+            pass_apply <= fe_apply && !qovf_frame;
+            pass_rate <= fe_rate;
+            qovf_frame <= 1'b0;
+          end
+        end
+        P_WAIT: begin
+          if ((marker == 5'd0) && !w_valid && pipe_empty) begin
+            phase <= P_READ;
+            pass_addr <= 9'd0;
+          end
+        end
+        P_READ: begin
+          if (grant_read) begin
+            pass_addr <= pass_addr + 9'd1;
+            if (pass_addr == 9'd319) begin
+              phase <= P_DRAIN;
+            end
+          end
+        end
+        default: begin
+          if (pipe_empty) begin
+            phase <= P_IDLE;
+          end
+        end
+      endcase
+
+      // frames whose update is still owed
+      if (frame_begin && !((phase == P_DRAIN) && pipe_empty)) begin
+        owed <= owed + 2'd1;
+      end else if (!frame_begin && (phase == P_DRAIN) && pipe_empty && (owed != 2'd0)) begin
+        owed <= owed - 2'd1;
+      end
+
+      // clear pass
+      if (grant_clear) begin
+        clear_addr <= clear_addr + 9'd1;
+        if (clear_addr == 9'd319) begin
+          clear_active <= 1'b0;
+          owed <= 2'd0;
+        end
+      end
+      if (clear_start) begin
+        clear_active <= 1'b1;
+        clear_addr <= 9'd0;
+        phase <= P_IDLE;
+        q_head <= 4'd0;
+        q_tail <= 4'd0;
+        q_count <= 5'd0;
+        w_valid <= 1'b0;
+        owed <= 2'd0;
+        qovf_frame <= 1'b0;
+      end
+    end
+  end
+
+  assign clear_busy = clear_active;
+  assign update_owed = (owed != 2'd0);
+  assign idle = !clear_active && (q_count == 5'd0) && !w_valid && pipe_empty && (phase == P_IDLE);
+
+  // memory test compare
+  logic       check_1;
+  logic       check_2;
+  logic [5:0] bg_1;
+  logic [5:0] bg_2;
+  logic       inv_1;
+  logic       inv_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_1 <= 1'b0;
+      check_2 <= 1'b0;
+      bg_1 <= 6'd0;
+      bg_2 <= 6'd0;
+      inv_1 <= 1'b0;
+      inv_2 <= 1'b0;
+    end else begin
+      check_1 <= bist_valid && !bist_write && bist_on && !blocked;
+      check_2 <= check_1;
+      bg_1 <= bist_bg;
+      bg_2 <= bg_1;
+      inv_1 <= bist_inv;
+      inv_2 <= inv_1;
+    end
+  end
+
+  tnr_bist_compare #(.BITS(64)) u_compare (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(bist_clear),
+    .check(check_2),
+    .index(bg_2),
+    .invert(inv_2),
+    .rdata_q(rdata_q),
+    .fail(bist_fail)
+  );
+
+  // access rules
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(fe_valid && (phase != P_IDLE)))
+        else $error("tnr_offset_unit: frame end while an update is running");
+    end
+  end
+
+endmodule

@@ -1,0 +1,151 @@
+// Output gather and FIFO. The four stripes' results are registered together,
+// packed into one word and queued in 16 entries behind a registered head, so
+// out_valid and out_data come straight from flops. The sequencer pushes a tag
+// for each row it starts, and the row's first result (column 2) takes it to
+// mark the first word of a frame.
+module tnr_output_fifo (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        res_valid,
+  input  logic [6:0]  res_col,
+  input  logic [15:0] res_pixel [4],
+  input  logic [15:0] res_residual [4],
+
+  // to the residual queue and the sequencer
+  output logic        r1_valid,
+  output logic [6:0]  r1_col,
+  output logic [63:0] r1_residual,
+
+  input  logic        tag_push,
+  input  logic        tag_sof,
+  input  logic        tag_prev_bad,
+  input  logic        flush,
+
+  input  logic        out_ready,
+  output logic        out_valid,
+  output logic [63:0] out_data,
+  output logic        out_sof,
+  output logic        out_prev_bad,
+  output logic [4:0]  fifo_count
+);
+
+  // gather, same stage for every stripe
+  logic [63:0] r1_pixels;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r1_valid <= 1'b0;
+      r1_col <= 7'd0;
+      r1_pixels <= 64'd0;
+      r1_residual <= 64'd0;
+    end else begin
+      r1_valid <= res_valid;
+      r1_col <= res_col;
+      for (int s = 0; s < 4; s++) begin
+        r1_pixels[16*s +: 16] <= {2'b00, res_pixel[s][13:0]};
+        r1_residual[16*s +: 16] <= res_residual[s];
+      end
+    end
+  end
+
+  // row tags
+  logic [1:0] tag_sof_q [4];
+  logic [1:0] tag_head;
+  logic [1:0] tag_tail;
+  logic [2:0] tag_count;
+  logic       tag_pop;
+  logic       word_sof;
+  logic       word_prev_bad;
+
+  assign tag_pop = r1_valid && (r1_col == 7'd2) && (tag_count != 3'd0);
+  assign word_sof = tag_pop && tag_sof_q[tag_head][0];
+  assign word_prev_bad = tag_pop && tag_sof_q[tag_head][1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_head <= 2'd0;
+      tag_tail <= 2'd0;
+      tag_count <= 3'd0;
+      for (int n = 0; n < 4; n++) begin
+        tag_sof_q[n] <= 2'd0;
+      end
+    end else if (flush) begin
+      tag_head <= 2'd0;
+      tag_tail <= 2'd0;
+      tag_count <= 3'd0;
+    end else begin
+      if (tag_push) begin
+        tag_sof_q[tag_tail] <= {tag_prev_bad, tag_sof};
+        tag_tail <= tag_tail + 2'd1;
+      end
+      if (tag_pop) begin
+        tag_head <= tag_head + 2'd1;
+      end
+      tag_count <= tag_count + {2'd0, tag_push} - {2'd0, tag_pop};
+    end
+  end
+
+  // word queue behind the head register
+  logic [65:0] store [16];
+  logic [3:0]  rd_ptr;
+  logic [3:0]  wr_ptr;
+  logic [4:0]  store_count;
+  logic        pop;
+  logic        load_head;
+  logic        bypass;
+  logic        store_write;
+  logic [65:0] word_in;
+
+  assign pop = out_valid && out_ready;
+  assign load_head = !out_valid || pop;
+  assign bypass = load_head && (store_count == 5'd0) && r1_valid;
+  assign store_write = r1_valid && !bypass;
+  assign word_in = {word_prev_bad, word_sof, r1_pixels};
+
+  always_ff @(posedge clk) begin
+    if (store_write) begin
+      store[wr_ptr] <= word_in;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_ptr <= 4'd0;
+      wr_ptr <= 4'd0;
+      store_count <= 5'd0;
+      out_valid <= 1'b0;
+      out_data <= 64'd0;
+      out_sof <= 1'b0;
+      out_prev_bad <= 1'b0;
+    end else begin
+      if (store_write) begin
+        wr_ptr <= wr_ptr + 4'd1;
+      end
+      if (load_head) begin
+        if (store_count != 5'd0) begin
+          out_valid <= 1'b1;
+          {out_prev_bad, out_sof, out_data} <= store[rd_ptr];
+          rd_ptr <= rd_ptr + 4'd1;
+        end else if (r1_valid) begin
+          out_valid <= 1'b1;
+          {out_prev_bad, out_sof, out_data} <= word_in;
+        end else begin
+          out_valid <= 1'b0;
+        end
+      end
+      store_count <= store_count + {4'd0, store_write} - {4'd0, load_head && (store_count != 5'd0)};
+    end
+  end
+
+  assign fifo_count = store_count + {4'd0, out_valid};
+
+  // the sequencer's credit keeps the queue from filling
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(store_write && (store_count == 5'd16)))
+        else $error("tnr_output_fifo: write into a full queue");
+    end
+  end
+
+endmodule
