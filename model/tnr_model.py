@@ -268,7 +268,6 @@ class TnrModel:
         self.active_set = 0
         self.weights_valid = False
         self.inactive_pending = False
-        self.after_bist = False
         self.frame_count = 0
         self.frames = []
         self.output_words = []
@@ -282,7 +281,6 @@ class TnrModel:
                 self.frame.abandoned = True
             self.frame.closed = True
         self._clear_pass()
-        self.after_bist = True
         self.weight_memory = [None] * (2 * SET_WORDS)
         self.weights_valid = False
         self.inactive_pending = False
@@ -326,10 +324,9 @@ class TnrModel:
             previous.abandoned = True
         if previous is not None:
             self._close(previous)
-        prev_bad = previous is not None and (previous.abandoned or previous.bad)
-        # a BIST run cuts whatever the AGC block was receiving
-        prev_bad = prev_bad or self.after_bist
-        self.after_bist = False
+        # only a frame that was computed can be reported as bad
+        prev_bad = (previous is not None and previous.parameters is not None
+                    and (previous.abandoned or previous.bad))
 
         if self.pending_registers is not None:
             self.registers = self.pending_registers
@@ -358,21 +355,23 @@ class TnrModel:
 
     def _line_start(self, pixel):
         frame = self.frame
-        if frame is None or frame.abandoned:
+        if frame is None:
             return
         if frame.complete:
             self.format_error = True
             self.skip_words = WIDTH - 1
             return
         if len(frame.line) > 0:
+            # a cut line abandons the frame, and this word starts the next line
             self.format_error = True
             frame.abandoned = True
-            return
+            frame.rows.append(frame.line)
+            frame.line = []
         self._pixel(pixel)
 
     def _plain_word(self, pixel):
         frame = self.frame
-        if frame is None or frame.abandoned:
+        if frame is None:
             return
         if self.skip_words:
             self.skip_words -= 1
@@ -396,7 +395,8 @@ class TnrModel:
         frame.line = []
         last = frame.height - 1
         line = len(frame.rows) - 1
-        if frame.parameters is not None:
+        # an abandoned frame is only counted, so that its blanking is found
+        if frame.parameters is not None and not frame.abandoned:
             while frame.next_row < frame.height and min(frame.next_row + 2, last) <= line:
                 self._output_row(frame, frame.next_row)
                 frame.next_row += 1
