@@ -133,9 +133,10 @@ glitch. This gives five 10 MHz clocks rising 20 ns apart:
      - 80 ns
      - ``scan_in[19:16]``
 
-While ``scan_en`` is low the ring is held at slot 0 without needing an SCLK
-edge. So the first SCLK rising edge after ``scan_en`` rises always clocks
-group 0, and each load starts with group 0. The ``scan_phase`` output is
+While ``scan_en`` is low the ring is loaded with slot 0 at every SCLK edge.
+The tester gives at least one SCLK edge with ``scan_en`` low before each
+load (the capture cycle does this), so the first SCLK rising edge after
+``scan_en`` rises always clocks group 0, and each load starts with group 0. The ``scan_phase`` output is
 high during the SCLK cycle of slot 0, which starts at the rising edge that
 clocks group 0. A tester that loses count can find the phase again from it.
 
@@ -185,10 +186,10 @@ Reset synchronization
 synchronizer (``tnr_reset_sync``) at the top. Its output is retimed by two
 more stages in each group, including group 0, so the top and all four
 stripes leave reset on the same CLK edge. The path from the synchronizer to
-each group's first retiming stage is an ordinary one-cycle path. ``trst_n`` is
-released through a two-stage synchronizer on TCK.
+each group's first retiming stage is an ordinary one-cycle path. ``trst_n``
+acts on the TAP asynchronously, as IEEE 1149.1 has it.
 
-In ``test_mode`` both synchronizers and the retiming stages are bypassed, so
+In ``test_mode`` the synchronizer and the retiming stages are bypassed, so
 the reset ports drive the flops' resets directly during scan.
 
 Crossings

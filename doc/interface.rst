@@ -386,7 +386,7 @@ Requests that meet
      - The residual write changes only the sum field (byte mask), so the order is free.
    * - raw line buffer
      - pixel write, conv1 read, residual centre read
-     - Reads win. Writes wait in a four-entry queue, which cannot fill because writes come at most every second cycle and reads at most nine cycles in a row.
+     - Reads win. Writes wait in a four-entry queue, which cannot fill because writes come at most every second cycle and a conv1 tap that shares a word with the tap before it reuses the captured word, so reads run at most two cycles in a row.
    * - raw row slot
      - a new line, a row still in use
      - The line is dropped and the frame abandoned (``overflow``).
