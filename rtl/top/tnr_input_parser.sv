@@ -99,6 +99,7 @@ module tnr_input_parser (
   logic [7:0] lines_seen;
   logic [8:0] column;
   logic       in_line;
+  logic [8:0] extra_left;
   logic       abandoned;
   logic       line_write;
   logic [2:0] line_slot;
@@ -154,7 +155,7 @@ module tnr_input_parser (
   logic [63:0] reg_word;
   logic        height_ok;
 
-  assign cfg_word = is_plain && !in_line && synced && complete;
+  assign cfg_word = is_plain && !in_line && synced && complete && (extra_left == 9'd0);
   assign byte_bad = (word[13:8] != 6'd0);
   assign sum_next = pk_sum + word[7:0];
   assign addr_end = {1'b0, word[7:0]} + {1'b0, pk_count} - 9'd1;
@@ -247,6 +248,7 @@ module tnr_input_parser (
       format_set <= 1'b0;
       cfg_set <= 1'b0;
       early_set <= 1'b0;
+      extra_left <= 9'd0;
     end else begin
       pix_valid <= 1'b0;
       pix_last <= 1'b0;
@@ -293,7 +295,15 @@ module tnr_input_parser (
         abandoned <= 1'b1;
         line_write <= 1'b0;
       end
+      // the pixels of an extra line are skipped, not taken as configuration
+      if (is_plain && (extra_left != 9'd0)) begin
+        extra_left <= extra_left - 9'd1;
+      end
+      if (is_frame) begin
+        extra_left <= 9'd0;
+      end
       if (extra_line) begin
+        extra_left <= 9'd319;
         format_set <= 1'b1;
         if (in_line) begin
           complete <= 1'b1;
