@@ -413,21 +413,21 @@ class TnrModel:
             if (word >> 10) != HEADER_TAG or packet_type > PACKET_REGISTERS or count == 0:
                 self.cfg_error = True
                 return
-            self.packet = {"type": packet_type, "count": count, "address": None, "bytes": [], "sum": 0}
+            self.packet = {"type": packet_type, "count": count, "address": None, "bytes": [], "sum": 0,
+                           "failed": False}
             if packet_type == PACKET_WEIGHTS:
                 self.inactive_pending = False
             return
 
+        # an error after the header is counted, and the packet is dropped at its checksum
         if word >> 8:
-            self._drop_packet()
-            return
+            packet["failed"] = True
         value = word & 0xFF
 
         if packet["address"] is None:
             limit = SET_WORDS if packet["type"] == PACKET_WEIGHTS else REGISTER_COUNT
             if value + packet["count"] > limit:
-                self._drop_packet()
-                return
+                packet["failed"] = True
             packet["address"] = value
             packet["sum"] = value
             return
@@ -435,13 +435,14 @@ class TnrModel:
         if len(packet["bytes"]) < 8 * packet["count"]:
             packet["bytes"].append(value)
             packet["sum"] += value
-            if packet["type"] == PACKET_WEIGHTS and len(packet["bytes"]) % 8 == 0:
+            complete_word = len(packet["bytes"]) % 8 == 0
+            if packet["type"] == PACKET_WEIGHTS and complete_word and not packet["failed"]:
                 number = len(packet["bytes"]) // 8 - 1
                 address = (1 - self.active_set) * SET_WORDS + packet["address"] + number
                 self.weight_memory[address] = self._packet_word(packet, number)
             return
 
-        if (packet["sum"] + value) & 0xFF:
+        if packet["failed"] or (packet["sum"] + value) & 0xFF:
             self._drop_packet()
             return
         if packet["type"] == PACKET_WEIGHTS:
