@@ -176,7 +176,8 @@ runs in the table has been run yet.
      - medium
      - The contract limits gap-free bursts to 960 words (three lines), and
        the queue holds 16 pixel periods of four residuals. An overflow marks
-       the frame bad and skips its offset update (``queue_overflow``).
+       the frame that ends next bad and skips its offset update
+       (``queue_overflow``).
      - ``+test=workload`` with 960-word bursts, ``+test=overflow`` with a longer burst,
        not run yet
 

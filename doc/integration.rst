@@ -101,8 +101,9 @@ raster order. For example, the first word of a row holds columns 0, 80, 160
 and 240.
 
 ``out_sof`` marks the first word of each frame. When ``out_prev_bad`` is
-high with it, the frame that the AGC has just received was bad or
-abandoned, possibly cut short, and should be dropped or flagged.
+high with it, the frame before it at the input was bad or abandoned. What
+the AGC received of that frame, possibly a part or nothing, should be
+dropped or flagged.
 
 Backpressure of any length is allowed and does not lose a result, but it
 stalls the processing while the input keeps coming. The AGC must take rows

@@ -64,7 +64,7 @@ Ports of ``tnr_top``
      - out
      - 1
      - clk
-     - with ``out_sof``: the frame before was bad or abandoned
+     - with ``out_sof``: the frame before at the input was computed and was bad or abandoned
    * - ``test_mode``
      - in
      - 1
@@ -149,7 +149,7 @@ are on ``clk``.
    * - ``edge_west``, ``edge_east``
      - in
      - 1 each
-     - tied high on stripe 0 and stripe 3: local columns 0, 1 or 82, 83 lie outside the image
+     - tied high on stripe 0 and stripe 3: local columns 0, 1 or 82, 83 lie outside the image, and the stripe forces conv1 at local column 1 or 82 to 0
    * - ``pw_valid``
      - in
      - 1
@@ -225,7 +225,7 @@ are on ``clk``.
    * - ``cmd_state_valid``
      - in
      - 1
-     - low: the gate is forced to 0
+     - low: the gate is forced to 0, taken with each command and held by the top over a whole row
    * - ``bist_en``
      - in
      - 1
@@ -276,14 +276,18 @@ are on ``clk``.
      - sticky: ``[0]`` raw buffer, ``[1]`` feature buffer, ``[2]`` bank 0, ``[3]`` bank 1
 
 ``PARAM`` word 6 carries ``black`` in bits 13:0 and ``shift`` in bits 18:16.
-The four stripes get the same command and the same BIST signals in the same
-cycle, and return their results in the same cycle.
+The gate and output parameters, ``black`` and ``shift`` take effect 16
+cycles after the last ``PARAM`` word, because the previous frame's last
+outputs are still in flight. ``res_valid`` rises 12 cycles after the step-83
+command of its pixel, and the stripe is idle 13 cycles after its last
+command. The four stripes get the same command and the same BIST signals in
+the same cycle, and return their results in the same cycle.
 
 Configuration register
 ----------------------
 
-Written by a register packet (type 1) at index 0, staged, and active from
-the next frame start.
+Written by a register packet (type 1) at index 0 with ``N = 1``, staged
+when the packet passes, and active from the next frame start.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +315,7 @@ the next frame start.
    * - 40:32
      - ``height``
      - 240
-     - lines per frame, a multiple of 8 from 8 to 240 (other values fail the packet)
+     - lines per frame, a multiple of 8 from 8 to 240 (other values fail the packet at its checksum)
 
 Other bits are ignored.
 
@@ -355,7 +359,7 @@ codes select ``BYPASS``.
      - ``STATUS``
      - 8
      - read
-     - ``[0]`` overflow, ``[1]`` format_error, ``[2]`` cfg_error, ``[3]`` queue_overflow, ``[4]`` early_frame, ``[5]`` weights valid, ``[6]`` state valid, ``[7]`` 0
+     - ``[0]`` overflow, ``[1]`` format_error, ``[2]`` cfg_error, ``[3]`` queue_overflow, ``[4]`` early_frame, ``[5]`` weights valid, ``[6]`` state valid (the stored state is valid for the next frame), ``[7]`` 0
 
 Data registers shift least significant bit first. A write takes effect at
 Update-DR. ``BIST_STATUS`` and ``STATUS`` are captured at Capture-DR from
@@ -385,8 +389,8 @@ Requests that meet
      - residual write and pixel read of the same column
      - The residual write changes only the sum field (byte mask), so the order is free.
    * - raw line buffer
-     - pixel write, conv1 read, residual centre read
-     - Reads win. Writes wait in a four-entry queue, which cannot fill because writes come at most every second cycle and a conv1 tap that shares a word with the tap before it reuses the captured word, so reads run at most two cycles in a row.
+     - pixel write, conv1 read
+     - Reads win, and the residual's centre pixel is taken from the first conv1 read of its pixel. Writes come at most every second cycle and wait in a four-entry queue. A conv1 tap that shares a word with the tap before it in the same row reuses the captured word, so a computation reads at most two words per row. Where a row's two priming computations meet, three reads come in a row, and a gap-free burst for the stripe at that time can bring the queue past four entries.
    * - raw row slot
      - a new line, a row still in use
      - The line is dropped and the frame abandoned (``overflow``).

@@ -76,6 +76,10 @@ with ``dy, dx`` in -1, 0, 1::
 ``F`` is 0 at every position outside the image. Those positions are forced
 to 0 and never computed from padded pixels.
 
+Weights (``w1``, ``w2``, ``wg``, ``wo``) are signed 8-bit, biases (``bias1``,
+``bias2``, ``gbias``, ``obias``) are signed 16-bit and shifts (``shift1``,
+``shift2``, ``gshift``, ``oshift``) are unsigned 4-bit.
+
 Conv2 (3x3, 8 to 8 channels), for output pixel ``(r, c)``::
 
     a2[k] = bias2[k] + sum over t, ch of w2[k][ch][t] * F[ch](r+dy, c+dx)
@@ -106,13 +110,15 @@ Block state. Block ``(by, bx)`` covers rows ``4by`` to ``4by+3`` and image
 columns ``4bx`` to ``4bx+3``. Over the 16 pixels of a block, the stripe sums
 ``b[0..3]`` and at the end of the block row stores ``sum >> 4`` (the floor of
 the mean, 0 to 127) as the block's new state. The new state is used by the
-next frame, unless this frame is bad or abandoned (see Input contract).
+next frame, unless this frame is bad or abandoned (see Input contract) or
+the next frame has another height.
 
 Offset learning. Over a frame, each column's residuals are summed in a
 32-bit signed sum. When every residual of a frame has arrived, and if the
-frame is good and learning is enabled, each column's offset becomes
-``sat(offset + (sum >>> rate), -32768, 32767)``. Every sum is then cleared,
-whatever the frame's outcome.
+frame is good and its own ``learn`` bit is set, each column's offset becomes
+``sat(offset + (sum >>> rate), -32768, 32767)`` with the frame's own ``rate``.
+Every sum is then cleared, whatever the frame's outcome, so an abandoned
+frame still gets a pass that only clears the sums.
 
 Network parameters
 ------------------
@@ -147,6 +153,7 @@ feeds lane ``k``. Within a set:
    * - 90 to 127
      - unused
 
+After reset set 0 is active, so the first weight packet writes set 1.
 The sequencer reads word ``s`` of the active set at step ``s`` of every
 pixel. At the start of each frame it reads words 84 to 89 once and broadcasts
 them, with the top's control register, into registers in every stripe.
@@ -172,16 +179,27 @@ Each input word with ``in_valid`` high is one of:
 first. ``in_valid`` has no backpressure.
 
 A frame has ``H`` lines (the control register's height, 240 after reset).
-After its last line the frame is complete and the input is in vertical
-blanking until the next frame start. Configuration words are accepted only
-in vertical blanking, and only after a complete frame has been seen since
-reset, so words that arrive after a reset in mid-frame are never taken as
-configuration. Words with both flags low that arrive between lines of a frame
-are ignored and set the sticky ``format_error`` flag. Lines after the
-``H``-th are ignored and set it too.
+Once its ``H``-th line has 320 pixels the frame is complete, and the input is
+in vertical blanking until the next frame start. Configuration words are
+accepted only in vertical blanking, and only after a complete frame has been
+seen since reset or the last BIST run, so words that arrive after a reset in
+mid-frame are never taken as configuration. Every word before the first
+frame start after reset or BIST is ignored without a flag.
 
-While the weights are invalid, the input side still counts lines, so that it
-finds the end of every frame, but writes none of them to the stripes.
+Words with both flags low that arrive between lines of a frame (for example
+a 321st word after a line) are ignored and set the sticky ``format_error``
+flag, and the frame goes on. A line start after the ``H``-th line sets
+``format_error`` too, and that word and the 319 words after it are ignored.
+A packet in progress continues after them.
+
+An abandoned frame (see Input contract) still counts its lines, so that its
+blanking is found and configuration in that blanking is taken. It counts as
+complete once its ``H``-th line has 320 pixels.
+
+A frame that starts while the weights are invalid is not computed. The input
+side counts its lines to find its end, and its raw rows are freed as they
+arrive. It gives no output, no residuals, no offset update and no state
+write, and the state is invalid for the next frame.
 
 Configuration packets
 ---------------------
@@ -208,12 +226,25 @@ set that is not in use. Each write takes one cycle from the sequencer,
 which broadcasts a bubble in that cycle. A register packet writes staging
 copies of the registers in :doc:`interface`.
 
-A packet is dropped, and the sticky ``cfg_error`` flag is set, when its
-header is wrong, a word has ``[13:8]`` not zero, the checksum fails, an
-address runs past 127 (weights) or past the last register, or a frame start
-arrives before its last word. A dropped weight packet leaves the inactive
-set marked invalid. A packet that passes marks the inactive set (weights) or
-the staged registers as pending.
+A header word that is wrong sets the sticky ``cfg_error`` flag and is
+ignored, so every word up to the next valid header counts as another wrong
+header. Once a valid header has been taken, the packet is dropped and
+``cfg_error`` is set when a word has ``[13:8]`` not zero, the checksum fails,
+the address range is wrong, or a frame start arrives before its last word.
+After any error but a frame start, the words up to the packet's checksum (as
+its count gives them) are consumed before the packet is dropped, and they are
+never taken as a new header.
+
+The address range is checked at the address word. A weight packet needs
+``address + N`` to be at most 128. A register packet passes only with index
+0 and ``N = 1``, and its height is checked with the checksum. A packet that
+fails these checks writes nothing.
+
+A weight packet writes each 64-bit word into the inactive set as soon as its
+eight bytes are in. So a dropped weight packet leaves the inactive set marked
+invalid, and it also cancels a set that an earlier packet left pending. A
+packet that passes marks the inactive set (weights) or the staged registers
+as pending.
 
 At the next frame start that the input sees, pending registers become the
 input side's active registers. The pending weight set becomes the active set
@@ -254,32 +285,34 @@ What breaks the contract, and what happens:
      - the line is dropped, sticky ``overflow`` is set, the frame is abandoned
    * - a line start or frame start before 320 pixels of a line
      - the frame is abandoned (``format_error``), and a frame start also begins the new frame
-   * - a frame start before ``H`` lines
-     - the old frame is abandoned and the new frame begins
-   * - a frame start before the previous frame's offset update has ended
+   * - a frame start at a line boundary before ``H`` lines
+     - the old frame is abandoned without ``format_error`` and the new frame begins
+   * - a frame start while the offset pass of a frame that the sequencer started is still owed, including the pass that only clears an abandoned frame's sums
      - the new frame is processed but marked bad (``early_frame``), since its pixels were corrected with old offsets
    * - the residual queue is full when residuals arrive
-     - sticky ``queue_overflow``, the frame is marked bad and its offset update is skipped
+     - sticky ``queue_overflow``, the frame that ends next is marked bad and its offset update is skipped
 
 An abandoned frame is marked bad. The sequencer finishes the row that it has
 started, skips the frame's other rows, frees its raw rows and skips its
-offset update and state write-back. A bad frame's output rows that were
-already sent stay sent, and the first word of the next frame has
-``out_prev_bad`` high. A bad or abandoned frame also leaves the block state
-invalid, so the next frame is computed with the gate at 0, as after reset.
+state write-back. Its offset pass only clears the sums. A bad frame's
+output rows that were already sent stay sent. A bad or abandoned frame also
+leaves the block state invalid, so the next frame is computed with the gate
+at 0, as after reset.
 
 Output stream
 -------------
 
-Each output word carries one output pixel of each stripe from the same
-step: stripe ``s`` in ``out_data[16s+15:16s]``, with bits 15:14 of each pixel
-zero. A row is 80 words, image column ``80s + j - 2`` for local column
-``j = 2`` to 81 in order, and a frame is ``H`` rows. ``out_sof`` is high with
-the first word of each frame, and ``out_prev_bad`` is high with that word when
-the frame before it was bad or abandoned (it is low on the first frame after
-reset). A transfer happens in each cycle in which ``out_valid`` and
-``out_ready`` are both high. ``out_valid`` stays low until the weights are
-valid. A word, once offered, stays on the port until it is taken.
+Each output word carries one output pixel of each stripe from the same step:
+stripe ``s`` in ``out_data[16s+15:16s]``, with bits 15:14 of each pixel
+zero. A row is 80 words, image column ``80s + j - 2`` for local column ``j =
+2`` to 81 in order, and a frame is ``H`` rows. ``out_sof`` is high with the
+first word of each frame. ``out_prev_bad`` is high with that word when the
+frame before it at the input was computed (with valid weights) and was bad
+or abandoned, even if that frame gave no output. It is low on the first
+output frame after reset or after a BIST run. A transfer happens in each
+cycle in which ``out_valid`` and ``out_ready`` are both high. ``out_valid``
+stays low until the weights are valid. A word, once offered, stays on the
+port until it is taken.
 
 The output path has a 16-word FIFO. The sequencer starts a pixel only when
 the FIFO has room for that pixel and every pixel still in flight, so
@@ -323,7 +356,10 @@ because the interleaved schedule computes conv1 one row ahead.
 
 Output row ``r`` starts when raw line ``min(r+2, H-1)`` has reached every
 stripe. Raw row ``r`` is freed when output row ``r`` ends. At the end of a
-frame the remaining rows are freed.
+frame the remaining rows are freed. A line counts as in 16 cycles after its
+last pixel is written to the stripes, and a raw row is freed 16 cycles after
+the last command of its output row reaches the stripes. Both margins are
+part of the pipeline time that the input contract covers.
 
 Every cycle carries one step or a bubble. A bubble is sent when the weight
 SRAM is being written, when the next row's lines are not in, or when the
@@ -357,17 +393,21 @@ command fields (``cmd_*`` ports of ``tnr_stripe``) are listed in
      - load parameter word ``cmd_step`` (0 to 5: set words 84 to 89; 6: black and shift)
 
 For ``PIXEL`` and ``CONV1`` the conv1 position's raw rows ``dy = -1, 0, +1``
-are in raw slots ``cmd_raw_slot0`` to ``cmd_raw_slot2``. ``cmd_raw_pad0`` and
-``cmd_raw_pad2`` say that the first or last of them lies outside the image,
-and ``cmd_c1_pad`` that the conv1 position itself does (its result is then
-written as 0). The conv1 result is written to feature slot ``cmd_feat_slot``.
-Conv2 reads feature rows ``r-1``, ``r`` and ``r+1`` from slots
-``cmd_feat_slot + 1``, ``+ 2`` and ``+ 0`` (modulo 3), with ``cmd_feat_pad0``
-saying that row ``r-1`` lies outside the image. ``cmd_block_row`` and
-``cmd_row_phase`` are ``r >> 2`` and ``r & 3``. ``cmd_wb_en`` and
-``cmd_wb_block_row`` ask the stripe to write back the block row named,
-which is in the other state bank, during this row. ``cmd_state_valid`` low
-forces the gate to 0.
+are in raw slots ``cmd_raw_slot0`` to ``cmd_raw_slot2``. ``cmd_raw_pad0``
+and ``cmd_raw_pad2`` say that the first or last of them lies outside the
+image, and ``cmd_c1_pad`` that the conv1 position itself does (its result is
+then written as 0). The conv1 result is written to feature slot
+``cmd_feat_slot``. Conv2 reads feature rows ``r-1``, ``r`` and ``r+1`` from
+slots ``cmd_feat_slot + 1``, ``+ 2`` and ``+ 0`` (modulo 3), with
+``cmd_feat_pad0`` saying that row ``r-1`` lies outside the image.
+``cmd_block_row`` and ``cmd_row_phase`` are ``r >> 2`` and ``r & 3``.
+``cmd_wb_en`` and ``cmd_wb_block_row`` ask the stripe to write back the
+block row named, which is in the other state bank, during this row.
+``cmd_wb_en`` is high for the whole of every row with ``r & 3 = 0``. From
+row 4 on it names block row ``r/4 - 1``. In row 0 it names the previous
+frame's last block row, and only when the state is valid for this frame, so
+that block row is written back during the next frame's row 0. It is low in
+the conv1 pass over row 0. ``cmd_state_valid`` low forces the gate to 0.
 
 Raw line buffer (256x16). Raw row slot ``n`` (0 to 5) holds local columns
 ``2m`` and ``2m+1`` in word ``42n + m``, the even column in bits 7:0. A
@@ -394,11 +434,12 @@ of the next lie in different banks.
 Offset SRAM (512x64). Word ``c`` (0 to 319) holds column ``c``'s offset in
 bits 15:0 and its residual sum in bits 47:16. Bits 63:48 and words 320 to
 511 are unused. Each input pixel reads its column's word, and this read has
-priority. Residuals wait in a 16-entry queue (one entry per pixel period, the
-four stripes' residuals together) and are added by read-modify-write of the
-sum field, with the byte mask keeping the offset, in cycles with no input.
-So a pixel read between the read and the write of a residual update sees the
-right offset. The frame-end update rewrites all 320 words once.
+priority. Residuals wait in a queue of 16 entries, plus the entry being
+added (one entry per pixel period, the four stripes' residuals together),
+and are added by read-modify-write of the sum field, with the byte mask
+keeping the offset, in cycles with no input. So a pixel read between the
+read and the write of a residual update sees the right offset. The frame-end
+update rewrites all 320 words once.
 
 Resets and start-up
 -------------------
@@ -494,9 +535,12 @@ Examples that the tests use:
      - ``FFFF0000FFFF0000``
    * - 63
      - (idle)
-     - ``6996966996696996...`` (the model prints it)
+     - ``6996966996696996``
 
-A full run takes 64 x 5,120 = 327,680 cycles (2.7 ms). ``BIST_CTRL.last``
+The march of a full run takes 64 x 5,120 = 327,680 cycles (2.7 ms).
+``BIST_STATUS.done`` rises 512 cycles after the march ends, and on an idle
+block a full run takes 328,299 cycles from the accepted start to ``done``.
+``BIST_CTRL.last``
 sets the last background index, 63 after reset, and a smaller value gives a
 shorter run.
 
@@ -504,16 +548,22 @@ Procedure from the TAP:
 
 1. Write ``BIST_CTRL`` with ``start = 0``, then with ``start = 1`` and
    ``last``.
-2. The block stops taking input (the current frame is abandoned), lets the
-   sequencer finish its current pixel, drains the stripe write pipelines and
-   the residual queue, and then raises ``A_BIST_EN`` in every wrapper.
+2. The block stops taking input (the current frame is abandoned, and a
+   packet in progress is dropped without ``cfg_error``), lets the sequencer
+   finish its current pixel, drains the stripe write pipelines and the
+   residual queue, and then raises ``A_BIST_EN`` in every wrapper. A row cut
+   this way stays partial on the output, because the pixels still in the
+   gate, blend and output stages never come out.
 3. The march runs. Each stripe builds the background locally, compares each
    registered read word and keeps a sticky fail bit per memory.
 4. ``A_BIST_EN`` falls, the clear pass runs, and ``BIST_STATUS.done`` rises
    with the 18-bit fail map.
 
-After a run the weights and the state are invalid and the offsets are zero,
-as after reset. The input waits for a frame start again.
+After a run both weight sets and the state are invalid and the offsets are
+zero, as after reset. The frame that BIST stopped gets no offset pass,
+because the clear pass covers it. The input behaves as after reset (see
+Input stream), but the active and staged registers and the sticky flags are
+kept.
 
 Test clocks and scan
 --------------------
