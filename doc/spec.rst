@@ -352,7 +352,10 @@ is:
 
 6,747 steps in all. Each frame starts with a parameter load (7 cycles) and a
 conv1-only pass over row 0 (82 computations of 9 steps) once line 1 is in,
-because the interleaved schedule computes conv1 one row ahead.
+because the interleaved schedule computes conv1 one row ahead. The pass sends
+a step every second cycle (1,476 cycles), because back-to-back conv1-only
+computations read the raw buffer in two cycles of three and a line arriving
+at full rate would then outrun its write queue.
 
 Output row ``r`` starts when raw line ``min(r+2, H-1)`` has reached every
 stripe. Raw row ``r`` is freed when output row ``r`` ends. At the end of a

@@ -1,7 +1,10 @@
 // Raw line buffer. Pixel pairs are packed into 16-bit words and wait in a
-// four-entry queue, because conv1 reads take the port whenever they need it.
+// eight-entry queue, because conv1 reads take the port whenever they need it.
 // A conv1 tap whose column shares a word with the previous tap of the same
-// row reuses the captured word, so reads never come more than two in a row.
+// row reuses the captured word, so a conv1 computation reads six words. Where
+// two conv1-only computations meet, three reads come in a row; the row's two
+// priming computations then leave the queue at most five deep under pixels
+// at full rate, and the frame's conv1 pass is spread out by the sequencer.
 module tnr_stripe_raw (
   input  logic       clk,
   input  logic       rst_n,
@@ -121,16 +124,16 @@ module tnr_stripe_raw (
   assign push_data = {pw_data, even_pixel};
 
   // write queue
-  logic [7:0]  queue_addr [4];
-  logic [15:0] queue_data [4];
-  logic [1:0]  head;
-  logic [1:0]  tail;
-  logic [2:0]  count;
+  logic [7:0]  queue_addr [8];
+  logic [15:0] queue_data [8];
+  logic [2:0]  head;
+  logic [2:0]  tail;
+  logic [3:0]  count;
   logic        pop;
   logic        blocked;
   logic        bist_on;
 
-  assign pop = !read_req && (count != 3'd0) && !blocked && !bist_on;
+  assign pop = !read_req && (count != 4'd0) && !blocked && !bist_on;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -141,20 +144,20 @@ module tnr_stripe_raw (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head <= 2'd0;
-      tail <= 2'd0;
-      count <= 3'd0;
+      head <= 3'd0;
+      tail <= 3'd0;
+      count <= 4'd0;
     end else begin
       if (push) begin
-        tail <= tail + 2'd1;
+        tail <= tail + 3'd1;
       end
       if (pop) begin
-        head <= head + 2'd1;
+        head <= head + 3'd1;
       end
       if (push && !pop) begin
-        count <= count + 3'd1;
+        count <= count + 4'd1;
       end else if (pop && !push) begin
-        count <= count - 3'd1;
+        count <= count - 4'd1;
       end
     end
   end
@@ -272,7 +275,7 @@ module tnr_stripe_raw (
     if (rst_n && !test_mode) begin
       assert (!(read_req && (blocked || bist_on)))
         else $error("tnr_stripe_raw: conv1 read deferred");
-      assert (!(push && (count == 3'd4) && !pop))
+      assert (!(push && (count == 4'd8) && !pop))
         else $error("tnr_stripe_raw: write queue overflow");
     end
   end

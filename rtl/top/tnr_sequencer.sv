@@ -121,6 +121,7 @@ module tnr_sequencer (
   logic [1:0]  feat;
   logic [6:0]  col;
   logic [6:0]  step;
+  logic        pass_gap;
   logic [1:0]  group;
   logic [5:0]  drain;
 
@@ -221,6 +222,7 @@ module tnr_sequencer (
       tag_push <= 1'b0;
       tag_sof <= 1'b0;
       tag_prev_bad <= 1'b0;
+      pass_gap <= 1'b0;
       s0_valid <= 1'b0;
       s0_op <= OP_PIXEL;
       s0_step <= 7'd0;
@@ -350,12 +352,19 @@ module tnr_sequencer (
             ctx_state_valid <= f_state_valid;
             col <= 7'd1;
             step <= 7'd0;
+            pass_gap <= 1'b0;
             st <= ST_PASS0;
           end
         end
 
+        // A step every second cycle: back-to-back conv1-only computations
+        // would read the raw buffer on two cycles in three, and its write
+        // queue could not keep up with a line arriving at full rate.
         ST_PASS0: begin
-          if (!ww_stall) begin
+          if (!ww_stall && pass_gap) begin
+            pass_gap <= 1'b0;
+          end else if (!ww_stall) begin
+            pass_gap <= 1'b1;
             if ((step == 7'd0) && bist_request) begin
               f_bist <= 1'b1;
               drain <= DRAIN_DELAY;
