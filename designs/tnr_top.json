@@ -1,0 +1,101 @@
+{
+  "top": "tnr_top",
+  "files": [
+    "rtl/common/tnr_clock_gate.sv",
+    "rtl/common/tnr_clock_mux.sv",
+    "rtl/common/tnr_reset_sync.sv",
+    "rtl/common/tnr_sram.sv",
+    "rtl/common/tnr_sync.sv",
+    "rtl/test/tnr_background.sv",
+    "rtl/test/tnr_bist_compare.sv",
+    "rtl/test/tnr_bist_ctrl.sv",
+    "rtl/test/tnr_scan_clocks.sv",
+    "rtl/test/tnr_tap_fsm.sv",
+    "rtl/test/tnr_tap.sv",
+    "rtl/stripe/tnr_lane.sv",
+    "rtl/stripe/tnr_stripe_feature.sv",
+    "rtl/stripe/tnr_stripe_raw.sv",
+    "rtl/stripe/tnr_stripe_state.sv",
+    "rtl/stripe/tnr_stripe_tail.sv",
+    "rtl/stripe/tnr_stripe.sv",
+    "rtl/top/tnr_bist_fanout.sv",
+    "rtl/top/tnr_frame_table.sv",
+    "rtl/top/tnr_input_parser.sv",
+    "rtl/top/tnr_int8.sv",
+    "rtl/top/tnr_offset_unit.sv",
+    "rtl/top/tnr_output_fifo.sv",
+    "rtl/top/tnr_sequencer.sv",
+    "rtl/top/tnr_status.sv",
+    "rtl/top/tnr_weight_unit.sv",
+    "rtl/top/tnr_write_pipe.sv",
+    "rtl/top/tnr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tnr_tb",
+    "files": [
+      "tb/tnr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=paced",
+      "+test=blank_packet",
+      "+test=backpressure",
+      "+test=reset_clk",
+      "+test=reset_tap",
+      "+test=reset_both",
+      "+test=bist",
+      "+test=bist_frames",
+      "+test=overflow",
+      "+test=config",
+      "+test=tap"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tnr_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "tnr_stripe"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/tnr_top/config.mk",
+    "sdc": [
+      "constraints/tnr_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpix_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

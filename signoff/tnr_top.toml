@@ -1,0 +1,149 @@
+include = "signoff/tnr_top.limits.toml"
+design = "designs/tnr_top.json"
+# The full run of the top takes long: every tool gets three times its time.
+patience = 3
+
+# The stripe's views come from its own run. An early run of the top can
+# point this at views of a placed stripe (-D stripe_views=...).
+[vars]
+stripe_views = "build/tnr_stripe"
+
+[files]
+synth = "build/tnr_top/synth.v"
+def = "build/tnr_top/final.def"
+gds = "build/tnr_top/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tnr_top_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tnr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tnr_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tnr_top_capture.sdc"]
+
+# SCLK is also timed in func and bist, where it only clocks the shift ring
+[[timing.clock]]
+name = ["sclk"]
+modes = ["func", "bist"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+# port budgets of the test interfaces
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = ["scan_phase"]
+modes = ["func", "bist", "shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["tms", "tdi"]
+modes = ["func", "bist"]
+input_ns = [16.0, 24.0]
+
+[[timing.port]]
+name = ["tdo"]
+modes = ["func", "bist"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_in*", "in_*", "out_ready", "tms", "tdi"]
+modes = ["shift"]
+input_ns = [10.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*", "out_*", "tdo"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*", "in_*", "out_ready", "tms", "tdi", "rst_n", "trst_n"]
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*", "out_*", "scan_phase", "tdo"]
+modes = ["capture"]
+output_ns = [0.0, 4.0]
+
+# macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "tnr_stripe"
+lef = "$stripe_views/tnr_stripe.lef"
+gds = "$stripe_views/final.gds"
+lib = { slow = "$stripe_views/tnr_stripe_slow.lib", typical = "$stripe_views/tnr_stripe_typ.lib", fast = "$stripe_views/tnr_stripe_fast.lib" }
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "The CLK reset from outside is released through a two-stage synchronizer, and each group retimes it by two more stages."
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+modes = ["func", "bist"]
+reason = "The TAP reset from outside is asserted at any time and released synchronously to TCK."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_ctrl[0]*"]
+reason = "The BIST start bit crosses from TCK to CLK through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.bist_ctrl*"]
+reason = "The last background is held while start is high and is taken only when the synchronized start is accepted."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.done*", "u_bist_ctrl.busy*", "u_status.status*"]
+reason = "BIST done and busy and the sticky status flags cross from CLK to TCK through two-flop synchronizers, one per bit."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.fail_map*"]
+reason = "The fail map is stable while done is high and is captured only when the synchronized done is high."
+
+# scan insertion
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops and chains are put in after the floorplan, and the scan ports are tied off in the RTL until then."
+
+# power
+# The taps follow the floorplan's outline of 4600 x 1550 um: three on the
+# north edge at 1/6, 1/2 and 5/6 of the width, two on the south edge at 1/3
+# and 2/3, each on the rail's edge strap.
+[power]
+workload = "test=workload"
+sources.VDD = [["TopMetal2", 766.7, 1530.0], ["TopMetal2", 2300.0, 1530.0], ["TopMetal2", 3833.3, 1530.0], ["TopMetal2", 1533.3, 20.0], ["TopMetal2", 3066.7, 20.0]]
+sources.VSS = [["TopMetal2", 766.7, 1510.0], ["TopMetal2", 2300.0, 1510.0], ["TopMetal2", 3833.3, 1510.0], ["TopMetal2", 1533.3, 40.0], ["TopMetal2", 3066.7, 40.0]]
