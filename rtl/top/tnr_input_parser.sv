@@ -165,6 +165,13 @@ module tnr_input_parser (
 
   assign packet_busy = (pk_state != PK_HEADER);
 
+  // Only a learning update changes offsets, so only that one makes a frame
+  // early. The pass of a cut, abandoned or non-learning frame just clears
+  // the sums, before any residual of the new frame arrives.
+  logic early_start;
+
+  assign early_start = update_owed && complete && !abandoned && act_learn;
+
   // new line decision
   logic start_line;
   logic cut_line;
@@ -321,10 +328,10 @@ module tnr_input_parser (
         fs_valid <= 1'b1;
         fs_id <= frame_id + 2'd1;
         fs_base <= slot_next;
-        fs_early <= update_owed;
+        fs_early <= early_start;
         fs_swap <= (weight_pending || wp_pass) && !wp_drop;
         fs_abandon <= !slot_free;
-        early_set <= update_owed;
+        early_set <= early_start;
         if (reg_pending) begin
           reg_pending <= 1'b0;
           act_black <= stage_black;

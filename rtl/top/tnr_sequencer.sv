@@ -127,6 +127,7 @@ module tnr_sequencer (
 
   // history
   logic        state_ok;
+  logic [4:0]  last_height8;
   logic        prev_bad;
   logic [5:0]  prev_last_br;
   logic [4:0]  inflight;
@@ -205,6 +206,7 @@ module tnr_sequencer (
       step <= 7'd0;
       group <= 2'd0;
       drain <= 6'd0;
+      last_height8 <= 5'd0;
       state_ok <= 1'b0;
       prev_bad <= 1'b0;
       prev_last_br <= 6'd0;
@@ -291,7 +293,9 @@ module tnr_sequencer (
               f_rate <= rec_rate;
               f_learn <= rec_learn;
               f_early <= rec_early;
-              f_state_valid <= state_ok;
+              // a frame of another height would read block rows never written
+              f_state_valid <= state_ok && (rec_height8 == last_height8);
+              last_height8 <= rec_height8;
               f_prev_bad <= prev_bad;
               prev_bad <= 1'b0;
               f_abandon <= 1'b0;
