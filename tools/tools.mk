@@ -1,0 +1,269 @@
+# Synthesis (gatesyn), place and route (laypnr on OpenROAD-flow-scripts),
+# equivalence (eqcheck). Included by the Makefile.
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD := $(PROJECT)/build
+# build is a link into /var/cache, whose target a new machine lacks
+$(shell mkdir -p $$(readlink -f $(BUILD)))
+SCRATCH ?= /var/cache/huai-tnr/flow
+THREADS := 8
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
+
+PNR_EXE := /usr/local/bin/laypnr
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SETRC := $(PLATFORM_DIR)/setRC.tcl
+
+STRIPE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+macro_libs = $(foreach m,$(1),$(SRAM_VIEWS)/lib/$(m)_$(2).lib)
+macro_lefs = $(foreach m,$(1),$(SRAM_VIEWS)/lef/$(m).lef)
+
+# Slow corner for synthesis: cells first, macros last
+STRIPE_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call macro_libs,$(STRIPE_MACROS),slow_1p08V_125C)
+STRIPE_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call macro_libs,$(STRIPE_MACROS),fast_1p32V_m55C)
+TOP_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call macro_libs,$(TOP_MACROS),slow_1p08V_125C)
+TOP_LEFS = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(STRIPE_VIEWS)/tnr_stripe.lef
+
+# Sources and constraints
+STRIPE_RTL ?= $(wildcard $(PROJECT)/rtl/common/*.sv) $(wildcard $(PROJECT)/rtl/test/*.sv) $(wildcard $(PROJECT)/rtl/stripe/*.sv)
+TOP_RTL ?= $(wildcard $(PROJECT)/rtl/*/*.sv)
+constraint = $(firstword $(wildcard $(PROJECT)/constraints/$(1)_func.sdc) $(SCRATCH)/$(1).sdc)
+STRIPE_SDC ?= $(call constraint,tnr_stripe)
+TOP_SDC ?= $(call constraint,tnr_top)
+
+# Synthesis
+$(BUILD)/tnr_stripe/synth.v: $(STRIPE_RTL) $(STRIPE_SDC) $(PROJECT)/tools/synth.tcl
+	mkdir -p $(@D)
+	cp $(STRIPE_SDC) $(@D)/synth.sdc
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) gatesyn $(PROJECT)/tools/synth.tcl \
+	  tnr_stripe $(@D) $(STRIPE_SDC) "$(STRIPE_SLOW_LIBS)" "$(STRIPE_RTL)" > $(@D)/synth.log 2>&1 \
+	  || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|^cells|^registers|^area' $(@D)/synth.log
+
+$(BUILD)/tnr_top/synth.v: $(TOP_RTL) $(TOP_SDC) $(PROJECT)/tools/synth.tcl
+	mkdir -p $(@D)
+	cp $(TOP_SDC) $(@D)/synth.sdc
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) gatesyn $(PROJECT)/tools/synth.tcl \
+	  tnr_top $(@D) $(TOP_SDC) "$(TOP_SLOW_LIBS)" "$(TOP_RTL)" tnr_stripe > $(@D)/synth.log 2>&1 \
+	  || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|^cells|^registers|^area' $(@D)/synth.log
+
+# Place and route on the stock flow
+# The netlist and SDC go in as the flow's synthesis results; -o keeps make
+# from running its own synthesis over them.
+orfs_results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth.v SDC_FILE=$(BUILD)/$(1)/flow.sdc \
+  -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
+
+# Seed the flow's results with the netlist, then run to a stage. Under -o
+# make does not follow changes of these two files, and the flow does not
+# follow its settings and hooks, so a change of any starts the flow's folder
+# afresh.
+orfs_seed = for f in $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/hooks/*.tcl; do \
+  test $$f -nt $(call orfs_results,$(1))/2_1_floorplan.odb && rm -rf $(BUILD)/$(1)/orfs && break; done; \
+  { cmp -s $(BUILD)/$(1)/synth.v $(call orfs_results,$(1))/1_2_yosys.v && \
+  cmp -s $(BUILD)/$(1)/flow.sdc $(call orfs_results,$(1))/1_2_yosys.sdc || rm -rf $(BUILD)/$(1)/orfs; } && \
+  mkdir -p $(call orfs_results,$(1)) && \
+  cp -p $(BUILD)/$(1)/synth.v $(call orfs_results,$(1))/1_2_yosys.v && \
+  cp -p $(BUILD)/$(1)/flow.sdc $(call orfs_results,$(1))/1_2_yosys.sdc
+
+# The layout's SDC leaves scan_en and test_mode free: hold repair then sees
+# the shift paths, and repair buffers both nets, which it leaves alone under
+# case analysis. The modes' own files hold them.
+$(BUILD)/%/flow.sdc: $(BUILD)/%/synth.v
+	grep -v 'set_case_analysis.*\(scan_en\|test_mode\)' $(BUILD)/$*/synth.sdc > $@
+
+# Copy a stage's database to build/NAME/STAGE.odb and .def
+save_stage = cp $(call orfs_results,$(1))/$(2).odb $(BUILD)/$(1)/$(3).odb && \
+  ODB_FILE=$(BUILD)/$(1)/$(3).odb DEF_FILE=$(BUILD)/$(1)/$(3).def \
+  $(PNR_EXE) -exit -no_init $(PROJECT)/flow/scripts/write_def.tcl > $(BUILD)/$(1)/$(3).def.log 2>&1
+
+# Timing of a saved stage in func, both corners
+report_stage = ODB_FILE=$(BUILD)/$(1)/$(2).odb SDC_FILE=$(BUILD)/$(1)/synth.sdc \
+  LIBS_SLOW="$($(3)_SLOW_LIBS)" LIBS_FAST="$($(3)_FAST_LIBS)" SETRC=$(SETRC) PROPAGATED=$(4) PARASITICS=$(5) \
+  REPORT=$(BUILD)/$(1)/$(2).slack $(PNR_EXE) -exit -no_init -threads $(THREADS) \
+  $(PROJECT)/flow/scripts/report_timing.tcl > $(BUILD)/$(1)/$(2).timing.rpt 2>&1
+
+# Picture of a saved stage (the router draws none)
+image_stage = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$($(3)_LEFS)" \
+  IMAGE_DEF=$(BUILD)/$(1)/$(2).def IMAGE_PNG=$(BUILD)/$(1)/$(2).png \
+  openroad -no_init -exit $(PROJECT)/flow/scripts/layout_image.tcl > $(BUILD)/$(1)/$(2).png.log 2>&1
+
+.PHONY: tools-synth-stripe tools-place-stripe tools-route-stripe tools-synth-top tools-place-top
+tools-synth-stripe: $(BUILD)/tnr_stripe/synth.v
+
+tools-place-stripe: $(BUILD)/tnr_stripe/synth.v $(BUILD)/tnr_stripe/flow.sdc
+	$(call orfs_seed,tnr_stripe)
+	$(call ORFS,tnr_stripe) floorplan
+	$(call save_stage,tnr_stripe,2_floorplan,floorplan)
+	$(call ORFS,tnr_stripe) place
+	$(call save_stage,tnr_stripe,3_3_place_gp,global_placed)
+	$(call save_stage,tnr_stripe,3_place,placed)
+	$(call report_stage,tnr_stripe,placed,STRIPE,0,-placement)
+	cat $(BUILD)/tnr_stripe/placed.slack
+	-$(call image_stage,tnr_stripe,placed,STRIPE)
+
+tools-route-stripe: tools-place-stripe
+	$(call ORFS,tnr_stripe) cts
+	$(call save_stage,tnr_stripe,4_cts,cts)
+	$(call report_stage,tnr_stripe,cts,STRIPE,1,-placement)
+	cat $(BUILD)/tnr_stripe/cts.slack
+	$(call ORFS,tnr_stripe) grt
+	$(call save_stage,tnr_stripe,5_1_grt,global_routed)
+	$(call report_stage,tnr_stripe,global_routed,STRIPE,1,-global_routing)
+	cat $(BUILD)/tnr_stripe/global_routed.slack
+	-$(call image_stage,tnr_stripe,global_routed,STRIPE)
+
+# Detailed route and the final database, DEF and GDS of the stripe
+.PHONY: tools-final-stripe
+tools-final-stripe: tools-route-stripe
+	$(call ORFS,tnr_stripe) finish
+	$(call save_stage,tnr_stripe,6_final,final)
+	cp $(call orfs_results,tnr_stripe)/6_final.gds $(BUILD)/tnr_stripe/final.gds
+	$(call report_stage,tnr_stripe,final,STRIPE,1,$(call orfs_results,tnr_stripe)/6_final.spef)
+	cat $(BUILD)/tnr_stripe/final.slack
+	-$(call image_stage,tnr_stripe,final,STRIPE)
+
+tools-synth-top: $(BUILD)/tnr_top/synth.v
+
+TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call macro_libs,$(TOP_MACROS),fast_1p32V_m55C)
+TOP_VIEW_SLOW_LIBS = $(TOP_SLOW_LIBS) $(STRIPE_VIEWS)/tnr_stripe_slow.lib
+TOP_VIEW_FAST_LIBS = $(TOP_FAST_LIBS) $(STRIPE_VIEWS)/tnr_stripe_fast.lib
+tools-place-top: $(BUILD)/tnr_top/synth.v $(BUILD)/tnr_top/flow.sdc
+	test -f $(STRIPE_VIEWS)/tnr_stripe.lef
+	$(call orfs_seed,tnr_top)
+	$(call ORFS,tnr_top) STRIPE_VIEWS=$(STRIPE_VIEWS) floorplan
+	$(call save_stage,tnr_top,2_floorplan,floorplan)
+	$(call ORFS,tnr_top) STRIPE_VIEWS=$(STRIPE_VIEWS) place
+	$(call save_stage,tnr_top,3_3_place_gp,global_placed)
+	$(call save_stage,tnr_top,3_place,placed)
+	$(call report_stage,tnr_top,placed,TOP_VIEW,0,-placement)
+	cat $(BUILD)/tnr_top/placed.slack
+	-$(call image_stage,tnr_top,placed,TOP)
+
+# Floorplan and scan targets of the placed stripe
+flow_setting = $(shell sed -n 's/^export $(2) = //p' $(PROJECT)/flow/$(1)/config.mk)
+STRIPE_LEFS = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(STRIPE_MACROS))
+check_floorplan = CHECK_LEFS="$(STRIPE_LEFS)" CHECK_DEF=$(1) CHECK_MAX_ROUTING_LAYER=$(2) \
+  openroad -no_init -exit $(PROJECT)/scripts/check_floorplan.tcl
+
+.PHONY: tools-check-floorplan tools-check-floorplan-bad
+tools-check-floorplan:
+	$(call check_floorplan,$(BUILD)/tnr_stripe/placed.def,$(call flow_setting,tnr_stripe,MAX_ROUTING_LAYER))
+
+# The check must fail on a known bad floorplan (tests/cases)
+tools-check-floorplan-bad:
+	mkdir -p $(BUILD)/tnr_stripe/cases
+	CHECK_LEFS="$(STRIPE_LEFS)" CHECK_DEF=$(BUILD)/tnr_stripe/placed.def BAD_DEF=$(BUILD)/tnr_stripe/cases/bank1_flipped.def \
+	  openroad -no_init -exit $(PROJECT)/tests/cases/floorplan_bank1_flipped.tcl > $(BUILD)/tnr_stripe/cases/bank1_flipped.log 2>&1
+	! $(call check_floorplan,$(BUILD)/tnr_stripe/cases/bank1_flipped.def,TopMetal1) > $(BUILD)/tnr_stripe/cases/bank1_flipped.check 2>&1
+	grep -E '^FAIL' $(BUILD)/tnr_stripe/cases/bank1_flipped.check
+	grep -q '^FAIL  orientation bank1' $(BUILD)/tnr_stripe/cases/bank1_flipped.check
+	grep -q '^FAIL  pin side' $(BUILD)/tnr_stripe/cases/bank1_flipped.check
+
+# Equivalence of the placed stripe with its RTL
+# eqcheck refuses paths through links (build is one), so it runs in the real
+# folder with its inputs one folder below. Scan is held off and the scan
+# outputs leave both sides. test_mode is held at 0 too: with it free, the
+# reset bypass mux counts as a clear that may pulse (control hazard, exit 2),
+# and test_mode only changes while the clocks are stopped.
+EQ_DIR = $(realpath $(BUILD))/tnr_stripe/eqcheck
+.PHONY: tools-eqcheck-stripe
+tools-eqcheck-stripe:
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top tnr_stripe $(foreach lib,$(STRIPE_SLOW_LIBS),--lib $(lib)) --ignore-assertions \
+	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(STRIPE_RTL) > $(EQ_DIR)/ref.log 2>&1
+	ODB_FILE=$(realpath $(BUILD))/tnr_stripe/placed.odb NETLIST=$(EQ_DIR)/in/placed.v REMOVE_PORTS='scan_out*' \
+	  $(PNR_EXE) -exit -no_init $(PROJECT)/flow/scripts/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	cp -r $(realpath $(BUILD))/tnr_stripe/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/placed.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'tnr_stripe'" \
+	  "verilog_design2_top: 'tnr_stripe'" \
+	  "liberty_files: $(call yaml_list,$(STRIPE_SLOW_LIBS))" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1200" \
+	  "report_json: 'report.json'" > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 eqcheck.log; exit $$status
+
+# CI: the stripe through global placement, held to its constraints in every
+# mode, its supplies, a legal placement and the floorplan targets
+STRIPE_MODES = $(patsubst $(PROJECT)/constraints/tnr_stripe_%.sdc,%,$(wildcard $(PROJECT)/constraints/tnr_stripe_*.sdc))
+ci_checks = mkdir -p $(BUILD)/$(1)/ci/$(3) && ODB_FILE=$(BUILD)/$(1)/placed.odb SDC_FILE=$(PROJECT)/constraints/$(1)_$(3).sdc \
+  LIBS_SLOW="$($(2)_SLOW_LIBS)" LIBS_FAST="$($(2)_FAST_LIBS)" SUPPLY_NETS="VDD VSS" REPORT_DIR=$(BUILD)/$(1)/ci/$(3) \
+  $(PNR_EXE) -exit -no_init -threads $(THREADS) $(PROJECT)/flow/scripts/ci_checks.tcl > $(BUILD)/$(1)/ci/$(3)/checks.log 2>&1; \
+  status=$$?; grep -E '^(pass|FAIL)' $(BUILD)/$(1)/ci/$(3)/checks.log | sed 's/^/$(3): /'; \
+  sed -n '/^constraints begin/,/^constraints end/p' $(BUILD)/$(1)/ci/$(3)/checks.log | grep -i 'warning\|error' \
+  && { echo "$(3): constraints that match nothing or fail"; exit 1; }; \
+  test $$status -eq 0
+
+.PHONY: tools-ci-flow
+tools-ci-flow: tools-place-stripe
+	test -n "$(STRIPE_MODES)"
+	$(foreach mode,$(STRIPE_MODES),$(call ci_checks,tnr_stripe,STRIPE,$(mode)) &&) true
+	$(MAKE) -f $(PROJECT)/Makefile -C $(PROJECT) check-floorplan check-floorplan-bad ci-checks-bad
+
+# The CI checks must fail on known bad inputs (tests/cases)
+.PHONY: tools-ci-checks-bad
+tools-ci-checks-bad:
+	mkdir -p $(BUILD)/tnr_stripe/cases/ci
+	ODB_FILE=$(BUILD)/tnr_stripe/placed.odb BAD_ODB=$(BUILD)/tnr_stripe/cases/open_supply.odb \
+	  $(PNR_EXE) -exit -no_init $(PROJECT)/tests/cases/stripe_open_supply.tcl > $(BUILD)/tnr_stripe/cases/open_supply.log 2>&1
+	! ODB_FILE=$(BUILD)/tnr_stripe/cases/open_supply.odb SDC_FILE=$(PROJECT)/tests/cases/stripe_bad_constraints.sdc \
+	  LIBS_SLOW="$(STRIPE_SLOW_LIBS)" LIBS_FAST="$(STRIPE_FAST_LIBS)" SUPPLY_NETS="VDD VSS" REPORT_DIR=$(BUILD)/tnr_stripe/cases/ci \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) $(PROJECT)/flow/scripts/ci_checks.tcl > $(BUILD)/tnr_stripe/cases/ci/checks.log 2>&1
+	grep -E '^FAIL|STA-' $(BUILD)/tnr_stripe/cases/ci/checks.log
+	grep -q '^FAIL  unconstrained ends' $(BUILD)/tnr_stripe/cases/ci/checks.log
+	grep -q '^FAIL  supply pins' $(BUILD)/tnr_stripe/cases/ci/checks.log
+	grep -q '^FAIL  macro grid' $(BUILD)/tnr_stripe/cases/ci/checks.log
+	sed -n '/^constraints begin/,/^constraints end/p' $(BUILD)/tnr_stripe/cases/ci/checks.log | grep -q 'not found'
+
+# Views of the stripe for the top: LEF and a timing model per corner, each in
+# a session of its own, from an SDC without the drivers that name the slow
+# library. Early views of a routed stripe go to early/, the final ones where
+# sign-off of the top looks for them.
+STRIPE_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call macro_libs,$(STRIPE_MACROS),typ_1p20V_25C)
+STRIPE_VIEWS ?= $(BUILD)/tnr_stripe/early
+stage_parasitics = $(if $(filter final,$(2)),$(call orfs_results,$(1))/6_final.spef,$(if $(filter global_routed,$(2)),-global_routing,-placement))
+write_views = mkdir -p $(2) && grep -v set_driving_cell $(BUILD)/tnr_stripe/synth.sdc > $(2)/views.sdc && \
+  $(foreach corner,slow typ fast,LIBS="$(STRIPE_$(shell echo $(corner) | tr a-z A-Z)_LIBS)" CORNER=$(corner) \
+    ODB_FILE=$(BUILD)/tnr_stripe/$(1).odb SDC_FILE=$(2)/views.sdc SETRC=$(SETRC) \
+    PARASITICS=$(call stage_parasitics,tnr_stripe,$(1)) OUT_DIR=$(2) \
+    WRITE_LEF=$(if $(filter slow,$(corner)),1,0) $(PNR_EXE) -exit -no_init $(PROJECT)/flow/scripts/write_abstract.tcl \
+    > $(2)/views_$(corner).log 2>&1 &&) true
+
+.PHONY: tools-stripe-views tools-stripe-final-views
+tools-stripe-views:
+	$(call write_views,global_routed,$(BUILD)/tnr_stripe/early)
+	ls $(BUILD)/tnr_stripe/early
+
+tools-stripe-final-views: tools-final-stripe
+	$(call write_views,final,$(BUILD)/tnr_stripe)
+	ls $(BUILD)/tnr_stripe/tnr_stripe*
+
+# Sign-off: the early checks of the placed stripe, and the whole run once
+# the stripe is final
+.PHONY: tools-signoff-early tools-signoff
+tools-signoff-early:
+	signoff run signoff/tnr_stripe.toml --early $(BUILD)/tnr_stripe/placed.def
+
+tools-signoff:
+	signoff run signoff/tnr_stripe.toml
