@@ -86,25 +86,27 @@ module tnr_output_fifo (
     end
   end
 
-  // word queue behind the head register
+  // Word queue behind the head register. Every result goes into the queue,
+  // and the head loads only from it, so out_ready (which comes 4.2 ns into
+  // the cycle) reaches nothing but the head's load enable and the pointers.
   logic [65:0] store [16];
   logic [3:0]  rd_ptr;
   logic [3:0]  wr_ptr;
   logic [4:0]  store_count;
   logic        pop;
   logic        load_head;
-  logic        bypass;
-  logic        store_write;
+  logic        take;
   logic [65:0] word_in;
+  logic [65:0] next_word;
 
   assign pop = out_valid && out_ready;
   assign load_head = !out_valid || pop;
-  assign bypass = load_head && (store_count == 5'd0) && r1_valid;
-  assign store_write = r1_valid && !bypass;
+  assign take = load_head && (store_count != 5'd0);
   assign word_in = {word_prev_bad, word_sof, r1_pixels};
+  assign next_word = store[rd_ptr];
 
   always_ff @(posedge clk) begin
-    if (store_write) begin
+    if (r1_valid) begin
       store[wr_ptr] <= word_in;
     end
   end
@@ -119,22 +121,17 @@ module tnr_output_fifo (
       out_sof <= 1'b0;
       out_prev_bad <= 1'b0;
     end else begin
-      if (store_write) begin
+      if (r1_valid) begin
         wr_ptr <= wr_ptr + 4'd1;
       end
-      if (load_head) begin
-        if (store_count != 5'd0) begin
-          out_valid <= 1'b1;
-          {out_prev_bad, out_sof, out_data} <= store[rd_ptr];
-          rd_ptr <= rd_ptr + 4'd1;
-        end else if (r1_valid) begin
-          out_valid <= 1'b1;
-          {out_prev_bad, out_sof, out_data} <= word_in;
-        end else begin
-          out_valid <= 1'b0;
-        end
+      if (take) begin
+        {out_prev_bad, out_sof, out_data} <= next_word;
+        rd_ptr <= rd_ptr + 4'd1;
       end
-      store_count <= store_count + {4'd0, store_write} - {4'd0, load_head && (store_count != 5'd0)};
+      if (load_head) begin
+        out_valid <= (store_count != 5'd0);
+      end
+      store_count <= store_count + {4'd0, r1_valid} - {4'd0, take};
     end
   end
 
@@ -143,7 +140,7 @@ module tnr_output_fifo (
   // the sequencer's credit keeps the queue from filling
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(store_write && (store_count == 5'd16)))
+      assert (!(r1_valid && (store_count == 5'd16)))
         else $error("tnr_output_fifo: write into a full queue");
     end
   end
