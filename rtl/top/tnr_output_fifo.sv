@@ -1,6 +1,6 @@
 // Output gather and FIFO. The four stripes' results are registered together,
-// packed into one word and queued in 16 entries behind a registered head, so
-// out_valid and out_data come straight from flops. The sequencer pushes a tag
+// packed into one word and queued in 16 entries ahead of a two-word output
+// stage. The sequencer pushes a tag
 // for each row it starts, and the row's first result (column 2) takes it to
 // mark the first word of a frame.
 module tnr_output_fifo (
@@ -86,24 +86,28 @@ module tnr_output_fifo (
     end
   end
 
-  // Word queue behind the head register. Every result goes into the queue,
-  // and the head loads only from it, so out_ready (which comes 4.2 ns into
-  // the cycle) reaches nothing but the head's load enable and the pointers.
+  // Word queue and a two-word output stage. The stage's words are filled
+  // from the queue in turn and offered in turn, and a fill depends only on
+  // registered state. So out_ready, which comes 4.2 ns into the cycle,
+  // reaches just the two valid bits and the offer pointer, and the port is
+  // a two-way mux behind registers.
   logic [65:0] store [16];
   logic [3:0]  rd_ptr;
   logic [3:0]  wr_ptr;
   logic [4:0]  store_count;
-  logic        pop;
-  logic        load_head;
-  logic        take;
   logic [65:0] word_in;
-  logic [65:0] next_word;
+  logic [65:0] stage_word [2];
+  logic [1:0]  stage_valid;
+  logic        offer_sel;
+  logic        fill_sel;
+  logic        fill;
+  logic        pop;
 
-  assign pop = out_valid && out_ready;
-  assign load_head = !out_valid || pop;
-  assign take = load_head && (store_count != 5'd0);
   assign word_in = {word_prev_bad, word_sof, r1_pixels};
-  assign next_word = store[rd_ptr];
+  assign fill = !stage_valid[fill_sel] && (store_count != 5'd0);
+  assign out_valid = stage_valid[offer_sel];
+  assign {out_prev_bad, out_sof, out_data} = stage_word[offer_sel];
+  assign pop = out_valid && out_ready;
 
   always_ff @(posedge clk) begin
     if (r1_valid) begin
@@ -116,26 +120,30 @@ module tnr_output_fifo (
       rd_ptr <= 4'd0;
       wr_ptr <= 4'd0;
       store_count <= 5'd0;
-      out_valid <= 1'b0;
-      out_data <= 64'd0;
-      out_sof <= 1'b0;
-      out_prev_bad <= 1'b0;
+      stage_word[0] <= 66'd0;
+      stage_word[1] <= 66'd0;
+      stage_valid <= 2'b00;
+      offer_sel <= 1'b0;
+      fill_sel <= 1'b0;
     end else begin
       if (r1_valid) begin
         wr_ptr <= wr_ptr + 4'd1;
       end
-      if (take) begin
-        {out_prev_bad, out_sof, out_data} <= next_word;
+      if (fill) begin
+        stage_word[fill_sel] <= store[rd_ptr];
+        stage_valid[fill_sel] <= 1'b1;
+        fill_sel <= !fill_sel;
         rd_ptr <= rd_ptr + 4'd1;
       end
-      if (load_head) begin
-        out_valid <= (store_count != 5'd0);
+      if (pop) begin
+        stage_valid[offer_sel] <= 1'b0;
+        offer_sel <= !offer_sel;
       end
-      store_count <= store_count + {4'd0, r1_valid} - {4'd0, take};
+      store_count <= store_count + {4'd0, r1_valid} - {4'd0, fill};
     end
   end
 
-  assign fifo_count = store_count + {4'd0, out_valid};
+  assign fifo_count = store_count + {4'd0, stage_valid[0]} + {4'd0, stage_valid[1]};
 
   // the sequencer's credit keeps the queue from filling
   always_ff @(posedge clk) begin
