@@ -1,0 +1,96 @@
+Runs
+====
+
+Every layout run that decided something, failed ones included. Slacks are
+func mode at the slow corner (1.08 V, 125 C) with 5% derates and the
+specification's uncertainty, from the flow's own timing of the saved stage
+(ideal clocks before the tree, estimated parasitics before extraction).
+Hold is the fast corner's. Area is the placed standard-cell area without
+macros. The records beside this file give the paths and the fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - S1
+     - stripe
+     - ``14a2679``
+     - placed
+     - -0.093
+     - -0.093
+     - (before tree)
+     - -
+     - -
+     - 369,343 (56.7%)
+   * - S1
+     - stripe
+     - ``14a2679``
+     - clock tree
+     - +0.602
+     - 0
+     - +0.100
+     - -
+     - -
+     -
+   * - S1
+     - stripe
+     - ``14a2679``
+     - global route
+     - +0.682
+     - 0
+     - +0.098
+     - 96 tracks
+     - -
+     -
+   * - S1
+     - stripe
+     - ``14a2679``
+     - routed, extracted
+     - +0.403
+     - 0
+     - +0.054
+     - -
+     - 0
+     -
+   * - T1
+     - top
+     - ``1659884``
+     - placed
+     - -1.08
+     - -82.5
+     - (before tree)
+     - -
+     - -
+     -
+   * - T2
+     - top
+     - ``c0a8cc9``
+     - placed
+     - -0.837
+     - -27.7
+     - (before tree)
+     - -
+     - -
+     -
+   * - T3
+     - top
+     - ``c99f9ba``
+     - placed
+     - -0.676
+     - -0.895
+     - (before tree)
+     - -
+     - -
+     - 592,949 (synthesis)
+
+Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3).
+The stripe's layout picture is ``tnr_stripe_final.png`` (run S1).
