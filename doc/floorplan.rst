@@ -121,8 +121,14 @@ macros. The core area follows from the macros and the cell area:
 
 The cell area here is an estimate, 18,000 cells at an average of 17.6 um2
 (a scan flop is about 69 um2 and a two-input NAND 7.3 um2). At RTL freeze
-the measured cell area from synthesis replaces it. The width stays set by
-the macro column and the passage, so only the height changes.
+the measured cell area replaces it. The width stays set by the macro column
+and the passage, so only the height changes.
+
+The first layout (run S1 in the runs folder) measured 359,000 um2 of placed
+cells, scan flops and repair included, which gives a core of
+(359,000 + 421,512) / 0.56 = 1,393,800 um2, 1,094.4 x 1,273.9 um, so the
+die is 1,100.16 x 1,280.52 um. That is 80 um taller than the first
+estimate. The figure is fixed at RTL freeze, which has not been declared.
 
 At this size the cells fill 317,700 of the 898,500 um2 left free by the
 macros, about 35%. That spare room is needed because the MAC lanes, the

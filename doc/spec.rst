@@ -19,15 +19,24 @@ Levels and data flow
    * - level
      - module
      - instances
-     - estimate (cells)
+     - first estimate (cells)
+     - measured at synthesis (cells)
    * - top
      - ``tnr_top``
      - 1
      - 13,000 of its own logic
+     - 18,637 of its own logic
    * - partition
      - ``tnr_stripe``
      - ``u_stripe0`` to ``u_stripe3``
      - 18,000 each
+     - 17,685 each
+
+The measured counts (synthesis with every register kept, before scan) are
+the corrected estimates. The top's own logic came out 43% above its first
+estimate, mostly in registers (4,575): the 16-entry residual queue of four
+16-bit residuals, the 16-word output FIFO, the frame table and the
+pipelines to the four stripes. Nothing was padded or cut to reach a size.
 
 Stripe ``s`` produces image columns ``80s`` to ``80s+79``. It holds 84
 columns, its own 80 and a halo of two on each side, so its local column
