@@ -93,19 +93,9 @@ module tnr_top (
   logic [17:0] bist_fail_map;
   logic        run_end;
 
-  // TAP reset, released on TCK
-  logic trst_sync_n;
-
-  tnr_reset_sync u_trst (
-    .clk(tap_clk),
-    .rst_n_in(trst_n),
-    .test_mode(test_mode),
-    .rst_n_out(trst_sync_n)
-  );
-
   tnr_tap u_tap (
     .tap_clk(tap_clk),
-    .trst_n(trst_sync_n),
+    .trst_n(trst_n),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
