@@ -187,10 +187,10 @@ synchronizer (``tnr_reset_sync``) at the top. Its output is retimed by two
 more stages in each group, including group 0, so the top and all four
 stripes leave reset on the same CLK edge. The path from the synchronizer to
 each group's first retiming stage is an ordinary one-cycle path. ``trst_n``
-is asserted asynchronously and released through a two-stage synchronizer on
-the TAP clock.
+acts on the TAP directly, as IEEE 1149.1 has it, and ``tms`` is held high
+while it is released.
 
-In ``test_mode`` both synchronizers and the retiming stages are bypassed, so
+In ``test_mode`` the synchronizer and the retiming stages are bypassed, so
 the reset ports drive the flops' resets directly during scan.
 
 Crossings

@@ -472,13 +472,13 @@ Resets and start-up
      - 2 TCK cycles (or five TCK cycles with ``tms`` high)
      - Puts the TAP in Test-Logic-Reset and clears its registers. A running BIST run and the frame in progress go on.
 
-Both are asserted asynchronously and released synchronously to their clock.
-``rst_n`` is synchronized once at the top (two stages) and then retimed by
+Both are asserted asynchronously. ``rst_n`` is synchronized once at the top (two stages) and then retimed by
 two more stages in every group, so the top and all four stripes leave reset
-on the same CLK edge. ``trst_n`` is released through two stages on the TAP
-clock, so the TAP leaves Test-Logic-Reset at the earliest on the third TCK
-rising edge after ``trst_n`` rises. In ``test_mode`` the synchronizers are
-bypassed, so that scan controls the resets directly.
+on the same CLK edge. ``trst_n`` acts on the TAP directly, as IEEE 1149.1
+has it, so the TAP follows TMS from the first TCK rising edge after
+``trst_n`` rises. ``tms`` must be high while ``trst_n`` is released. In
+``test_mode`` the synchronizer is bypassed, so that scan controls the reset
+directly.
 
 While ``rst_n`` is low and until the clear pass ends, ``out_valid`` is low,
 every input word is ignored and ``out_ready`` has no effect. The clear pass

@@ -107,10 +107,10 @@ modes = ["func", "bist"]
 reason = "The CLK reset from outside is released through a two-stage synchronizer, and each group retimes it by two more stages."
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["trst_n"]
 modes = ["func", "bist"]
-reason = "The TAP reset from outside is asserted at any time and released synchronously to TCK."
+reason = "IEEE 1149.1 has TRST asynchronous and the TAP usable from the first TCK edge after it, so trst_n reaches the TAP flops directly. The test controller holds TMS high while it releases trst_n, so the state machine stays in Test-Logic-Reset whichever edge the release meets, and the TAP's registers change only in its Update states."
 
 [[crossing]]
 scheme = "synchroniser"
