@@ -1,0 +1,998 @@
+// Self-checking testbench of tnr_top, driven by the case files in tests/cases
+`timescale 1ns/1ps
+
+module tnr_tb;
+
+  localparam int STIM_SIZE = 1 << 15;
+  localparam int PIXEL_SIZE = 1 << 16;
+  localparam int EXPECT_SIZE = 1 << 15;
+  localparam int ROW_WORDS = 80;
+  localparam realtime TCK_HALF = 20.0;
+  localparam realtime SCLK_HALF = 10.0;
+
+  localparam logic [3:0] OP_WORD = 4'd0;
+  localparam logic [3:0] OP_IDLE = 4'd1;
+  localparam logic [3:0] OP_LINE = 4'd2;
+  localparam logic [3:0] OP_MARK = 4'd3;
+  localparam logic [3:0] OP_HOLD = 4'd4;
+  localparam logic [3:0] OP_INFO = 4'd14;
+  localparam logic [3:0] OP_END = 4'd15;
+
+  localparam logic [3:0] KIND_WORD = 4'd0;
+  localparam logic [3:0] KIND_FRAME = 4'd1;
+  localparam logic [3:0] KIND_CUT = 4'd2;
+  localparam logic [3:0] KIND_END = 4'd15;
+
+  localparam int EXACT = 0;
+  localparam int WHOLE_ROWS = 1;
+  localparam int ANY_WORDS = 2;
+  localparam int FLAGS_ONLY = 3;
+
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_CTRL = 4'b0010;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b0011;
+  localparam logic [3:0] IR_STATUS = 4'b0100;
+  localparam logic [31:0] IDCODE = 32'h1A31_7001;
+  localparam int BACKGROUND_CYCLES = 5120;
+  localparam int BIST_OVERHEAD_MAX = 900;
+
+  // ports
+  logic        clk;
+  logic        rst_n;
+  logic        sclk;
+  logic        in_valid;
+  logic [15:0] in_data;
+  logic        out_valid;
+  logic        out_ready;
+  logic [63:0] out_data;
+  logic        out_sof;
+  logic        out_prev_bad;
+  logic        test_mode;
+  logic        scan_en;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+  logic        scan_phase;
+  logic        tck;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        trst_n;
+
+  tnr_top dut (
+    .clk(clk), .rst_n(rst_n), .sclk(sclk),
+    .in_valid(in_valid), .in_data(in_data),
+    .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data),
+    .out_sof(out_sof), .out_prev_bad(out_prev_bad),
+    .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out),
+    .scan_phase(scan_phase),
+    .tck(tck), .tms(tms), .tdi(tdi), .tdo(tdo), .trst_n(trst_n)
+  );
+
+  // case files
+  logic [39:0] stim_mem [STIM_SIZE];
+  logic [13:0] pixel_mem [PIXEL_SIZE];
+  logic [71:0] expect_mem [EXPECT_SIZE];
+
+  string   test_name;
+  real     period_ns;
+  longint  cycle;
+  longint  budget;
+  int      errors;
+  int      error_limit;
+  bit      run_sclk;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= error_limit) $display("BENCH ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // clocks
+  realtime clk_high;
+  realtime clk_low;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    clk_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low = period_ns - clk_high;
+    forever begin
+      #(clk_low) clk = 1'b1;
+      #(clk_high) clk = 1'b0;
+    end
+  end
+
+  // TCK is not a multiple of CLK and starts at an odd phase
+  initial begin
+    tck = 1'b0;
+    #3.7;
+    forever #(TCK_HALF) tck = ~tck;
+  end
+
+  initial begin
+    sclk = 1'b0;
+    run_sclk = $test$plusargs("test=tap");
+    if (run_sclk) forever #(SCLK_HALF) sclk = ~sclk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // markers between the input stream and the scenario
+  bit          mark_hit [256];
+  logic [15:0] mark_argument [256];
+  bit          hold_hit [256];
+  bit          hold_release [256];
+  logic [23:0] hold_argument [256];
+  bit          stream_done;
+  int          status_checks_open;
+
+  // input stream
+  task automatic run_stream();
+    int pc;
+    logic [39:0] entry;
+    logic [35:0] argument;
+    pc = 0;
+    forever begin
+      entry = stim_mem[pc];
+      pc++;
+      argument = entry[35:0];
+      case (entry[39:36])
+        OP_WORD: begin
+          in_valid = 1'b1;
+          in_data = argument[15:0];
+          @(negedge clk);
+        end
+        OP_IDLE: begin
+          in_valid = 1'b0;
+          repeat (int'(argument)) @(negedge clk);
+        end
+        OP_LINE: begin
+          int count;
+          int pace;
+          int index;
+          count = int'(argument[27:19]);
+          pace = int'(argument[33:28]) + 1;
+          index = int'(argument[18:0]);
+          for (int n = 0; n < count; n++) begin
+            in_valid = 1'b1;
+            in_data = {n == 0 ? argument[35:34] : 2'b00, pixel_mem[index + n]};
+            @(negedge clk);
+            if (pace > 1) begin
+              in_valid = 1'b0;
+              repeat (pace - 1) @(negedge clk);
+            end
+          end
+        end
+        OP_MARK: begin
+          mark_argument[argument[7:0]] = argument[23:8];
+          mark_hit[argument[7:0]] = 1'b1;
+          if (argument[24]) begin
+            status_checks_open++;
+            fork
+              check_status_at(argument[7:0], argument[15:8], argument[23:16]);
+            join_none
+          end
+        end
+        OP_HOLD: begin
+          in_valid = 1'b0;
+          hold_argument[argument[7:0]] = argument[31:8];
+          hold_hit[argument[7:0]] = 1'b1;
+          wait (hold_release[argument[7:0]]);
+          @(negedge clk);
+        end
+        OP_INFO: budget = longint'(argument);
+        OP_END: begin
+          in_valid = 1'b0;
+          stream_done = 1'b1;
+          return;
+        end
+        default: begin
+          fail($sformatf("bad stimulus entry %0d: %h", pc - 1, entry));
+          stream_done = 1'b1;
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic release_hold(input int ident);
+    hold_release[ident] = 1'b1;
+  endtask
+
+  // output side: out_ready modes
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_SET = 2;
+
+  int ready_mode;
+  bit ready_set;
+
+  // a transfer seen at the falling edge counts at the next rising edge if no reset came between
+  bit          seen_transfer;
+  logic [63:0] seen_data;
+  bit          seen_sof;
+  bit          seen_prev_bad;
+  bit          stall_pending;
+  logic [65:0] stall_word;
+  bit          rst_low_before;
+  longint      reset_release_cycle;
+  bit          in_clear_pass;
+
+  always @(negedge clk) begin
+    case (ready_mode)
+      READY_RANDOM: out_ready = 1'($urandom);
+      READY_SET: out_ready = ready_set;
+      default: out_ready = 1'b1;
+    endcase
+
+    // no output in reset or in the clear pass
+    if (!rst_n && rst_low_before && out_valid)
+      fail("out_valid high while rst_n is low");
+    if (rst_n && in_clear_pass && cycle - reset_release_cycle < 320 && out_valid)
+      fail("out_valid high in the clear pass after reset");
+    rst_low_before = !rst_n;
+
+    // a word on offer stays until it is taken
+    if (stall_pending && rst_n) begin
+      if (!out_valid)
+        fail("out_valid fell before the word was taken");
+      else if ({out_prev_bad, out_sof, out_data} != stall_word)
+        fail($sformatf("word changed while waiting: %h, then %h", stall_word, {out_prev_bad, out_sof, out_data}));
+    end
+
+    seen_transfer = rst_n && out_valid && out_ready;
+    seen_data = out_data;
+    seen_sof = out_sof;
+    seen_prev_bad = out_prev_bad;
+    stall_pending = rst_n && out_valid && !out_ready;
+    stall_word = {out_prev_bad, out_sof, out_data};
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) stall_pending = 1'b0;
+    if (seen_transfer && rst_n) take_word(seen_data, seen_sof, seen_prev_bad);
+    seen_transfer = 1'b0;
+  end
+
+  // checker
+  int     expect_pc;
+  int     frame_left;
+  int     frame_pos;
+  int     frame_policy;
+  int     frame_label;
+  bit     frame_steady;
+  int     frame_first;
+  longint words_taken;
+  longint segment_words;
+  bit     checker_done;
+  int     frames_checked;
+  longint steady_pixels;
+  realtime steady_start;
+  realtime steady_end;
+  realtime last_frame_end;
+  bit     steady_open;
+
+  function automatic void end_frame(input bit complete);
+    if (complete) begin
+      if (frame_steady) begin
+        if (!steady_open) begin
+          steady_start = last_frame_end;
+          steady_open = 1'b1;
+        end
+        steady_pixels += 4 * frame_pos;
+        steady_end = $realtime;
+      end
+      frames_checked++;
+      last_frame_end = $realtime;
+    end else begin
+      $display("frame %0d.%0d stopped after %0d of %0d words (%0d whole rows)", frame_label >> 8,
+               frame_label & 255, frame_pos, frame_pos + frame_left, frame_pos / ROW_WORDS);
+      expect_pc += frame_left;
+    end
+    frame_left = 0;
+  endfunction
+
+  function automatic bit open_frame();
+    logic [71:0] entry;
+    entry = expect_mem[expect_pc];
+    if (entry[71:68] != KIND_FRAME) return 1'b0;
+    frame_left = int'(entry[15:0]);
+    frame_policy = int'(entry[19:16]);
+    frame_steady = entry[20];
+    frame_label = int'(entry[43:32]);
+    frame_pos = 0;
+    frame_first = expect_pc + 1;
+    expect_pc++;
+    return 1'b1;
+  endfunction
+
+  function automatic void update_done();
+    checker_done = frame_left == 0 && expect_mem[expect_pc][71:68] == KIND_END;
+  endfunction
+
+  function automatic void take_word(input logic [63:0] data, input bit sof, input bit prev_bad);
+    logic [71:0] entry;
+    words_taken++;
+    segment_words++;
+    for (int guard = 0; guard < 64; guard++) begin
+      if (frame_left == 0) begin
+        if (!open_frame()) begin
+          fail($sformatf("unexpected output word %h (sof %0d, prev_bad %0d): no frame expected here",
+                         data, sof, prev_bad));
+          return;
+        end
+      end
+      entry = expect_mem[expect_pc];
+      // a frame that may stop early is left when the next frame's first word comes
+      if (frame_policy != EXACT && sof && entry[64] == 1'b0 &&
+          (frame_policy == ANY_WORDS || frame_pos % ROW_WORDS == 0)) begin
+        end_frame(1'b0);
+        continue;
+      end
+      if (frame_policy != EXACT && frame_pos == 0 &&
+          {entry[65:64], entry[63:0]} != {prev_bad, sof, data}) begin
+        end_frame(1'b0);
+        continue;
+      end
+      if ((frame_policy != FLAGS_ONLY && entry[63:0] != data) || entry[64] != sof || entry[65] != prev_bad) begin
+        fail($sformatf("frame %0d.%0d row %0d word %0d: got %h sof %0d prev_bad %0d, expected %h sof %0d prev_bad %0d",
+                       frame_label >> 8, frame_label & 255, frame_pos / ROW_WORDS, frame_pos % ROW_WORDS,
+                       data, sof, prev_bad, entry[63:0], entry[64], entry[65]));
+      end
+      expect_pc++;
+      frame_pos++;
+      frame_left--;
+      if (frame_left == 0) end_frame(1'b1);
+      update_done();
+      return;
+    end
+    fail("checker lost its place");
+  endfunction
+
+  // after rst_n the rest of the segment is never sent
+  function automatic void cut_segment();
+    if (frame_left != 0) begin
+      if (frame_policy != ANY_WORDS) fail("reset came in a frame that had to be sent whole");
+      end_frame(1'b0);
+    end
+    while (expect_mem[expect_pc][71:68] != KIND_CUT) begin
+      if (expect_mem[expect_pc][71:68] == KIND_END) begin
+        fail("no segment boundary in the expected outputs at this reset");
+        return;
+      end
+      expect_pc++;
+    end
+    expect_pc++;
+    segment_words = 0;
+    update_done();
+  endfunction
+
+  // resets
+  // rst_n falls now, or at the next falling CLK edge unless `aligned`, and rises on a falling edge
+  task automatic pulse_rst_n(input int cycles, input bit aligned = 1'b0);
+    if (!aligned) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    in_clear_pass = 1'b1;
+  endtask
+
+  // TAP
+  typedef enum logic [3:0] {
+    TLR, RTI, SEL_DR, CAP_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPD_DR,
+    SEL_IR, CAP_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPD_IR
+  } tap_state_t;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input bit tms_value);
+    case (state)
+      TLR: return tms_value ? TLR : RTI;
+      RTI: return tms_value ? SEL_DR : RTI;
+      SEL_DR: return tms_value ? SEL_IR : CAP_DR;
+      CAP_DR: return tms_value ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return tms_value ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return tms_value ? UPD_DR : PAUSE_DR;
+      PAUSE_DR: return tms_value ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return tms_value ? UPD_DR : SHIFT_DR;
+      UPD_DR: return tms_value ? SEL_DR : RTI;
+      SEL_IR: return tms_value ? TLR : CAP_IR;
+      CAP_IR: return tms_value ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return tms_value ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return tms_value ? UPD_IR : PAUSE_IR;
+      PAUSE_IR: return tms_value ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return tms_value ? UPD_IR : SHIFT_IR;
+      default: return tms_value ? SEL_DR : RTI;
+    endcase
+  endfunction
+
+  // our own copy of the TAP state, for the rule that tdo is 0 outside the shift states
+  tap_state_t tap_state;
+  bit         tap_checked;
+  bit         tdo_checked;
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_state <= TLR;
+    end else begin
+      if (tdo_checked && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0)
+        fail($sformatf("tdo is %b in TAP state %s", tdo, tap_state.name()));
+      tap_state <= tap_next(tap_state, tms);
+    end
+  end
+
+  bit     tap_busy;
+  longint capture_cycle;
+  longint update_cycle;
+  event   exit1_event;
+  event   update_event;
+
+  task automatic tap_acquire();
+    wait (tap_checked);
+    while (tap_busy) @(negedge tck);
+    tap_busy = 1'b1;
+    @(negedge tck);
+  endtask
+
+  task automatic tap_release();
+    tap_busy = 1'b0;
+  endtask
+
+  // TMS and TDI change on the falling edge, TDO is read on the rising edge
+  task automatic tck_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+    @(negedge tck);
+  endtask
+
+  // scans start from Run-Test/Idle
+  task automatic tap_to_idle();
+    bit unused;
+    if (tap_state == TLR) tck_step(1'b0, 1'b0, unused);
+  endtask
+
+  // TMS high for a few cycles after trst_n, so that a synchronized release loses nothing
+  task automatic tap_after_trst();
+    bit unused;
+    repeat (3) tck_step(1'b1, 1'b0, unused);
+  endtask
+
+  // trst_n for exactly two TCK cycles, from a falling edge
+  task automatic pulse_trst_n();
+    trst_n = 1'b0;
+    repeat (2) @(negedge tck);
+    trst_n = 1'b1;
+  endtask
+
+  task automatic tap_reset_tms();
+    bit unused;
+    repeat (5) tck_step(1'b1, 1'b0, unused);
+    tck_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code);
+    bit b;
+    logic [3:0] captured;
+    tap_to_idle();
+    tck_step(1'b1, 1'b0, b);
+    tck_step(1'b1, 1'b0, b);
+    tck_step(1'b0, 1'b0, b);
+    tck_step(1'b0, 1'b0, b);
+    for (int i = 0; i < 4; i++) begin
+      tck_step(i == 3, code[i], b);
+      captured[i] = b;
+    end
+    tck_step(1'b1, 1'b0, b);
+    tck_step(1'b0, 1'b0, b);
+    if (captured != 4'b0001) fail($sformatf("IR captured %b, expected 0001", captured));
+  endtask
+
+  // from Run-Test/Idle, or from Test-Logic-Reset when `from_reset` is set
+  task automatic tap_dr(input int width, input logic [31:0] write_value, output logic [31:0] read_value,
+                        input bit from_reset = 1'b0);
+    bit b;
+    read_value = '0;
+    if (from_reset) tck_step(1'b0, 1'b0, b);
+    else tap_to_idle();
+    tck_step(1'b1, 1'b0, b);
+    tck_step(1'b0, 1'b0, b);
+    tck_step(1'b0, 1'b0, b);
+    capture_cycle = cycle;
+    for (int i = 0; i < width; i++) begin
+      tck_step(i == width - 1, write_value[i], b);
+      read_value[i] = b;
+    end
+    -> exit1_event;
+    tck_step(1'b1, 1'b0, b);
+    update_cycle = cycle;
+    -> update_event;
+    tck_step(1'b0, 1'b0, b);
+  endtask
+
+  task automatic read_register(input logic [3:0] code, input int width, output logic [31:0] value);
+    tap_ir(code);
+    tap_dr(width, 32'd0, value);
+  endtask
+
+  task automatic check_status(input logic [7:0] expected, input logic [7:0] mask, input string where);
+    logic [31:0] value;
+    tap_acquire();
+    read_register(IR_STATUS, 8, value);
+    tap_release();
+    if ((value[7:0] & mask) != (expected & mask))
+      fail($sformatf("%s: STATUS %b, expected %b (mask %b)", where, value[7:0], expected, mask));
+    else
+      $display("STATUS %b at %s", value[7:0], where);
+  endtask
+
+  task automatic check_status_at(input logic [7:0] ident, input logic [7:0] expected, input logic [7:0] mask);
+    check_status(expected, mask, $sformatf("marker %0d", ident));
+    status_checks_open--;
+  endtask
+
+  task automatic check_idcode(input string where, input bit from_reset);
+    logic [31:0] value;
+    tap_dr(32, 32'd0, value, from_reset);
+    if (value != IDCODE) fail($sformatf("%s: IDCODE %h, expected %h", where, value, IDCODE));
+  endtask
+
+  // BIST through the TAP
+  task automatic bist_write(input int last, input bit start);
+    logic [31:0] unused;
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(7, {25'd0, 6'(last), start}, unused);
+  endtask
+
+  task automatic bist_status(output logic [19:0] value);
+    logic [31:0] raw;
+    tap_dr(20, 32'd0, raw);
+    value = raw[19:0];
+  endtask
+
+  // waits for done after a start whose Update-DR was at `start_cycle`, and checks the run
+  task automatic bist_finish(input int last, input longint start_cycle, input bit trst_in_run);
+    logic [19:0] value;
+    longint expected;
+    longint length;
+    expected = longint'(BACKGROUND_CYCLES) * longint'(last) + longint'(BACKGROUND_CYCLES);
+
+    while (cycle < start_cycle + 2000) @(negedge clk);
+    tap_acquire();
+    tap_ir(IR_BIST_STATUS);
+    bist_status(value);
+    tap_release();
+    if (value[1:0] != 2'b10 || value[19:2] != 0)
+      fail($sformatf("BIST_STATUS %h 2000 cycles into the run, expected busy", value));
+
+    if (trst_in_run) begin
+      while (cycle < start_cycle + expected / 2) @(negedge clk);
+      tap_acquire();
+      pulse_trst_n();
+      tap_after_trst();
+      check_idcode("IDCODE after trst_n in a BIST run", 1'b0);
+      tap_ir(IR_BIST_CTRL);
+      begin
+        logic [31:0] control;
+        tap_dr(7, 32'h7E, control);
+        if (control[6:0] != 7'h7E) fail($sformatf("BIST_CTRL %h after trst_n, expected 7e", control[6:0]));
+      end
+      tap_release();
+    end
+
+    while (cycle < start_cycle + expected - 200) @(negedge clk);
+    tap_acquire();
+    tap_ir(IR_BIST_STATUS);
+    value = '0;
+    while (!value[0] && cycle < start_cycle + expected + 20000) bist_status(value);
+    tap_release();
+    length = capture_cycle - start_cycle;
+    if (!value[0]) begin
+      fail($sformatf("BIST of %0d backgrounds not done after %0d cycles", last + 1, length));
+      return;
+    end
+    $display("BIST of %0d backgrounds done after %0d cycles (%0d for the march, overhead %0d)",
+             last + 1, length, expected, length - expected);
+    if (value[1]) fail("BIST_STATUS busy together with done");
+    if (value[19:2] != 0) fail($sformatf("BIST fail map %h", value[19:2]));
+    if (length < expected || length > expected + longint'(BIST_OVERHEAD_MAX))
+      fail($sformatf("BIST run took %0d cycles, expected %0d plus at most %0d", length, expected,
+                     BIST_OVERHEAD_MAX));
+  endtask
+
+  task automatic bist_run(input int last, input bit trst_in_run);
+    longint start_cycle;
+    tap_acquire();
+    bist_write(last, 1'b0);
+    bist_write(last, 1'b1);
+    start_cycle = update_cycle;
+    tap_release();
+    bist_finish(last, start_cycle, trst_in_run);
+  endtask
+
+  // scenarios, one per run
+
+  // R1 at minimum spacing, R2 (frames with very different first and last rows), R4 and R9
+  // (raw buffer assertion in the RTL), S6 with 960-word bursts, and the activity for power
+  task automatic scenario_workload();
+    real rate;
+    wait (stream_done && checker_done);
+    if (steady_pixels == 0 || steady_end <= steady_start) begin
+      fail("no steady frames to measure");
+      return;
+    end
+    rate = real'(steady_pixels) * 1.0e3 / (steady_end - steady_start);
+    $display("FIGURE mpix_per_s %0.3f", rate);
+    $display("FIGURE steady_start_ns %0.1f", steady_start);
+    $display("FIGURE steady_end_ns %0.1f", steady_end);
+    if (rate < 4.608) fail($sformatf("%0.3f Mpix/s is below 4.608", rate));
+  endtask
+
+  // R1 with evenly paced lines
+  task automatic scenario_paced();
+  endtask
+
+  // R3 and S2, a full weight set right after the last pixel
+  task automatic scenario_blank_packet();
+  endtask
+
+  // S1 under stalls: random out_ready with long low stretches, the first one over the frame's first word
+  task automatic scenario_backpressure();
+    int low_total;
+    longint start;
+    wait (mark_hit[1]);
+    start = cycle;
+    ready_mode = READY_RANDOM;
+    while (cycle < start + 13000) @(negedge clk);
+    ready_mode = READY_SET;
+    low_total = 0;
+    while (!mark_hit[2] && low_total < 12000) begin
+      int low;
+      low = 2000 + int'($urandom_range(2000));
+      if (low_total + low > 12000) low = 12000 - low_total;
+      low_total += low;
+      ready_set = 1'b0;
+      repeat (low) @(negedge clk);
+      ready_mode = READY_RANDOM;
+      repeat (3000 + int'($urandom_range(3000))) @(negedge clk);
+      ready_mode = READY_SET;
+    end
+    $display("out_ready low for %0d cycles in long stretches", low_total);
+    ready_mode = READY_RANDOM;
+    wait (stream_done && checker_done);
+    ready_mode = READY_HIGH;
+  endtask
+
+  // R2, R8 and S1: rst_n alone in mid-frame with a TAP access under way, S5 for the words after it
+  task automatic scenario_reset_clk();
+    longint words_before;
+    fork
+      begin
+        wait (mark_hit[2]);
+        tap_acquire();
+        begin
+          logic [31:0] value;
+          tap_ir(IR_BIST_CTRL);
+          tap_dr(7, 32'h0A, value);
+          tap_dr(7, 32'h0A, value);
+          if (value[6:0] != 7'h0A) fail($sformatf("BIST_CTRL %h across rst_n, expected 0a", value[6:0]));
+          tap_ir(IR_IDCODE);
+          check_idcode("IDCODE across rst_n", 1'b0);
+        end
+        tap_release();
+      end
+    join_none
+    wait (mark_hit[1]);
+    words_before = segment_words;
+    if (tap_busy == 1'b0) fail("the TAP access had not started when rst_n fell");
+    cut_segment();
+    pulse_rst_n(8, 1'b1);
+    if (words_before == 0) fail("no output before rst_n, so the reset was not in mid-traffic");
+    $display("%0d words sent before rst_n", words_before);
+  endtask
+
+  // R8: trst_n alone during a BIST run and during a frame
+  task automatic scenario_reset_tap();
+    wait (hold_hit[1]);
+    bist_run(int'(hold_argument[1][7:0]), 1'b1);
+    release_hold(1);
+    wait (mark_hit[2]);
+    tap_acquire();
+    tdo_checked = 1'b0;
+    pulse_trst_n();
+    check_idcode("IDCODE in the first TCK cycle after trst_n", 1'b1);
+    // five TMS-high clocks bring the TAP and our copy of its state together again
+    tap_reset_tms();
+    tdo_checked = 1'b1;
+    check_idcode("IDCODE after trst_n and five TMS-high clocks", 1'b0);
+    tap_release();
+  endtask
+
+  // rst_n pulse a set number of CLK cycles after Exit1-DR
+  bit sweep_armed;
+  int sweep_offset;
+
+  initial begin
+    sweep_armed = 1'b0;
+    sweep_offset = 0;
+    forever begin
+      @(exit1_event);
+      if (sweep_armed) begin
+        repeat (sweep_offset + 1) @(negedge clk);
+        pulse_rst_n(8, 1'b1);
+        sweep_armed = 1'b0;
+      end
+    end
+  end
+
+  // R8: both resets at minimum length, then rst_n across the BIST start transfer and a
+  // full-length run
+  task automatic scenario_reset_both();
+    logic [31:0] value;
+    logic [19:0] state;
+    int last;
+    wait (hold_hit[1]);
+    last = int'(hold_argument[1][7:0]);
+
+    tap_acquire();
+    bist_write(5, 1'b0);
+    @(negedge clk);
+    begin
+      realtime asserted;
+      asserted = $realtime;
+      trst_n = 1'b0;
+      pulse_rst_n(8, 1'b1);
+      #(asserted + 4.0 * TCK_HALF - $realtime);
+      trst_n = 1'b1;
+    end
+    tap_after_trst();
+    check_idcode("IDCODE after both resets", 1'b0);
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(7, 32'h7E, value);
+    if (value[6:0] != 7'h7E) fail($sformatf("BIST_CTRL %h after both resets, expected 7e", value[6:0]));
+    tap_release();
+    check_status(8'h00, 8'hFF, "after both resets");
+
+    // rst_n at each CLK offset from one TCK cycle before Update-DR to seven cycles after it
+    for (int offset = 0; offset < 13; offset++) begin
+      tap_acquire();
+      bist_write(0, 1'b0);
+      tap_ir(IR_BIST_CTRL);
+      sweep_offset = offset;
+      sweep_armed = 1'b1;
+      tap_dr(7, 32'h01, value);
+      wait (!sweep_armed);
+      while (cycle < reset_release_cycle + 1000) @(negedge clk);
+      tap_ir(IR_BIST_STATUS);
+      bist_status(state);
+      if (state != 0)
+        fail($sformatf("rst_n %0d CLK cycles after Exit1-DR: BIST_STATUS %h, expected no run", offset, state));
+      tap_release();
+    end
+    // start is still high, and a one-background run would be over by now
+    while (cycle < reset_release_cycle + 7000) @(negedge clk);
+    tap_acquire();
+    tap_ir(IR_BIST_STATUS);
+    bist_status(state);
+    if (state != 0) fail($sformatf("BIST_STATUS %h long after the sweep, expected no run", state));
+    tap_release();
+
+    bist_run(last, 1'b0);
+    release_hold(1);
+  endtask
+
+  // R5: BIST started in mid-burst of a frame
+  task automatic scenario_bist();
+    longint start_cycle;
+    int last;
+    wait (mark_hit[9]);
+    last = int'(mark_argument[9][7:0]);
+    tap_acquire();
+    bist_write(last, 1'b0);
+    tap_release();
+
+    wait (mark_hit[1]);
+    tap_acquire();
+    bist_write(last, 1'b1);
+    start_cycle = update_cycle;
+    if (!in_valid) fail("the BIST start did not come in mid-burst");
+    tap_release();
+    bist_finish(last, start_cycle, 1'b0);
+    wait (hold_hit[2]);
+    release_hold(2);
+  endtask
+
+  // R5 and R8: BIST, then frames with no reset
+  task automatic scenario_bist_frames();
+    wait (hold_hit[1]);
+    bist_run(int'(hold_argument[1][7:0]), 1'b0);
+    check_status(8'h00, 8'h7F, "after the BIST run");
+    release_hold(1);
+  endtask
+
+  // S1 and S2: overflow, cut frame, short line and early frame
+  task automatic scenario_overflow();
+  endtask
+
+  // S5: broken packets, new registers, words between lines
+  task automatic scenario_config();
+  endtask
+
+  // R7: IR capture, IDCODE, BYPASS and BIST_CTRL
+  task automatic scenario_tap();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    wait (hold_hit[1]);
+    tap_acquire();
+    check_idcode("IDCODE after trst_n", 1'b1);
+
+    tap_ir(IR_BYPASS);
+    pattern = 32'hB5C3_9E61;
+    tap_dr(32, pattern, value);
+    if (value != {pattern[30:0], 1'b0}) fail($sformatf("BYPASS gave %h for %h", value, pattern));
+    tap_ir(4'b1010);
+    tap_dr(16, 32'h0000_C3A5, value);
+    if (value[15:0] != 16'h874A) fail($sformatf("unlisted code 1010: %h, expected BYPASS 874a", value[15:0]));
+
+    tap_reset_tms();
+    check_idcode("IDCODE after five TMS-high clocks", 1'b0);
+
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(7, 32'h7E, value);
+    if (value[6:0] != 7'h7E) fail($sformatf("BIST_CTRL %h after trst_n, expected 7e", value[6:0]));
+    tap_dr(7, 32'h2A, value);
+    tap_dr(7, 32'h2A, value);
+    if (value[6:0] != 7'h2A) fail($sformatf("BIST_CTRL read back %h, expected 2a", value[6:0]));
+    tap_dr(7, 32'h54, value);
+    if (value[6:0] != 7'h2A) fail($sformatf("BIST_CTRL read back %h, expected 2a", value[6:0]));
+
+    tap_ir(IR_IDCODE);
+    check_idcode("IDCODE selected by IR", 1'b0);
+    tap_ir(IR_BIST_STATUS);
+    tap_dr(20, 32'd0, value);
+    if (value[19:0] != 0) fail($sformatf("BIST_STATUS %h before any run", value[19:0]));
+    tap_release();
+    check_status(8'h00, 8'hFF, "after reset");
+
+    tap_acquire();
+    pulse_trst_n();
+    tap_after_trst();
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(7, 32'h7E, value);
+    if (value[6:0] != 7'h7E) fail($sformatf("BIST_CTRL %h after a second trst_n, expected 7e", value[6:0]));
+    tap_release();
+    release_hold(1);
+  endtask
+
+  // top
+  initial begin
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    in_valid = 1'b0;
+    in_data = '0;
+    out_ready = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    cycle = 0;
+    budget = 0;
+    errors = 0;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 30;
+    stream_done = 1'b0;
+    status_checks_open = 0;
+    ready_mode = READY_HIGH;
+    ready_set = 1'b1;
+    seen_transfer = 1'b0;
+    stall_pending = 1'b0;
+    rst_low_before = 1'b0;
+    reset_release_cycle = 0;
+    in_clear_pass = 1'b0;
+    expect_pc = 0;
+    frame_left = 0;
+    frame_pos = 0;
+    frame_policy = EXACT;
+    frame_label = 0;
+    frame_steady = 1'b0;
+    words_taken = 0;
+    segment_words = 0;
+    checker_done = 1'b0;
+    frames_checked = 0;
+    steady_pixels = 0;
+    steady_start = 0.0;
+    steady_end = 0.0;
+    last_frame_end = 0.0;
+    steady_open = 1'b0;
+    tap_busy = 1'b0;
+    tap_checked = 1'b0;
+    tdo_checked = 1'b0;
+    tap_state = TLR;
+    capture_cycle = 0;
+    update_cycle = 0;
+    for (int i = 0; i < 256; i++) begin
+      mark_hit[i] = 1'b0;
+      mark_argument[i] = '0;
+      hold_hit[i] = 1'b0;
+      hold_release[i] = 1'b0;
+      hold_argument[i] = '0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL: no +test=NAME given");
+      $finish;
+    end
+    $readmemh({"tests/cases/", test_name, ".stim"}, stim_mem);
+    $readmemh({"tests/cases/", test_name, ".pix"}, pixel_mem);
+    $readmemh({"tests/cases/", test_name, ".exp"}, expect_mem);
+    if (stim_mem[0][39:36] != OP_INFO) begin
+      $display("BENCH FAIL: no case files for test %s", test_name);
+      $finish;
+    end
+    update_done();
+
+    // power-up reset
+    repeat (10) @(negedge clk);
+    fork
+      begin
+        repeat (3) @(negedge tck);
+        trst_n = 1'b1;
+        repeat (3) @(negedge tck);
+        tap_checked = 1'b1;
+        tdo_checked = 1'b1;
+      end
+    join_none
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    in_clear_pass = 1'b1;
+
+    fork
+      run_stream();
+    join_none
+    run_scenario();
+    wait (stream_done);
+
+    // every expected word, then a quiet stretch for words that should not come
+    wait (checker_done);
+    while (status_checks_open != 0 || tap_busy) @(negedge clk);
+    repeat (3000) @(negedge clk);
+    finish_run();
+  end
+
+  task automatic run_scenario();
+    case (test_name)
+        "workload": scenario_workload();
+        "paced": scenario_paced();
+        "blank_packet": scenario_blank_packet();
+        "backpressure": scenario_backpressure();
+        "reset_clk": scenario_reset_clk();
+        "reset_tap": scenario_reset_tap();
+        "reset_both": scenario_reset_both();
+        "bist": scenario_bist();
+        "bist_frames": scenario_bist_frames();
+        "overflow": scenario_overflow();
+        "config": scenario_config();
+        "tap": scenario_tap();
+        default: fail({"unknown test ", test_name});
+      endcase
+  endtask
+
+  task automatic finish_run();
+    $display("%0d output words in %0d frames checked, %0d CLK cycles", words_taken, frames_checked, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    wait (budget != 0);
+    while (cycle < budget + budget / 4 + 20000) @(posedge clk);
+    fail($sformatf("watchdog after %0d cycles: stream %s, %0d words taken, next expected entry %0d (%0d words left in frame %0d.%0d)",
+                   cycle, stream_done ? "done" : "running", words_taken, expect_pc, frame_left,
+                   frame_label >> 8, frame_label & 255));
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,645 @@
+#!/usr/bin/env python3
+"""Writes the testbench case files in tests/cases from the reference model."""
+
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from tnr_model import TnrModel, make_register_packet, make_weight_packet, pack_weights  # noqa: E402
+
+COMMAND = "python3 tests/gen_cases.py"
+CASES = ROOT / "tests" / "cases"
+WIDTH = 320
+WORDS_PER_ROW = 80
+
+# stimulus operations, one 40-bit entry each
+OP_WORD = 0
+OP_IDLE = 1
+OP_LINE = 2
+OP_MARK = 3
+OP_HOLD = 4
+OP_INFO = 14
+OP_END = 15
+
+FRAME_START = 2
+LINE_START = 1
+
+# expected entries, one 72-bit entry each
+KIND_WORD = 0
+KIND_FRAME = 1
+KIND_CUT = 2
+KIND_END = 15
+
+EXACT = 0
+WHOLE_ROWS = 1
+ANY_WORDS = 2
+FLAGS_ONLY = 3
+
+# STATUS bits
+OVERFLOW = 1 << 0
+FORMAT_ERROR = 1 << 1
+CFG_ERROR = 1 << 2
+QUEUE_OVERFLOW = 1 << 3
+EARLY_FRAME = 1 << 4
+WEIGHTS_VALID = 1 << 5
+STATE_VALID = 1 << 6
+STATUS_MASK = 0xBF          # state valid is not compared
+
+LINE_SPACING = 6800
+BLANKING = 22000
+RESET_WAIT = 600
+SYNC_LINE_PERIOD = 321      # one idle cycle after every line keeps bursts to 320 words
+# A frame with invalid weights leaves no rows, residuals or offset update behind, so its
+# blanking only has to hold the packets. Keeping it short keeps the runs within their time.
+SYNC_BLANKING = 3000
+
+BLACK = 2000
+SHIFT = 5
+RATE = 8
+
+
+# weights and images
+
+def activation_spread(parameters, seed):
+    """Traces a few pixels of a random frame through the model and checks that no lane is stuck."""
+    model = TnrModel()
+    sync = [[1000] * WIDTH for _ in range(240)]
+    feed_frame(model, sync)
+    model.input_words(make_register_packet(BLACK, SHIFT, RATE, 1, 8))
+    model.input_words(make_weight_packet(0, pack_weights(parameters)))
+    generator = random.Random(seed)
+    model.trace_points = {(row, column) for row in range(8) for column in range(3, WIDTH, 23)}
+    for number in range(2):
+        feed_frame(model, make_image(generator, 8, BLACK, SHIFT, number))
+    traces = [t for t in model.traces if t["frame"] == 2]
+    for lane in range(8):
+        values = [t["h"][lane] for t in traces]
+        zero = sum(v == 0 for v in values) / len(values)
+        full = sum(v == 127 for v in values) / len(values)
+        if zero > 0.8 or full > 0.5 or len(set(values)) < 4:
+            return False
+    gates = [t["g"] for t in traces]
+    outs = [t["out"] for t in traces]
+    if len(set(gates)) < 4 or len(set(outs)) < 20:
+        return False
+    if sum(o in (0, 16383) for o in outs) > len(outs) // 10:
+        return False
+    return True
+
+
+def draw_parameters(generator):
+    """Random INT8 weights, with biases and shifts that keep the lanes between zero and saturation."""
+    def int8():
+        return generator.randint(-128, 127)
+    return {
+        "w1": [[int8() for _ in range(9)] for _ in range(8)],
+        "w2": [[[int8() for _ in range(9)] for _ in range(8)] for _ in range(8)],
+        "wg": [int8() for _ in range(8)],
+        "wo": [int8() for _ in range(8)],
+        "bias1": [generator.randint(-2000, 6000) for _ in range(8)],
+        "bias2": [generator.randint(0, 12000) for _ in range(8)],
+        "shift1": [generator.randint(7, 8) for _ in range(8)],
+        "shift2": [generator.randint(8, 9) for _ in range(8)],
+        "gbias": generator.randint(-1000, 1000),
+        "gshift": generator.randint(7, 8),
+        "obias": generator.randint(-4000, 4000),
+        "oshift": generator.randint(8, 9),
+    }
+
+
+def make_parameters(seed):
+    generator = random.Random(seed)
+    while True:
+        parameters = draw_parameters(generator)
+        if activation_spread(parameters, seed):
+            return parameters
+
+
+def make_image(generator, height, black, shift, phase):
+    """Bright top rows, dark bottom rows, a column pattern and noise."""
+    rows = []
+    unit = 1 << shift
+    fixed = [((column * 37) % 23 - 11) * 3 for column in range(WIDTH)]
+    for row in range(height):
+        level = 100 - (150 * row) // max(height - 1, 1)
+        pixels = []
+        for column in range(WIDTH):
+            wave = ((column * 7 + phase * 29 + row * 3) % 41) - 20
+            x = level + wave + generator.randint(-6, 6)
+            pixel = black + x * unit + fixed[column] + generator.randint(0, unit - 1)
+            pixels.append(min(max(pixel, 0), 16383))
+        rows.append(pixels)
+    return rows
+
+
+def feed_frame(model, rows):
+    for number, row in enumerate(rows):
+        model.input_word((0x8000 if number == 0 else 0x4000) | row[0])
+        model.input_words(row[1:])
+
+
+# one run of the testbench
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.model = TnrModel()
+        self.random = random.Random(seed)
+        self.stimulus = []
+        self.pixels = []
+        self.line_index = {}
+        self.records = []
+        self.policy = {}
+        self.steady = set()
+        self.segment = 0
+        self.cycles = 0
+        self.allowance = 0
+        self.since_pixel = 0
+        self.last_pace = 1
+        self.phase = 0
+        self.flags = 0
+
+    # stimulus
+
+    def op(self, code, argument=0):
+        self.stimulus.append((code << 36) | argument)
+
+    def word(self, data, feed=True):
+        self.op(OP_WORD, data & 0xFFFF)
+        self.cycles += 1
+        self.since_pixel += 1
+        if feed:
+            self.model.input_word(data)
+
+    def words(self, data, feed=True):
+        for value in data:
+            self.word(value, feed)
+
+    def idle(self, count):
+        if count <= 0:
+            return
+        self.op(OP_IDLE, count)
+        self.cycles += count
+        self.since_pixel += count
+
+    def idle_until(self, offset):
+        """Idles until `offset` cycles after the last pixel."""
+        self.idle(offset - self.since_pixel)
+
+    def burst(self, data, limit=600):
+        """Configuration words at full rate, with a one-cycle gap every `limit` words."""
+        for start in range(0, len(data), limit):
+            if start:
+                self.idle(1)
+            self.words(data[start:start + limit])
+
+    def line(self, pixels, flags, pace=1, count=WIDTH, start=0, feed=True):
+        key = tuple(pixels)
+        if key not in self.line_index:
+            self.line_index[key] = len(self.pixels)
+            self.pixels.extend(pixels)
+        index = self.line_index[key] + start
+        self.op(OP_LINE, (flags << 34) | ((pace - 1) << 28) | (count << 19) | index)
+        self.cycles += count * pace
+        self.since_pixel = pace
+        self.last_pace = pace
+        if feed:
+            for number in range(count):
+                value = pixels[start + number]
+                if number == 0:
+                    value |= flags << 14
+                self.model.input_word(value)
+
+    def mark(self, ident, status=None, argument=0):
+        """A marker the bench acts on without stopping the input; `status` asks for a STATUS check."""
+        argument = ident | (argument << 8)
+        if status is not None:
+            value, mask = status
+            argument |= (value << 8) | (mask << 16) | (1 << 24)
+        self.op(OP_MARK, argument)
+
+    def hold(self, ident, allowance, argument=0):
+        """The input stops until the bench has finished its action."""
+        self.op(OP_HOLD, ident | (argument << 8))
+        self.allowance += allowance
+
+    def expect_status(self, extra=0):
+        """STATUS as the model sees it now, with the timing flags that the case tracks itself."""
+        status = self.model.status()
+        value = self.flags | extra
+        if status["cfg_error"]:
+            value |= CFG_ERROR
+        if status["format_error"]:
+            value |= FORMAT_ERROR
+        if status["weights_valid"]:
+            value |= WEIGHTS_VALID
+        return value, STATUS_MASK
+
+    # frames
+
+    def sync_frame(self, height=240):
+        """A frame with the weights invalid is only counted, so it is sent fast."""
+        row = [(1000 + 7 * column) & 0x3FFF for column in range(WIDTH)]
+        for number in range(height):
+            self.line(row, FRAME_START if number == 0 else LINE_START)
+            self.idle(SYNC_LINE_PERIOD - WIDTH)
+
+    def configure(self, parameters, height, black=BLACK, shift=SHIFT, rate=RATE, learn=1, height_sync=240,
+                  wait=True):
+        """A fast frame, then registers and weights in its blanking."""
+        if wait:
+            self.idle(RESET_WAIT)
+        self.sync_frame(height_sync)
+        self.idle_until(200)
+        self.words(make_register_packet(black, shift, rate, learn, height))
+        self.idle(20)
+        self.burst(make_weight_packet(0, pack_weights(parameters)))
+        self.idle_until(SYNC_BLANKING)
+
+    def image(self, height, black=BLACK, shift=SHIFT):
+        self.phase += 1
+        return make_image(self.random, height, black, shift, self.phase)
+
+    def lines(self, rows, first=0, last=None, spacing=LINE_SPACING, pace=1, frame_start=True):
+        """Sends rows[first:last], each line `spacing` cycles after the one before."""
+        last = len(rows) if last is None else last
+        for number in range(first, last):
+            flags = FRAME_START if number == 0 and frame_start else LINE_START
+            self.line(rows[number], flags, pace)
+            if number != len(rows) - 1:
+                self.idle(spacing - WIDTH * pace)
+
+    def frame(self, rows, spacing=LINE_SPACING, pace=1, blanking=BLANKING, steady=False):
+        self.lines(rows, spacing=spacing, pace=pace)
+        if steady:
+            self.steady.add(self.current_frame())
+        if blanking:
+            self.idle_until(blanking)
+
+    def current_frame(self):
+        return (self.segment, self.model.frames[-1].index)
+
+    # outputs
+
+    def collect(self):
+        for word in self.model.take_outputs():
+            key = (self.segment, word["frame"])
+            if not self.records or self.records[-1]["key"] != key:
+                self.records.append({"key": key, "words": []})
+            self.records[-1]["words"].append(word)
+
+    def allow_prefix(self, policy):
+        """The open frame may stop early, after whole rows or after any word."""
+        self.policy[self.current_frame()] = policy
+
+    def reset(self):
+        self.collect()
+        frame = self.model.frame
+        if frame is not None and not frame.closed:
+            self.allow_prefix(ANY_WORDS)
+        self.records.append({"key": "cut"})
+        self.model.reset()
+        self.segment += 1
+        self.flags = 0
+
+    def bist_run(self):
+        self.collect()
+        frame = self.model.frame
+        if frame is not None and not frame.closed and not frame.complete:
+            self.allow_prefix(ANY_WORDS)
+        self.model.bist_run()
+
+    # files
+
+    def write(self):
+        self.collect()
+        self.op(OP_END)
+        budget = self.cycles + self.allowance
+        header = "// generated by %s (case %s)\n" % (COMMAND, self.name)
+
+        lines = ["%010X" % ((OP_INFO << 36) | budget)] + ["%010X" % entry for entry in self.stimulus]
+        (CASES / (self.name + ".stim")).write_text(header + "\n".join(lines) + "\n")
+
+        pixels = self.pixels or [0]
+        (CASES / (self.name + ".pix")).write_text(header + "\n".join("%04X" % p for p in pixels) + "\n")
+
+        entries = []
+        frames = 0
+        for record in self.records:
+            if record["key"] == "cut":
+                entries.append(KIND_CUT << 68)
+                continue
+            words = record["words"]
+            policy = self.policy.get(record["key"], EXACT)
+            if policy in (EXACT, FLAGS_ONLY):
+                rows = sorted({w["row"] for w in words})
+                if rows != list(range(len(rows))) or len(words) != WORDS_PER_ROW * len(rows):
+                    raise RuntimeError("%s: frame %r is not whole" % (self.name, record["key"]))
+            segment, index = record["key"]
+            label = ((segment & 0xF) << 8) | (index & 0xFF)
+            steady = 1 if record["key"] in self.steady else 0
+            entries.append((KIND_FRAME << 68) | (label << 32) | (steady << 20) | (policy << 16) | len(words))
+            for w in words:
+                flags = (1 if w["sof"] else 0) | (2 if w["prev_bad"] else 0)
+                entries.append((KIND_WORD << 68) | (flags << 64) | w["data"])
+            frames += 1
+        entries.append(KIND_END << 68)
+        (CASES / (self.name + ".exp")).write_text(header + "\n".join("%018X" % e for e in entries) + "\n")
+        words = sum(len(r["words"]) for r in self.records if r["key"] != "cut")
+        print("%-13s %6d stimulus entries %6d pixels %3d frames %6d output words %8d cycles"
+              % (self.name, len(self.stimulus), len(self.pixels), frames, words, budget))
+
+
+def bist_allowance(last):
+    return 5120 * (last + 1) + 12000
+
+
+# runs
+
+def workload(weights):
+    case = Case("workload", 11)
+    case.configure(weights[0], height=16)
+
+    # frame 1 in 960-word bursts (three lines back to back) at the same average spacing
+    rows = case.image(16)
+    for group in range(0, 16, 3):
+        count = min(3, 16 - group)
+        for number in range(group, group + count):
+            case.line(rows[number], FRAME_START if number == 0 else LINE_START)
+        if group + 3 < 16:
+            case.idle(3 * LINE_SPACING - WIDTH * count)
+    case.idle_until(BLANKING)
+
+    # frame 2 at the minimum spacing is the measured one
+    case.frame(case.image(16), steady=True, blanking=0)
+    case.mark(1, case.expect_status())
+    case.write()
+
+
+def paced(weights):
+    case = Case("paced", 12)
+    case.configure(weights[0], height=8)
+    period = 120_000_000 // (60 * 240)
+    rows = case.image(8)
+    case.lines(rows, 0, 5, spacing=period, pace=20)
+    case.mark(1, case.expect_status())
+    case.write()
+
+
+def blank_packet(weights):
+    case = Case("blank_packet", 13)
+    case.configure(weights[0], height=8)
+    case.lines(case.image(8))
+    case.burst(make_weight_packet(0, pack_weights(weights[1])), limit=600)
+    case.idle_until(BLANKING)
+    case.lines(case.image(8), 0, 4)
+    case.mark(1, case.expect_status())
+    case.write()
+
+
+def backpressure(weights):
+    case = Case("backpressure", 14)
+    case.configure(weights[0], height=8)
+    case.mark(1)
+    case.lines(case.image(8))
+    case.mark(2, case.expect_status())
+    case.write()
+
+
+def reset_clk(weights):
+    case = Case("reset_clk", 15)
+    case.configure(weights[0], height=8)
+    rows = case.image(8)
+    case.lines(rows, 0, 4)
+    case.idle(LINE_SPACING - WIDTH)
+    case.line(rows[4], LINE_START, count=20)
+    case.mark(2)
+    case.line(rows[4], 0, count=80, start=20)
+    # rst_n falls here for eight cycles while the line goes on
+    case.mark(1)
+    case.reset()
+    case.line(rows[4], 0, count=8, start=100, feed=False)
+    # first cycle after the reset: a frame start that must be ignored
+    case.word(0x8000 | rows[4][108], feed=False)
+    case.idle(RESET_WAIT)
+    # a stray line before any frame start
+    case.line(rows[5], LINE_START)
+    case.configure(weights[0], height=8)
+    rows = case.image(8)
+    case.lines(rows, 0, 3)
+    case.mark(3, case.expect_status())
+    case.write()
+
+
+def reset_tap(weights):
+    case = Case("reset_tap", 16)
+    case.idle(100)
+    case.hold(1, bist_allowance(0), argument=0)
+    case.bist_run()
+    case.configure(weights[0], height=8, wait=False)
+    rows = case.image(8)
+    case.lines(rows, 0, 2)
+    case.mark(2)
+    case.lines(rows, 2, 5)
+    case.mark(3, case.expect_status())
+    case.write()
+
+
+def reset_both(weights):
+    case = Case("reset_both", 17)
+    case.idle(100)
+    # a full-length run at the end
+    case.hold(1, 13 * 4000 + bist_allowance(63) + 20000, argument=63)
+    case.model.reset()
+    case.bist_run()
+    case.write()
+
+
+def bist(weights, last):
+    case = Case("bist", 18)
+    case.mark(9, argument=last)
+    case.configure(weights[0], height=8)
+    rows = case.image(8)
+    case.lines(rows, 0, 3)
+    case.idle(LINE_SPACING - WIDTH)
+    case.line(rows[3], LINE_START, count=40)
+    # the start comes in the middle of this burst, and the run ends before the frame does
+    case.mark(1)
+    case.bist_run()
+    case.line(rows[3], 0, count=WIDTH - 40, start=40, feed=False)
+    case.idle(LINE_SPACING - WIDTH)
+    for number in range(4, 8):
+        case.line(rows[number], LINE_START, feed=False)
+        case.idle(LINE_SPACING - WIDTH)
+    case.hold(2, bist_allowance(last), argument=last)
+    case.idle(100)
+
+    # the weights are invalid again, so a fast frame carries the new set
+    case.configure(weights[1], height=8, wait=False, height_sync=8)
+    rows = case.image(8)
+    case.lines(rows, 0, 3)
+    case.mark(3, case.expect_status())
+    case.write()
+
+
+def bist_frames(weights):
+    case = Case("bist_frames", 19)
+    case.configure(weights[0], height=8)
+    case.frame(case.image(8))
+    case.hold(1, bist_allowance(0), argument=0)
+    case.bist_run()
+    case.idle(100)
+
+    # a frame with no output, a new set in its blanking, then offsets from zero and no state
+    rows = case.image(8)
+    case.lines(rows, 0, 4, spacing=SYNC_LINE_PERIOD)
+    case.mark(2, case.expect_status())
+    case.lines(rows, 4, spacing=SYNC_LINE_PERIOD)
+    case.idle_until(200)
+    case.burst(make_weight_packet(0, pack_weights(weights[1])))
+    case.idle_until(SYNC_BLANKING)
+    case.frame(case.image(8))
+    rows = case.image(8)
+    case.lines(rows, 0, 4)
+    case.mark(3, case.expect_status())
+    case.write()
+
+
+def overflow(weights):
+    case = Case("overflow", 20)
+    case.configure(weights[0], height=8)
+
+    # frame 1: lines back to back, the seventh is a fourth line ahead
+    rows = case.image(8)
+    for number in range(6):
+        case.line(rows[number], FRAME_START if number == 0 else LINE_START)
+        case.idle(1)
+        if number == 2:
+            case.mark(1, case.expect_status())
+    case.allow_prefix(WHOLE_ROWS)
+    case.model.abandon_frame()
+    case.line(rows[6], LINE_START, feed=False)
+    case.flags |= OVERFLOW
+    case.idle(9000)
+    case.mark(2, case.expect_status())
+    case.idle(3000)
+
+    # frame 2 is cut by the next frame start after three lines
+    rows = case.image(8)
+    case.lines(rows, 0, 2)
+    case.mark(7, case.expect_status())
+    case.lines(rows, 2, 3)
+    case.allow_prefix(WHOLE_ROWS)
+    case.idle(LINE_SPACING - WIDTH)
+
+    # frame 3 has a short line
+    rows = case.image(8)
+    case.lines(rows, 0, 3)
+    case.mark(3, case.expect_status())
+    case.idle(LINE_SPACING - WIDTH)
+    case.allow_prefix(WHOLE_ROWS)
+    case.line(rows[3], LINE_START, count=200)
+    case.idle(100)
+    case.word(0x4000 | rows[4][0])
+    case.idle(9000)
+    case.mark(4, case.expect_status())
+    case.idle(3000)
+
+    # frame 4 is good but its blanking is short, so frame 5 starts before its learning update ends
+    # and was corrected partly with the old offsets: only its markers are compared
+    case.frame(case.image(8), blanking=4000)
+    rows = case.image(8)
+    case.lines(rows, 0, 1)
+    case.policy[case.current_frame()] = FLAGS_ONLY
+    case.model.mark_frame_bad()
+    case.flags |= EARLY_FRAME
+    case.idle(LINE_SPACING - WIDTH)
+    case.lines(rows, 1, 5, frame_start=False)
+    case.mark(5, case.expect_status())
+    case.lines(rows, 5, frame_start=False)
+    case.idle_until(BLANKING + 6000)
+
+    # frame 6 recovers
+    case.lines(case.image(8), 0, 3)
+    case.mark(6, case.expect_status())
+    case.write()
+
+
+def config(weights):
+    case = Case("config", 21)
+    case.configure(weights[0], height=8)
+
+    # frame 1, then a weight packet with a bad checksum and new registers
+    rows = case.image(8)
+    case.lines(rows, 0, 4)
+    case.mark(1, case.expect_status())
+    case.lines(rows, 4)
+    case.idle_until(200)
+    packet = make_weight_packet(0, pack_weights(weights[1]))
+    packet[-1] ^= 0x01
+    case.burst(packet)
+    case.idle_until(2000)
+    case.mark(2, case.expect_status())
+    case.idle_until(3000)
+    case.words(make_register_packet(1500, 4, RATE, 1, 16))
+    case.idle_until(BLANKING)
+
+    # frame 2 has 16 lines, the new black level and shift, the old set and words between lines 3 and 4
+    rows = case.image(16, black=1500, shift=4)
+    case.lines(rows, 0, 3)
+    case.mark(3, case.expect_status())
+    case.lines(rows, 3, 4)
+    case.idle(400)
+    case.words([0x0000, 0x0155, 0x00AA, 0x2C01, 0x0001])
+    case.idle(LINE_SPACING - WIDTH - 405)
+    case.lines(rows, 4, 6)
+    case.mark(4, case.expect_status())
+    case.lines(rows, 6)
+
+    # a bad header, registers again, and a packet cut by the next frame start
+    case.idle_until(200)
+    packet = make_weight_packet(0, pack_weights(weights[1]))
+    packet[0] = (packet[0] & ~(0xF << 10)) | (0b1010 << 10)
+    case.burst(packet)
+    case.idle(50)
+    case.words(make_register_packet(1700, 4, RATE, 1, 8))
+    case.idle_until(BLANKING - 1000)
+    case.words(make_weight_packet(0, pack_weights(weights[1]))[:400])
+    case.idle_until(BLANKING)
+
+    # frame 3 keeps the old set and takes the last registers
+    rows = case.image(8, black=1700, shift=4)
+    case.lines(rows, 0, 4)
+    case.mark(5, case.expect_status())
+    case.write()
+
+
+def tap():
+    case = Case("tap", 22)
+    case.idle(100)
+    case.hold(1, 60000)
+    case.write()
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    weights = [make_parameters(seed) for seed in (101, 202)]
+    workload(weights)
+    paced(weights)
+    blank_packet(weights)
+    backpressure(weights)
+    reset_clk(weights)
+    reset_tap(weights)
+    reset_both(weights)
+    bist(weights, last=1)
+    bist_frames(weights)
+    overflow(weights)
+    config(weights)
+    tap()
+
+
+if __name__ == "__main__":
+    main()
