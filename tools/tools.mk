@@ -67,21 +67,28 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Seed the flow's results with the netlist, then run to a stage. Under -o
 # make does not follow changes of these two files, and the flow does not
-# follow its settings and hooks, so a change of any starts the flow's folder
-# afresh.
-orfs_seed = for f in $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/hooks/*.tcl; do \
-  test $$f -nt $(call orfs_results,$(1))/2_1_floorplan.odb && rm -rf $(BUILD)/$(1)/orfs && break; done; \
-  { cmp -s $(BUILD)/$(1)/synth.v $(call orfs_results,$(1))/1_2_yosys.v && \
-  cmp -s $(BUILD)/$(1)/flow.sdc $(call orfs_results,$(1))/1_2_yosys.sdc || rm -rf $(BUILD)/$(1)/orfs; } && \
+# follow its settings and hooks, so the checksums of all of them (and of
+# any views given as a second argument) are kept beside the results, and a
+# change of content starts the flow's folder afresh. A copy or a checkout
+# moves dates without changing content, so dates are not used.
+orfs_inputs = $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/flow.sdc $(PROJECT)/flow/$(1)/config.mk \
+  $(sort $(wildcard $(PROJECT)/flow/hooks/*.tcl)) $(2)
+orfs_seed = cd $(PROJECT) && sha256sum $(patsubst $(PROJECT)/%,%,$(call orfs_inputs,$(1),$(2))) > $(BUILD)/$(1)/inputs.sha256 && \
+  { cmp -s $(BUILD)/$(1)/inputs.sha256 $(BUILD)/$(1)/orfs/inputs.sha256 || \
+    { test ! -d $(BUILD)/$(1)/orfs || echo "$(1): inputs changed, flow started afresh"; rm -rf $(BUILD)/$(1)/orfs; }; } && \
   mkdir -p $(call orfs_results,$(1)) && \
+  mv $(BUILD)/$(1)/inputs.sha256 $(BUILD)/$(1)/orfs/inputs.sha256 && \
   cp -p $(BUILD)/$(1)/synth.v $(call orfs_results,$(1))/1_2_yosys.v && \
   cp -p $(BUILD)/$(1)/flow.sdc $(call orfs_results,$(1))/1_2_yosys.sdc
 
 # The layout's SDC leaves scan_en and test_mode free: hold repair then sees
 # the shift paths, and repair buffers both nets, which it leaves alone under
 # case analysis. The modes' own files hold them.
+# A design's flow/NAME/layout.sdc is added at the end.
 $(BUILD)/%/flow.sdc: $(BUILD)/%/synth.v
 	grep -v 'set_case_analysis.*\(scan_en\|test_mode\)' $(BUILD)/$*/synth.sdc > $@
+	if test -f $(PROJECT)/flow/$*/layout.sdc; then cat $(PROJECT)/flow/$*/layout.sdc >> $@; fi
+$(BUILD)/tnr_top/flow.sdc: $(PROJECT)/flow/tnr_top/layout.sdc
 
 # Copy a stage's database to build/NAME/STAGE.odb and .def
 save_stage = cp $(call orfs_results,$(1))/$(2).odb $(BUILD)/$(1)/$(3).odb && \
@@ -98,6 +105,12 @@ report_stage = ODB_FILE=$(BUILD)/$(1)/$(2).odb SDC_FILE=$(BUILD)/$(1)/synth.sdc 
 image_stage = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$($(3)_LEFS)" \
   IMAGE_DEF=$(BUILD)/$(1)/$(2).def IMAGE_PNG=$(BUILD)/$(1)/$(2).png \
   openroad -no_init -exit $(PROJECT)/flow/scripts/layout_image.tcl > $(BUILD)/$(1)/$(2).png.log 2>&1
+
+# Picture of a global route from its guides, with the gcells over capacity
+orfs_reports = $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
+route_image = python3 $(PROJECT)/flow/scripts/route_image.py $(call orfs_results,$(1))/route.guide \
+  $(call orfs_reports,$(1))/congestion_post_recover_power.rpt $(BUILD)/$(1)/global_routed.def $($(2)_LEFS) \
+  -o $(BUILD)/$(1)/global_routed.route.png
 
 .PHONY: tools-synth-stripe tools-place-stripe tools-route-stripe tools-synth-top tools-place-top
 tools-synth-stripe: $(BUILD)/tnr_stripe/synth.v
@@ -139,9 +152,10 @@ tools-synth-top: $(BUILD)/tnr_top/synth.v
 TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call macro_libs,$(TOP_MACROS),fast_1p32V_m55C)
 TOP_VIEW_SLOW_LIBS = $(TOP_SLOW_LIBS) $(STRIPE_VIEWS)/tnr_stripe_slow.lib
 TOP_VIEW_FAST_LIBS = $(TOP_FAST_LIBS) $(STRIPE_VIEWS)/tnr_stripe_fast.lib
+STRIPE_VIEW_FILES = $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(STRIPE_VIEWS)/tnr_stripe$(view))
 tools-place-top: $(BUILD)/tnr_top/synth.v $(BUILD)/tnr_top/flow.sdc
 	test -f $(STRIPE_VIEWS)/tnr_stripe.lef
-	$(call orfs_seed,tnr_top)
+	$(call orfs_seed,tnr_top,$(STRIPE_VIEW_FILES))
 	$(call ORFS,tnr_top) STRIPE_VIEWS=$(STRIPE_VIEWS) floorplan
 	$(call save_stage,tnr_top,2_floorplan,floorplan)
 	$(call ORFS,tnr_top) STRIPE_VIEWS=$(STRIPE_VIEWS) place
@@ -150,6 +164,19 @@ tools-place-top: $(BUILD)/tnr_top/synth.v $(BUILD)/tnr_top/flow.sdc
 	$(call report_stage,tnr_top,placed,TOP_VIEW,0,-placement)
 	cat $(BUILD)/tnr_top/placed.slack
 	-$(call image_stage,tnr_top,placed,TOP)
+
+.PHONY: tools-route-top
+tools-route-top: tools-place-top
+	$(call ORFS,tnr_top) STRIPE_VIEWS=$(STRIPE_VIEWS) cts
+	$(call save_stage,tnr_top,4_cts,cts)
+	$(call report_stage,tnr_top,cts,TOP_VIEW,1,-placement)
+	cat $(BUILD)/tnr_top/cts.slack
+	$(call ORFS,tnr_top) STRIPE_VIEWS=$(STRIPE_VIEWS) grt
+	$(call save_stage,tnr_top,5_1_grt,global_routed)
+	$(call report_stage,tnr_top,global_routed,TOP_VIEW,1,-global_routing)
+	cat $(BUILD)/tnr_top/global_routed.slack
+	-$(call image_stage,tnr_top,global_routed,TOP)
+	$(call route_image,tnr_top,TOP)
 
 # Floorplan and scan targets of the placed stripe
 flow_setting = $(shell sed -n 's/^export $(2) = //p' $(PROJECT)/flow/$(1)/config.mk)
