@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-.PHONY: synth-stripe place-stripe route-stripe stripe-views final-stripe stripe-final-views synth-top place-top check-floorplan check-floorplan-bad ci-checks-bad ci-flow equiv-stripe signoff-early signoff
+.PHONY: synth-stripe place-stripe route-stripe stripe-views final-stripe stripe-final-views synth-top place-top route-top check-floorplan check-floorplan-bad ci-checks-bad ci-flow equiv-stripe signoff-early signoff
 
 synth-stripe: tools-synth-stripe
 place-stripe: tools-place-stripe
@@ -12,6 +12,7 @@ final-stripe: tools-final-stripe
 stripe-final-views: tools-stripe-final-views
 synth-top: tools-synth-top
 place-top: tools-place-top
+route-top: tools-route-top
 check-floorplan: tools-check-floorplan
 check-floorplan-bad: tools-check-floorplan-bad
 ci-checks-bad: tools-ci-checks-bad

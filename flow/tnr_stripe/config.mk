@@ -63,6 +63,9 @@ export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 
+# SRAM read data captured at the macros' pins
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/capture_flops.tcl
+
 # Clock tree: the cells' fanout limit of 8 binds the leaves
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60

@@ -54,9 +54,19 @@ export MAX_ROUTING_LAYER = TopMetal2
 
 # Placement
 export PLACE_DENSITY = 0.50
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven, because the band over the offset SRAM is too thin for its
+# logic: without it the logic drifted 800 um east of the capture flops and
+# the path came back west (-1.75 ns at placement)
+export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
+
+# SRAM read data captured at the macros' pins
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/capture_flops.tcl
+
+# Clock roots on the centre line
+export PRE_GLOBAL_PLACE_TCL = $(HOOKS)/clock_roots.tcl
+export TOP_CLOCK_PORT = clk
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
@@ -64,7 +74,8 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
+export PRE_CTS_TCL = $(HOOKS)/sram_clocks_off.tcl
+export POST_CTS_TCL = $(HOOKS)/top_post_cts.tcl
 export BLOCK_SDC = $(SDC_FILE)
 
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_layers.tcl
