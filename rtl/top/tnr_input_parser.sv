@@ -449,7 +449,13 @@ module tnr_input_parser (
                 ww_data <= reg_word;
               end
             end else begin
-              pk_word[8*pk_byte +: 8] <= word[7:0];
+              // Constant byte positions: one synthesis front end read a
+              // part-select indexed by pk_byte in this process wrongly.
+              for (int k = 0; k < 7; k++) begin
+                if (pk_byte == 3'(k)) begin
+                  pk_word[8*k +: 8] <= word[7:0];
+                end
+              end
             end
             if ((pk_byte == 3'd7) && pk_type && !height_ok) begin
               pk_bad <= 1'b1;
