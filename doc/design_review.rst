@@ -7,8 +7,10 @@ power budgets. Each row below is a case that failed, with its severity, the
 fix now in :doc:`spec` (or the reason there is none) and the test or run that
 covers it. Rows R1 to R10 come from the review of the first architecture and
 rows S1 to S6 from the review of the revised specification. Tests are runs of
-the testbench ``tb/tnr_tb.sv``, named by their plusarg. None of the tests or
-runs in the table has been run yet.
+the testbench ``tb/tnr_tb.sv``, named by their plusarg. Every bench run named
+here passes on the RTL at commit ``3825071`` (sign-off's bench check, 12 runs
+in 16 s). Layout runs are those of the runs folder. Where an entry says
+"not run yet", that part is still open.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +33,7 @@ runs in the table has been run yet.
        for an average line period that covers the row schedule and the
        pipeline.
      - ``+test=workload`` (minimum spacing, full-rate bursts) and ``+test=paced`` (evenly
-       paced lines), both against the model and the overflow flag, not run
-       yet
+       paced lines), both against the model and the overflow flag
    * - R2
      - The interleaved schedule computes conv1 one row ahead, so conv1 row 0
        was never computed. Output row 0 used conv1 row 240 of the previous
@@ -40,8 +41,8 @@ runs in the table has been run yet.
      - high
      - A conv1-only pass over row 0 at the start of every frame. Conv1
        positions outside the image are forced to 0.
-     - four-state reset simulation of the first frame, and ``+test=workload`` with
-       very different first and last rows, not run yet
+     - ``+test=workload`` with very different first and last rows; the
+       four-state reset simulation of the first frame is not run yet
    * - R3
      - The last rows run in blanking and read the weight SRAM every cycle. A
        weight packet sent right after the last line found no free cycle and
@@ -51,7 +52,7 @@ runs in the table has been run yet.
        bubble. Bias and scale are loaded into stripe registers at frame
        start.
      - ``+test=blank_packet`` (a full set in the first cycle of blanking, next frame
-       against the model), not run yet
+       against the model)
    * - R4
      - Gate, blend and output layer depend on each other and on conv2's
        results, and could not all finish in steps 81 to 83 at the slow
@@ -59,8 +60,8 @@ runs in the table has been run yet.
      - medium
      - The three stages work on pixels ``p-1``, ``p-2`` and ``p-3``, each with a
        whole pixel period. A row is 6,747 steps.
-     - ``+test=workload`` against the model, whose schedule follows the RTL stages,
-       and stripe timing at placement at the slow corner, not run yet
+     - ``+test=workload`` against the model, and stripe timing at the slow
+       corner (+0.331 ns at placement, run S2)
    * - R5
      - The macro forbids any access in the cycle before and the cycle after
        ``A_BIST_EN`` changes. The first architecture covered only the cycle
@@ -72,8 +73,8 @@ runs in the table has been run yet.
        the change. BIST entry blocks the input and drains all pipelines
        first.
      - wrapper assertion in every simulation, ``+test=bist`` (start in mid-burst),
-       ``+test=bist_frames`` (frames after a run), BIST run on the final netlist,
-       not run yet
+       ``+test=bist_frames`` (frames after a run); the BIST run on the final
+       netlist is not run yet
    * - R6
      - In shift the macros were clocked with scanned controls. Random shift
        data made illegal accesses and drew about 14 mW per stripe that the
@@ -89,8 +90,8 @@ runs in the table has been run yet.
      - medium
      - The TAP takes group 0's test clock through its own mux. ``test_mode``
        changes with TCK stopped as well.
-     - top timing in shift and capture, scan shift simulation through the
-       chain that holds the TAP, and ``+test=tap``, not run yet
+     - ``+test=tap``; top timing in shift and capture and the scan shift
+       simulation through the chain that holds the TAP are not run yet
    * - R8
      - Reset cleared only flops. The offsets started as X and stayed X after
        the first offset update, and after BIST the march backgrounds were
@@ -99,16 +100,19 @@ runs in the table has been run yet.
      - A clear pass after reset and after every BIST run. The state starts
        invalid (gate 0), the weights stay invalid until a packet and a frame
        start have passed, and ``out_valid`` stays low until then.
-     - four-state netlist simulation from power-up, ``+test=bist_frames``,
-       ``+test=reset_clk``, ``+test=reset_tap`` and ``+test=reset_both``, not run yet
+     - ``+test=bist_frames``, ``+test=reset_clk``, ``+test=reset_tap`` and
+       ``+test=reset_both``; the four-state netlist simulation from power-up
+       is not run yet
    * - R9
      - A stripe's 84 input writes came back to back into the single-port raw
        buffer, together with conv1's reads, which made 87 accesses in 84
        cycles.
      - medium
      - Two pixels to a word, so a write comes at most every second cycle.
-     - assertion in the raw buffer wrapper that the write queue never fills,
-       in ``+test=workload``, not run yet
+     - assertion in the raw buffer that no read is deferred and the write
+       queue never fills, in every run; it fired under full-rate bursts with
+       the first four-entry queue, which led to the eight-entry queue and
+       the spread-out conv1 pass
    * - R10
      - Over a macro only Metal5 (east-west) and TopMetal1 are free. The 100 to
        250 state channel signals could not reach the main area across bank 1
@@ -117,9 +121,9 @@ runs in the table has been run yet.
      - The raw buffer moves to the north-east corner beside bank 0, which
        leaves a 300 um passage east of bank 1 and the feature buffer. The
        banks' BIST compare stays in the channel.
-     - stripe global route with its congestion map over the passage (not run
-       yet), floorplan check of layer directions and macro orientation (not
-       run yet)
+     - stripe global route (run S1: 96 tracks of overflow on 96 gcell edges,
+       the tightest gcell at 99%, over bank 1 rather than in the passage) and the floorplan check of
+       layer directions and macro orientation (passes)
    * - S1
      - The output had no frame marker. A frame cut off by a dropped line or a
        reset shifted all later images as the AGC saw it.
@@ -129,7 +133,7 @@ runs in the table has been run yet.
        stream).
      - ``+test=overflow`` (a cut-off frame and the markers after it),
        ``+test=reset_clk`` (reset in mid-frame), ``+test=backpressure`` (markers held
-       under stalls), not run yet
+       under stalls)
    * - S2
      - Three output rows remain after the last input line, not two. The
        stated blanking was too short for them, and the weight set could swap
@@ -140,7 +144,7 @@ runs in the table has been run yet.
        the next frame, after it has finished the old one. A frame that starts
        before the offset update has ended is marked bad (``early_frame``).
      - ``+test=blank_packet`` at the minimum blanking, and ``+test=overflow`` for a frame
-       start during the offset update, not run yet
+       start during the offset update
    * - S3
      - Only the INT8 pixel is kept, so the output and the offset learning lose
        the low bits of the 14-bit image. With a shift of 6 the steps are 64
@@ -169,7 +173,7 @@ runs in the table has been run yet.
        type and count, then an address and a checksum. Configuration is
        taken only in vertical blanking, after a complete frame since reset.
      - ``+test=config`` (good and broken packets), ``+test=reset_clk`` (no configuration
-       taken from the rest of a frame), not run yet
+       taken from the rest of a frame)
    * - S6
      - The residual queue could overflow in bursts that the input contract
        allowed.
@@ -178,8 +182,8 @@ runs in the table has been run yet.
        the queue holds 16 pixel periods of four residuals. An overflow marks
        the frame that ends next bad and skips its offset update
        (``queue_overflow``).
-     - ``+test=workload`` with 960-word bursts, ``+test=overflow`` with a longer burst,
-       not run yet
+     - ``+test=workload`` with 960-word bursts (no overflow); no run fills
+       the queue, so the ``queue_overflow`` flag itself is not exercised
 
 The first review also found these sound: the lockup flop on the later
 group's falling edge (about 10 ns of hold margin), glitch-free shift clocks
