@@ -20,3 +20,8 @@ ci-flow: tools-ci-flow
 equiv-stripe: tools-eqcheck-stripe
 signoff-early: tools-signoff-early
 signoff: tools-signoff
+
+# Checks of every landing; .ci/run calls this
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

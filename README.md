@@ -1,0 +1,82 @@
+# Huai-TNR
+
+Huai-TNR is the temporal noise-reduction block of a 320x240 thermal camera
+ASIC. It removes column offsets from the readout's 14-bit stream, runs a
+small convolutional network (two 3x3 layers, a gate, a blend with state kept
+from the previous frame and a 1x1 output layer) in four image stripes, and
+streams the result to the AGC block. It is built in IHP SG13G2 at 120 MHz as
+one top level, `tnr_top`, and four copies of one hardened partition,
+`tnr_stripe`, with 18 SRAM macros.
+
+<img src="runs/tnr_stripe_final.png" width="300" alt="Routed tnr_stripe: the SRAM column on the west, the raw buffer in the north-east corner, the logic in the south and the passage">
+
+The stripe as routed in run S1: bank 0, bank 1 and the feature buffer in a
+column on the west, the raw buffer in the north-east corner, the main logic
+below and the passage east of the column.
+
+**Status: not signed off.** The stripe has been routed once. The top is
+placed only. No full `signoff run` has been made at either level.
+
+## Targets and results
+
+Slow corner 1.08 V, 125 C with 5% OCV and the specification's uncertainty;
+hold at the fast corner. Runs are in [runs/](runs/README.rst).
+
+| target | specification | measured | from |
+|---|---|---|---|
+| stripe setup and hold, all modes, slow and fast | met | setup +0.273 ns, hold +0.032 ns (`signoff --only slack,electrical` on the routed DEF) | run S1, commit `14a2679` |
+| top setup, func, at placement | within about 5% of the period (-0.42 ns) | -0.676 ns, not met | run T3, commit `c99f9ba` |
+| throughput | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s over frames of 16 lines with the minimum blanking | bench `+test=workload`, commit `85411fc` |
+| stripe utilization | 56% | 56.7% | run S1 |
+| channels between stripes | at most 40 um | 30 um | run T3 |
+| stripe cells (plan 18,000) | within the locked ceiling | 17,685 | synthesis, commit `47a7342` |
+| top cells, own logic (plan 13,000) | within the locked ceiling | 18,637 | synthesis, commit `c99f9ba` |
+| memory BIST | passes from the TAP on the final netlist | RTL: a full run of 64 backgrounds in 328,386 cycles, fail map 0; final netlist not run | bench `+test=reset_both` |
+| adjacent shift clocks at their flops | at least 16 ns apart | not measured | |
+| static IR drop, func and shift per slot | 2% at 1.25 times the power (1.0% top, 0.6% stripe at 1 times) | not measured | |
+| hold buffers | under 10% of cell area | not measured (168 hold buffers in the stripe) | run S1 |
+
+## What is closed and what is open
+
+Closed:
+
+- The specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
+  clocking, floorplan, integration notes and the review table.
+- The bit-exact reference model (`model/`), with its own self-test.
+- The full RTL of both levels (`rtl/`), and the testbench (`tb/tnr_tb.sv`),
+  whose twelve runs all pass on the RTL in 16 s.
+- Constraints for func, bist, shift and capture at both levels
+  (`constraints/`), and the sign-off configurations (`signoff/`).
+- The stripe's floorplan, power grid, scan insertion, clock tree and routing
+  (`flow/`), with the floorplan check.
+
+Open (each in `signoff/pending` where sign-off judges it):
+
+- The top's placement misses by 0.676 ns on the offset SRAM's capture
+  register, which is placed far from the macro.
+- The top has no clock tree, routing or GDS yet, so no full sign-off has run.
+- The project's own checks beside sign-off (flat timing, scan shift
+  simulation, four-state reset simulation, BIST on the final netlist, shift
+  clock separation, shift IR per slot, hold buffer area) are not written yet.
+- Coverage is not yet in CI, and RTL freeze has not been declared.
+- The output and the offset learning work from the INT8 pixel, so the low
+  bits of the 14-bit image are lost (review case S3 in
+  `doc/design_review.rst`).
+
+## Building
+
+The project needs the installed `signoff` command (sign-off of every
+level), OpenROAD-flow-scripts with the IHP SG13G2 platform, OpenROAD,
+Verilator and Python 3. The synthesis, layout and equivalence tools and
+their settings are described in [tools/README.rst](tools/README.rst).
+
+| command | what it does |
+|---|---|
+| `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, cases, bench and mutants at both levels, the stripe through global placement with its constraint and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
+| `make place-stripe`, `make route-stripe`, `make final-stripe` | the stripe to placement, global route, GDS |
+| `make stripe-views` | the stripe's abstract and timing views for the top |
+| `make synth-top place-top` | the top to placement |
+| `make check-floorplan` | the floorplan and scan targets of the placed stripe |
+
+`build/` is a link to a folder under `/var/cache`, made by hand and not
+committed; the Makefile creates its target when it is missing.
