@@ -91,6 +91,58 @@ macros. The records beside this file give the paths and the fixes.
      - -
      - -
      - 592,949 (synthesis)
+   * - S2
+     - stripe
+     - ``247346f``
+     - placed
+     - +0.331
+     - 0
+     - (before tree)
+     - -
+     - -
+     - 369,546 (56.7%)
+   * - S2
+     - stripe
+     - ``247346f``
+     - global route
+     - +1.021
+     - 0
+     - +0.090
+     - 100 tracks
+     - -
+     -
+   * - T4
+     - top
+     - ``247346f``
+     - placed
+     - +0.942
+     - 0
+     - (before tree)
+     - -
+     - -
+     -
+   * - T4
+     - top
+     - ``247346f``
+     - clock tree
+     - +0.755
+     - 0
+     - +0.100
+     - -
+     - -
+     -
+   * - T4
+     - top
+     - ``247346f``
+     - global route
+     - +0.507
+     - 0
+     - +0.072
+     - 2,133 tracks
+     - -
+     -
 
-Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3).
-The stripe's layout picture is ``tnr_stripe_final.png`` (run S1).
+Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
+:doc:`capture_registers` (S2, T4). Pictures: ``tnr_stripe_final.png``
+(routed, S1), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T4)
+and ``tnr_top_global_route.png`` (T4, overloaded gcells in red).

@@ -133,6 +133,12 @@ from = ["u_bist_ctrl.fail_map*"]
 reason = "The fail map is stable while done is high and is captured only when the synchronized done is high."
 
 # scan insertion
+# shift-slot phase after captures, in test mode
+[[extra_bench]]
+top = "tnr_scan_tb"
+files = ["tb/tnr_scan_tb.sv"]
+plusargs = ["+test=scan_phase"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
