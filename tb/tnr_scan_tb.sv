@@ -1,4 +1,5 @@
-// Shift-slot phase at the scan ports: the ring restarts at slot 0 after every capture
+// Test-mode clocking at the ports: the shift slot's phase after every capture,
+// and the TAP on group 0's test clock in capture and shift
 `timescale 1ns/1ps
 
 module tnr_scan_tb;
@@ -72,9 +73,40 @@ module tnr_scan_tb;
     end
   endtask
 
+  // One TAP clock: in capture every SCLK cycle clocks group 0, in shift one
+  // cycle in five (slot 0 first). TDO is read once the clock has fallen.
+  task automatic tap_clock(input bit in_shift, input bit tms_value, output logic tdo_value);
+    logic unused;
+    tms = tms_value;
+    if (in_shift) begin
+      for (int n = 0; n < SLOTS; n++) sclk_cycle(unused);
+    end else begin
+      sclk_cycle(unused);
+    end
+    #1 tdo_value = tdo;
+  endtask
+
+  // IDCODE read from Test-Logic-Reset, back to Test-Logic-Reset at the end
+  task automatic read_idcode(input bit in_shift, input string where);
+    logic [31:0] value;
+    logic bit_out;
+    tap_clock(in_shift, 1'b0, bit_out);
+    tap_clock(in_shift, 1'b1, bit_out);
+    tap_clock(in_shift, 1'b0, bit_out);
+    tap_clock(in_shift, 1'b0, bit_out);
+    value[0] = bit_out;
+    for (int n = 1; n < 32; n++) begin
+      tap_clock(in_shift, 1'b0, bit_out);
+      value[n] = bit_out;
+    end
+    repeat (6) tap_clock(in_shift, 1'b1, bit_out);
+    if (value !== 32'h1A317001)
+      fail($sformatf("IDCODE on group 0's test clock in %s: %h, expected 1a317001", where, value));
+  endtask
+
   // watchdog
   initial begin
-    #1ms;
+    #5ms;
     $display("BENCH FAIL: watchdog");
     $finish;
   end
@@ -109,6 +141,14 @@ module tnr_scan_tb;
     shift_load(9);
     capture(3);
     shift_load(11);
+
+    // the TAP follows group 0's test clock, SCLK in capture and slot 0 in shift
+    trst_n = 1'b1;
+    scan_en = 1'b0;
+    read_idcode(1'b0, "capture");
+    capture(1);
+    scan_en = 1'b1;
+    read_idcode(1'b1, "shift");
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -804,10 +804,35 @@ module tnr_tb;
 
   // R5 and R8: BIST, then frames with no reset
   task automatic scenario_bist_frames();
+    longint base;
+    int burst;
     wait (hold_hit[1]);
     bist_run(int'(hold_argument[1][7:0]), 1'b0);
     check_status(8'h00, 8'h7F, "after the BIST run");
     release_hold(1);
+
+    // The FIFO holds 16 words less the at most three pixels that wait in the
+    // gate, blend and output stages, so a long stall mid-row leaves at least
+    // 13 words to come back to back.
+    wait (words_taken > 0);
+    base = words_taken;
+    wait (words_taken >= base + 200);
+    @(negedge clk);
+    ready_set = 1'b0;
+    ready_mode = READY_SET;
+    repeat (2000) @(negedge clk);
+    ready_set = 1'b1;
+    burst = 0;
+    @(posedge clk);
+    while (!(out_valid && out_ready)) @(posedge clk);
+    while (out_valid && out_ready) begin
+      burst++;
+      @(posedge clk);
+    end
+    $display("%0d words back to back after a stall of 2000 cycles", burst);
+    if (burst < 13 || burst > 16)
+      fail($sformatf("%0d words came back to back after a long stall, expected 13 to 16", burst));
+    ready_mode = READY_HIGH;
   endtask
 
   // S1 and S2: overflow, cut frame, short line and early frame
