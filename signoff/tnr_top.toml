@@ -146,10 +146,10 @@ stage = "layout"
 reason = "Scan flops and chains are put in after the floorplan, and the scan ports are tied off in the RTL until then."
 
 # power
-# The taps follow the floorplan's outline of 4600 x 1550 um: three on the
+# The taps follow the floorplan's outline of 4600 x 1650 um: three on the
 # north edge at 1/6, 1/2 and 5/6 of the width, two on the south edge at 1/3
 # and 2/3, each on the rail's edge strap.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 766.7, 1530.0], ["TopMetal2", 2300.0, 1530.0], ["TopMetal2", 3833.3, 1530.0], ["TopMetal2", 1533.3, 20.0], ["TopMetal2", 3066.7, 20.0]]
-sources.VSS = [["TopMetal2", 766.7, 1510.0], ["TopMetal2", 2300.0, 1510.0], ["TopMetal2", 3833.3, 1510.0], ["TopMetal2", 1533.3, 40.0], ["TopMetal2", 3066.7, 40.0]]
+sources.VDD = [["TopMetal2", 766.7, 1630.0], ["TopMetal2", 2300.0, 1630.0], ["TopMetal2", 3833.3, 1630.0], ["TopMetal2", 1533.3, 20.0], ["TopMetal2", 3066.7, 20.0]]
+sources.VSS = [["TopMetal2", 766.7, 1610.0], ["TopMetal2", 2300.0, 1610.0], ["TopMetal2", 3833.3, 1610.0], ["TopMetal2", 1533.3, 40.0], ["TopMetal2", 3066.7, 40.0]]

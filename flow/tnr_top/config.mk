@@ -21,9 +21,11 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_VIEWS)/lib/$(m)_ty
 export CORNERS = slow fast
 
 # Floorplan: the outline of the floorplan document, whose edge straps are
-# the supply feed points of sign-off
-export DIE_AREA = 0 0 4600 1550
-export CORE_AREA = 9.6 9.45 4590.4 1540.35
+# the supply feed points of sign-off. The band is 100 um taller than the
+# first 1,550 um outline gave, because the 1,280 um stripe left 120 um over
+# the weight SRAM and global route overflowed there (run T4).
+export DIE_AREA = 0 0 4600 1650
+export CORE_AREA = 9.6 9.45 4590.4 1638.63
 export MAKE_TRACKS = $(HOOKS)/tracks.tcl
 export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
