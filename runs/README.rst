@@ -141,8 +141,38 @@ macros. The records beside this file give the paths and the fixes.
      - 2,133 tracks
      - -
      -
+   * - T5
+     - top
+     - ``see T5``
+     - placed
+     - +0.992
+     - 0
+     - (before tree)
+     - -
+     - -
+     -
+   * - T5
+     - top
+     - ``see T5``
+     - clock tree
+     - +0.539
+     - 0
+     - +0.101
+     - -
+     - -
+     -
+   * - T5
+     - top
+     - ``see T5``
+     - global route
+     - +0.476
+     - 0
+     - +0.111
+     - 4 tracks
+     - -
+     -
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
-:doc:`capture_registers` (S2, T4). Pictures: ``tnr_stripe_final.png``
-(routed, S1), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T4)
-and ``tnr_top_global_route.png`` (T4, overloaded gcells in red).
+:doc:`capture_registers` (S2, T4), :doc:`top_band` (T5). Pictures: ``tnr_stripe_final.png``
+(routed, S1), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5)
+and ``tnr_top_global_route.png`` (T5, guide use per gcell, overloaded gcells in red).
