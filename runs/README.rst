@@ -143,7 +143,7 @@ macros. The records beside this file give the paths and the fixes.
      -
    * - T5
      - top
-     - ``see T5``
+     - ``3c82fb2``
      - placed
      - +0.992
      - 0
@@ -153,7 +153,7 @@ macros. The records beside this file give the paths and the fixes.
      -
    * - T5
      - top
-     - ``see T5``
+     - ``3c82fb2``
      - clock tree
      - +0.539
      - 0
@@ -163,7 +163,7 @@ macros. The records beside this file give the paths and the fixes.
      -
    * - T5
      - top
-     - ``see T5``
+     - ``3c82fb2``
      - global route
      - +0.476
      - 0

@@ -14,8 +14,9 @@ The stripe as routed in run S1: bank 0, bank 1 and the feature buffer in a
 column on the west, the raw buffer in the north-east corner, the main logic
 below and the passage east of the column.
 
-**Status: not signed off.** The stripe has been routed once. The top is
-placed only. No full `signoff run` has been made at either level.
+**Status: not signed off.** The stripe has been routed once (run S1). The
+top has reached global route (run T4), where it overflows over the weight
+SRAM. No full `signoff run` has been made at either level.
 
 ## Targets and results
 
@@ -25,7 +26,9 @@ hold at the fast corner. Runs are in [runs/](runs/README.rst).
 | target | specification | measured | from |
 |---|---|---|---|
 | stripe setup and hold, all modes, slow and fast | met | setup +0.273 ns, hold +0.032 ns (`signoff --only slack,electrical` on the routed DEF) | run S1, commit `14a2679` |
-| top setup, func, at placement | within about 5% of the period (-0.42 ns) | -0.676 ns, not met | run T3, commit `c99f9ba` |
+| stripe setup, func, at placement | within about 5% of the period (-0.42 ns) | +0.331 ns | run S2, commit `247346f` |
+| top setup, func, at placement | within about 5% of the period (-0.42 ns) | +0.942 ns | run T4, commit `247346f` |
+| top setup and hold after global route | met, no overflow | +0.507 ns, hold +0.072 ns, 2,133 tracks of overflow over the weight SRAM | run T4 |
 | throughput | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s over frames of 16 lines with the minimum blanking | bench `+test=workload`, commit `85411fc` |
 | stripe utilization | 56% | 56.7% | run S1 |
 | channels between stripes | at most 40 um | 30 um | run T3 |
@@ -52,9 +55,11 @@ Closed:
 
 Open (each in `signoff/pending` where sign-off judges it):
 
-- The top's placement misses by 0.676 ns on the offset SRAM's capture
-  register, which is placed far from the macro.
-- The top has no clock tree, routing or GDS yet, so no full sign-off has run.
+- The top's global route overflows by 2,133 tracks in the band over the
+  weight SRAM (run T4), so it has no detailed routing or GDS yet, and no
+  full sign-off has run at either level.
+- The stripe's routed layout, GDS and views are from run S1, before the
+  capture registers were placed at their SRAM pins.
 - The project's own checks beside sign-off (flat timing, scan shift
   simulation, four-state reset simulation, BIST on the final netlist, shift
   clock separation, shift IR per slot, hold buffer area) are not written yet.
