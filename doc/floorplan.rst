@@ -170,6 +170,13 @@ the pins and the top supply straps, the outline is:
      - 50 + 250 + 1,200 + 50
      - 1,550
 
+The stripe came out 1,280.5 um tall (run S1), which left the band 246 um and
+only about 120 um above the weight SRAM. Every east-west wire between the
+two halves of the band passes there, and global route overflowed by 2,133
+tracks (run T4). The outline is now 4,600 x 1,650 um (run T5), with a band
+of about 350 um, and the overflow is 4 tracks. The outline is fixed at RTL
+freeze, which has not been declared yet.
+
 .. list-table::
    :header-rows: 1
 
@@ -204,13 +211,13 @@ the IR analysis:
 
    * - edge
      - position (fraction of the width)
-     - x at 4,590 um (um)
+     - x at 4,600 um (um)
    * - north
      - 1/6, 1/2, 5/6
-     - 765, 2,295, 3,825
+     - 766.7, 2,300, 3,833.3
    * - south
      - 1/3, 2/3
-     - 1,530, 3,060
+     - 1,533.3, 3,066.7
 
 IR drop budget
 --------------
