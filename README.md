@@ -15,8 +15,8 @@ column on the west, the raw buffer in the north-east corner, the main logic
 below and the passage east of the column.
 
 **Status: not signed off.** The stripe has been routed once (run S1). The
-top has reached global route (run T4), where it overflows over the weight
-SRAM. No full `signoff run` has been made at either level.
+top has reached global route (run T5). No full `signoff run` has been made
+at either level.
 
 ## Targets and results
 
@@ -27,13 +27,13 @@ hold at the fast corner. Runs are in [runs/](runs/README.rst).
 |---|---|---|---|
 | stripe setup and hold, all modes, slow and fast | met | setup +0.273 ns, hold +0.032 ns (`signoff --only slack,electrical` on the routed DEF) | run S1, commit `14a2679` |
 | stripe setup, func, at placement | within about 5% of the period (-0.42 ns) | +0.331 ns | run S2, commit `247346f` |
-| top setup, func, at placement | within about 5% of the period (-0.42 ns) | +0.942 ns | run T4, commit `247346f` |
-| top setup and hold after global route | met, no overflow | +0.507 ns, hold +0.072 ns, 2,133 tracks of overflow over the weight SRAM | run T4 |
+| top setup, func, at placement | within about 5% of the period (-0.42 ns) | +0.992 ns | run T5 |
+| top setup and hold after global route | met, no overflow | setup +0.476 ns, hold +0.111 ns, 4 tracks of overflow | run T5 |
 | throughput | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s over frames of 16 lines with the minimum blanking | bench `+test=workload`, commit `85411fc` |
 | stripe utilization | 56% | 56.7% | run S1 |
-| channels between stripes | at most 40 um | 30 um | run T3 |
+| channels between stripes | at most 40 um | 30 um | run T5 |
 | stripe cells (plan 18,000) | within the locked ceiling | 17,685 | synthesis, commit `47a7342` |
-| top cells, own logic (plan 13,000) | within the locked ceiling | 18,637 | synthesis, commit `c99f9ba` |
+| top cells, own logic (plan 13,000) | within the locked ceiling | 18,655 | synthesis, run T5 |
 | memory BIST | passes from the TAP on the final netlist | RTL: a full run of 64 backgrounds in 328,386 cycles, fail map 0; final netlist not run | bench `+test=reset_both` |
 | adjacent shift clocks at their flops | at least 16 ns apart | not measured | |
 | static IR drop, func and shift per slot | 2% at 1.25 times the power (1.0% top, 0.6% stripe at 1 times) | not measured | |
@@ -47,7 +47,10 @@ Closed:
   clocking, floorplan, integration notes and the review table.
 - The bit-exact reference model (`model/`), with its own self-test.
 - The full RTL of both levels (`rtl/`), and the testbench (`tb/tnr_tb.sv`),
-  whose twelve runs all pass on the RTL in 16 s.
+  whose twelve runs all pass on the RTL in about 26 s, with a second bench
+  of the top for test-mode clocking (`tb/tnr_scan_tb.sv`).
+- Mutants at both levels, in CI: the stripe passes, and the top catches
+  26 of 30 and 17 of 20 in control logic. The survivors are listed below.
 - Constraints for func, bist, shift and capture at both levels
   (`constraints/`), and the sign-off configurations (`signoff/`).
 - The stripe's floorplan, power grid, scan insertion, clock tree and routing
@@ -55,9 +58,8 @@ Closed:
 
 Open (each in `signoff/pending` where sign-off judges it):
 
-- The top's global route overflows by 2,133 tracks in the band over the
-  weight SRAM (run T4), so it has no detailed routing or GDS yet, and no
-  full sign-off has run at either level.
+- The top has no detailed routing or GDS yet (run T5 ends at global route
+  with 4 tracks of overflow), and no full sign-off has run at either level.
 - The stripe's routed layout, GDS and views are from run S1, before the
   capture registers were placed at their SRAM pins.
 - The project's own checks beside sign-off (flat timing, scan shift
@@ -67,6 +69,15 @@ Open (each in `signoff/pending` where sign-off judges it):
 - The output and the offset learning work from the INT8 pixel, so the low
   bits of the 14-bit image are lost (review case S3 in
   `doc/design_review.rst`).
+- Mutant survivors that no run reaches yet: at the top, a stuck weight-swap
+  bit of frame record 3, a group clock mux input in test mode, the reset of
+  stripe 0's second retiming stage, the stripe's parameter commit counter,
+  a BIST-enable guard target, the raw queue's `blocked` term and a frame
+  record's shift enable; in the stripe, a BIST compare byte, one bit of the
+  block sums, the wrappers' test-mode block, the state-read enable and the
+  feature buffer's BIST address decode.
+- The residual queue's overflow flag is not exercised by any run, since
+  raw-buffer overflow comes first in every stream that could fill it.
 
 ## Building
 
