@@ -1,0 +1,50 @@
+# Four-state reset simulation of the top in poppy. Included by the Makefile
+# after tools.mk.
+
+CHECKS_OUT ?= $(BUILD)/checks
+SIM_THREADS := 2
+RESET_X_CYCLES ?= 4000
+RESET_X_BENCH := $(PROJECT)/tb/tnr_reset_x_tb.sv
+
+# The RTL instantiates kit cells for its clock gates and muxes, so the cell
+# models are read at both levels, untimed. FUNCTIONAL selects the SRAM
+# models' behavioural core, whose array starts unknown.
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS := $(SRAM_VIEWS)/verilog
+sim_models = +define+FUNCTIONAL -nospecify $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
+  $(foreach macro,$(STRIPE_MACROS),$(SRAM_MODELS)/$(macro).v) $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Run the bench in folder $(1) on the design files $(2), under the label $(3).
+# Only a zero exit with the bench's PASS line passes.
+reset_x = mkdir -p $(1) && printf '%s\n' $(sim_models) $(2) $(RESET_X_BENCH) > $(1)/files.f && \
+  ( cd $(1) && poppy sim -f files.f --top tnr_reset_x_tb --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+    +cycles=$(RESET_X_CYCLES) > sim.log 2>&1 ); status=$$?; \
+  grep -E ' is [xz01]+ at |unknown samples$$' $(1)/sim.log; \
+  if test $$status -eq 0 && grep -q '^PASS  reset-x' $(1)/sim.log; then \
+    sed -n 's/^PASS  reset-x /PASS  reset-x $(3) /p' $(1)/sim.log; \
+  else \
+    grep '^FAIL  reset-x' $(1)/sim.log | sed 's/^FAIL  reset-x /FAIL  reset-x $(3) /' | grep . || \
+      { tail -20 $(1)/sim.log; echo "FAIL  reset-x $(3) no result, simulator exit $$status"; }; \
+    exit 1; \
+  fi
+
+STRIPE_ONLY_RTL = $(wildcard $(PROJECT)/rtl/stripe/*.sv)
+
+.PHONY: tools-check-reset-x tools-check-reset-x-netlist tools-check-reset-x-bad
+tools-check-reset-x:
+	@$(call reset_x,$(CHECKS_OUT)/reset_x/rtl,$(TOP_RTL),rtl)
+
+# The stripe's synthesized netlist inside the RTL of the top
+tools-check-reset-x-netlist:
+	@test -f $(BUILD)/tnr_stripe/synth.v || { echo "FAIL  reset-x stripe-netlist no $(BUILD)/tnr_stripe/synth.v"; exit 1; }
+	@$(call reset_x,$(CHECKS_OUT)/reset_x/stripe_netlist,$(filter-out $(STRIPE_ONLY_RTL),$(TOP_RTL)) $(BUILD)/tnr_stripe/synth.v,stripe-netlist)
+
+# The check must fail on a copy of the RTL with a reset taken out (tests/cases)
+RESET_X_BAD := $(CHECKS_OUT)/reset_x/stage_valid
+tools-check-reset-x-bad:
+	rm -rf $(RESET_X_BAD) && mkdir -p $(RESET_X_BAD)
+	cp -r $(PROJECT)/rtl $(RESET_X_BAD)/rtl
+	patch -s -p1 -d $(RESET_X_BAD) < $(PROJECT)/tests/cases/reset_x_stage_valid.patch
+	@! ( $(call reset_x,$(RESET_X_BAD)/sim,$(patsubst $(PROJECT)/%,$(RESET_X_BAD)/%,$(TOP_RTL)),stage-valid) )
+	grep -q '^FAIL  reset-x' $(RESET_X_BAD)/sim/sim.log
+	grep -q '^out_valid is x' $(RESET_X_BAD)/sim/sim.log
