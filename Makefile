@@ -1,6 +1,7 @@
 # Huai-TNR build targets; the tools' own parts are in tools/tools.mk
 
 include tools/tools.mk
+include tools/checks.mk
 
 .PHONY: synth-stripe place-stripe route-stripe stripe-views final-stripe stripe-final-views synth-top place-top route-top check-floorplan check-floorplan-bad ci-checks-bad ci-flow equiv-stripe signoff-early signoff
 
@@ -20,6 +21,47 @@ ci-flow: tools-ci-flow
 equiv-stripe: tools-eqcheck-stripe
 signoff-early: tools-signoff-early
 signoff: tools-signoff
+
+# Own checks beside sign-off, each with a run on a bad input
+.PHONY: checks check-reset-x check-reset-x-netlist check-reset-x-bad check-hold-area check-hold-area-bad check-channels check-channels-bad
+checks: check-reset-x check-reset-x-netlist check-reset-x-bad check-hold-area check-hold-area-bad check-channels check-channels-bad
+
+check-reset-x: tools-check-reset-x
+check-reset-x-netlist: tools-check-reset-x-netlist
+check-reset-x-bad: tools-check-reset-x-bad
+
+# Hold repair ends at global route, so that stage is read at both levels.
+HOLD_STAGE ?= global_routed
+CHANNEL_STAGE ?= placed
+openroad_check = CHECK_LEFS="$(2)" CHECK_DEF=$(3) CHECK_NAME=$(1) \
+  openroad -no_init -exit $(PROJECT)/scripts/$(4) > $(5) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL)|^      ' $(5); test $$status -eq 0 && grep -q '^PASS' $(5)
+
+check-hold-area:
+	mkdir -p $(CHECKS_OUT)/hold_area
+	@status=0; \
+	$(call openroad_check,tnr_stripe,$(STRIPE_LEFS),$(BUILD)/tnr_stripe/$(HOLD_STAGE).def,check_hold_area.tcl,$(CHECKS_OUT)/hold_area/tnr_stripe.log) || status=1; \
+	$(call openroad_check,tnr_top,$(TOP_LEFS),$(BUILD)/tnr_top/$(HOLD_STAGE).def,check_hold_area.tcl,$(CHECKS_OUT)/hold_area/tnr_top.log) || status=1; \
+	exit $$status
+
+check-hold-area-bad:
+	mkdir -p $(CHECKS_OUT)/hold_area
+	CHECK_LEFS="$(STRIPE_LEFS)" CHECK_DEF=$(BUILD)/tnr_stripe/$(HOLD_STAGE).def BAD_DEF=$(CHECKS_OUT)/hold_area/padded.def \
+	  openroad -no_init -exit $(PROJECT)/tests/cases/hold_area_padded.tcl > $(CHECKS_OUT)/hold_area/padded.log 2>&1
+	@! ( $(call openroad_check,padded,$(STRIPE_LEFS),$(CHECKS_OUT)/hold_area/padded.def,check_hold_area.tcl,$(CHECKS_OUT)/hold_area/padded.check) )
+	grep -q '^FAIL  hold-area padded' $(CHECKS_OUT)/hold_area/padded.check
+
+check-channels:
+	mkdir -p $(CHECKS_OUT)/channels
+	@$(call openroad_check,tnr_top,$(TOP_LEFS),$(BUILD)/tnr_top/$(CHANNEL_STAGE).def,check_channels.tcl,$(CHECKS_OUT)/channels/tnr_top.log)
+
+check-channels-bad:
+	mkdir -p $(CHECKS_OUT)/channels
+	CHECK_LEFS="$(TOP_LEFS)" CHECK_DEF=$(BUILD)/tnr_top/$(CHANNEL_STAGE).def BAD_DEF=$(CHECKS_OUT)/channels/swapped.def \
+	  openroad -no_init -exit $(PROJECT)/tests/cases/channels_swapped.tcl > $(CHECKS_OUT)/channels/swapped.log 2>&1
+	@! ( $(call openroad_check,swapped,$(TOP_LEFS),$(CHECKS_OUT)/channels/swapped.def,check_channels.tcl,$(CHECKS_OUT)/channels/swapped.check) )
+	grep -q '^FAIL  channels order' $(CHECKS_OUT)/channels/swapped.check
+	grep -q '^FAIL  channels u_stripe1-u_stripe3' $(CHECKS_OUT)/channels/swapped.check
 
 # Checks of every landing; .ci/run calls this
 .PHONY: ci
