@@ -139,6 +139,17 @@ tools-route-stripe: tools-place-stripe
 
 # Detailed route and the final database, DEF and GDS of the stripe
 .PHONY: tools-final-stripe
+# Detailed route, fill and GDS of the top, with the stripe's final views
+.PHONY: tools-final-top
+tools-final-top: tools-route-top
+	test -f $(STRIPE_VIEWS)/final.gds
+	$(call ORFS,tnr_top) STRIPE_VIEWS=$(STRIPE_VIEWS) finish
+	$(call save_stage,tnr_top,6_final,final)
+	cp $(call orfs_results,tnr_top)/6_final.gds $(BUILD)/tnr_top/final.gds
+	$(call report_stage,tnr_top,final,TOP_VIEW,1,$(call orfs_results,tnr_top)/6_final.spef)
+	cat $(BUILD)/tnr_top/final.slack
+	-$(call image_stage,tnr_top,final,TOP)
+
 tools-final-stripe: tools-route-stripe
 	$(call ORFS,tnr_stripe) finish
 	$(call save_stage,tnr_stripe,6_final,final)
