@@ -14,7 +14,7 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/tnr_top_func.sdc
 # SRAM views from the kit, the stripe's from its own run
 TOP_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(TOP_MACROS),$(SRAM_VIEWS)/lef/$(m).lef) $(STRIPE_VIEWS)/tnr_stripe.lef
-export ADDITIONAL_GDS = $(foreach m,$(TOP_MACROS),$(SRAM_VIEWS)/gds/$(m).gds)
+export ADDITIONAL_GDS = $(foreach m,$(TOP_MACROS),$(SRAM_VIEWS)/gds/$(m).gds) $(wildcard $(STRIPE_VIEWS)/final.gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib) $(STRIPE_VIEWS)/tnr_stripe_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib) $(STRIPE_VIEWS)/tnr_stripe_fast.lib
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib) $(STRIPE_VIEWS)/tnr_stripe_typ.lib
