@@ -171,8 +171,28 @@ macros. The records beside this file give the paths and the fixes.
      - 4 tracks
      - -
      -
+   * - S3
+     - stripe
+     - ``247346f``
+     - routed, extracted
+     - +0.571
+     - 0
+     - +0.067
+     - 100 tracks (global)
+     - 0
+     - 369,546 (56.7%)
+   * - T6
+     - top
+     - ``090b2d9``
+     - routed, extracted
+     - +0.726
+     - 0
+     - +0.090
+     - 10 tracks (global)
+     - 0
+     -
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
-:doc:`capture_registers` (S2, T4), :doc:`top_band` (T5). Pictures: ``tnr_stripe_final.png``
-(routed, S1), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5)
+:doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6). Pictures: ``tnr_stripe_final.png``
+(routed, S3), ``tnr_top_final.png`` (routed, T6), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5)
 and ``tnr_top_global_route.png`` (T5, guide use per gcell, overloaded gcells in red).
