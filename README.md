@@ -10,13 +10,13 @@ one top level, `tnr_top`, and four copies of one hardened partition,
 
 <img src="runs/tnr_stripe_final.png" width="300" alt="Routed tnr_stripe: the SRAM column on the west, the raw buffer in the north-east corner, the logic in the south and the passage">
 
-The stripe as routed in run S1: bank 0, bank 1 and the feature buffer in a
+The stripe as routed in run S3: bank 0, bank 1 and the feature buffer in a
 column on the west, the raw buffer in the north-east corner, the main logic
 below and the passage east of the column.
 
-**Status: not signed off.** The stripe has been routed once (run S1). The
-top has reached global route (run T5). No full `signoff run` has been made
-at either level.
+**Status: not signed off.** Both levels are routed to GDS (runs S3 and T6).
+The first full `signoff run` of the stripe is recorded in
+[runs/](runs/README.rst) if it finished; the top's has not run.
 
 ## Targets and results
 
@@ -25,19 +25,20 @@ hold at the fast corner. Runs are in [runs/](runs/README.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| stripe setup and hold, all modes, slow and fast | met | setup +0.273 ns, hold +0.032 ns (`signoff --only slack,electrical` on the routed DEF) | run S1, commit `14a2679` |
+| stripe setup and hold, func, routed | met | setup +0.571 ns, hold +0.067 ns (flow's extraction) | run S3 |
+| top setup and hold, func, routed | met | setup +0.726 ns, hold +0.090 ns (flow's extraction, stripe by its views) | run T6 |
 | stripe setup, func, at placement | within about 5% of the period (-0.42 ns) | +0.331 ns | run S2, commit `247346f` |
 | top setup, func, at placement | within about 5% of the period (-0.42 ns) | +0.992 ns | run T5 |
-| top setup and hold after global route | met, no overflow | setup +0.476 ns, hold +0.111 ns, 4 tracks of overflow | run T5 |
+| router violations after detailed route | none | 0 at both levels | runs S3, T6 |
 | throughput | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s over frames of 16 lines with the minimum blanking | bench `+test=workload`, commit `85411fc` |
-| stripe utilization | 56% | 56.7% | run S1 |
+| stripe utilization | 56% | 56.7% | runs S2, S3 |
 | channels between stripes | at most 40 um | 30 um | run T5 |
 | stripe cells (plan 18,000) | within the locked ceiling | 17,685 | synthesis, commit `47a7342` |
 | top cells, own logic (plan 13,000) | within the locked ceiling | 18,655 | synthesis, run T5 |
 | memory BIST | passes from the TAP on the final netlist | RTL: a full run of 64 backgrounds in 328,386 cycles, fail map 0; final netlist not run | bench `+test=reset_both` |
 | adjacent shift clocks at their flops | at least 16 ns apart | not measured | |
 | static IR drop, func and shift per slot | 2% at 1.25 times the power (1.0% top, 0.6% stripe at 1 times) | not measured | |
-| hold buffers | under 10% of cell area | not measured (168 hold buffers in the stripe) | run S1 |
+| hold buffers | under 10% of cell area | stripe 0.73% (251 buffers), top 1.84% (703), at global route | `make check-hold-area`, runs S2, T5 |
 
 ## What is closed and what is open
 
@@ -58,13 +59,13 @@ Closed:
 
 Open (each in `signoff/pending` where sign-off judges it):
 
-- The top has no detailed routing or GDS yet (run T5 ends at global route
-  with 4 tracks of overflow), and no full sign-off has run at either level.
-- The stripe's routed layout, GDS and views are from run S1, before the
-  capture registers were placed at their SRAM pins.
-- The project's own checks beside sign-off (flat timing, scan shift
-  simulation, four-state reset simulation, BIST on the final netlist, shift
-  clock separation, shift IR per slot, hold buffer area) are not written yet.
+- No full sign-off of the top has run, and the stripe's (see runs/) is the
+  first; every miss it finds is the next work.
+- Of the project's own checks beside sign-off, the four-state reset
+  simulation, hold buffer area and channel width are written and pass
+  (`make checks`). Flat timing, the scan shift simulation through every
+  chain, BIST on the final netlist, shift clock separation and shift IR per
+  slot are not written yet.
 - Coverage is not yet in CI, and RTL freeze has not been declared.
 - The output and the offset learning work from the INT8 pixel, so the low
   bits of the 14-bit image are lost (review case S3 in
@@ -91,7 +92,9 @@ their settings are described in [tools/README.rst](tools/README.rst).
 | `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, cases, bench and mutants at both levels, the stripe through global placement with its constraint and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
 | `make place-stripe`, `make route-stripe`, `make final-stripe` | the stripe to placement, global route, GDS |
 | `make stripe-views` | the stripe's abstract and timing views for the top |
-| `make synth-top place-top` | the top to placement |
+| `make synth-top place-top route-top` | the top to placement and global route |
+| `make stripe-final-views final-top STRIPE_VIEWS=$PWD/build/tnr_stripe` | the top to GDS on the stripe's final views |
+| `make checks` | the own checks: four-state reset, hold buffer area, channel width, each with its planted bad input |
 | `make check-floorplan` | the floorplan and scan targets of the placed stripe |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
