@@ -68,8 +68,18 @@ module tnr_sram #(
   assign bist_mask = '1;
 
   // access rules
+  // Every flop starts unknown, so the rules are checked only once reset has
+  // been seen; this flag exists for the assertions alone.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && !test_mode) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && !test_mode) begin
       assert (!(blocked && (req || bist_req)))
         else $error("tnr_sram: access while A_BIST_EN is changing");
       assert (!(req && bist_en_q))

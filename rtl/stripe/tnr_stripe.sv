@@ -291,7 +291,7 @@ module tnr_stripe (
   logic [5:2]  accumulate_q;
   logic [5:2]  first_q;
   logic [8:2]  final_q;
-  logic [63:0] weight_q [2:4];
+  logic [63:0] weight_q [4:2];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

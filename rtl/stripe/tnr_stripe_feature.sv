@@ -251,8 +251,18 @@ module tnr_stripe_feature (
     .fail(bist_fail)
   );
 
+  // Every flop starts unknown, so the rules are checked only once reset has
+  // been seen; this flag exists for the assertions alone.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && !test_mode) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && !test_mode) begin
       assert (!(read_req && write_req))
         else $error("tnr_stripe_feature: read and write in one cycle");
       assert (!((read_req || write_req) && (blocked || bist_on)))

@@ -271,8 +271,18 @@ module tnr_stripe_raw (
   );
 
   // Reads never wait: a deferred read would feed conv1 a stale word.
+  // Every flop starts unknown, so the rules are checked only once reset has
+  // been seen; this flag exists for the assertions alone.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && !test_mode) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && !test_mode) begin
       assert (!(read_req && (blocked || bist_on)))
         else $error("tnr_stripe_raw: conv1 read deferred");
       assert (!(push && (count == 4'd8) && !pop))

@@ -400,8 +400,18 @@ module tnr_stripe_state (
     );
   end
 
+  // Every flop starts unknown, so the rules are checked only once reset has
+  // been seen; this flag exists for the assertions alone.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && !test_mode) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && !test_mode) begin
       for (int b = 0; b < 2; b++) begin
         assert (request_count[b] <= 3'd1)
           else $error("tnr_stripe_state: two accesses to bank %0d in one cycle", b);

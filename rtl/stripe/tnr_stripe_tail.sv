@@ -69,11 +69,11 @@ module tnr_stripe_tail (
   logic [4:2] state_q;
   logic [8:2] h_q;
   logic [4:2] empty_q;
-  logic [1:0]  gate_index [2:8];
-  logic [1:0]  blend_index [2:6];
-  logic [1:0]  out_index [2:4];
-  logic [1:0]  pixel_index [2:8];
-  logic [6:0]  column_q [2:4];
+  logic [1:0]  gate_index [8:2];
+  logic [1:0]  blend_index [6:2];
+  logic [1:0]  out_index [4:2];
+  logic [1:0]  pixel_index [8:2];
+  logic [6:0]  column_q [4:2];
   logic [8:2]  state_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -251,10 +251,10 @@ module tnr_stripe_tail (
   end
 
   // output pixel and residual, stages 5 to 12
-  logic        valid_q [5:11];
-  logic [6:0]  col_q [5:11];
+  logic        valid_q [11:5];
+  logic [6:0]  col_q [11:5];
   logic signed [7:0]  x5;
-  logic signed [17:0] centre_level [6:11];
+  logic signed [17:0] centre_level [11:6];
   logic signed [23:0] y9;
   logic signed [31:0] level10;
   logic [13:0] out11;

@@ -248,6 +248,16 @@ module tnr_bist_ctrl (
   // enable age check
   logic [4:0] enable_age;
 
+  // Every flop starts unknown, so the rules are checked only once reset has
+  // been seen; this flag exists for the assertions alone.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_age <= 5'd0;
@@ -257,7 +267,7 @@ module tnr_bist_ctrl (
       end else if (enable_age != 5'd31) begin
         enable_age <= enable_age + 5'd1;
       end
-      assert (!bist_valid || (bist_en && enable_age >= 5'd16))
+      assert (!reset_seen || !bist_valid || (bist_en && enable_age >= 5'd16))
         else $error("tnr_bist_ctrl: access before the enable has settled");
     end
   end

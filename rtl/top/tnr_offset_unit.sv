@@ -414,8 +414,18 @@ module tnr_offset_unit (
   );
 
   // access rules
+  // Every flop starts unknown, so the rules are checked only once reset has
+  // been seen; this flag exists for the assertions alone.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(fe_valid && (phase != P_IDLE)))
         else $error("tnr_offset_unit: frame end while an update is running");
     end

@@ -146,8 +146,18 @@ module tnr_output_fifo (
   assign fifo_count = store_count + {4'd0, stage_valid[0]} + {4'd0, stage_valid[1]};
 
   // the sequencer's credit keeps the queue from filling
+  // Every flop starts unknown, so the rules are checked only once reset has
+  // been seen; this flag exists for the assertions alone.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(r1_valid && (store_count == 5'd16)))
         else $error("tnr_output_fifo: write into a full queue");
     end

@@ -156,8 +156,18 @@ module tnr_weight_unit (
   );
 
   // port sharing
+  // Every flop starts unknown, so the rules are checked only once reset has
+  // been seen; this flag exists for the assertions alone.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(wr_valid && rd_valid))
         else $error("tnr_weight_unit: sequencer read in a write cycle");
     end
