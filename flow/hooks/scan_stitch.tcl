@@ -86,21 +86,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts $chains_file "$chain [$inst getName]"
   }
 
-  # The scan output leaves its tie cell for the last flop
+  # The scan output leaves its tie cell, and any buffer that synthesis put
+  # between the tie and the port, for the last flop. A buffer left on the
+  # old net would drive the port's name a second time in the netlist.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$port getNet]
   $port disconnect
   $port connect $previous
-  if {$old_net ne "NULL"} {
-    foreach iterm [$old_net getITerms] {
-      set inst [$iterm getInst]
-      if {[llength [$old_net getITerms]] == 1 && [[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+  while {$old_net ne "NULL"} {
+    set iterms [$old_net getITerms]
+    set next_net "NULL"
+    if {[llength $iterms] == 1 && [llength [$old_net getBTerms]] == 0} {
+      set inst [[lindex $iterms 0] getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set next_net [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+      } elseif {$master in {sg13g2_tielo sg13g2_tiehi}} {
         odb::dbInst_destroy $inst
       }
     }
     if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
       odb::dbNet_destroy $old_net
     }
+    set old_net $next_net
   }
   puts "scan: chain $chain has [llength $insts] flops, ends on [[lindex $insts end] getName]"
 }

@@ -71,6 +71,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.1
+# Repair with headroom on slew and load: the first stripe sign-off found
+# one net 6% over its load limit (318 fF against 300) and three pins over
+# their slew limit once the routed layout was extracted.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
 export BLOCK_SDC = $(SDC_FILE)
