@@ -153,3 +153,9 @@ reason = "Scan flops and chains are put in after the floorplan, and the scan por
 workload = "test=workload"
 sources.VDD = [["TopMetal2", 766.7, 1630.0], ["TopMetal2", 2300.0, 1630.0], ["TopMetal2", 3833.3, 1630.0], ["TopMetal2", 1533.3, 20.0], ["TopMetal2", 3066.7, 20.0]]
 sources.VSS = [["TopMetal2", 766.7, 1610.0], ["TopMetal2", 2300.0, 1610.0], ["TopMetal2", 3833.3, 1610.0], ["TopMetal2", 1533.3, 40.0], ["TopMetal2", 3066.7, 40.0]]
+
+# decks
+# The top is 7.6 mm2; its extra rules run on one core for over an hour, so
+# the working runs leave them out as a release does.
+[decks]
+extra_rules = false
