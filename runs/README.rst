@@ -191,8 +191,28 @@ macros. The records beside this file give the paths and the fixes.
      - 10 tracks (global)
      - 0
      -
+   * - S4
+     - stripe
+     - ``17cd36d``
+     - routed, extracted
+     - +0.273
+     - 0
+     - +0.064
+     - -
+     - 0
+     -
+   * - T7
+     - top
+     - ``17cd36d``
+     - routed, extracted
+     - +0.720
+     - 0
+     - +0.097
+     - -
+     - 0
+     -
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
-:doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6). Pictures: ``tnr_stripe_final.png``
-(routed, S3), ``tnr_top_final.png`` (routed, T6), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5)
+:doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes. Pictures: ``tnr_stripe_final.png``
+(routed, S4), ``tnr_top_final.png`` (routed, T7), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5)
 and ``tnr_top_global_route.png`` (T5, guide use per gcell, overloaded gcells in red).

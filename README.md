@@ -10,11 +10,11 @@ one top level, `tnr_top`, and four copies of one hardened partition,
 
 <img src="runs/tnr_stripe_final.png" width="300" alt="Routed tnr_stripe: the SRAM column on the west, the raw buffer in the north-east corner, the logic in the south and the passage">
 
-The stripe as routed in run S3: bank 0, bank 1 and the feature buffer in a
+The stripe as routed in run S4: bank 0, bank 1 and the feature buffer in a
 column on the west, the raw buffer in the north-east corner, the main logic
 below and the passage east of the column.
 
-**Status: not signed off.** Both levels are routed to GDS (runs S3 and T6).
+**Status: not signed off.** Both levels are routed to GDS (runs S4 and T7).
 The first full `signoff run` of the stripe is recorded in
 [runs/](runs/README.rst) if it finished; the top's has not run.
 
@@ -25,11 +25,11 @@ hold at the fast corner. Runs are in [runs/](runs/README.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| stripe setup and hold, func, routed | met | setup +0.571 ns, hold +0.067 ns (flow's extraction) | run S3 |
-| top setup and hold, func, routed | met | setup +0.726 ns, hold +0.090 ns (flow's extraction, stripe by its views) | run T6 |
+| stripe setup and hold, func, routed | met | setup +0.273 ns, hold +0.064 ns (flow's extraction) | run S4 |
+| top setup and hold, func, routed | met | setup +0.720 ns, hold +0.097 ns (flow's extraction, stripe by its views) | run T7 |
 | stripe setup, func, at placement | within about 5% of the period (-0.42 ns) | +0.331 ns | run S2, commit `247346f` |
 | top setup, func, at placement | within about 5% of the period (-0.42 ns) | +0.992 ns | run T5 |
-| router violations after detailed route | none | 0 at both levels | runs S3, T6 |
+| router violations after detailed route | none | 0 at both levels | runs S4, T7 |
 | throughput | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s over frames of 16 lines with the minimum blanking | bench `+test=workload`, commit `85411fc` |
 | stripe utilization | 56% | 56.7% | runs S2, S3 |
 | channels between stripes | at most 40 um | 30 um | run T5 |
