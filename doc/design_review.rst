@@ -41,8 +41,9 @@ in 16 s). Layout runs are those of the runs folder. Where an entry says
      - high
      - A conv1-only pass over row 0 at the start of every frame. Conv1
        positions outside the image are forced to 0.
-     - ``+test=workload`` with very different first and last rows; the
-       four-state reset simulation of the first frame is not run yet
+     - ``+test=workload`` with very different first and last rows, and the
+       four-state reset check (``make check-reset-x``, RTL and the stripe's
+       netlist), which finds no unknown control output
    * - R3
      - The last rows run in blanking and read the weight SRAM every cycle. A
        weight packet sent right after the last line found no free cycle and
@@ -90,8 +91,11 @@ in 16 s). Layout runs are those of the runs folder. Where an entry says
      - medium
      - The TAP takes group 0's test clock through its own mux. ``test_mode``
        changes with TCK stopped as well.
-     - ``+test=tap``; top timing in shift and capture and the scan shift
-       simulation through the chain that holds the TAP are not run yet
+     - ``+test=tap``, and the scan-phase bench (``tb/tnr_scan_tb.sv``), which
+       reads IDCODE through the TAP on group 0's test clock in capture and
+       in shift; top timing in shift and capture comes with the top's whole
+       sign-off, and the scan shift simulation through the chains is not
+       written yet
    * - R8
      - Reset cleared only flops. The offsets started as X and stayed X after
        the first offset update, and after BIST the march backgrounds were
@@ -101,8 +105,9 @@ in 16 s). Layout runs are those of the runs folder. Where an entry says
        invalid (gate 0), the weights stay invalid until a packet and a frame
        start have passed, and ``out_valid`` stays low until then.
      - ``+test=bist_frames``, ``+test=reset_clk``, ``+test=reset_tap`` and
-       ``+test=reset_both``; the four-state netlist simulation from power-up
-       is not run yet
+       ``+test=reset_both``, and the four-state reset check with the stripe's
+       netlist; a four-state simulation of the whole final netlist is not run
+       yet
    * - R9
      - A stripe's 84 input writes came back to back into the single-port raw
        buffer, together with conv1's reads, which made 87 accesses in 84
@@ -162,8 +167,9 @@ in 16 s). Layout runs are those of the runs folder. Where an entry says
      - The ring is held at slot 0 while ``scan_en`` is low, so every load
        starts with group 0, and the ``scan_phase`` output marks slot 0
        (:doc:`clocking`).
-     - scan shift simulation through every chain, with a load after each
-       capture, not run yet
+     - the scan-phase bench, which checks ``scan_phase`` over loads of every
+       length after one to three capture pulses and fails on a ring that runs
+       free; the shift simulation through the chains is not written yet
    * - S5
      - Configuration words could not be told from pixels or flags. After a
        reset in mid-frame, the rest of the frame could be taken as
