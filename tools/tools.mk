@@ -72,7 +72,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # change of content starts the flow's folder afresh. A copy or a checkout
 # moves dates without changing content, so dates are not used.
 orfs_inputs = $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/flow.sdc $(PROJECT)/flow/$(1)/config.mk \
-  $(sort $(wildcard $(PROJECT)/flow/hooks/*.tcl)) $(2)
+  $(sort $(wildcard $(PROJECT)/flow/hooks/*.tcl) $(wildcard $(PROJECT)/flow/$(1)/*.tcl)) $(2)
 orfs_seed = cd $(PROJECT) && sha256sum $(patsubst $(PROJECT)/%,%,$(call orfs_inputs,$(1),$(2))) > $(BUILD)/$(1)/inputs.sha256 && \
   { cmp -s $(BUILD)/$(1)/inputs.sha256 $(BUILD)/$(1)/orfs/inputs.sha256 || \
     { test ! -d $(BUILD)/$(1)/orfs || echo "$(1): inputs changed, flow started afresh"; rm -rf $(BUILD)/$(1)/orfs; }; } && \
@@ -89,6 +89,13 @@ $(BUILD)/%/flow.sdc: $(BUILD)/%/synth.v
 	grep -v 'set_case_analysis.*\(scan_en\|test_mode\)' $(BUILD)/$*/synth.sdc > $@
 	if test -f $(PROJECT)/flow/$*/layout.sdc; then cat $(PROJECT)/flow/$*/layout.sdc >> $@; fi
 $(BUILD)/tnr_top/flow.sdc: $(PROJECT)/flow/tnr_top/layout.sdc
+
+# The final database, DEF, GDS and SPEF of a results folder, as
+# build/NAME/final.* or under the name given third
+take_final = cp $(2)/6_final.odb $(BUILD)/$(1)/$(or $(3),final).odb && cp $(2)/6_final.gds $(BUILD)/$(1)/$(or $(3),final).gds && \
+  cp $(2)/6_final.spef $(BUILD)/$(1)/$(or $(3),final).spef && \
+  ODB_FILE=$(BUILD)/$(1)/$(or $(3),final).odb DEF_FILE=$(BUILD)/$(1)/$(or $(3),final).def \
+  $(PNR_EXE) -exit -no_init $(PROJECT)/flow/scripts/write_def.tcl > $(BUILD)/$(1)/$(or $(3),final).def.log 2>&1
 
 # Copy a stage's database to build/NAME/STAGE.odb and .def
 save_stage = cp $(call orfs_results,$(1))/$(2).odb $(BUILD)/$(1)/$(3).odb && \
@@ -150,11 +157,15 @@ tools-final-top: tools-route-top
 	cat $(BUILD)/tnr_top/final.slack
 	-$(call image_stage,tnr_top,final,TOP)
 
+# An ECO round made on this very routed database (eco-stripe) stands in
+# for it, so that the views and sign-off keep reading the repaired layout.
 tools-final-stripe: tools-route-stripe
 	$(call ORFS,tnr_stripe) finish
-	$(call save_stage,tnr_stripe,6_final,final)
-	cp $(call orfs_results,tnr_stripe)/6_final.gds $(BUILD)/tnr_stripe/final.gds
-	$(call report_stage,tnr_stripe,final,STRIPE,1,$(call orfs_results,tnr_stripe)/6_final.spef)
+	@if test -f $(call eco_results,tnr_stripe)/6_final.odb && \
+	  cd $(call orfs_results,tnr_stripe) && sha256sum -c --status $(call eco_results,tnr_stripe)/base.sha256; then \
+	  echo "tnr_stripe: final from the ECO round"; $(call take_final,tnr_stripe,$(call eco_results,tnr_stripe)); \
+	else $(call take_final,tnr_stripe,$(call orfs_results,tnr_stripe)); fi
+	$(call report_stage,tnr_stripe,final,STRIPE,1,$(BUILD)/tnr_stripe/final.spef)
 	cat $(BUILD)/tnr_stripe/final.slack
 	-$(call image_stage,tnr_stripe,final,STRIPE)
 
@@ -280,7 +291,7 @@ tools-ci-checks-bad:
 # sign-off of the top looks for them.
 STRIPE_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call macro_libs,$(STRIPE_MACROS),typ_1p20V_25C)
 STRIPE_VIEWS ?= $(BUILD)/tnr_stripe/early
-stage_parasitics = $(if $(filter final,$(2)),$(call orfs_results,$(1))/6_final.spef,$(if $(filter global_routed,$(2)),-global_routing,-placement))
+stage_parasitics = $(if $(filter final,$(2)),$(BUILD)/$(1)/final.spef,$(if $(filter global_routed,$(2)),-global_routing,-placement))
 write_views = mkdir -p $(2) && grep -v set_driving_cell $(BUILD)/tnr_stripe/synth.sdc > $(2)/views.sdc && \
   $(foreach corner,slow typ fast,LIBS="$(STRIPE_$(shell echo $(corner) | tr a-z A-Z)_LIBS)" CORNER=$(corner) \
     ODB_FILE=$(BUILD)/tnr_stripe/$(1).odb SDC_FILE=$(2)/views.sdc SETRC=$(SETRC) \
@@ -305,3 +316,37 @@ tools-signoff-early:
 
 tools-signoff:
 	signoff run signoff/tnr_stripe.toml
+
+# ECO round on the routed stripe: repair on sign-off's parasitics where they
+# are newer than the layout, reroute the touched nets, then the flow's final
+# report and GDS in a variant of its own. A round starts from the current
+# final.odb, so rounds follow one another, each with the parasitics of the
+# sign-off run on the round before (SIGNOFF_PARASITICS). The flow's own final
+# database is kept as final.pre_eco.*.
+ECO_VARIANT = eco
+eco_results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(ECO_VARIANT)
+eco_reports = $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/$(ECO_VARIANT)
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/full_stripe/parasitics
+.PHONY: tools-eco-stripe
+tools-eco-stripe:
+	test -f $(call orfs_results,tnr_stripe)/6_final.odb
+	mkdir -p $(call eco_results,tnr_stripe) $(call eco_reports,tnr_stripe)
+	cp -p $(BUILD)/tnr_stripe/final.odb $(call eco_results,tnr_stripe)/eco_in.odb
+	rm -f $(call eco_results,tnr_stripe)/6_final.odb $(call eco_results,tnr_stripe)/base.sha256
+	$(call take_final,tnr_stripe,$(call orfs_results,tnr_stripe),final.pre_eco)
+	$(call report_stage,tnr_stripe,final.pre_eco,STRIPE,1,$(BUILD)/tnr_stripe/final.pre_eco.spef)
+	ODB_IN=$(call eco_results,tnr_stripe)/eco_in.odb ODB_OUT=$(call eco_results,tnr_stripe)/6_1_fill.odb \
+	  SDC_FILE=$(BUILD)/tnr_stripe/synth.sdc LIBS_SLOW="$(STRIPE_SLOW_LIBS)" LIBS_FAST="$(STRIPE_FAST_LIBS)" SETRC=$(SETRC) \
+	  SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
+	  FILL_CELLS="$(call flow_setting,tnr_stripe,FILL_CELLS)" SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_MARGIN=0.1 HOLD_MARGIN=0.02 MACRO_PIN_BUFFER=sg13g2_buf_4 \
+	  THREADS=$(THREADS) REPORT_DIR=$(call eco_reports,tnr_stripe) \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) $(PROJECT)/flow/scripts/eco.tcl > $(BUILD)/tnr_stripe/eco.log 2>&1 \
+	  || { tail -30 $(BUILD)/tnr_stripe/eco.log; exit 1; }
+	grep -E '^eco' $(BUILD)/tnr_stripe/eco.log
+	cp $(call orfs_results,tnr_stripe)/6_final.sdc $(call eco_results,tnr_stripe)/6_1_fill.sdc
+	$(call ORFS,tnr_stripe) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	cd $(call orfs_results,tnr_stripe) && sha256sum 6_final.odb > $(call eco_results,tnr_stripe)/base.sha256
+	$(call take_final,tnr_stripe,$(call eco_results,tnr_stripe))
+	$(call report_stage,tnr_stripe,final,STRIPE,1,$(BUILD)/tnr_stripe/final.spef)
+	cat $(BUILD)/tnr_stripe/final.pre_eco.slack $(BUILD)/tnr_stripe/final.slack
+	-$(call image_stage,tnr_stripe,final,STRIPE)
