@@ -3,7 +3,7 @@
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: synth-stripe place-stripe route-stripe stripe-views final-stripe stripe-final-views synth-top place-top route-top final-top check-floorplan check-floorplan-bad ci-checks-bad ci-flow equiv-stripe signoff-early signoff
+.PHONY: synth-stripe place-stripe route-stripe stripe-views final-stripe eco-stripe stripe-final-views synth-top place-top route-top final-top check-floorplan check-floorplan-bad ci-checks-bad ci-flow equiv-stripe signoff-early signoff
 
 synth-stripe: tools-synth-stripe
 place-stripe: tools-place-stripe
@@ -11,6 +11,7 @@ route-stripe: tools-route-stripe
 final-top: tools-final-top
 stripe-views: tools-stripe-views
 final-stripe: tools-final-stripe
+eco-stripe: tools-eco-stripe
 stripe-final-views: tools-stripe-final-views
 synth-top: tools-synth-top
 place-top: tools-place-top

@@ -85,7 +85,8 @@ export PRE_CTS_TCL = $(HOOKS)/sram_clocks_off.tcl
 export POST_CTS_TCL = $(HOOKS)/top_post_cts.tcl
 export BLOCK_SDC = $(SDC_FILE)
 
-export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_layers.tcl
+# Diodes at the stripes' pins ahead of the route, with the layer reserve
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/tnr_top/stripe_diodes.tcl
 
 export NUM_CORES = 8
 export OR_SEED = 1
