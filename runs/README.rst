@@ -211,8 +211,28 @@ macros. The records beside this file give the paths and the fixes.
      - -
      - 0
      -
+   * - S5
+     - stripe
+     - ``67301ba``
+     - ECO on S4
+     - +0.352 (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - -
+     - 0
+     -
+   * - T8
+     - top
+     - ``67301ba``
+     - routed, extracted
+     - +0.476 (sign-off)
+     - 0
+     - -0.012 (removal, capture, fast)
+     - -
+     - 0
+     -
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
-:doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes. Pictures: ``tnr_stripe_final.png``
-(routed, S4), ``tnr_top_final.png`` (routed, T7), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5)
+:doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8. Pictures: ``tnr_stripe_final.png``
+(routed, S5), ``tnr_top_final.png`` (routed, T8), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5)
 and ``tnr_top_global_route.png`` (T5, guide use per gcell, overloaded gcells in red).
