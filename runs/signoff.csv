@@ -1,0 +1,17 @@
+name,figure,value
+tnr_stripe,bench_cycles,330572
+tnr_stripe,bench_mpix_per_s,4.942
+tnr_stripe,bench_steady_end_ns,2.72966e+06
+tnr_stripe,bench_steady_start_ns,1.69371e+06
+tnr_stripe,cell_area_um2,383285
+tnr_stripe,core_area_um2,1.39411e+06
+tnr_stripe,die_area_um2,1.40878e+06
+tnr_stripe,excepted_endpoints,0
+tnr_stripe,exceptions,7
+tnr_stripe,hold_slack_ns,0.06575
+tnr_stripe,period_ns,8.333
+tnr_stripe,power_mw,27.9858
+tnr_stripe,setup_slack_ns,0.351633
+tnr_stripe,synth_cells,17681
+tnr_stripe,timed_endpoints,30709
+tnr_stripe,wire_length_um,1.30669e+06
