@@ -10,13 +10,16 @@ one top level, `tnr_top`, and four copies of one hardened partition,
 
 <img src="runs/tnr_stripe_final.png" width="300" alt="Routed tnr_stripe: the SRAM column on the west, the raw buffer in the north-east corner, the logic in the south and the passage">
 
-The stripe as routed in run S4: bank 0, bank 1 and the feature buffer in a
+The stripe as routed in run S5: bank 0, bank 1 and the feature buffer in a
 column on the west, the raw buffer in the north-east corner, the main logic
 below and the passage east of the column.
 
-**Status: not signed off.** Both levels are routed to GDS (runs S4 and T7).
-The first full `signoff run` of the stripe is recorded in
-[runs/](runs/README.rst) if it finished; the top's has not run.
+**Status: the stripe signs off; the top does not.** `signoff run` on the
+stripe (run S5, after one ECO round) ends in SIGNOFF PASS, with its figures
+recorded in `runs/signoff.csv`. The top is routed to GDS (run T8), and its
+first whole sign-off (on run T7) passed 25 checks and failed antenna (fixed
+in T8), DRC, LVS and levels; its open items are in `signoff/pending`. The
+whole design is therefore not signed off.
 
 ## Targets and results
 
@@ -25,20 +28,21 @@ hold at the fast corner. Runs are in [runs/](runs/README.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| stripe setup and hold, func, routed | met | setup +0.273 ns, hold +0.064 ns (flow's extraction) | run S4 |
-| top setup and hold, func, routed | met | setup +0.720 ns, hold +0.097 ns (flow's extraction, stripe by its views) | run T7 |
-| stripe setup, func, at placement | within about 5% of the period (-0.42 ns) | +0.331 ns | run S2, commit `247346f` |
-| top setup, func, at placement | within about 5% of the period (-0.42 ns) | +0.992 ns | run T5 |
-| router violations after detailed route | none | 0 at both levels | runs S4, T7 |
-| throughput | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s over frames of 16 lines with the minimum blanking | bench `+test=workload`, commit `85411fc` |
-| stripe utilization | 56% | 56.7% | runs S2, S3 |
-| channels between stripes | at most 40 um | 30 um | run T5 |
-| stripe cells (plan 18,000) | within the locked ceiling | 17,685 | synthesis, commit `47a7342` |
+| stripe sign-off, all modes and corners | SIGNOFF PASS | PASS, 28 checks; setup +0.352 ns, hold +0.066 ns | run S5, commit `67301ba` |
+| top setup and hold, all modes and corners | met | setup +0.476 ns; one removal check 0.012 ns short in capture at the fast corner | run T8, sign-off `--only slack` |
+| top sign-off | SIGNOFF PASS | FAIL: DRC (pin shapes off grid), LVS and levels waiting for the stripe, IR feed points open | top's whole run on T7 |
+| throughput | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s over frames of 16 lines with the minimum blanking | bench `+test=workload`, recorded in run S5 |
+| stripe static IR drop, func | 0.6% at the workload's power | 0.052% at 28.0 mW | run S5 |
+| top static IR drop, func and shift per slot | 1.0% at the workload's power, shift per slot at 1.25 times | not judged (feed points off the grid); shift IR not measured | |
+| stripe utilization | 56% | 56.7% in the flow, 57.7% in sign-off (with the ECO's buffers) | runs S4, S5 |
+| channels between stripes | at most 40 um | 30.24, 29.76 and 30.24 um | `make check-channels`, run T5 |
+| hold buffers | under 10% of cell area | stripe 0.73%, top 1.84% at global route | `make check-hold-area`, runs S2, T5 |
+| coverage | 90% of lines and branches | stripe 98.7% and 97.9%; top 96.1% and 92.6% by the main bench | run S5; top `--only coverage` |
+| mutants | 26 of 30 and 14 of 20 caught | stripe 93.3% and 85.0%; top 26 of 30 and 17 of 20 | run S5; top `--only mutants` |
+| stripe cells (plan 18,000) | within the locked ceiling | 17,681 | run S5 |
 | top cells, own logic (plan 13,000) | within the locked ceiling | 18,655 | synthesis, run T5 |
 | memory BIST | passes from the TAP on the final netlist | RTL: a full run of 64 backgrounds in 328,386 cycles, fail map 0; final netlist not run | bench `+test=reset_both` |
 | adjacent shift clocks at their flops | at least 16 ns apart | not measured | |
-| static IR drop, func and shift per slot | 2% at 1.25 times the power (1.0% top, 0.6% stripe at 1 times) | not measured | |
-| hold buffers | under 10% of cell area | stripe 0.73% (251 buffers), top 1.84% (703), at global route | `make check-hold-area`, runs S2, T5 |
 
 ## What is closed and what is open
 
@@ -59,8 +63,10 @@ Closed:
 
 Open (each in `signoff/pending` where sign-off judges it):
 
-- No full sign-off of the top has run, and the stripe's (see runs/) is the
-  first; every miss it finds is the next work.
+- The top's sign-off misses in `signoff/pending`: the IR feed points, a
+  12 ps removal miss after the new SCLK tree, 13,312 DRC markers of pin
+  shapes off the 5 nm grid, and LVS and levels, which need the top's next
+  run now that the stripe has passed on the same GDS.
 - Of the project's own checks beside sign-off, the four-state reset
   simulation, hold buffer area and channel width are written and pass
   (`make checks`). Flat timing, the scan shift simulation through every
