@@ -28,7 +28,7 @@ foreach box $blackboxes {
   read_rtl -blackbox $box
 }
 
-# The constraints source the sign-off procedures from its own folder
+# The constraints source the sign-off procedures from their own folder
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $sdc
 
 synthesize -stages $out_dir/stages
