@@ -72,7 +72,13 @@ Open (each in `signoff/pending` where sign-off judges it):
   (`make checks`). Flat timing, the scan shift simulation through every
   chain, BIST on the final netlist, shift clock separation and shift IR per
   slot are not written yet.
-- Coverage is not yet in CI, and RTL freeze has not been declared.
+- RTL freeze has not been declared.
+- `make signoff` runs only the stripe's sign-off. It does not yet rebuild
+  every level from a clean checkout with the ECO rounds and then sign off
+  both. The stripe's ECO reads the parasitics of the sign-off run before it:
+  run S5 took `make final-stripe`, a whole sign-off run, then three rounds of
+  `make eco-stripe` with a sign-off run after each. Without those parasitics
+  the ECO repairs on estimates.
 - The output and the offset learning work from the INT8 pixel, so the low
   bits of the 14-bit image are lost (review case S3 in
   `doc/design_review.rst`).
