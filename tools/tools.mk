@@ -151,9 +151,8 @@ tools-route-stripe: tools-place-stripe
 tools-final-top: tools-route-top
 	test -f $(STRIPE_VIEWS)/final.gds
 	$(call ORFS,tnr_top) STRIPE_VIEWS=$(STRIPE_VIEWS) finish
-	$(call save_stage,tnr_top,6_final,final)
-	cp $(call orfs_results,tnr_top)/6_final.gds $(BUILD)/tnr_top/final.gds
-	$(call report_stage,tnr_top,final,TOP_VIEW,1,$(call orfs_results,tnr_top)/6_final.spef)
+	$(call final_or_eco,tnr_top)
+	$(call report_stage,tnr_top,final,TOP_VIEW,1,$(BUILD)/tnr_top/final.spef)
 	cat $(BUILD)/tnr_top/final.slack
 	-$(call image_stage,tnr_top,final,TOP)
 
@@ -161,10 +160,7 @@ tools-final-top: tools-route-top
 # for it, so that the views and sign-off keep reading the repaired layout.
 tools-final-stripe: tools-route-stripe
 	$(call ORFS,tnr_stripe) finish
-	@if test -f $(call eco_results,tnr_stripe)/6_final.odb && \
-	  cd $(call orfs_results,tnr_stripe) && sha256sum -c --status $(call eco_results,tnr_stripe)/base.sha256; then \
-	  echo "tnr_stripe: final from the ECO round"; $(call take_final,tnr_stripe,$(call eco_results,tnr_stripe)); \
-	else $(call take_final,tnr_stripe,$(call orfs_results,tnr_stripe)); fi
+	$(call final_or_eco,tnr_stripe)
 	$(call report_stage,tnr_stripe,final,STRIPE,1,$(BUILD)/tnr_stripe/final.spef)
 	cat $(BUILD)/tnr_stripe/final.slack
 	-$(call image_stage,tnr_stripe,final,STRIPE)
@@ -308,16 +304,12 @@ tools-stripe-final-views: tools-final-stripe
 	$(call write_views,final,$(BUILD)/tnr_stripe)
 	ls $(BUILD)/tnr_stripe/tnr_stripe*
 
-# Sign-off: the early checks of the placed stripe, and the whole run once
-# the stripe is final
-.PHONY: tools-signoff-early tools-signoff
+# Early sign-off of the placed stripe
+.PHONY: tools-signoff-early
 tools-signoff-early:
 	signoff run signoff/tnr_stripe.toml --early $(BUILD)/tnr_stripe/placed.def
 
-tools-signoff:
-	signoff run signoff/tnr_stripe.toml
-
-# ECO round on the routed stripe: repair on sign-off's parasitics where they
+# ECO round on a routed level: repair on sign-off's parasitics where they
 # are newer than the layout, reroute the touched nets, then the flow's final
 # report and GDS in a variant of its own. A round starts from the current
 # final.odb, so rounds follow one another, each with the parasitics of the
@@ -326,27 +318,48 @@ tools-signoff:
 ECO_VARIANT = eco
 eco_results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(ECO_VARIANT)
 eco_reports = $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/$(ECO_VARIANT)
+
+# The flow's final database, or the last ECO round made on it
+final_or_eco = if test -f $(call eco_results,$(1))/6_final.odb && \
+  ( cd $(call orfs_results,$(1)) && sha256sum -c --status $(call eco_results,$(1))/base.sha256 ); then \
+  echo "$(1): final from the ECO round"; $(call take_final,$(1),$(call eco_results,$(1))); \
+  else $(call take_final,$(1),$(call orfs_results,$(1))); fi
+
+# The platform's fill list serves a level that sets none
+PLATFORM_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS ?= //p' $(PLATFORM_DIR)/config.mk)
+
+# $(1) level, $(2) library prefix, $(3) constraints, $(4) parasitics folder,
+# $(5) further flow arguments
+eco_round = test -f $(call orfs_results,$(1))/6_final.odb && \
+  mkdir -p $(call eco_results,$(1)) $(call eco_reports,$(1)) && \
+  cp -p $(BUILD)/$(1)/final.odb $(call eco_results,$(1))/eco_in.odb && \
+  rm -f $(call eco_results,$(1))/6_final.odb $(call eco_results,$(1))/base.sha256 && \
+  $(call take_final,$(1),$(call orfs_results,$(1)),final.pre_eco) && \
+  $(call report_stage,$(1),final.pre_eco,$(2),1,$(BUILD)/$(1)/final.pre_eco.spef) && \
+  ODB_IN=$(call eco_results,$(1))/eco_in.odb ODB_OUT=$(call eco_results,$(1))/6_1_fill.odb \
+  SDC_FILE=$(3) LIBS_SLOW="$($(2)_SLOW_LIBS)" LIBS_FAST="$($(2)_FAST_LIBS)" SETRC=$(SETRC) \
+  SPEF_SLOW=$(4)/slow_1p08V_125C.spef SPEF_FAST=$(4)/fast_1p32V_m40C.spef \
+  FILL_CELLS="$(or $(call flow_setting,$(1),FILL_CELLS),$(PLATFORM_FILL_CELLS))" SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_MARGIN=0.1 HOLD_MARGIN=0.02 MACRO_PIN_BUFFER=sg13g2_buf_4 \
+  THREADS=$(THREADS) REPORT_DIR=$(call eco_reports,$(1)) \
+  $(PNR_EXE) -exit -no_init -threads $(THREADS) $(PROJECT)/flow/scripts/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 \
+  || { tail -30 $(BUILD)/$(1)/eco.log; exit 1; }; \
+  grep -E '^eco' $(BUILD)/$(1)/eco.log && \
+  cp $(call orfs_results,$(1))/6_final.sdc $(call eco_results,$(1))/6_1_fill.sdc && \
+  $(call ORFS,$(1)) $(5) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \
+  ( cd $(call orfs_results,$(1)) && sha256sum 6_final.odb > $(call eco_results,$(1))/base.sha256 ) && \
+  $(call take_final,$(1),$(call eco_results,$(1))) && \
+  $(call report_stage,$(1),final,$(2),1,$(BUILD)/$(1)/final.spef) && \
+  cat $(BUILD)/$(1)/final.pre_eco.slack $(BUILD)/$(1)/final.slack
+
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/full_stripe/parasitics
-.PHONY: tools-eco-stripe
+.PHONY: tools-eco-stripe tools-eco-top
 tools-eco-stripe:
-	test -f $(call orfs_results,tnr_stripe)/6_final.odb
-	mkdir -p $(call eco_results,tnr_stripe) $(call eco_reports,tnr_stripe)
-	cp -p $(BUILD)/tnr_stripe/final.odb $(call eco_results,tnr_stripe)/eco_in.odb
-	rm -f $(call eco_results,tnr_stripe)/6_final.odb $(call eco_results,tnr_stripe)/base.sha256
-	$(call take_final,tnr_stripe,$(call orfs_results,tnr_stripe),final.pre_eco)
-	$(call report_stage,tnr_stripe,final.pre_eco,STRIPE,1,$(BUILD)/tnr_stripe/final.pre_eco.spef)
-	ODB_IN=$(call eco_results,tnr_stripe)/eco_in.odb ODB_OUT=$(call eco_results,tnr_stripe)/6_1_fill.odb \
-	  SDC_FILE=$(BUILD)/tnr_stripe/synth.sdc LIBS_SLOW="$(STRIPE_SLOW_LIBS)" LIBS_FAST="$(STRIPE_FAST_LIBS)" SETRC=$(SETRC) \
-	  SPEF_SLOW=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
-	  FILL_CELLS="$(call flow_setting,tnr_stripe,FILL_CELLS)" SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_MARGIN=0.1 HOLD_MARGIN=0.02 MACRO_PIN_BUFFER=sg13g2_buf_4 \
-	  THREADS=$(THREADS) REPORT_DIR=$(call eco_reports,tnr_stripe) \
-	  $(PNR_EXE) -exit -no_init -threads $(THREADS) $(PROJECT)/flow/scripts/eco.tcl > $(BUILD)/tnr_stripe/eco.log 2>&1 \
-	  || { tail -30 $(BUILD)/tnr_stripe/eco.log; exit 1; }
-	grep -E '^eco' $(BUILD)/tnr_stripe/eco.log
-	cp $(call orfs_results,tnr_stripe)/6_final.sdc $(call eco_results,tnr_stripe)/6_1_fill.sdc
-	$(call ORFS,tnr_stripe) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
-	cd $(call orfs_results,tnr_stripe) && sha256sum 6_final.odb > $(call eco_results,tnr_stripe)/base.sha256
-	$(call take_final,tnr_stripe,$(call eco_results,tnr_stripe))
-	$(call report_stage,tnr_stripe,final,STRIPE,1,$(BUILD)/tnr_stripe/final.spef)
-	cat $(BUILD)/tnr_stripe/final.pre_eco.slack $(BUILD)/tnr_stripe/final.slack
+	$(call eco_round,tnr_stripe,STRIPE,$(BUILD)/tnr_stripe/synth.sdc,$(SIGNOFF_PARASITICS))
 	-$(call image_stage,tnr_stripe,final,STRIPE)
+
+# The top is repaired in capture mode, where its last miss lies (removal
+# at the reset synchronizer); func met with margin before the round.
+TOP_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/tnr_top/parasitics
+tools-eco-top:
+	$(call eco_round,tnr_top,TOP_VIEW,$(PROJECT)/constraints/tnr_top_capture.sdc,$(TOP_SIGNOFF_PARASITICS),STRIPE_VIEWS=$(STRIPE_VIEWS))
+	-$(call image_stage,tnr_top,final,TOP)
