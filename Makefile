@@ -2,8 +2,10 @@
 
 include tools/tools.mk
 include tools/checks.mk
+# Own checks on the final netlists, each with its bad-input target
+-include tools/flat_timing.mk tools/scan_sim.mk tools/bist_sim.mk tools/shift_ir.mk
 
-.PHONY: synth-stripe place-stripe route-stripe stripe-views final-stripe eco-stripe stripe-final-views synth-top place-top route-top final-top check-floorplan check-floorplan-bad ci-checks-bad ci-flow equiv-stripe signoff-early signoff
+.PHONY: synth-stripe place-stripe route-stripe stripe-views final-stripe eco-stripe eco-top stripe-final-views synth-top place-top route-top final-top check-floorplan check-floorplan-bad ci-checks-bad ci-flow equiv-stripe signoff-early signoff
 
 synth-stripe: tools-synth-stripe
 place-stripe: tools-place-stripe
@@ -12,6 +14,7 @@ final-top: tools-final-top
 stripe-views: tools-stripe-views
 final-stripe: tools-final-stripe
 eco-stripe: tools-eco-stripe
+eco-top: tools-eco-top
 stripe-final-views: tools-stripe-final-views
 synth-top: tools-synth-top
 place-top: tools-place-top
@@ -22,7 +25,6 @@ ci-checks-bad: tools-ci-checks-bad
 ci-flow: tools-ci-flow
 equiv-stripe: tools-eqcheck-stripe
 signoff-early: tools-signoff-early
-signoff: tools-signoff
 
 # Own checks beside sign-off, each with a run on a bad input
 .PHONY: checks check-reset-x check-reset-x-netlist check-reset-x-bad check-hold-area check-hold-area-bad check-channels check-channels-bad
@@ -64,6 +66,10 @@ check-channels-bad:
 	@! ( $(call openroad_check,swapped,$(TOP_LEFS),$(CHECKS_OUT)/channels/swapped.def,check_channels.tcl,$(CHECKS_OUT)/channels/swapped.check) )
 	grep -q '^FAIL  channels order' $(CHECKS_OUT)/channels/swapped.check
 	grep -q '^FAIL  channels u_stripe1-u_stripe3' $(CHECKS_OUT)/channels/swapped.check
+
+# Both levels from a clean checkout to sign-off, with the own checks
+signoff:
+	bash scripts/signoff.sh
 
 # Checks of every landing; .ci/run calls this
 .PHONY: ci

@@ -1,0 +1,79 @@
+#!/bin/bash
+# Both levels from a clean checkout to GDS, ECO rounds included, then
+# sign-off of each level and the project's own checks. Every step runs
+# even when an earlier one failed, and the run fails if any step did.
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-6}
+rounds=${ECO_ROUNDS:-3}
+stripe_views=$PWD/build/tnr_stripe
+failed=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name ($(date -u +%H:%M:%S))"
+  if "$@"; then
+    echo "pass  $name"
+  else
+    echo "FAIL  $name"
+    failed+=("$name")
+    return 1
+  fi
+}
+
+# A timing run is clean when every check it ran passed. Its verdict alone
+# does not serve, because a check listed in signoff/pending leaves it OPEN.
+all_passed() {
+  python3 -c '
+import json, sys
+report = json.load(open(sys.argv[1]))
+bad = [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a")]
+print("checks not passed:", " ".join(bad) if bad else "none")
+sys.exit(1 if bad else 0)' "$1/report.json"
+}
+
+# Timing sign-off of the routed level, and an ECO round on its parasitics
+# while it fails, at most $rounds rounds
+eco_rounds() {
+  local level=$1 target=$2 variable=$3
+  shift 3
+  local round out
+  for round in $(seq 1 "$rounds"); do
+    out=build/signoff/$level.round$round
+    signoff run signoff/$level.toml --only slack,electrical -j "$jobs" --out "$out" "$@" > "$out.log" 2>&1
+    tail -1 "$out.log"
+    if all_passed "$out"; then
+      return 0
+    fi
+    make "$target" "$variable=$PWD/$out/parasitics" STRIPE_VIEWS="$stripe_views" || return 1
+  done
+  out=build/signoff/$level.round$((rounds + 1))
+  signoff run signoff/$level.toml --only slack,electrical -j "$jobs" --out "$out" "$@" > "$out.log" 2>&1
+  tail -1 "$out.log"
+  all_passed "$out"
+}
+
+# Stripe
+step "stripe layout" make final-stripe
+step "stripe ECO" eco_rounds tnr_stripe eco-stripe SIGNOFF_PARASITICS
+step "stripe views" make stripe-final-views
+step "stripe sign-off" signoff run signoff/tnr_stripe.toml -j "$jobs" --record
+
+# Top, on the stripe's final views
+step "top layout" make final-top STRIPE_VIEWS="$stripe_views"
+step "top ECO" eco_rounds tnr_top eco-top TOP_SIGNOFF_PARASITICS
+step "top sign-off" signoff run signoff/tnr_top.toml -j "$jobs" --record
+
+# Own checks on both levels' final netlists, parasitics and layouts
+for check in checks check-floorplan check-flat-timing check-shift-clocks check-scan-shift check-bist-netlist check-shift-ir; do
+  step "$check" make "$check" STRIPE_VIEWS="$stripe_views"
+done
+
+echo "== done ($(date -u +%H:%M:%S))"
+if [ ${#failed[@]} -gt 0 ]; then
+  printf 'FAIL  %s\n' "${failed[@]}"
+  exit 1
+fi
+echo "PASS  every level and every own check"
