@@ -6,7 +6,8 @@ east, in image order, above a band that holds the top's logic. Each
 stripe keeps its five memories in a column on its west side and its logic in
 the free area east of and below them. All stripe pins are on the south edge,
 facing the band. The outlines below are derived from the macro sizes and the
-cell estimate, and are fixed at RTL freeze.
+cell area, and were fixed at RTL freeze: 1,100.16 x 1,318.32 um for the
+stripe and 4,600 x 1,704 um for the top.
 
 Macros
 ------
@@ -125,10 +126,28 @@ the measured cell area replaces it. The width stays set by the macro column
 and the passage, so only the height changes.
 
 The first layout (run S1 in the runs folder) measured 359,000 um2 of placed
-cells, scan flops and repair included, which gives a core of
-(359,000 + 421,512) / 0.56 = 1,393,800 um2, 1,094.4 x 1,273.9 um, so the
-die is 1,100.16 x 1,280.52 um. That is 80 um taller than the first
-estimate. The figure is fixed at RTL freeze, which has not been declared.
+cells, scan flops and repair included, which gave a core of
+(359,000 + 421,512) / 0.56 = 1,393,800 um2, 1,094.4 x 1,273.9 um, and a die
+of 1,100.16 x 1,280.52 um. Runs S1 to S5 used that outline.
+
+RTL freeze outline
+~~~~~~~~~~~~~~~~~~
+
+At RTL freeze the outline comes from the cell area of the signed-off stripe
+(run S5, sign-off's count of placed cells without fill): 383,285 um2 of
+cells and 421,512 um2 of macros.
+
+.. code-block:: text
+
+    core area   = (383,285 + 421,512) / 0.56 um2 = 1,437,138 um2
+    core height = 1,437,138 / 1,094.4 um        = 1,313.2 um
+    rows        = 1,313.2 / 3.78, rounded down  = 347 rows, 1,311.66 um
+    utilization = 804,797 / (1,094.4 x 1,311.66) = 56.1%
+
+We round to whole rows downwards, so the stripe is never emptier than 56%.
+With the same margins as before the die is 1,100.16 x 1,318.32 um, ten rows
+(37.8 um) taller than runs S1 to S5. The width is still set by the macro
+column and the passage.
 
 At this size the cells fill 317,700 of the 898,500 um2 left free by the
 macros, about 35%. That spare room is needed because the MAC lanes, the
@@ -173,9 +192,29 @@ the pins and the top supply straps, the outline is:
 The stripe came out 1,280.5 um tall (run S1), which left the band 246 um and
 only about 120 um above the weight SRAM. Every east-west wire between the
 two halves of the band passes there, and global route overflowed by 2,133
-tracks (run T4). The outline is now 4,600 x 1,650 um (run T5), with a band
-of about 350 um, and the overflow is 4 tracks. The outline is fixed at RTL
-freeze, which has not been declared yet.
+tracks (run T4). Runs T5 to T9 used a 4,600 x 1,650 um outline, with a band
+of about 350 um, and the overflow was 4 tracks.
+
+At RTL freeze the stripe grows to 1,318.32 um, and the top keeps its band.
+The height is then set by one more rule. The top's supply taps sit on
+TopMetal2 edge straps 20 and 40 um inside the north and south edges, and the
+power grid drops an edge strap that comes within a few um of one of its
+100 um grid straps. At 1,650 um that removed the north VSS edge strap
+(run T8). The grid straps lie at 1.34 um plus multiples of 50 um from the
+die's south edge, so the north pair, at 22.5 and 42.5 um below the north
+edge, stays clear of them only for some heights.
+
+.. code-block:: text
+
+    least height = 1,650 + 37.8                          = 1,687.8 um
+    north VDD strap = H - 22.5, north VSS strap = H - 42.5
+    both at least 8 um from every grid strap (1.34 + 50 k)
+        for H mod 50 in 1.84 to 15.84 um or 31.84 to 35.84 um
+    smallest such H above 1,687.8                        = 1,701.84 um
+    RTL freeze outline                                   = 4,600 x 1,704 um
+
+At 1,704 um the north straps are at 1,681.5 (VDD) and 1,661.5 um (VSS), and
+the nearest grid strap is VDD at 1,651.34 um. The band is about 365 um tall.
 
 .. list-table::
    :header-rows: 1

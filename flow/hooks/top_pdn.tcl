@@ -18,7 +18,9 @@ add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_stripe -grid top -layer TopMetal2 -width 5.0 -pitch 100.0 -offset 90.0
 
 # Edge straps at the feed points: VDD 20 um and VSS 40 um from the south
-# edge, VSS 40 um and VDD 20 um from the north edge
+# edge, VSS 40 um and VDD 20 um from the north edge. A strap that comes
+# within a few um of a grid strap is dropped, so the die height must keep
+# the north pair clear of the grid (at 1,650 um the north VSS strap went).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]

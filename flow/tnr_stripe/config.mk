@@ -20,11 +20,11 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(STRIPE_MACROS),$(SRAM_VIEWS)/lib/$(m)
 export CORNERS = slow fast
 
 # Floorplan
-# The west column and its passage set the width. The height is sized so
-# that cells and macros fill about 56% of the core after placement
-# (370,000 um2 of cells and 421,500 um2 of macros over 1094.4 x 1273.9 um).
+# The west column and its passage set the width. The height is the RTL
+# freeze outline: the final cell area of run S5 (383,285 um2) and the
+# macros (421,512 um2) fill 56% of a 1094.4 x 1311.66 um core (347 rows).
 STRIPE_WIDTH ?= 1100.16
-STRIPE_HEIGHT ?= 1280.52
+STRIPE_HEIGHT ?= 1318.32
 STRIPE_MARGIN = 2.88
 export DIE_AREA = 0 0 $(STRIPE_WIDTH) $(STRIPE_HEIGHT)
 export CORE_AREA = $(STRIPE_MARGIN) $(STRIPE_MARGIN) \

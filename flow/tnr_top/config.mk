@@ -20,12 +20,12 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_VIEWS)/lib/$(m)_f
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib) $(STRIPE_VIEWS)/tnr_stripe_typ.lib
 export CORNERS = slow fast
 
-# Floorplan: the outline of the floorplan document, whose edge straps are
-# the supply feed points of sign-off. The band is 100 um taller than the
-# first 1,550 um outline gave, because the 1,280 um stripe left 120 um over
-# the weight SRAM and global route overflowed there (run T4).
-export DIE_AREA = 0 0 4600 1650
-export CORE_AREA = 9.6 9.45 4590.4 1638.63
+# Floorplan: the RTL freeze outline. The stripes are 1,318.32 um tall, the
+# band below them about 360 um (run T4 overflowed with 246 um). The height
+# puts the north edge straps of top_pdn.tcl clear of the 100 um TopMetal2
+# grid, so that both become tap straps.
+export DIE_AREA = 0 0 4600 1704
+export CORE_AREA = 9.6 9.45 4590.4 1692.63
 export MAKE_TRACKS = $(HOOKS)/tracks.tcl
 export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
