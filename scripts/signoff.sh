@@ -9,6 +9,7 @@ jobs=${SIGNOFF_JOBS:-6}
 rounds=${ECO_ROUNDS:-3}
 stripe_views=$PWD/build/tnr_stripe
 failed=()
+mkdir -p build/signoff
 
 step() {
   local name=$1
@@ -26,6 +27,7 @@ step() {
 # A timing run is clean when every check it ran passed. Its verdict alone
 # does not serve, because a check listed in signoff/pending leaves it OPEN.
 all_passed() {
+  test -f "$1/report.json" || { echo "$1: no report"; return 1; }
   python3 -c '
 import json, sys
 report = json.load(open(sys.argv[1]))
@@ -44,6 +46,7 @@ eco_rounds() {
     out=build/signoff/$level.round$round
     signoff run signoff/$level.toml --only slack,electrical -j "$jobs" --out "$out" "$@" > "$out.log" 2>&1
     tail -1 "$out.log"
+    test -f "$out/report.json" || { echo "$out: no report"; return 1; }
     if all_passed "$out"; then
       return 0
     fi
