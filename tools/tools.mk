@@ -354,12 +354,13 @@ eco_round = test -f $(call orfs_results,$(1))/6_final.odb && \
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/full_stripe/parasitics
 .PHONY: tools-eco-stripe tools-eco-top
 tools-eco-stripe:
-	$(call eco_round,tnr_stripe,STRIPE,$(BUILD)/tnr_stripe/synth.sdc,$(SIGNOFF_PARASITICS))
+	$(call eco_round,tnr_stripe,STRIPE,$(or $(ECO_SDC),$(BUILD)/tnr_stripe/synth.sdc),$(SIGNOFF_PARASITICS))
 	-$(call image_stage,tnr_stripe,final,STRIPE)
 
-# The top is repaired in capture mode, where its last miss lies (removal
-# at the reset synchronizer); func met with margin before the round.
+# A round repairs in one mode's constraints (ECO_SDC), func unless given.
+# The top's usual last miss is in capture mode (removal at the reset
+# synchronizer), which the flow's func constraints do not time.
 TOP_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/tnr_top/parasitics
 tools-eco-top:
-	$(call eco_round,tnr_top,TOP_VIEW,$(PROJECT)/constraints/tnr_top_capture.sdc,$(TOP_SIGNOFF_PARASITICS),STRIPE_VIEWS=$(STRIPE_VIEWS))
+	$(call eco_round,tnr_top,TOP_VIEW,$(or $(ECO_SDC),$(BUILD)/tnr_top/synth.sdc),$(TOP_SIGNOFF_PARASITICS),STRIPE_VIEWS=$(STRIPE_VIEWS))
 	-$(call image_stage,tnr_top,final,TOP)
