@@ -36,23 +36,46 @@ print("checks not passed:", " ".join(bad) if bad else "none")
 sys.exit(1 if bad else 0)' "$1/report.json"
 }
 
+# The mode of the worst failing timing item, so that the next ECO round
+# repairs in that mode's constraints (bist shares func's)
+worst_mode() {
+  python3 -c '
+import json, re, sys
+report = json.load(open(sys.argv[1]))
+worst = None
+for item in report["checks"].get("slack", {}).get("items", []):
+    match = re.match(r"\w+/(\w+)/\S+", item["name"])
+    value = re.match(r"(-[\d.]+) ns", item["text"])
+    if item["status"] != "pass" and match and value:
+        slack = float(value.group(1))
+        if worst is None or slack < worst[0]:
+            worst = (slack, match.group(1))
+mode = worst[1] if worst else "func"
+print("bist" == mode and "func" or mode)' "$1/report.json"
+}
+
 # Timing sign-off of the routed level, and an ECO round on its parasitics
 # while it fails, at most $rounds rounds
 eco_rounds() {
   local level=$1 target=$2 variable=$3
   shift 3
-  local round out
+  local round out mode
   for round in $(seq 1 "$rounds"); do
     out=build/signoff/$level.round$round
+    rm -rf "$out"
     signoff run signoff/$level.toml --only slack,electrical -j "$jobs" --out "$out" "$@" > "$out.log" 2>&1
     tail -1 "$out.log"
     test -f "$out/report.json" || { echo "$out: no report"; return 1; }
     if all_passed "$out"; then
       return 0
     fi
-    make "$target" "$variable=$PWD/$out/parasitics" STRIPE_VIEWS="$stripe_views" || return 1
+    mode=$(worst_mode "$out")
+    echo "ECO round $round in $mode mode"
+    make "$target" "$variable=$PWD/$out/parasitics" ECO_SDC="$PWD/constraints/${level}_$mode.sdc" \
+      STRIPE_VIEWS="$stripe_views" || return 1
   done
   out=build/signoff/$level.round$((rounds + 1))
+  rm -rf "$out"
   signoff run signoff/$level.toml --only slack,electrical -j "$jobs" --out "$out" "$@" > "$out.log" 2>&1
   tail -1 "$out.log"
   all_passed "$out"
@@ -62,11 +85,13 @@ eco_rounds() {
 step "stripe layout" make final-stripe
 step "stripe ECO" eco_rounds tnr_stripe eco-stripe SIGNOFF_PARASITICS
 step "stripe views" make stripe-final-views
+rm -rf build/signoff/tnr_stripe
 step "stripe sign-off" signoff run signoff/tnr_stripe.toml -j "$jobs" --record
 
 # Top, on the stripe's final views
 step "top layout" make final-top STRIPE_VIEWS="$stripe_views"
 step "top ECO" eco_rounds tnr_top eco-top TOP_SIGNOFF_PARASITICS
+rm -rf build/signoff/tnr_top
 step "top sign-off" signoff run signoff/tnr_top.toml -j "$jobs" --record
 
 # Own checks on both levels' final netlists, parasitics and layouts
