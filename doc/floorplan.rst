@@ -7,7 +7,7 @@ stripe keeps its five memories in a column on its west side and its logic in
 the free area east of and below them. All stripe pins are on the south edge,
 facing the band. The outlines below are derived from the macro sizes and the
 cell area, and were fixed at RTL freeze: 1,100.16 x 1,318.32 um for the
-stripe and 4,600 x 1,704 um for the top.
+stripe and 4,600 x 1,696 um for the top.
 
 Macros
 ------
@@ -196,25 +196,19 @@ tracks (run T4). Runs T5 to T9 used a 4,600 x 1,650 um outline, with a band
 of about 350 um, and the overflow was 4 tracks.
 
 At RTL freeze the stripe grows to 1,318.32 um, and the top keeps its band.
-The height is then set by one more rule. The top's supply taps sit on
-TopMetal2 edge straps 20 and 40 um inside the north and south edges, and the
-power grid drops an edge strap that comes within a few um of one of its
-100 um grid straps. At 1,650 um that removed the north VSS edge strap
-(run T8). The grid straps lie at 1.34 um plus multiples of 50 um from the
-die's south edge, so the north pair, at 22.5 and 42.5 um below the north
-edge, stays clear of them only for some heights.
+The top's supply taps are points on the TopMetal2 straps nearest the north
+and south edges (see the power grid below). The grid puts a 20 um VDD strap
+every 100 um from 20 um above the south edge, and a VSS strap 50 um above
+each. The north-most VSS strap (centre 1,670 um) has to fit under the
+core's north edge, which lies 11.37 um inside the die.
 
 .. code-block:: text
 
-    least height = 1,650 + 37.8                          = 1,687.8 um
-    north VDD strap = H - 22.5, north VSS strap = H - 42.5
-    both at least 8 um from every grid strap (1.34 + 50 k)
-        for H mod 50 in 1.84 to 15.84 um or 31.84 to 35.84 um
-    smallest such H above 1,687.8                        = 1,701.84 um
-    RTL freeze outline                                   = 4,600 x 1,704 um
+    least height   = 1,650 + 37.8                = 1,687.8 um
+    VSS strap top  = 1,670 + 10 <= H - 11.37     so H >= 1,691.4 um
+    RTL freeze outline, with 4 um to spare        = 4,600 x 1,696 um
 
-At 1,704 um the north straps are at 1,681.5 (VDD) and 1,661.5 um (VSS), and
-the nearest grid strap is VDD at 1,651.34 um. The band is about 365 um tall.
+The band is then about 355 um tall.
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +236,24 @@ The top adds TopMetal1 straps in the band, in the channels and in the die
 margin, and TopMetal2 straps running east-west over the whole die. The
 TopMetal2 straps connect to the TopMetal1 pins of all four stripes.
 
-Each rail has five taps on TopMetal2, and these are the only sources given to
-the IR analysis:
+The TopMetal2 straps are 20 um wide, a VDD strap every 100 um starting
+20 um above the south edge and a VSS strap 50 um above each VDD strap. The
+width is set by the taps. Each tap is a single point, and its current
+spreads east and west along one strap before the TopMetal1 straps take it
+down into the stripes. In a one-dimensional estimate a north tap feeds
+about 767 um of strap each way with about 16.5 uA per um of die width, so
+a strap of width W drops
+
+.. code-block:: text
+
+    drop = (0.0145 / W) x 16.5e-6 x 767^2 / 2 = 70 mV um / W
+
+which is 14 mV (1.2%) at 5 um and 3.5 mV at 20 um. Run T9, with 5 um
+straps, measured 1.44% on VDD in sign-off.
+
+Each rail has five taps on TopMetal2, on the straps nearest the edges
+(VDD at 20 and 1,620 um, VSS at 70 and 1,670 um from the south edge), and
+these are the only sources given to the IR analysis:
 
 .. list-table::
    :header-rows: 1

@@ -38,6 +38,27 @@ estimate, mostly in registers (4,575): the 16-entry residual queue of four
 16-bit residuals, the 16-word output FIFO, the frame table and the
 pipelines to the four stripes. Nothing was padded or cut to reach a size.
 
+The RTL is frozen, and the outlines are fixed from the signed-off stripe's
+final cell area (run S5) at 56% stripe utilization. The arithmetic is in
+:doc:`floorplan` (RTL freeze outline). After the freeze an RTL change needs
+a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - utilization
+   * - stripe
+     - 1,100.16 x 1,318.32
+     - 1,094.4 x 1,311.66 (347 rows)
+     - 56.1% from run S5's 383,285 um2 of cells and 421,512 um2 of macros
+   * - top
+     - 4,600 x 1,696
+     - 4,580.8 x 1,675.18
+     - four stripes, two SRAMs and a band of about 355 um
+
 Stripe ``s`` produces image columns ``80s`` to ``80s+79``. It holds 84
 columns, its own 80 and a halo of two on each side, so its local column
 ``j`` (0 to 83) is image column ``80s + j - 2``. Output pixels are at local

@@ -146,14 +146,14 @@ stage = "layout"
 reason = "Scan flops and chains are put in after the floorplan, and the scan ports are tied off in the RTL until then."
 
 # power
-# Five taps a rail on the TopMetal2 edge straps of the 4600 x 1704 um
-# outline: three on the north side at 1/6, 1/2 and 5/6 of the width, two on
-# the south side at 1/3 and 2/3. The points lie on the straps' centre lines
-# (VDD at 17.5 and 1681.5 um, VSS at 37.5 and 1661.5 um).
+# Five taps a rail on the TopMetal2 straps nearest the edges of the
+# 4600 x 1696 um outline: three on the north side at 1/6, 1/2 and 5/6 of the
+# width, two on the south side at 1/3 and 2/3. Each point lies on its
+# strap's centre line (VDD at 20 and 1620 um, VSS at 70 and 1670 um).
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 766.7, 1681.5], ["TopMetal2", 2300.0, 1681.5], ["TopMetal2", 3833.3, 1681.5], ["TopMetal2", 1533.3, 17.5], ["TopMetal2", 3066.7, 17.5]]
-sources.VSS = [["TopMetal2", 766.7, 1661.5], ["TopMetal2", 2300.0, 1661.5], ["TopMetal2", 3833.3, 1661.5], ["TopMetal2", 1533.3, 37.5], ["TopMetal2", 3066.7, 37.5]]
+sources.VDD = [["TopMetal2", 766.7, 1620.0], ["TopMetal2", 2300.0, 1620.0], ["TopMetal2", 3833.3, 1620.0], ["TopMetal2", 1533.3, 20.0], ["TopMetal2", 3066.7, 20.0]]
+sources.VSS = [["TopMetal2", 766.7, 1670.0], ["TopMetal2", 2300.0, 1670.0], ["TopMetal2", 3833.3, 1670.0], ["TopMetal2", 1533.3, 70.0], ["TopMetal2", 3066.7, 70.0]]
 
 # decks
 # The top is 7.6 mm2; its extra rules run on one core for over an hour, so

@@ -21,11 +21,11 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_VIEWS)/lib/$(m)_ty
 export CORNERS = slow fast
 
 # Floorplan: the RTL freeze outline. The stripes are 1,318.32 um tall, the
-# band below them about 360 um (run T4 overflowed with 246 um). The height
-# puts the north edge straps of top_pdn.tcl clear of the 100 um TopMetal2
-# grid, so that both become tap straps.
-export DIE_AREA = 0 0 4600 1704
-export CORE_AREA = 9.6 9.45 4590.4 1692.63
+# band below them about 355 um (run T4 overflowed with 246 um). The height
+# lets the grid's north-most VSS strap (centre 1,670 um, 20 um wide) fit
+# under the core's north edge, so that it can carry the north VSS taps.
+export DIE_AREA = 0 0 4600 1696
+export CORE_AREA = 9.6 9.45 4590.4 1684.63
 export MAKE_TRACKS = $(HOOKS)/tracks.tcl
 export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
