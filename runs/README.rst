@@ -231,8 +231,30 @@ macros. The records beside this file give the paths and the fixes.
      - -
      - 0
      -
+   * - T9
+     - top
+     - ``0720201``
+     - ECO on T8, capture mode
+     - +0.476 (sign-off)
+     - 0
+     - +0.0065 (sign-off)
+     - -
+     - 0
+     -
+   * - T10
+     - top
+     - ``2f359d4``
+     - routed (trial of the 20 um grid at 4,600 x 1,704 um)
+     - +0.829
+     - 0
+     - +0.095
+     - -
+     - -
+     -
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
-:doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8. Pictures: ``tnr_stripe_final.png``
+:doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
+:doc:`freeze_and_top_grid` gives T9, T10 and the runs at the RTL freeze
+outline. Pictures: ``tnr_stripe_final.png``
 (routed, S5), ``tnr_top_final.png`` (routed, T8), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5)
 and ``tnr_top_global_route.png`` (T5, guide use per gcell, overloaded gcells in red).
