@@ -143,6 +143,7 @@ tools-route-stripe: tools-place-stripe
 	$(call report_stage,tnr_stripe,global_routed,STRIPE,1,-global_routing)
 	cat $(BUILD)/tnr_stripe/global_routed.slack
 	-$(call image_stage,tnr_stripe,global_routed,STRIPE)
+	$(call route_image,tnr_stripe,STRIPE)
 
 # Detailed route and the final database, DEF and GDS of the stripe
 .PHONY: tools-final-stripe
