@@ -1,4 +1,5 @@
-# Diodes at the stripes' edges, then the route's layer reserve
+# Diodes at the stripes' edges, the keep-out beside the wide supply straps,
+# then the route's layer reserve
 # The router's own antenna repair left 21 top nets into the stripes over
 # the ratio at sign-off (249 against 200 on Metal3), so each stripe input,
 # and each gate that a stripe output drives, gets a diode of its own beside
@@ -51,4 +52,5 @@ global_connect
 detailed_placement
 check_placement
 
+source [file join [file dirname [info script]] strap_keepout.tcl]
 source [file join [file dirname [info script]] .. hooks route_layers.tcl]
