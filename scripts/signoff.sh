@@ -95,7 +95,9 @@ rm -rf build/signoff/tnr_top
 step "top sign-off" signoff run signoff/tnr_top.toml -j "$jobs" --record
 
 # Own checks on both levels' final netlists, parasitics and layouts
-for check in checks check-floorplan check-flat-timing check-shift-clocks check-scan-shift check-bist-netlist check-shift-ir; do
+# and each of them on its planted bad input, where it must fail
+for check in checks check-floorplan check-flat-timing check-shift-clocks check-scan-shift check-bist-netlist check-shift-ir \
+    check-floorplan-bad check-flat-timing-bad check-shift-clocks-bad check-scan-shift-bad check-bist-netlist-bad check-shift-ir-bad; do
   step "$check" make "$check" STRIPE_VIEWS="$stripe_views"
 done
 
