@@ -8,6 +8,8 @@ module tnr_scan_shift_tb #(
   localparam realtime STEP = 20.0;
   localparam realtime PULSE = 10.0;
   localparam realtime READ_AT = 89.0;
+  // scan_phase has an output budget of 4.0 ns, so it is valid from 16 ns
+  localparam realtime PHASE_VALID = STEP - 4.0;
   localparam int SLOTS = 5;
   localparam int CHAINS = STRIPE_ONLY ? 4 : 20;
   localparam int GROUPS = STRIPE_ONLY ? 1 : 5;
@@ -330,14 +332,14 @@ module tnr_scan_shift_tb #(
       end
       if (group_exists(slot)) shifts[slot]++;
 
-      #5 check_phase("start");
-      #(READ_AT - 4 * STEP - 5) read_group((slot + 1) % SLOTS);
+      #(READ_AT - 4 * STEP) read_group((slot + 1) % SLOTS);
       #(PULSE - (READ_AT - 4 * STEP));
       clk = 1'b0;
       sclk = 1'b0;
       if (group_exists(slot)) drive_x(slot);
       if (group_exists((slot + 1) % SLOTS)) drive_bit((slot + 1) % SLOTS);
-      #(STEP - PULSE - 1) check_phase("end");
+      #(PHASE_VALID - PULSE) check_phase("valid time");
+      #(STEP - PHASE_VALID - 1) check_phase("end");
       #1;
     end
     shifting = 1'b0;
