@@ -365,3 +365,31 @@ TOP_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/tnr_top/parasitics
 tools-eco-top:
 	$(call eco_round,tnr_top,TOP_VIEW,$(or $(ECO_SDC),$(BUILD)/tnr_top/synth.sdc),$(TOP_SIGNOFF_PARASITICS),STRIPE_VIEWS=$(STRIPE_VIEWS))
 	-$(call image_stage,tnr_top,final,TOP)
+
+# Hand-off views of both levels under build/handoff/LEVEL: GDS, abstract,
+# a timing model per corner, the final netlist, sign-off's parasitics and
+# the mode constraints. Run after make signoff, whose sign-off folders give
+# the netlists and parasitics. The top's views come from its own final
+# database, each corner in a session of its own.
+HANDOFF = $(BUILD)/handoff
+TOP_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call macro_libs,$(TOP_MACROS),typ_1p20V_25C)
+TOP_VIEW_TYP_LIBS = $(TOP_TYP_LIBS) $(STRIPE_VIEWS)/tnr_stripe_typ.lib
+handoff_common = mkdir -p $(HANDOFF)/$(1) && \
+  cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds && \
+  cp $(BUILD)/signoff/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v && \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,cp $(BUILD)/signoff/$(1)/parasitics/$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) \
+  $(foreach mode,func shift capture,cp $(PROJECT)/constraints/$(1)_$(mode).sdc $(HANDOFF)/$(1)/$(1).$(mode).sdc &&) \
+  cp $(PROJECT)/constraints/$(1)_func.sdc $(HANDOFF)/$(1)/$(1).bist.sdc
+
+.PHONY: tools-handoff
+tools-handoff:
+	$(call handoff_common,tnr_stripe)
+	cp $(BUILD)/tnr_stripe/tnr_stripe.lef $(foreach corner,slow typ fast,$(BUILD)/tnr_stripe/tnr_stripe_$(corner).lib) $(HANDOFF)/tnr_stripe/
+	$(call handoff_common,tnr_top)
+	grep -v set_driving_cell $(BUILD)/tnr_top/synth.sdc > $(HANDOFF)/tnr_top/views.sdc
+	$(foreach corner,slow typ fast,LIBS="$(TOP_VIEW_$(shell echo $(corner) | tr a-z A-Z)_LIBS)" CORNER=$(corner) \
+	  ODB_FILE=$(BUILD)/tnr_top/final.odb SDC_FILE=$(HANDOFF)/tnr_top/views.sdc SETRC=$(SETRC) \
+	  PARASITICS=$(BUILD)/tnr_top/final.spef OUT_DIR=$(HANDOFF)/tnr_top WRITE_LEF=$(if $(filter slow,$(corner)),1,0) \
+	  $(PNR_EXE) -exit -no_init $(PROJECT)/flow/scripts/write_abstract.tcl > $(HANDOFF)/tnr_top/views_$(corner).log 2>&1 &&) true
+	rm $(HANDOFF)/tnr_top/views.sdc
+	ls -l $(HANDOFF)/tnr_stripe $(HANDOFF)/tnr_top
