@@ -93,6 +93,7 @@ step "top layout" make final-top STRIPE_VIEWS="$stripe_views"
 step "top ECO" eco_rounds tnr_top eco-top TOP_SIGNOFF_PARASITICS
 rm -rf build/signoff/tnr_top
 step "top sign-off" signoff run signoff/tnr_top.toml -j "$jobs" --record
+step "hand-off views" make handoff STRIPE_VIEWS="$stripe_views"
 
 # Own checks on both levels' final netlists, parasitics and layouts
 # and each of them on its planted bad input, where it must fail
