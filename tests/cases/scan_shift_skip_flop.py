@@ -2,8 +2,9 @@
 """Bad top netlist for the shift bench: one scan flop is left out of its chain.
 
 Three flops F, G, H on one clock net follow each other on a chain
-with direct SCD connections. H's SCD is moved from G's Q to F's Q, so G drops
-out of the chain and the chain shifts one bit short.
+with direct SCD connections. H's SCD is moved from G's Q to F's Q, and G's
+SCD to its own Q, so G drops out of the chain without leaving a fan-out on
+F's Q, and the chain shifts one bit short.
 Usage: scan_shift_skip_flop.py GOOD.v BAD.v
 """
 import collections
@@ -33,10 +34,15 @@ for first, (_, first_pins) in flops.items():
 else:
     sys.exit('no three flops in a row on one clock net')
 
-match, pins = flops[third[0]]
-old = match.group(0)
 # an escaped name ends at white space, so one is kept before the parenthesis
-new = re.sub(r'\.SCD\([^)]*\)', lambda _: f'.SCD({first_pins["Q"]} )', old, count=1)
-assert new != old
-open(bad, 'w').write(text[:match.start()] + new + text[match.end():])
+edits = []
+for name, source in ((third[0], first_pins['Q']), (second[0], flops[second[0]][1]['Q'])):
+    match = flops[name][0]
+    old = match.group(0)
+    new = re.sub(r'\.SCD\([^)]*\)', lambda _: f'.SCD({source} )', old, count=1)
+    assert new != old
+    edits.append((match.start(), match.end(), new))
+for start, end, new in sorted(edits, reverse=True):
+    text = text[:start] + new + text[end:]
+open(bad, 'w').write(text)
 print(f'{second[0]} left out: {third[0]} takes SCD from {first} ({first_pins["Q"]})')
