@@ -240,5 +240,27 @@ clock. In capture the scan ports carry no data, and all groups run on SCLK
 with its 20 ns period.
 
 A load of chains of length ``n`` takes ``5n`` SCLK cycles, because each
-group shifts once every five cycles. The chain lengths are known only after
-scan insertion.
+group shifts once every five cycles. The chains are stitched by location
+after placement, so their lengths and order follow the layout. In the final
+netlists of runs S6 and T12 the scan shift simulation
+(``make check-scan-shift``) measured these, and the layout's
+``scan_chains.txt`` lists the order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - scan flops
+     - shift cycles
+   * - 0 to 3 (top)
+     - 1,141, 1,141, 1,141, 1,142
+     - 1,141, 1,140, 1,141, 1,142
+   * - 4 to 19 (stripes, four each)
+     - 843, 843, 843, 844 in every stripe
+     - the same
+
+Chain 1 is one cycle shorter than its flop count because it holds
+``u_tap.tdo``, a falling-edge flop. It takes the bit of the flop before it
+at the falling edge of the same period, so a pattern for that chain must be
+1,140 bits long, not 1,141. Which chain holds the flop depends on the
+stitching (it was chain 0 in run T8).

@@ -74,8 +74,10 @@ in 16 s). Layout runs are those of the runs folder. Where an entry says
        the change. BIST entry blocks the input and drains all pipelines
        first.
      - wrapper assertion in every simulation, ``+test=bist`` (start in mid-burst),
-       ``+test=bist_frames`` (frames after a run); the BIST run on the final
-       netlist is not run yet
+       ``+test=bist_frames`` (frames after a run); the BIST run from the TAP
+       on the flat final netlist (``make check-bist-netlist``, runs S6 and
+       T12: 64 backgrounds, fail map 0, every memory's march counted at its
+       pins)
    * - R6
      - In shift the macros were clocked with scanned controls. Random shift
        data made illegal accesses and drew about 14 mW per stripe that the
@@ -83,8 +85,12 @@ in 16 s). Layout runs are those of the runs folder. Where an entry says
      - medium
      - In ``test_mode`` the wrappers hold both enables low and ``A_BIST_EN`` at
        0 from a flop outside the chains.
-     - scan shift simulation with the wrapper assertion on, shift IR per slot
-       with the macros at leakage only, not run yet
+     - scan shift simulation of the final netlists (``make
+       check-scan-shift``, where the wrappers' assertions no longer exist
+       and only the chains' data is checked), and shift IR per slot (``make
+       check-shift-ir``: stripe 0.106%, top 0.439% at 1 times). The IR check
+       still counts the disabled macros' input-pin power from their Liberty
+       (3.9 mW a stripe), so it does not show the macros at leakage only
    * - R7
      - The TAP flops had only TCK, which no mode mux switched, so they were
        unclocked in shift and capture.
@@ -93,9 +99,11 @@ in 16 s). Layout runs are those of the runs folder. Where an entry says
        changes with TCK stopped as well.
      - ``+test=tap``, and the scan-phase bench (``tb/tnr_scan_tb.sv``), which
        reads IDCODE through the TAP on group 0's test clock in capture and
-       in shift; top timing in shift and capture comes with the top's whole
-       sign-off, and the scan shift simulation through the chains is not
-       written yet
+       in shift; the top's whole sign-off of run T9, in which the TAP's
+       flops are timed in shift (setup +5.52 ns, hold +0.114 ns) and capture
+       (setup +7.96 ns, hold +0.083 ns, removal of ``trst_n`` +0.148 ns);
+       and the scan shift simulation through every chain
+       (``make check-scan-shift``)
    * - R8
      - Reset cleared only flops. The offsets started as X and stayed X after
        the first offset update, and after BIST the march backgrounds were
@@ -127,8 +135,12 @@ in 16 s). Layout runs are those of the runs folder. Where an entry says
        leaves a 300 um passage east of bank 1 and the feature buffer. The
        banks' BIST compare stays in the channel.
      - stripe global route (run S1: 96 tracks of overflow on 96 gcell edges,
-       the tightest gcell at 99%, over bank 1 rather than in the passage) and the floorplan check of
-       layer directions and macro orientation (passes)
+       the tightest gcell at 99%, over bank 1 rather than in the passage;
+       run S6 at the frozen outline: 83 gcells over capacity by 100 tracks
+       after repair, all in the state channel between the banks and none
+       in the passage, as ``runs/tnr_stripe_global_route.png`` shows, and
+       0 router violations after detailed route) and the floorplan check
+       of layer directions and macro orientation (passes)
    * - S1
      - The output had no frame marker. A frame cut off by a dropped line or a
        reset shifted all later images as the AGC saw it.
@@ -169,7 +181,8 @@ in 16 s). Layout runs are those of the runs folder. Where an entry says
        (:doc:`clocking`).
      - the scan-phase bench, which checks ``scan_phase`` over loads of every
        length after one to three capture pulses and fails on a ring that runs
-       free; the shift simulation through the chains is not written yet
+       free; the scan shift simulation of the final netlists, which checks
+       ``scan_phase`` in every SCLK cycle of a load through all 20 chains
    * - S5
      - Configuration words could not be told from pixels or flags. After a
        reset in mid-frame, the rest of the frame could be taken as

@@ -248,8 +248,10 @@ a strap of width W drops
 
     drop = (0.0145 / W) x 16.5e-6 x 767^2 / 2 = 70 mV um / W
 
-which is 14 mV (1.2%) at 5 um and 3.5 mV at 20 um. Run T9, with 5 um
-straps, measured 1.44% on VDD in sign-off.
+which is 14 mV (1.2%) at 5 um and 3.5 mV at 20 um. In sign-off, run T9
+with 5 um straps measured 1.44% on VDD, and run T11 with 20 um straps
+0.89%. The rest of T11's drop lies on the way from the straps into the
+middle of the stripes, which the estimate leaves out.
 
 Each rail has five taps on TopMetal2, on the straps nearest the edges
 (VDD at 20 and 1,620 um, VSS at 70 and 1,670 um from the south edge), and

@@ -168,42 +168,40 @@ Scan test
    goes in.
 
 There are four chains per group on ``scan_in`` and ``scan_out``, bits
-``4g+3`` to ``4g`` for group ``g``. Their lengths and the pattern files are
-not available yet, because scan insertion has not been run.
+``4g+3`` to ``4g`` for group ``g``. Their lengths are in :doc:`clocking`
+(scan shift); the chain that holds the TAP's falling-edge ``tdo`` flop takes
+one shift fewer than its flop count. No test
+patterns are delivered.
 
 Hand-off views
 --------------
 
-``make`` is planned to write the hand-off views of both levels under
-``build/handoff/``, one folder per level. ``build/`` is a link to the build
-cache outside the checkout. None of these targets exists yet, and no view has
-been built.
+``make handoff``, the last step of ``make signoff``, writes the hand-off
+views of both levels under ``build/handoff/``, one folder per level.
+``build/`` is a link to the build cache outside the checkout. The netlist
+and the parasitics are sign-off's own, from its folders under
+``build/signoff/``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file, per level (``tnr_top`` and ``tnr_stripe``)
-     - status
    * - layout
      - ``LEVEL.gds`` (the top with the stripes and macros merged)
-     - not built yet
    * - abstract
      - ``LEVEL.lef``
-     - not built yet
-   * - timing model
-     - ``LEVEL_slow_1p08V_125C.lib``, ``LEVEL_fast_1p32V_m40C.lib``
-     - not built yet
+   * - timing model, one session a corner, without the ports' driving cells
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
    * - netlist
      - ``LEVEL.v`` (final, with scan)
-     - not built yet
    * - parasitics
-     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
-     - not built yet
+     - ``LEVEL_slow_1p08V_125C.spef``, ``LEVEL_typ_1p20V_25C.spef``, ``LEVEL_fast_1p32V_m40C.spef``
    * - constraints
      - ``LEVEL.func.sdc``, ``LEVEL.bist.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.capture.sdc``
-     - not built yet
 
 The chip team needs only the ``tnr_top`` views. The stripe views are listed
 because the top is built from them and because they help when a path
-crosses into a stripe. The block is not signed off yet.
+crosses into a stripe. Both levels end in SIGNOFF PASS (runs S6 and T12);
+the block is not signed off while the flat timing check fails at its input
+ports (``signoff/pending``).

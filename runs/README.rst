@@ -251,10 +251,41 @@ macros. The records beside this file give the paths and the fixes.
      - -
      - -
      -
+   * - S6
+     - stripe
+     - ``d825ac4``
+     - RTL freeze outline; two ECO rounds; whole sign-off PASS
+     - +0.264 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 157 tracks at global route
+     - 0
+     - 384,611 (56.2%)
+   * - T11
+     - top
+     - ``2f359d4``
+     - 4,600 x 1,696 um, 20 um grid; whole sign-off FAIL (DRC)
+     - +0.783 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - -
+     - 8 (TM2.bR)
+     - 471,354
+   * - T12
+     - top
+     - ``b5963bd``
+     - T11 with the TopMetal2 keep-out; whole sign-off PASS
+     - +0.777 (sign-off)
+     - 0
+     - +0.018 (sign-off)
+     - 3 tracks at global route
+     - 0
+     - 471,060
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 :doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
 :doc:`freeze_and_top_grid` gives T9, T10 and the runs at the RTL freeze
-outline. Pictures: ``tnr_stripe_final.png``
-(routed, S5), ``tnr_top_final.png`` (routed, T8), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5)
-and ``tnr_top_global_route.png`` (T5, guide use per gcell, overloaded gcells in red).
+outline (S6, T11, T12), which come from ``make signoff`` in a clean clone. Pictures: ``tnr_stripe_final.png``
+(routed, S6), ``tnr_top_final.png`` (routed, T12), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
+``tnr_stripe_global_route.png`` (S6) and ``tnr_top_global_route.png`` (T12), the last two as guide use per
+gcell with the overloaded gcells in red.

@@ -46,20 +46,28 @@ The fix widens the TopMetal2 straps to 20 um, a VDD strap every 100 um from
 20 um above the south edge and a VSS strap 50 um above each. The special
 edge straps of T8 go, and the taps sit on the grid straps nearest the edges.
 Run T10 tried this grid on the frozen stripe outline with the stripe views
-of the first trial of ``make signoff`` (4,600 x 1,704 um, no ECO):
+of the first trial of ``make signoff`` (4,600 x 1,704 um, no ECO). Its
+``--only ir`` ran in a scratch folder and counted 39.5 mW, the top's own
+cells without the stripes, so its 0.295% is not a figure of the design.
+The whole sign-off of run T11 (the same grid at 4,600 x 1,696 um, 149 mW)
+gives the real one:
 
 .. list-table::
    :header-rows: 1
 
-   * - sign-off ``--only ir``
-     - T9 (5 um straps)
-     - T10 (20 um straps)
+   * - sign-off, ir
+     - T9 (5 um straps, 151 mW)
+     - T11 (20 um straps, 149 mW)
    * - VDD
      - 1.435% (17.2 mV)
-     - 0.295% (3.54 mV)
+     - 0.891% (10.7 mV at ``u_stripe2``)
    * - VSS
      - 1.309% (15.7 mV)
-     - 0.211% (2.53 mV)
+     - 0.745% (8.94 mV at ``u_stripe3``)
+
+Both now pass the top's 1.0%, VDD with 0.11 points to spare. The worst
+point has moved from the feed points to the middle of the stripes, where
+the current reaches the stripes' pins from the TopMetal2 straps.
 
 ``--only clocks`` on T10 passed all 35 items, so the three clock pins over
 150 ps at the typical corner belong to T8 and T9's SCLK tree and ECO, not
@@ -84,3 +92,113 @@ macros) at 56% utilization, as :doc:`../doc/floorplan` derives them:
    * - top die
      - 4,600 x 1,650 um
      - 4,600 x 1,696 um
+
+S6, T11 and T12: both levels at the RTL freeze outline
+-------------------------------------------------------
+
+These runs come from ``make signoff`` in a clean clone of the repository
+with ``build/`` empty. The first trial ran its ECO rounds on estimated
+parasitics, because the timing runs could not write their logs into a
+missing folder, and the rounds took the stripe's setup slack from +0.545 to
++0.317 ns. The script now makes the folder and stops when a timing run
+leaves no report. The second trial's stripe needed two ECO rounds::
+
+    round 1: fail slew/func/slow_1p08V_125C: 6 pins over; worst _27419_/B 2.965 ns (at most 2.507)
+    round 2: fail setup/func/slow_1p08V_125C: -0.048234 ns, u_state.flush7_bank$_DFF_P_/Q
+             to u_state.sum_data[31]$_DFF_P_/D; 1 of 7377 endpoints
+    round 3: slack and electrical pass
+
+and its whole sign-off (run S6) ended in SIGNOFF PASS. The top's first
+whole run (T11) failed only DRC::
+
+    fail rule/TM2.bR: 8 of '5.25. TM2.bR : Min. space of TopMetal2 lines if, at least
+         one line is wider than 2.5 um and the parallel run is more than 50.0 um is 5.0 um'
+         at (3612.98, 308.50) in tnr_top, (2951.78, 331.50) in tnr_top, ...
+
+Signal wires on TopMetal2 ran 2 um from the new 20 um straps. The top now
+puts a blockage 3 um wider than each strap on both sides ahead of global
+route (``flow/tnr_top/strap_keepout.tcl``, 34 blockages). Its layout was
+rebuilt with it and passed timing without an ECO round. The whole
+sign-off of run T12 ended in SIGNOFF PASS. The last steps of the script (the
+top's ECO rounds and whole run) were run by hand with its own commands,
+because the trial's checkout still listed the pending rows that T9 had
+retired, and sign-off fails a pending row that nothing fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S6 (stripe)
+     - T12 (top)
+   * - verdict
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 29 checks
+   * - setup, worst over modes and corners
+     - +0.264 ns
+     - +0.777 ns
+   * - hold, worst
+     - +0.076 ns
+     - +0.018 ns (removal of ``trst_n`` in capture, fast)
+   * - static IR drop at the workload's power
+     - 0.065% (limit 0.6%)
+     - 0.891% VDD, 0.744% VSS (limit 1.0%)
+   * - utilization, sign-off
+     - 56.2%
+     -
+   * - placed cells, cell area
+     - 21,798, 384,611 um2
+     - 25,169, 471,060 um2
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+
+The own checks on the same netlists, parasitics and layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - shift clock separation
+     - pass: at least 18.94 ns (groups 1 to 2, slow), 19.38 typical, 19.60 fast
+   * - shift IR per slot, at 1 times
+     - pass: stripe 0.106% (limit 0.6%), top 0.439% in slots 1 and 4 (limit 1.0%)
+   * - flat timing
+     - fail: hold at input ports only, ``trst_n``, ``tms`` and ``tdi`` in capture
+       (-0.064 ns fast, 24 endpoints) and ``scan_in[1]`` in func (-0.007 ns fast)
+   * - scan shift, all 20 chains and the stripe's 4
+     - pass, untimed and with delays at the slow and fast corners;
+       ``scan_phase`` right in all 23,831 samples
+   * - memory BIST from the TAP on the flat netlist
+     - pass: 64 backgrounds, done after 328,360 CLK cycles, fail map 0,
+       18 memories reached (15 minutes)
+   * - four-state reset, hold buffer area, channels, floorplan
+     - pass: hold buffers 0.98% (stripe) and 1.83% (top), channels 30.24 um
+   * - each check on its planted bad input
+     - fails as it must (skip-flop, clock-select and late-clock cases of
+       the scan shift, a stuck SRAM read bit, bunched supply taps, a late
+       shift clock, a larger hold uncertainty, a flipped bank, a padded
+       hold area, swapped stripes, a reset taken out)
+
+The scan shift bench first failed at the slow corner on every netlist it
+was given, T8's included::
+
+    FAIL  scan-shift slow scan_phase 4766 of 23831 samples wrong, first
+          start of shift step 0: 0, expected 1
+
+It read ``scan_phase`` 5 ns after SCLK rose, but the output's budget of
+4.0 ns promises the value only from 16 ns into the cycle, and with the slow
+corner's delays it changed at about 5 ns. The bench now reads it at 16 and
+19 ns. The skip-flop case also had to change, because on T12's chain order
+it left two scan inputs on one output and the chain counter then missed a
+second flop.
+
+Every flat miss starts at an input port. The ports' budgets reference the
+mean clock arrival at the registers (``at_mean_arrival``). In the flat run
+those registers include the stripes', whose clock arrives earlier than the
+top's TAP and offset registers, so the port's data arrives earlier against
+the same capture clock. The top's own sign-off times the same paths with
+its own registers as the reference and passes them (+0.018 ns and
++0.024 ns). A query of all flat hold misses in capture and func at the fast
+corner found no path that starts at a register. The miss stays listed in
+``signoff/pending``.

@@ -10,39 +10,52 @@ one top level, `tnr_top`, and four copies of one hardened partition,
 
 <img src="runs/tnr_stripe_final.png" width="300" alt="Routed tnr_stripe: the SRAM column on the west, the raw buffer in the north-east corner, the logic in the south and the passage">
 
-The stripe as routed in run S5: bank 0, bank 1 and the feature buffer in a
+The stripe as routed in run S6: bank 0, bank 1 and the feature buffer in a
 column on the west, the raw buffer in the north-east corner, the main logic
 below and the passage east of the column.
 
-**Status: the stripe signs off; the top does not.** `signoff run` on the
-stripe (run S5, after one ECO round) ends in SIGNOFF PASS, with its figures
-recorded in `runs/signoff.csv`. The top is routed to GDS (run T8), and its
-first whole sign-off (on run T7) passed 25 checks and failed antenna (fixed
-in T8), DRC, LVS and levels; its open items are in `signoff/pending`. The
-whole design is therefore not signed off.
+**Status: both levels end in SIGNOFF PASS; the design is not yet signed
+off, because one of the project's own checks fails.** `make signoff` in a
+clean clone rebuilt both levels at the RTL freeze outline. `signoff run`
+gave SIGNOFF PASS on the stripe (run S6, commit `d825ac4`) and on the top
+(run T12, commit `b5963bd`), with their figures in `runs/signoff.csv`. Of
+the own checks, flat timing fails at input ports only (see below and
+`signoff/pending`). The RTL is frozen: a change to it now needs a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
 Slow corner 1.08 V, 125 C with 5% OCV and the specification's uncertainty;
-hold at the fast corner. Runs are in [runs/](runs/README.rst).
+hold at the fast corner too. Runs are in [runs/](runs/README.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| stripe sign-off, all modes and corners | SIGNOFF PASS | PASS, 28 checks; setup +0.352 ns, hold +0.066 ns | run S5, commit `67301ba` |
-| top setup and hold, all modes and corners | met | setup +0.476 ns; one removal check 0.012 ns short in capture at the fast corner | run T8, sign-off `--only slack` |
-| top sign-off | SIGNOFF PASS | FAIL: DRC (pin shapes off grid), LVS and levels waiting for the stripe, IR feed points open | top's whole run on T7 |
-| throughput | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s over frames of 16 lines with the minimum blanking | bench `+test=workload`, recorded in run S5 |
-| stripe static IR drop, func | 0.6% at the workload's power | 0.052% at 28.0 mW | run S5 |
-| top static IR drop, func and shift per slot | 1.0% at the workload's power, shift per slot at 1.25 times | not judged (feed points off the grid); shift IR not measured | |
-| stripe utilization | 56% | 56.7% in the flow, 57.7% in sign-off (with the ECO's buffers) | runs S4, S5 |
-| channels between stripes | at most 40 um | 30.24, 29.76 and 30.24 um | `make check-channels`, run T5 |
-| hold buffers | under 10% of cell area | stripe 0.73%, top 1.84% at global route | `make check-hold-area`, runs S2, T5 |
-| coverage | 90% of lines and branches | stripe 98.7% and 97.9%; top 96.1% and 92.6% by the main bench | run S5; top `--only coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | stripe 93.3% and 85.0%; top 26 of 30 and 17 of 20 | run S5; top `--only mutants` |
-| stripe cells (plan 18,000) | within the locked ceiling | 17,681 | run S5 |
-| top cells, own logic (plan 13,000) | within the locked ceiling | 18,655 | synthesis, run T5 |
-| memory BIST | passes from the TAP on the final netlist | RTL: a full run of 64 backgrounds in 328,386 cycles, fail map 0; final netlist not run | bench `+test=reset_both` |
-| adjacent shift clocks at their flops | at least 16 ns apart | not measured | |
+| stripe sign-off, all modes and corners | SIGNOFF PASS | PASS, 27 checks; setup +0.264 ns, hold +0.076 ns | run S6 |
+| top sign-off, all modes and corners | SIGNOFF PASS | PASS, 29 checks; setup +0.777 ns, hold +0.018 ns | run T12 |
+| flat timing across the hierarchy, every mode, slow and fast | met | FAIL: hold at input ports only (`trst_n`, `tms`, `tdi` in capture, -0.064 ns; `scan_in[1]` in func, -0.007 ns); no register-to-register miss | `make check-flat-timing`, S6 and T12 |
+| throughput | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s over frames of 16 lines with the minimum blanking | bench `+test=workload`, runs S6 and T12 |
+| stripe static IR drop, func | 0.6% at the workload's power | 0.065% at 27.2 mW | run S6 |
+| top static IR drop, func | 1.0% at the workload's power | VDD 0.891%, VSS 0.744% at 149 mW | run T12 |
+| shift IR per slot, group drawn within 20 ns | 0.6% stripe, 1.0% top, at 1 times | stripe 0.106%, top 0.439% (slots 1 and 4) | `make check-shift-ir`, S6 and T12 |
+| adjacent shift clocks at their flops, every corner | at least 16 ns apart | 18.94 ns (slow), 19.38 ns (typical), 19.60 ns (fast) | `make check-shift-clocks`, S6 and T12 |
+| stripe utilization | 56% | 56.2% in sign-off at the frozen outline | run S6 |
+| channels between stripes | at most 40 um | 30.24, 29.76 and 30.24 um | `make check-channels`, T12 |
+| hold buffers | under 10% of cell area | stripe 0.98%, top 1.83% at global route | `make check-hold-area`, S6 and T12 |
+| memory BIST from the TAP on the final netlist | all 18 memories pass | 64 backgrounds in 328,360 CLK cycles, fail map 0, every memory's march seen at its pins | `make check-bist-netlist`, S6 and T12 |
+| scan shift through every chain at the staggered clocks | every chain | all 20 chains and the stripe's 4, untimed and with delays at the slow and fast corners, `scan_phase` in every SCLK cycle | `make check-scan-shift`, S6 and T12 |
+| four-state reset | no control output unknown after reset | 0 of 20,085 samples unknown (RTL, and the stripe's netlist) | `make check-reset-x` |
+| coverage | 90% of lines and branches | stripe 98.7% and 97.9%; top 96.2% and 92.9% | runs S6, T12 |
+| mutants | 85% of 30 and 70% of 20 caught | stripe 93.3% and 85.0%; top 86.7% and 85.0% | runs S6, T12 |
+| stripe cells (plan 18,000) | within the locked ceiling | 17,681 at synthesis, 21,798 placed | run S6 |
+| top cells, own logic (plan 13,000) | within the locked ceiling | 18,649 at synthesis, 25,169 placed | run T12 |
+
+## RTL freeze and outlines
+
+The RTL is frozen. The outlines follow from the signed-off stripe's final
+cell area at 56% utilization (`doc/floorplan.rst`, RTL freeze outline):
+the stripe is 1,100.16 x 1,318.32 um (347 rows, 56.1% from run S5's
+area, 56.2% measured in S6), and the top 4,600 x 1,696 um, the least height
+at which its north-most TopMetal2 VSS strap fits under the core.
 
 ## What is closed and what is open
 
@@ -52,36 +65,32 @@ Closed:
   clocking, floorplan, integration notes and the review table.
 - The bit-exact reference model (`model/`), with its own self-test.
 - The full RTL of both levels (`rtl/`), and the testbench (`tb/tnr_tb.sv`),
-  whose twelve runs all pass on the RTL in about 26 s, with a second bench
-  of the top for test-mode clocking (`tb/tnr_scan_tb.sv`).
-- Mutants at both levels, in CI: the stripe passes, and the top catches
-  26 of 30 and 17 of 20 in control logic. The survivors are listed below.
-- Constraints for func, bist, shift and capture at both levels
-  (`constraints/`), and the sign-off configurations (`signoff/`).
-- The stripe's floorplan, power grid, scan insertion, clock tree and routing
-  (`flow/`), with the floorplan check.
+  whose twelve runs all pass on the RTL, with benches of the top for
+  test-mode clocking (`tb/tnr_scan_tb.sv`), four-state reset
+  (`tb/tnr_reset_x_tb.sv`), scan shift (`tb/tnr_scan_shift_tb.sv`) and BIST
+  on the netlist (`tb/tnr_bist_netlist_tb.sv`).
+- Both levels to GDS at the frozen outlines, each with SIGNOFF PASS.
+- `make signoff`: both levels from a clean checkout, with ECO rounds on
+  sign-off's parasitics in the mode of the worst miss, whole sign-off with
+  `--record`, and the own checks on their real and planted bad inputs.
+- The own checks: flat timing, shift clock separation, shift IR per slot,
+  scan shift, BIST on the netlist, four-state reset, hold buffer area,
+  channel width, and the floorplan and scan targets. Each fails on its
+  planted bad input in `tests/cases/`.
 
-Open (each in `signoff/pending` where sign-off judges it):
+Open (each in `signoff/pending`):
 
-- The top's sign-off misses in `signoff/pending`: the IR feed points, a
-  12 ps removal miss after the new SCLK tree, 13,312 DRC markers of pin
-  shapes off the 5 nm grid, and LVS and levels, which need the top's next
-  run now that the stripe has passed on the same GDS.
-- Of the project's own checks beside sign-off, the four-state reset
-  simulation, hold buffer area and channel width are written and pass
-  (`make checks`). Flat timing, the scan shift simulation through every
-  chain, BIST on the final netlist, shift clock separation and shift IR per
-  slot are not written yet.
-- RTL freeze has not been declared.
-- `make signoff` runs only the stripe's sign-off. It does not yet rebuild
-  every level from a clean checkout with the ECO rounds and then sign off
-  both. The stripe's ECO reads the parasitics of the sign-off run before it:
-  run S5 took `make final-stripe`, a whole sign-off run, then three rounds of
-  `make eco-stripe` with a sign-off run after each. Without those parasitics
-  the ECO repairs on estimates.
+- Flat timing fails at input ports. The ports' budgets reference the mean
+  clock arrival at the registers, and in the flat run that mean includes the
+  stripes' registers, whose clock comes earlier than the top's TAP and
+  offset registers. The top's own sign-off passes the same paths. No miss
+  starts at a register.
 - The output and the offset learning work from the INT8 pixel, so the low
   bits of the 14-bit image are lost (review case S3 in
   `doc/design_review.rst`).
+
+Weaknesses found and listed, not mended:
+
 - Mutant survivors that no run reaches yet: at the top, a stuck weight-swap
   bit of frame record 3, a group clock mux input in test mode, the reset of
   stripe 0's second retiming stage, the stripe's parameter commit counter,
@@ -91,6 +100,19 @@ Open (each in `signoff/pending` where sign-off judges it):
   feature buffer's BIST address decode.
 - The residual queue's overflow flag is not exercised by any run, since
   raw-buffer overflow comes first in every stream that could fill it.
+- The netlist simulations (scan shift, BIST) are untimed with a 0.1 ns
+  clock-to-output on every flop, or, for scan shift, timed with one delay
+  per arc and no derates. Setup and hold rest on sign-off.
+- The shift IR check takes random scan data (each scan flop toggling with
+  probability 0.5 a cycle) as its activity, not the scan simulation's. The
+  disabled memories still draw their Liberty input-pin power from random
+  address and data (3.9 mW a stripe), which the check keeps in.
+- The equivalence proof covers functional mode only, with `scan_en` and
+  `test_mode` at 0.
+- The stripe's `u_tail.*` registers are listed under `[[retimed]]` because
+  sign-off's rtl check pairs them wrongly; equivalence proves them.
+- Chain 1 shifts in 1,140 cycles for its 1,141 flops (run T12), because the TAP's
+  falling-edge `tdo` flop sits in it (`doc/clocking.rst`).
 
 ## Building
 
@@ -101,12 +123,16 @@ their settings are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
+| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included, `signoff run` on each level with `--record`, the hand-off views, and every own check on its real and its planted bad input; its steps took about 1 h 45 min in all in the clean clone that made runs S6 and T12 |
 | `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, cases, bench, coverage and mutants at both levels, the four-state reset check, the stripe through global placement with its constraint and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
 | `make place-stripe`, `make route-stripe`, `make final-stripe` | the stripe to placement, global route, GDS |
-| `make stripe-views` | the stripe's abstract and timing views for the top |
+| `make eco-stripe`, `make eco-top` | an ECO round on a routed level, on the parasitics of the last sign-off run (`SIGNOFF_PARASITICS`, `TOP_SIGNOFF_PARASITICS`), in the constraints of one mode (`ECO_SDC`) |
+| `make stripe-views`, `make stripe-final-views` | the stripe's abstract and timing views for the top, from global route or final |
 | `make synth-top place-top route-top` | the top to placement and global route |
-| `make stripe-final-views final-top STRIPE_VIEWS=$PWD/build/tnr_stripe` | the top to GDS on the stripe's final views |
-| `make checks` | the own checks: four-state reset, hold buffer area, channel width, each with its planted bad input |
+| `make final-top STRIPE_VIEWS=$PWD/build/tnr_stripe` | the top to GDS on the stripe's final views |
+| `make handoff STRIPE_VIEWS=$PWD/build/tnr_stripe` | GDS, LEF, timing models, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make checks` | four-state reset, hold buffer area and channel width, each with its planted bad input |
+| `make check-flat-timing`, `check-shift-clocks`, `check-scan-shift`, `check-bist-netlist`, `check-shift-ir` | the own checks on the final netlists and sign-off's parasitics (`TOP_SIGNOFF`, `STRIPE_SIGNOFF` name the sign-off folders); each has a `-bad` target |
 | `make check-floorplan` | the floorplan and scan targets of the placed stripe |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
