@@ -28,4 +28,17 @@ foreach clock_pin $::sram_clock_pins {
   puts "sram clock: [$sram getName] on [[lindex $best 0] getName], [expr {[lindex $best 1] + 1}] sinks"
 }
 
+# Delay cells behind the TAP inputs and the top's scan inputs
+# Their hold margin at the top's registers was 18 ps in capture (run T12),
+# and flat timing, which takes the ports' reference from a stripe register
+# whose clock comes earlier, missed it by up to 64 ps. These inputs change
+# on TCK or a shift clock, so one delay cell each costs no setup. Repair
+# took the first three out again, so they are kept as they are.
+foreach name {trst_n tms tdi scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -net [$net getName] -buffer_name port_delay -net_name port_delay]
+  set_dont_touch [get_cells [$cell getName]]
+  puts "port delay: $name, [$cell getName]"
+}
+
 source [file join [file dirname [info script]] post_cts.tcl]
