@@ -242,7 +242,7 @@ with its 20 ns period.
 A load of chains of length ``n`` takes ``5n`` SCLK cycles, because each
 group shifts once every five cycles. The chains are stitched by location
 after placement, so their lengths and order follow the layout. In the final
-netlists of runs S6 and T12 the scan shift simulation
+netlists of runs S6, T12 and T13 the scan shift simulation
 (``make check-scan-shift``) measured these, and the layout's
 ``scan_chains.txt`` lists the order:
 

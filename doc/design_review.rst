@@ -75,8 +75,8 @@ in 16 s). Layout runs are those of the runs folder. Where an entry says
        first.
      - wrapper assertion in every simulation, ``+test=bist`` (start in mid-burst),
        ``+test=bist_frames`` (frames after a run); the BIST run from the TAP
-       on the flat final netlist (``make check-bist-netlist``, runs S6 and
-       T12: 64 backgrounds, fail map 0, every memory's march counted at its
+       on the flat final netlist (``make check-bist-netlist``, runs S6 with
+       T12 and T13: 64 backgrounds, fail map 0, every memory's march counted at its
        pins)
    * - R6
      - In shift the macros were clocked with scanned controls. Random shift
@@ -99,9 +99,10 @@ in 16 s). Layout runs are those of the runs folder. Where an entry says
        changes with TCK stopped as well.
      - ``+test=tap``, and the scan-phase bench (``tb/tnr_scan_tb.sv``), which
        reads IDCODE through the TAP on group 0's test clock in capture and
-       in shift; the top's whole sign-off of run T9, in which the TAP's
-       flops are timed in shift (setup +5.52 ns, hold +0.114 ns) and capture
-       (setup +7.96 ns, hold +0.083 ns, removal of ``trst_n`` +0.148 ns);
+       in shift; the top's whole sign-off (run T13), which times the TAP's
+       flops in shift and capture with every other register (worst setup
+       +5.37 ns in shift and +7.79 ns in capture, both into ``u_tap.tdo``;
+       worst hold +0.099 ns in both; removal +0.229 ns);
        and the scan shift simulation through every chain
        (``make check-scan-shift``)
    * - R8

@@ -202,6 +202,5 @@ and the parasitics are sign-off's own, from its folders under
 
 The chip team needs only the ``tnr_top`` views. The stripe views are listed
 because the top is built from them and because they help when a path
-crosses into a stripe. Both levels end in SIGNOFF PASS (runs S6 and T12);
-the block is not signed off while the flat timing check fails at its input
-ports (``signoff/pending``).
+crosses into a stripe. Both levels end in SIGNOFF PASS (runs S6 and T13),
+and the project's own checks pass on the same layouts.

@@ -281,11 +281,21 @@ macros. The records beside this file give the paths and the fixes.
      - 3 tracks at global route
      - 0
      - 471,060
+   * - T13
+     - top
+     - ``4aeb2c3``
+     - T12 with delay cells behind the TAP and scan inputs; whole sign-off PASS
+     - +0.771 (sign-off)
+     - 0
+     - +0.068 (sign-off)
+     - 1 track at global route
+     - 0
+     - 471,082
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 :doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
 :doc:`freeze_and_top_grid` gives T9, T10 and the runs at the RTL freeze
-outline (S6, T11, T12), which come from ``make signoff`` in a clean clone. Pictures: ``tnr_stripe_final.png``
-(routed, S6), ``tnr_top_final.png`` (routed, T12), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
-``tnr_stripe_global_route.png`` (S6) and ``tnr_top_global_route.png`` (T12), the last two as guide use per
+outline (S6, T11 to T13), which come from ``make signoff`` in a clean clone. Pictures: ``tnr_stripe_final.png``
+(routed, S6), ``tnr_top_final.png`` (routed, T13), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
+``tnr_stripe_global_route.png`` (S6) and ``tnr_top_global_route.png`` (T13), the last two as guide use per
 gcell with the overloaded gcells in red.

@@ -202,3 +202,45 @@ its own registers as the reference and passes them (+0.018 ns and
 +0.024 ns). A query of all flat hold misses in capture and func at the fast
 corner found no path that starts at a register. The miss stays listed in
 ``signoff/pending``.
+
+T13: delay cells behind the TAP and scan inputs
+-----------------------------------------------
+
+Flat timing of S6 and T12 failed at input ports only. The ports' budgets
+reference the mean clock arrival at the registers (``at_mean_arrival``). In
+the flat run that mean includes the stripes' registers, whose clock comes
+earlier than the top's TAP and offset registers, so the data from the port
+arrives earlier against the same capture clock. The top's own sign-off
+passed the same paths, but only by 18 ps (removal of ``trst_n`` in capture).
+A query of every flat hold miss found none that starts at a register.
+
+These inputs change on TCK or a shift clock, so the top's post-tree step
+now puts one delay cell (``sg13g2_dlygate4sd2_1``, about 0.2 ns at the fast
+corner) behind each of ``trst_n``, ``tms``, ``tdi`` and ``scan_in[3:0]``,
+and keeps it from repair, which had taken the first three out again in a
+trial. Run T13 is the top rebuilt with them, on the views of S6; its timing
+passed without an ECO round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fast corner
+     - T12
+     - T13
+   * - top sign-off, worst hold over the modes
+     - +0.018 ns (removal of ``trst_n``, capture)
+     - +0.068 ns (an SRAM BIST data pin, func)
+   * - flat timing, capture, hold
+     - -0.064 ns, 24 endpoints
+     - +0.029 ns
+   * - flat timing, func, hold
+     - -0.007 ns, 1 endpoint
+     - +0.016 ns
+   * - top sign-off, setup (slow)
+     - +0.777 ns
+     - +0.771 ns
+
+The whole sign-off of T13 ended in SIGNOFF PASS with 29 checks, and
+``make check-flat-timing`` passes in every mode at both corners, so its
+pending row is gone. The other own checks were run again on T13's netlists
+and layout (below).

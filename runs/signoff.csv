@@ -19,16 +19,16 @@ tnr_top,bench_cycles,330572
 tnr_top,bench_mpix_per_s,4.942
 tnr_top,bench_steady_end_ns,2.72966e+06
 tnr_top,bench_steady_start_ns,1.69371e+06
-tnr_top,cell_area_um2,471060
+tnr_top,cell_area_um2,471082
 tnr_top,core_area_um2,7.65315e+06
 tnr_top,die_area_um2,7.8016e+06
 tnr_top,excepted_endpoints,524
 tnr_top,exceptions,14
-tnr_top,hold_slack_ns,0.0178
+tnr_top,hold_slack_ns,0.068265
 tnr_top,max_delays_ns,8
 tnr_top,period_ns,8.333
-tnr_top,power_mw,149.465
-tnr_top,setup_slack_ns,0.777004
+tnr_top,power_mw,149.461
+tnr_top,setup_slack_ns,0.770809
 tnr_top,synth_cells,18649
 tnr_top,timed_endpoints,46721
-tnr_top,wire_length_um,2.31276e+06
+tnr_top,wire_length_um,2.31331e+06

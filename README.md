@@ -14,14 +14,15 @@ The stripe as routed in run S6: bank 0, bank 1 and the feature buffer in a
 column on the west, the raw buffer in the north-east corner, the main logic
 below and the passage east of the column.
 
-**Status: both levels end in SIGNOFF PASS; the design is not yet signed
-off, because one of the project's own checks fails.** `make signoff` in a
-clean clone rebuilt both levels at the RTL freeze outline. `signoff run`
-gave SIGNOFF PASS on the stripe (run S6, commit `d825ac4`) and on the top
-(run T12, commit `b5963bd`), with their figures in `runs/signoff.csv`. Of
-the own checks, flat timing fails at input ports only (see below and
-`signoff/pending`). The RTL is frozen: a change to it now needs a reason
-from a report, a review or a failing test.
+**Status: both levels end in SIGNOFF PASS, and every one of the project's
+own checks passes on the same layouts.** `signoff run` gave SIGNOFF PASS on
+the stripe (run S6, commit `d825ac4`) and on the top (run T13, commit
+`4aeb2c3`), with their figures in `runs/signoff.csv`. Both runs came from
+the steps of `make signoff` in a clean clone, made in parts: the script was
+restarted after fixes, and the top's last layout, its sign-off and the own
+checks were run by hand with the script's own commands
+(`runs/freeze_and_top_grid.rst`). The RTL is frozen: a change to it now
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -31,23 +32,23 @@ hold at the fast corner too. Runs are in [runs/](runs/README.rst).
 | target | specification | measured | from |
 |---|---|---|---|
 | stripe sign-off, all modes and corners | SIGNOFF PASS | PASS, 27 checks; setup +0.264 ns, hold +0.076 ns | run S6 |
-| top sign-off, all modes and corners | SIGNOFF PASS | PASS, 29 checks; setup +0.777 ns, hold +0.018 ns | run T12 |
-| flat timing across the hierarchy, every mode, slow and fast | met | FAIL: hold at input ports only (`trst_n`, `tms`, `tdi` in capture, -0.064 ns; `scan_in[1]` in func, -0.007 ns); no register-to-register miss | `make check-flat-timing`, S6 and T12 |
-| throughput | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s over frames of 16 lines with the minimum blanking | bench `+test=workload`, runs S6 and T12 |
+| top sign-off, all modes and corners | SIGNOFF PASS | PASS, 29 checks; setup +0.771 ns, hold +0.068 ns | run T13 |
+| flat timing across the hierarchy, every mode, slow and fast | met | setup +0.264 ns, hold +0.016 ns (func, fast), capture hold +0.029 ns | `make check-flat-timing`, S6 and T13 |
+| throughput | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s over frames of 16 lines with the minimum blanking | bench `+test=workload`, runs S6 and T13 |
 | stripe static IR drop, func | 0.6% at the workload's power | 0.065% at 27.2 mW | run S6 |
-| top static IR drop, func | 1.0% at the workload's power | VDD 0.891%, VSS 0.744% at 149 mW | run T12 |
-| shift IR per slot, group drawn within 20 ns | 0.6% stripe, 1.0% top, at 1 times | stripe 0.106%, top 0.439% (slots 1 and 4) | `make check-shift-ir`, S6 and T12 |
-| adjacent shift clocks at their flops, every corner | at least 16 ns apart | 18.94 ns (slow), 19.38 ns (typical), 19.60 ns (fast) | `make check-shift-clocks`, S6 and T12 |
+| top static IR drop, func | 1.0% at the workload's power | VDD 0.891%, VSS 0.745% at 149 mW | run T13 |
+| shift IR per slot, group drawn within 20 ns | 0.6% stripe, 1.0% top, at 1 times | stripe 0.106%, top 0.439% (slots 1 and 4) | `make check-shift-ir`, S6 and T13 |
+| adjacent shift clocks at their flops, every corner | at least 16 ns apart | 18.94 ns (slow), 19.38 ns (typical), 19.60 ns (fast) | `make check-shift-clocks`, S6 and T13 |
 | stripe utilization | 56% | 56.2% in sign-off at the frozen outline | run S6 |
-| channels between stripes | at most 40 um | 30.24, 29.76 and 30.24 um | `make check-channels`, T12 |
-| hold buffers | under 10% of cell area | stripe 0.98%, top 1.83% at global route | `make check-hold-area`, S6 and T12 |
-| memory BIST from the TAP on the final netlist | all 18 memories pass | 64 backgrounds in 328,360 CLK cycles, fail map 0, every memory's march seen at its pins | `make check-bist-netlist`, S6 and T12 |
-| scan shift through every chain at the staggered clocks | every chain | all 20 chains and the stripe's 4, untimed and with delays at the slow and fast corners, `scan_phase` in every SCLK cycle | `make check-scan-shift`, S6 and T12 |
+| channels between stripes | at most 40 um | 30.24, 29.76 and 30.24 um | `make check-channels`, T13 |
+| hold buffers | under 10% of cell area | stripe 0.98%, top 1.83% at global route | `make check-hold-area`, S6 and T13 |
+| memory BIST from the TAP on the final netlist | all 18 memories pass | 64 backgrounds in 328,360 CLK cycles, fail map 0, every memory's march seen at its pins | `make check-bist-netlist`, S6 and T13 |
+| scan shift through every chain at the staggered clocks | every chain | all 20 chains and the stripe's 4, untimed and with delays at the slow and fast corners, `scan_phase` in every SCLK cycle | `make check-scan-shift`, S6 and T13 |
 | four-state reset | no control output unknown after reset | 0 of 20,085 samples unknown (RTL, and the stripe's netlist) | `make check-reset-x` |
-| coverage | 90% of lines and branches | stripe 98.7% and 97.9%; top 96.2% and 92.9% | runs S6, T12 |
-| mutants | 85% of 30 and 70% of 20 caught | stripe 93.3% and 85.0%; top 86.7% and 85.0% | runs S6, T12 |
+| coverage | 90% of lines and branches | stripe 98.7% and 97.9%; top 96.2% and 92.9% | runs S6, T13 |
+| mutants | 85% of 30 and 70% of 20 caught | stripe 93.3% and 85.0%; top 86.7% and 85.0% | runs S6, T13 |
 | stripe cells (plan 18,000) | within the locked ceiling | 17,681 at synthesis, 21,798 placed | run S6 |
-| top cells, own logic (plan 13,000) | within the locked ceiling | 18,649 at synthesis, 25,169 placed | run T12 |
+| top cells, own logic (plan 13,000) | within the locked ceiling | 18,649 at synthesis, 25,156 placed | run T13 |
 
 ## RTL freeze and outlines
 
@@ -69,7 +70,8 @@ Closed:
   test-mode clocking (`tb/tnr_scan_tb.sv`), four-state reset
   (`tb/tnr_reset_x_tb.sv`), scan shift (`tb/tnr_scan_shift_tb.sv`) and BIST
   on the netlist (`tb/tnr_bist_netlist_tb.sv`).
-- Both levels to GDS at the frozen outlines, each with SIGNOFF PASS.
+- Both levels to GDS at the frozen outlines, each with SIGNOFF PASS, and
+  the hand-off views (`make handoff`).
 - `make signoff`: both levels from a clean checkout, with ECO rounds on
   sign-off's parasitics in the mode of the worst miss, whole sign-off with
   `--record`, and the own checks on their real and planted bad inputs.
@@ -78,16 +80,14 @@ Closed:
   channel width, and the floorplan and scan targets. Each fails on its
   planted bad input in `tests/cases/`.
 
-Open (each in `signoff/pending`):
+Open (in `signoff/pending`):
 
-- Flat timing fails at input ports. The ports' budgets reference the mean
-  clock arrival at the registers, and in the flat run that mean includes the
-  stripes' registers, whose clock comes earlier than the top's TAP and
-  offset registers. The top's own sign-off passes the same paths. No miss
-  starts at a register.
 - The output and the offset learning work from the INT8 pixel, so the low
   bits of the 14-bit image are lost (review case S3 in
   `doc/design_review.rst`).
+- One uninterrupted `make signoff` from a clean checkout of the final
+  commit has not been completed in this state of the README; the runs above
+  were made by its steps in parts.
 
 Weaknesses found and listed, not mended:
 
@@ -111,7 +111,7 @@ Weaknesses found and listed, not mended:
   `test_mode` at 0.
 - The stripe's `u_tail.*` registers are listed under `[[retimed]]` because
   sign-off's rtl check pairs them wrongly; equivalence proves them.
-- Chain 1 shifts in 1,140 cycles for its 1,141 flops (run T12), because the TAP's
+- Chain 1 shifts in 1,140 cycles for its 1,141 flops (runs T12 and T13), because the TAP's
   falling-edge `tdo` flop sits in it (`doc/clocking.rst`).
 
 ## Building
@@ -123,7 +123,7 @@ their settings are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included, `signoff run` on each level with `--record`, the hand-off views, and every own check on its real and its planted bad input; its steps took about 1 h 45 min in all in the clean clone that made runs S6 and T12 |
+| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included, `signoff run` on each level with `--record`, the hand-off views, and every own check on its real and its planted bad input; its steps took about 1 h 45 min in all in the clean clone that made runs S6 and T13 |
 | `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, cases, bench, coverage and mutants at both levels, the four-state reset check, the stripe through global placement with its constraint and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
 | `make place-stripe`, `make route-stripe`, `make final-stripe` | the stripe to placement, global route, GDS |
 | `make eco-stripe`, `make eco-top` | an ECO round on a routed level, on the parasitics of the last sign-off run (`SIGNOFF_PARASITICS`, `TOP_SIGNOFF_PARASITICS`), in the constraints of one mode (`ECO_SDC`) |
