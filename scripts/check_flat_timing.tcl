@@ -12,45 +12,8 @@ proc fail {detail} {
   exit 1
 }
 
-foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_TOP_NETLIST) $::env(FLAT_STRIPE_NETLIST) \
-                $::env(FLAT_TOP_SPEF) $::env(FLAT_STRIPE_SPEF) $::env(FLAT_SDC)] {
-  if {![file readable $file]} {
-    fail "no file $file"
-  }
-}
-
-# netlists
-foreach lib $::env(FLAT_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(FLAT_STRIPE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design tnr_top
-foreach stripe $stripes {
-  set inst [get_cells -quiet $stripe]
-  if {[llength $inst] != 1 || [get_property $inst ref_name] ne "tnr_stripe"} {
-    fail "no instance $stripe of tnr_stripe"
-  }
-  if {[llength [get_cells -quiet $stripe/*]] == 0} {
-    fail "$stripe has no cells, so the stripe's netlist was not linked"
-  }
-}
-
-# parasitics
-# The stripe's SPEF is written for the stripe alone, so each copy reads it
-# under its own instance.
-read_spef $::env(FLAT_TOP_SPEF)
-foreach stripe $stripes {
-  read_spef -path $stripe $::env(FLAT_STRIPE_SPEF)
-}
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fail "unread parasitic annotation report: $annotation"
-}
-if {$unannotated + $partial > 0} {
-  fail "$unannotated drivers without parasitics and $partial partly annotated"
-}
+set sdc_files $::env(FLAT_SDC)
+source [file join [file dirname [info script]] flat_design.tcl]
 
 # constraints
 # The port budgets count from the tree's mean arrival only once the tree
