@@ -244,3 +244,22 @@ The whole sign-off of T13 ended in SIGNOFF PASS with 29 checks, and
 ``make check-flat-timing`` passes in every mode at both corners, so its
 pending row is gone. The other own checks were run again on T13's netlists
 and layout (below).
+
+One uninterrupted make signoff
+------------------------------
+
+``make signoff`` then ran once without a stop in a fresh clone of commit
+``4aeb2c3`` (no ``build/`` link, an empty HOME, ``SIGNOFF_JOBS=4``) and
+ended after 117 minutes with::
+
+    SIGNOFF PASS tnr_stripe: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS tnr_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    PASS  every level and every own check
+
+The stripe needed the same two ECO rounds as S6 and the top none. Both
+runs' figures are identical to S6 and T13 (setup +0.2638 and +0.7708 ns,
+hold +0.0758 and +0.0683 ns, the same cell areas and IR drops), and the
+``runs/signoff.csv`` that they wrote equals the committed one. Every own
+check passed on its real input and failed on its planted one. Lock reads
+N/A in a clone outside the project's own folder, since the locked limits
+are not beside it there; the checkout in its own folder passes lock.

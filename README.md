@@ -14,15 +14,14 @@ The stripe as routed in run S6: bank 0, bank 1 and the feature buffer in a
 column on the west, the raw buffer in the north-east corner, the main logic
 below and the passage east of the column.
 
-**Status: both levels end in SIGNOFF PASS, and every one of the project's
-own checks passes on the same layouts.** `signoff run` gave SIGNOFF PASS on
-the stripe (run S6, commit `d825ac4`) and on the top (run T13, commit
-`4aeb2c3`), with their figures in `runs/signoff.csv`. Both runs came from
-the steps of `make signoff` in a clean clone, made in parts: the script was
-restarted after fixes, and the top's last layout, its sign-off and the own
-checks were run by hand with the script's own commands
-(`runs/freeze_and_top_grid.rst`). The RTL is frozen: a change to it now
-needs a reason from a report, a review or a failing test.
+**Status: signed off at both levels, with review finding S3 still open.**
+One uninterrupted `make signoff` from a clean clone of commit `4aeb2c3`
+rebuilt both levels at the RTL freeze outline and ended with SIGNOFF PASS
+on the stripe and on the top, the hand-off views, and every one of the
+project's own checks passing on its real input and failing on its planted
+one (117 minutes with `SIGNOFF_JOBS=4`). Its layouts are identical to
+those of runs S6 and T13, whose figures stand below and in `runs/signoff.csv`. The RTL is frozen: a change
+to it now needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -85,9 +84,6 @@ Open (in `signoff/pending`):
 - The output and the offset learning work from the INT8 pixel, so the low
   bits of the 14-bit image are lost (review case S3 in
   `doc/design_review.rst`).
-- One uninterrupted `make signoff` from a clean checkout of the final
-  commit has not been completed in this state of the README; the runs above
-  were made by its steps in parts.
 
 Weaknesses found and listed, not mended:
 
@@ -123,7 +119,7 @@ their settings are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included, `signoff run` on each level with `--record`, the hand-off views, and every own check on its real and its planted bad input; its steps took about 1 h 45 min in all in the clean clone that made runs S6 and T13 |
+| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included, `signoff run` on each level with `--record`, the hand-off views, and every own check on its real and its planted bad input; one uninterrupted run from a clean clone took 117 minutes with `SIGNOFF_JOBS=4` |
 | `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, cases, bench, coverage and mutants at both levels, the four-state reset check, the stripe through global placement with its constraint and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
 | `make place-stripe`, `make route-stripe`, `make final-stripe` | the stripe to placement, global route, GDS |
 | `make eco-stripe`, `make eco-top` | an ECO round on a routed level, on the parasitics of the last sign-off run (`SIGNOFF_PARASITICS`, `TOP_SIGNOFF_PARASITICS`), in the constraints of one mode (`ECO_SDC`) |
