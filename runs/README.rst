@@ -291,11 +291,21 @@ macros. The records beside this file give the paths and the fixes.
      - 1 track at global route
      - 0
      - 471,082
+   * - S7, T14
+     - both
+     - ``4aeb2c3``
+     - one uninterrupted ``make signoff`` from a clean clone; SIGNOFF PASS at both levels, every own check passes
+     - +0.264, +0.771 (sign-off)
+     - 0
+     - +0.076, +0.068 (sign-off)
+     - as S6 and T13
+     - 0
+     - identical to S6 and T13
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 :doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
 :doc:`freeze_and_top_grid` gives T9, T10 and the runs at the RTL freeze
-outline (S6, T11 to T13), which come from ``make signoff`` in a clean clone. Pictures: ``tnr_stripe_final.png``
+outline (S6, T11 to T14), which come from ``make signoff`` in a clean clone. Pictures: ``tnr_stripe_final.png``
 (routed, S6), ``tnr_top_final.png`` (routed, T13), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
 ``tnr_stripe_global_route.png`` (S6) and ``tnr_top_global_route.png`` (T13), the last two as guide use per
 gcell with the overloaded gcells in red.

@@ -40,7 +40,7 @@ hold at the fast corner too. Runs are in [runs/](runs/README.rst).
 | adjacent shift clocks at their flops, every corner | at least 16 ns apart | 18.94 ns (slow), 19.38 ns (typical), 19.60 ns (fast) | `make check-shift-clocks`, S6 and T13 |
 | stripe utilization | 56% | 56.2% in sign-off at the frozen outline | run S6 |
 | channels between stripes | at most 40 um | 30.24, 29.76 and 30.24 um | `make check-channels`, T13 |
-| hold buffers | under 10% of cell area | stripe 0.98%, top 1.83% at global route | `make check-hold-area`, S6 and T13 |
+| hold buffers | under 10% of cell area | stripe 0.98%, top 1.81% at global route | `make check-hold-area`, S6 and T13 |
 | memory BIST from the TAP on the final netlist | all 18 memories pass | 64 backgrounds in 328,360 CLK cycles, fail map 0, every memory's march seen at its pins | `make check-bist-netlist`, S6 and T13 |
 | scan shift through every chain at the staggered clocks | every chain | all 20 chains and the stripe's 4, untimed and with delays at the slow and fast corners, `scan_phase` in every SCLK cycle | `make check-scan-shift`, S6 and T13 |
 | four-state reset | no control output unknown after reset | 0 of 20,085 samples unknown (RTL, and the stripe's netlist) | `make check-reset-x` |
