@@ -352,7 +352,7 @@ eco_round = test -f $(call orfs_results,$(1))/6_final.odb && \
   $(call report_stage,$(1),final,$(2),1,$(BUILD)/$(1)/final.spef) && \
   cat $(BUILD)/$(1)/final.pre_eco.slack $(BUILD)/$(1)/final.slack
 
-SIGNOFF_PARASITICS ?= $(BUILD)/signoff/full_stripe/parasitics
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/tnr_stripe/parasitics
 .PHONY: tools-eco-stripe tools-eco-top
 tools-eco-stripe:
 	$(call eco_round,tnr_stripe,STRIPE,$(or $(ECO_SDC),$(BUILD)/tnr_stripe/synth.sdc),$(SIGNOFF_PARASITICS))
