@@ -29,3 +29,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 100.0
 uncertainty_ns = [0.05, 3.0]
+
+# Outline fixed at RTL freeze: 1100.16 x 1318.32 um, from 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1450400

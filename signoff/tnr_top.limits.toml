@@ -56,3 +56,8 @@ load_ff = 30
 [[goal]]
 figure = "bench_mpix_per_s"
 min = 4.608
+
+# Outline fixed at RTL freeze: 4600 x 1696 um
+[[goal]]
+figure = "die_area_um2"
+max = 7801700
