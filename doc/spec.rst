@@ -41,7 +41,11 @@ pipelines to the four stripes. Nothing was padded or cut to reach a size.
 The RTL is frozen, and the outlines are fixed from the signed-off stripe's
 final cell area (run S5) at 56% stripe utilization. The arithmetic is in
 :doc:`floorplan` (RTL freeze outline). After the freeze an RTL change needs
-a reason from a report, a review or a failing test.
+a reason from a report, a review or a failing test. One such change has been
+made, for review case S3 in :doc:`design_review`: the stripe keeps the
+corrected 14-bit pixel and forms the output and the residual from it. It
+adds one 14-bit input port to the stripe and no memory, and the outlines
+stay as they are.
 
 .. list-table::
    :header-rows: 1
@@ -69,12 +73,13 @@ A pixel goes through these steps:
 1. The top reads the column's offset, corrects the pixel and converts it to
    INT8.
 2. The top writes the INT8 value into the raw line buffer of the stripe (or
-   the two stripes, for a halo column) that holds the column.
+   the two stripes, for a halo column) that holds the column. The owning
+   stripe also keeps the corrected 14-bit pixel.
 3. The top's sequencer broadcasts one 64-bit weight word and one command per
    cycle to the four stripes, which run in lockstep.
 4. Each stripe runs conv1, conv2, the gate, the blend and the output layer
-   over 84 steps per output pixel, and returns the 16-bit output pixel and
-   its residual.
+   over 84 steps per output pixel. It applies the network's change to the
+   kept 14-bit pixel and returns the output pixel and its residual.
 5. The top packs the four stripes' pixels into one 64-bit output word, and
    adds each residual to its column's sum for offset learning.
 
@@ -126,12 +131,48 @@ pixel's 4x4 block from the previous frame::
 So ``g/128`` is the weight that the previous frame gets. When the state is
 invalid, ``b = h`` is selected directly, without using ``s``.
 
-Output layer (1x1, a sum across the eight lanes) and residual::
+Output layer (1x1, a sum across the eight lanes) and residual, with
+``corrected(r, c)`` the corrected 14-bit pixel and ``x(r, c)`` its INT8
+value::
 
     ao       = obias + sum over k of wo[k] * b[k]
     y        = ao >>> oshift
-    out      = sat(black + y * 2^shift, 0, 16383)
-    residual = sat(black + x(r, c) * 2^shift - out, -32768, 32767)
+    out      = sat(corrected(r, c) + (y - x(r, c)) * 2^shift, 0, 16383)
+    residual = corrected(r, c) - out
+
+The network sees only the INT8 pixel, and ``y - x`` is the change that it
+makes to it. That change is scaled back by ``2^shift`` and added to the
+full-precision pixel, so the low ``shift`` bits of the image pass to the
+output untouched, and a pixel whose ``x`` saturated at -128 or 127 keeps its
+value too. The residual lies within -16,383 and 16,383.
+
+Weights that pass the pixel through (``y = x`` for every ``x`` from -128 to
+127) give ``out = corrected`` exactly, at every ``shift``. Conv1 clamps at 0
+and 127, so ``x + 128`` (0 to 255) is carried in three channels and the
+output layer joins them again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - weights
+     - result
+   * - conv1
+     - ``w1[k][4] = 1`` and ``bias1[k]`` = 128, 1, -126 for ``k`` = 0 to 2, every other ``w1`` and ``bias1`` 0, ``shift1`` 0
+     - ``F[0] = sat(x + 128, 0, 127)``, ``F[1] = sat(x + 1, 0, 127)``, ``F[2] = sat(x - 126, 0, 127)``
+   * - conv2
+     - ``w2[k][k][4] = 1`` for ``k`` = 0 to 2, every other ``w2`` and ``bias2`` 0, ``shift2`` 0
+     - ``h[k] = F[k]``
+   * - gate
+     - ``wg`` 0, ``gbias = -64``, ``gshift = 0``
+     - ``g = 0``, so ``b = h``
+   * - output
+     - ``wo[k] = 1`` for ``k`` = 0 to 2, every other ``wo`` 0, ``obias = -128``, ``oshift = 0``
+     - ``y = F[0] + F[1] + F[2] - 128 = x``
+
+For ``x`` up to -1 only the first channel is non-zero. From 0 to 126 the
+first is 127 and the second ``x + 1``, and at 127 the third adds the last
+count.
 
 Accumulators are 24 bits wide, and no sum above can overflow them
 (conv2 reaches at most 72 x 128 x 127 + 32,768, under 2^21).
@@ -149,6 +190,51 @@ frame is good and its own ``learn`` bit is set, each column's offset becomes
 ``sat(offset + (sum >>> rate), -32768, 32767)`` with the frame's own ``rate``.
 Every sum is then cleared, whatever the frame's outcome, so an abandoned
 frame still gets a pass that only clears the sums.
+
+What offset learning can resolve. The residual is ``(x - y) * 2^shift``
+while ``out`` is not clipped, so it moves in steps of one INT8 step
+``D = 2^shift`` counts. A column that is ``e`` counts off its neighbours
+shows in the residual only through the mean of its quantized pixels. A
+network that smooths across columns, with weight ``w`` on the pixel's own
+column, leaves a mean residual of ``(1 - w) e`` on that column, and learning
+moves the column's offset until that mean is zero. Without noise, ``x`` does
+not change at all for an error below one step, so an error of up to ``D``
+counts can stay unseen. Temporal noise of ``sigma`` counts rms dithers the
+quantization: the mean of ``D * floor((v + n) / D)`` then follows ``v`` up to
+a periodic error of amplitude ``(D / pi) exp(-2 pi^2 sigma^2 / D^2)`` (the
+first term of the Fourier series of the floor's sawtooth). Two columns can
+take that error with opposite signs, so the smallest column error that
+learning resolves is::
+
+    e_min = (2 D / pi) exp(-2 pi^2 sigma^2 / D^2)
+
+The operating condition for offset learning is temporal noise of at least
+``3D/8`` rms, for example 24 counts at ``shift`` 6, where ``e_min`` is 2.5
+counts. At 16 counts and ``shift`` 6 it is 11.9 counts. For a camera whose
+noise is 24 counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``shift``
+     - 0 to 5
+     - 6
+     - 7
+   * - ``D`` (counts)
+     - 1 to 32
+     - 64
+     - 128
+   * - ``e_min`` (counts)
+     - under 0.01
+     - 2.5
+     - 40.7
+
+So at ``shift`` 7 such a camera's 20-count column error is not learned.
+Each frame moves an offset by ``H (1 - w) e / (16 * 2^rate)`` counts (the
+offset has four fraction bits), and the noise adds a random step of
+``sigma_r sqrt(H) / (16 * 2^rate)`` counts, with ``sigma_r`` the residual's
+rms. At ``H`` = 240, ``w`` = 1/4, ``sigma_r`` = 24 counts and ``rate`` 5 that
+is 35% of the error and 0.7 counts a frame.
 
 Network parameters
 ------------------
@@ -423,7 +509,7 @@ command fields (``cmd_*`` ports of ``tnr_stripe``) are listed in
      - step ``cmd_step`` (81 to 83) of a drain group
    * - 3
      - ``PARAM``
-     - load parameter word ``cmd_step`` (0 to 5: set words 84 to 89; 6: black and shift)
+     - load parameter word ``cmd_step`` (0 to 5: set words 84 to 89; 6: the control register, of which the stripe keeps ``shift``)
 
 For ``PIXEL`` and ``CONV1`` the conv1 position's raw rows ``dy = -1, 0, +1``
 are in raw slots ``cmd_raw_slot0`` to ``cmd_raw_slot2``. ``cmd_raw_pad0``
@@ -463,6 +549,20 @@ writes the means over its old state, in the bank that the current row does
 not use. So no bank needs two accesses in one cycle. ``H`` must be at least
 8, and a multiple of 8 so that the last block row of a frame and the first
 of the next lie in different banks.
+
+Full-precision pixels. Words 320 to 439 of bank 0 hold the corrected 14-bit
+pixels of the stripe's own columns, in the same six row slots as the raw
+buffer. Local column ``j`` (2 to 81) of raw slot ``n`` is at word
+``320 + 20n + ((j - 2) >> 2)``, bits ``16i+13:16i`` with ``i = (j - 2) & 3``.
+The top sends the corrected pixel with every raw write (``pw_full``), and the
+stripe keeps it only for its own columns. It writes the two pixels of a pair
+(``j`` even, then ``j + 1``) with one 32-bit masked write once it has both.
+That write waits for a cycle in which bank 0 has no scheduled access. The
+stripe reads pixel ``(r, c)`` at step 40 of its ``PIXEL`` command, from raw
+slot ``cmd_raw_slot0``, and the read has priority. Scheduled accesses to one
+bank never fall in consecutive cycles and a pair is complete at most every
+second cycle, so one waiting write is enough. An assertion in the stripe
+checks that a new pair never finds the last one still waiting.
 
 Offset SRAM (512x64). Word ``c`` (0 to 319) holds column ``c``'s offset in
 bits 15:0 and its residual sum in bits 47:16. Bits 63:48 and words 320 to

@@ -52,9 +52,16 @@ def word_bytes(word):
 
 # per-pixel formulas
 
-def int8_pixel(pixel, offset, black, shift):
-    corrected = sat(pixel - (offset >> 4), 0, PIXEL_MAX)
+def corrected_pixel(pixel, offset):
+    return sat(pixel - (offset >> 4), 0, PIXEL_MAX)
+
+
+def int8_value(corrected, black, shift):
     return sat((corrected - black) >> shift, -128, 127)
+
+
+def int8_pixel(pixel, offset, black, shift):
+    return int8_value(corrected_pixel(pixel, offset), black, shift)
 
 
 def gate_value(h, parameters, state_valid):
@@ -70,14 +77,14 @@ def blend_values(h, g, state, state_valid):
     return [h[n] + ((g * (state[n] - h[n])) >> 7) for n in range(4)] + list(h[4:])
 
 
-def output_value(b, parameters, black, shift):
+def output_value(b, parameters, x, corrected, shift):
     ao = parameters["obias"] + sum(w * v for w, v in zip(parameters["wo"], b))
     y = ao >> parameters["oshift"]
-    return sat(black + y * (1 << shift), 0, PIXEL_MAX)
+    return sat(corrected + (y - x) * (1 << shift), 0, PIXEL_MAX)
 
 
-def residual_value(x, out, black, shift):
-    return sat(black + x * (1 << shift) - out, -32768, 32767)
+def residual_value(corrected, out):
+    return corrected - out
 
 
 def learned_offset(offset, total, rate):
@@ -230,6 +237,8 @@ class Frame:
         self.prev_bad = prev_bad
         self.rows = []
         self.line = []
+        self.full_rows = []
+        self.full_line = []
         self.features = {}
         self.next_row = 0
         self.residual_sums = [0] * WIDTH
@@ -366,7 +375,9 @@ class TnrModel:
             self.format_error = True
             frame.abandoned = True
             frame.rows.append(frame.line)
+            frame.full_rows.append(frame.full_line)
             frame.line = []
+            frame.full_line = []
         self._pixel(pixel)
 
     def _plain_word(self, pixel):
@@ -387,12 +398,16 @@ class TnrModel:
         frame = self.frame
         registers = frame.registers
         column = len(frame.line)
-        frame.line.append(int8_pixel(pixel, self.offsets[column], registers["black"], registers["shift"]))
+        corrected = corrected_pixel(pixel, self.offsets[column])
+        frame.line.append(int8_value(corrected, registers["black"], registers["shift"]))
+        frame.full_line.append(corrected)
         if len(frame.line) < WIDTH:
             return
 
         frame.rows.append(frame.line)
+        frame.full_rows.append(frame.full_line)
         frame.line = []
+        frame.full_line = []
         last = frame.height - 1
         line = len(frame.rows) - 1
         # an abandoned frame is only counted, so that its blanking is found
@@ -491,6 +506,7 @@ class TnrModel:
         else:
             self.state_valid_next = False
         frame.rows = []
+        frame.full_rows = []
         frame.features = {}
 
     def finish_frame(self):
@@ -569,14 +585,15 @@ class TnrModel:
         state_row = frame.state[block_row] if frame.state_valid else None
         sums = frame.block_sums
         x_row = frame.rows[row]
+        full_row = frame.full_rows[row]
         pixels = [0] * WIDTH
         for column in range(WIDTH):
             h = [hidden[k][column] for k in range(LANES)]
             block = state_row[column >> 2] if state_row is not None else None
             g = gate_value(h, parameters, frame.state_valid)
             b = blend_values(h, g, block, frame.state_valid)
-            out = output_value(b, parameters, black, shift)
-            residual = residual_value(x_row[column], out, black, shift)
+            out = output_value(b, parameters, x_row[column], full_row[column], shift)
+            residual = residual_value(full_row[column], out)
             pixels[column] = out
             frame.residual_sums[column] += residual
             block_sum = sums[column >> 2]
@@ -587,7 +604,7 @@ class TnrModel:
                     block_sum[n] += b[n]
             if (row, column) in self.trace_points:
                 self.traces.append({"frame": frame.index, "row": row, "column": column,
-                                    "x": x_row[column], "h": h, "g": g, "b": b,
+                                    "x": x_row[column], "corrected": full_row[column], "h": h, "g": g, "b": b,
                                     "state": block, "out": out, "residual": residual})
 
         # block state
@@ -675,6 +692,26 @@ def hand_parameters():
         "shift1": [1, 2, 3, 0, 0, 0, 0, 0],
         "shift2": [1, 1, 2, 0, 3, 2, 1, 0],
         "gbias": 100, "gshift": 2, "obias": -50, "oshift": 1,
+    }
+
+
+def passthrough_parameters():
+    """Weights with y = x for every INT8 x (Arithmetic, the pass-through table)."""
+    zero9 = [0] * TAPS
+    w1 = [list(zero9) for _ in range(LANES)]
+    w2 = [[list(zero9) for _ in range(LANES)] for _ in range(LANES)]
+    for k in range(3):
+        w1[k][4] = 1
+        w2[k][k][4] = 1
+    return {
+        "w1": w1, "w2": w2,
+        "wg": [0] * LANES,
+        "wo": [1, 1, 1, 0, 0, 0, 0, 0],
+        "bias1": [128, 1, -126, 0, 0, 0, 0, 0],
+        "bias2": [0] * LANES,
+        "shift1": [0] * LANES,
+        "shift2": [0] * LANES,
+        "gbias": -64, "gshift": 0, "obias": -128, "oshift": 0,
     }
 
 
@@ -779,10 +816,22 @@ def selftest():
     check.equal("blend h", blended["h"], [127, 53, 83, 0, 125, 127, 0, 0])
     check.equal("blend g", blended["g"], 125)
     check.equal("blend b", blended["b"], [127, 1, 83, 9, 125, 127, 0, 0])
-    check.equal("blend out", blended["out"], 1300)
+    check.equal("blend out", blended["out"], 1302)
     check.equal("blend residual", blended["residual"], -220)
     model.finish_frame()
     check.equal("new block state", model.block_state(1, 25), [127, 1, 83, 9])
+
+    # pass-through weights give the corrected pixel at every shift, saturated x included
+    exact = True
+    for shift in range(8):
+        through = configured_model(passthrough_parameters(), black=3000, shift=shift, rate=8, learn=0, height=8)
+        rows = [[(row * 2111 + column * 53 + shift * 977) % 16384 for column in range(320)] for row in range(8)]
+        rows[0][0:4] = [0, 16383, 2999, 3000]
+        for _ in range(2):
+            through.input_words(make_frame_words(rows))
+        pixels = [word_pixel(through.outputs(), 2, row, column) for row in range(8) for column in range(320)]
+        exact = exact and pixels == [value for row in rows for value in row]
+    check.equal("pass-through equals the corrected pixel", exact, True)
 
     # bad and cut frames
     model.input_words(make_frame_words(uniform_frame(16, 1000)))

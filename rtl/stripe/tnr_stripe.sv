@@ -19,6 +19,7 @@ module tnr_stripe (
   input  logic [2:0]  pw_slot,
   input  logic [6:0]  pw_col,
   input  logic [7:0]  pw_data,
+  input  logic [13:0] pw_full,
 
   // sequencer command
   input  logic        cmd_valid,
@@ -89,6 +90,7 @@ module tnr_stripe (
   logic [2:0]  pw_slot_q;
   logic [6:0]  pw_col_q;
   logic [7:0]  pw_data_q;
+  logic [13:0] pw_full_q;
   logic        c_valid;
   logic [1:0]  c_op;
   logic [6:0]  c_step;
@@ -181,6 +183,7 @@ module tnr_stripe (
 
   always_ff @(posedge clk) begin
     pw_data_q <= pw_data;
+    pw_full_q <= pw_full;
     c_weight <= cmd_weight;
   end
 
@@ -221,8 +224,8 @@ module tnr_stripe (
   logic [15:0] bias2 [8];
   logic [3:0]  shift1 [8];
   logic [3:0]  shift2 [8];
-  logic [56:0] tail_staged;
-  logic [56:0] tail_active;
+  logic [42:0] tail_staged;
+  logic [42:0] tail_active;
   logic [3:0]  commit_count;
   logic        commit_pending;
 
@@ -260,8 +263,7 @@ module tnr_stripe (
         tail_staged[39:0] <= c_weight[39:0];
       end
       if (c_step == 7'd6) begin
-        tail_staged[53:40] <= c_weight[13:0];
-        tail_staged[56:54] <= c_weight[18:16];
+        tail_staged[42:40] <= c_weight[18:16];
       end
     end
   end
@@ -386,6 +388,7 @@ module tnr_stripe (
   logic [6:0]  out_col;
   logic [27:0] out_b;
   logic [27:0] block_state;
+  logic [13:0] full_pixel;
   logic [1:0]  bank_fail;
 
   tnr_stripe_state u_state (
@@ -396,14 +399,20 @@ module tnr_stripe (
     .output_step(output_step),
     .step(c_step),
     .column(c_col),
+    .slot(c_slot0),
     .block_row(c_block_row),
     .row_phase(c_row_phase),
     .wb_en(c_wb_en),
     .wb_block_row(c_wb_block_row),
+    .pw_valid(pw_valid_q),
+    .pw_slot(pw_slot_q),
+    .pw_col(pw_col_q),
+    .pw_full(pw_full_q),
     .out_valid(out_valid),
     .out_col(out_col),
     .out_b(out_b),
     .state(block_state),
+    .full(full_pixel),
     .bist_en(b_en),
     .bist_valid(b_valid),
     .bist_write(b_write),
@@ -425,6 +434,7 @@ module tnr_stripe (
     .rst_n(reset_n),
     .pixel_start(pixel && (c_step == 7'd0)),
     .pixel_state(pixel && (c_step == 7'd10)),
+    .pixel_full(pixel && (c_step == 7'd40)),
     .pixel_h(pixel && (c_step == 7'd80)),
     .tail_start(tail && (c_step == 7'd81)),
     .gate(gate),
@@ -434,13 +444,13 @@ module tnr_stripe (
     .state_valid(c_state_valid),
     .centre(raw_centre),
     .state(block_state),
+    .full(full_pixel),
     .h_result(lane_result),
     .gbias(tail_active[15:0]),
     .gshift(tail_active[19:16]),
     .obias(tail_active[35:20]),
     .oshift(tail_active[39:36]),
-    .black(tail_active[53:40]),
-    .shift(tail_active[56:54]),
+    .shift(tail_active[42:40]),
     .operand_b(tail_operand),
     .use_g(use_g),
     .g_operand(g_operand),

@@ -1,8 +1,11 @@
-// Block state banks. Every access has a fixed place in the schedule: the
-// state read at step 10 and the write-back read and write at steps 20 and
-// 30 of a pixel, and the block-sum update in stages 5 and 8 of the output
-// step of a block's last pixel, so no two accesses meet in one bank. A
-// block's sum over its four pixels of a row is kept in registers until then.
+// Block state banks, which also keep the corrected 14-bit pixels of the
+// stripe's own columns. Every other access has a fixed place in the
+// schedule: the state read at step 10, the write-back read and write at
+// steps 20 and 30 and the full-precision read at step 40 of a pixel, and the
+// block-sum update in stages 5 and 8 of the output step of a block's last
+// pixel, so no two of them meet in one bank. A block's sum over its four
+// pixels of a row is kept in registers until then. Pixel pairs come with the
+// input and take the first free cycle of bank 0.
 module tnr_stripe_state (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,18 +16,26 @@ module tnr_stripe_state (
   input  logic        output_step,
   input  logic [6:0]  step,
   input  logic [6:0]  column,
+  input  logic [2:0]  slot,
   input  logic [5:0]  block_row,
   input  logic [1:0]  row_phase,
   input  logic        wb_en,
   input  logic [5:0]  wb_block_row,
+
+  // pixel writes, registered at the stripe edge
+  input  logic        pw_valid,
+  input  logic [2:0]  pw_slot,
+  input  logic [6:0]  pw_col,
+  input  logic [13:0] pw_full,
 
   // stage 4 output pixel
   input  logic        out_valid,
   input  logic [6:0]  out_col,
   input  logic [27:0] out_b,
 
-  // stage 4 state of the pixel's block
+  // stage 4 state of the pixel's block, and the pixel's corrected value
   output logic [27:0] state,
+  output logic [13:0] full,
 
   // BIST, registered at the stripe edge
   input  logic        bist_en,
@@ -52,6 +63,12 @@ module tnr_stripe_state (
   assign wb_read1 = pixel && (step == 7'd20) && wb_en && (column[1:0] == 2'd2);
   assign wb_write1 = pixel && (step == 7'd30) && wb_en && (column[1:0] == 2'd2);
 
+  logic [6:0] full_index;
+  logic       full_read1;
+
+  assign full_index = column - 7'd2;
+  assign full_read1 = pixel && (step == 7'd40);
+
   // stage 2 requests
   logic       state_read;
   logic       state_bank;
@@ -62,16 +79,62 @@ module tnr_stripe_state (
   logic [4:0] wb_read_block;
   logic [8:0] wb_write_addr;
   logic       wb_half;
+  logic       full_read;
+  logic [8:0] full_read_addr;
+  logic [1:0] full_lane2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_read <= 1'b0;
       wb_read <= 1'b0;
       wb_write <= 1'b0;
+      full_read <= 1'b0;
     end else begin
       state_read <= state_read1;
       wb_read <= wb_read1;
       wb_write <= wb_write1;
+      full_read <= full_read1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    full_read_addr <= 9'd320 + 9'(slot) * 9'd20 + 9'(full_index[6:2]);
+    full_lane2 <= full_index[1:0];
+  end
+
+  // full-precision pixel pairs of the stripe's own columns
+  logic [6:0]  pair_index;
+  logic        own_column;
+  logic        pair_done;
+  logic [13:0] even_pixel;
+  logic        pair_waiting;
+  logic        pair_issue;
+  logic [8:0]  pair_addr;
+  logic        pair_high;
+  logic [31:0] pair_data;
+
+  assign pair_index = pw_col - 7'd2;
+  assign own_column = pw_valid && (pw_col >= 7'd2) && (pw_col <= 7'd81);
+  assign pair_done = own_column && pw_col[0];
+
+  always_ff @(posedge clk) begin
+    if (own_column && !pw_col[0]) begin
+      even_pixel <= pw_full;
+    end
+    if (pair_done) begin
+      pair_addr <= 9'd320 + 9'(pw_slot) * 9'd20 + 9'(pair_index[6:2]);
+      pair_high <= pair_index[1];
+      pair_data <= {2'b00, pw_full, 2'b00, even_pixel};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_waiting <= 1'b0;
+    end else if (pair_done) begin
+      pair_waiting <= 1'b1;
+    end else if (pair_issue) begin
+      pair_waiting <= 1'b0;
     end
   end
 
@@ -210,6 +273,7 @@ module tnr_stripe_state (
   logic [63:0] captured [2];
   logic [1:0]  blocked;
   logic [1:0]  bist_on;
+  logic [1:0]  scheduled;
   logic [1:0]  mem_req;
   logic [1:0]  mem_we;
   logic [8:0]  mem_addr [2];
@@ -230,6 +294,17 @@ module tnr_stripe_state (
     .pattern(bist_pattern)
   );
 
+  // A waiting pair takes bank 0 in the first cycle with no scheduled access.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      scheduled[b] = (state_read && (state_bank == b[0])) || (wb_read && (wb_bank == b[0]))
+                     || (wb_write && (wb_bank == b[0])) || (sum_read && (flush5_bank == b[0]))
+                     || (flush8 && (flush8_bank == b[0])) || (full_read && (b == 0));
+    end
+  end
+
+  assign pair_issue = pair_waiting && !scheduled[0];
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic sr;
@@ -242,10 +317,18 @@ module tnr_stripe_state (
       ww = wb_write && (wb_bank == b[0]);
       fr = sum_read && (flush5_bank == b[0]);
       fw = flush8 && (flush8_bank == b[0]);
-      request_count[b] = 3'(sr) + 3'(wr) + 3'(ww) + 3'(fr) + 3'(fw);
-      mem_req[b] = sr || wr || ww || fr || fw;
-      mem_we[b] = ww || fw;
-      if (fw) begin
+      request_count[b] = 3'(sr) + 3'(wr) + 3'(ww) + 3'(fr) + 3'(fw) + 3'(full_read && (b == 0));
+      mem_req[b] = scheduled[b] || ((b == 0) && pair_issue);
+      mem_we[b] = ww || fw || ((b == 0) && pair_issue);
+      if ((b == 0) && full_read) begin
+        mem_addr[b] = full_read_addr;
+        mem_wdata[b] = sum_data;
+        mem_wmask[b] = {64{1'b1}};
+      end else if ((b == 0) && pair_issue) begin
+        mem_addr[b] = pair_addr;
+        mem_wdata[b] = {pair_data, pair_data};
+        mem_wmask[b] = pair_high ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+      end else if (fw) begin
         mem_addr[b] = 9'd300 + 9'(flush8_block);
         mem_wdata[b] = sum_data;
         mem_wmask[b] = {64{1'b1}};
@@ -344,6 +427,16 @@ module tnr_stripe_state (
 
   assign state_word = state_half4 ? captured[state_bank4][63:32] : captured[state_bank4][31:0];
 
+  logic [1:0] full_lane3;
+  logic [1:0] full_lane4;
+
+  always_ff @(posedge clk) begin
+    full_lane3 <= full_lane2;
+    full_lane4 <= full_lane3;
+  end
+
+  assign full = captured[0][16*full_lane4 +: 14];
+
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       state[7*n +: 7] = state_word[8*n +: 7];
@@ -418,6 +511,8 @@ module tnr_stripe_state (
         assert (!(mem_req[b] && (blocked[b] || bist_on[b])))
           else $error("tnr_stripe_state: access to bank %0d during BIST", b);
       end
+      assert (!(pair_done && pair_waiting && !pair_issue))
+        else $error("tnr_stripe_state: a pixel pair found the last pair still waiting");
     end
   end
 

@@ -11,6 +11,7 @@ module tnr_stripe_tail (
   // stage 1 command
   input  logic         pixel_start,
   input  logic         pixel_state,
+  input  logic         pixel_full,
   input  logic         pixel_h,
   input  logic         tail_start,
   input  logic         gate,
@@ -22,6 +23,7 @@ module tnr_stripe_tail (
   // stage 4 and 8 pixel data
   input  logic [7:0]   centre,
   input  logic [27:0]  state,
+  input  logic [13:0]  full,
   input  logic [55:0]  h_result,
 
   // parameters
@@ -29,7 +31,6 @@ module tnr_stripe_tail (
   input  logic [3:0]   gshift,
   input  logic [15:0]  obias,
   input  logic [3:0]   oshift,
-  input  logic [13:0]  black,
   input  logic [2:0]   shift,
 
   // lanes: stage 4 operands, stage 6 products
@@ -67,6 +68,7 @@ module tnr_stripe_tail (
   logic [4:2] out_q;
   logic [4:2] start_q;
   logic [4:2] state_q;
+  logic [4:2] full_q;
   logic [8:2] h_q;
   logic [4:2] empty_q;
   logic [1:0]  gate_index [8:2];
@@ -83,6 +85,7 @@ module tnr_stripe_tail (
       out_q <= '0;
       start_q <= '0;
       state_q <= '0;
+      full_q <= '0;
       h_q <= '0;
       empty_q <= '0;
     end else begin
@@ -91,6 +94,7 @@ module tnr_stripe_tail (
       out_q <= {out_q[3:2], output_step};
       start_q <= {start_q[3:2], pixel_start};
       state_q <= {state_q[3:2], pixel_state};
+      full_q <= {full_q[3:2], pixel_full};
       h_q <= {h_q[7:2], pixel_h};
       empty_q <= {empty_q[3:2], tail_start};
     end
@@ -121,6 +125,7 @@ module tnr_stripe_tail (
   logic [6:0]  ctx_col [4];
   logic [7:0]  ctx_x [4];
   logic [27:0] ctx_s [4];
+  logic [13:0] ctx_full [4];
   logic [55:0] ctx_h [4];
   logic [7:0]  ctx_g [4];
   logic [27:0] ctx_b [4];
@@ -146,6 +151,9 @@ module tnr_stripe_tail (
     end
     if (state_q[4]) begin
       ctx_s[pixel_index[4]] <= state;
+    end
+    if (full_q[4]) begin
+      ctx_full[pixel_index[4]] <= full;
     end
     if (h_q[8]) begin
       ctx_h[pixel_index[8]] <= h_result;
@@ -250,12 +258,14 @@ module tnr_stripe_tail (
     end
   end
 
-  // output pixel and residual, stages 5 to 12
+  // Output pixel and residual, stages 5 to 12. The network's change to the
+  // INT8 pixel is scaled back and added to the kept 14-bit pixel, so the
+  // bits below the INT8 step reach the output.
   logic        valid_q [11:5];
   logic [6:0]  col_q [11:5];
-  logic signed [7:0]  x5;
-  logic signed [17:0] centre_level [11:6];
-  logic signed [23:0] y9;
+  logic signed [7:0]  x_q [8:5];
+  logic [13:0] full_pixel [11:5];
+  logic signed [24:0] change9;
   logic signed [31:0] level10;
   logic [13:0] out11;
 
@@ -274,16 +284,17 @@ module tnr_stripe_tail (
 
   always_ff @(posedge clk) begin
     col_q[5] <= out_col;
-    x5 <= signed'(ctx_x[out_index[4]]);
+    x_q[5] <= signed'(ctx_x[out_index[4]]);
+    full_pixel[5] <= ctx_full[out_index[4]];
     for (int s = 6; s <= 11; s++) begin
       col_q[s] <= col_q[s-1];
+      full_pixel[s] <= full_pixel[s-1];
     end
-    centre_level[6] <= 18'(signed'({4'd0, black})) + (18'(x5) <<< shift);
-    for (int s = 7; s <= 11; s++) begin
-      centre_level[s] <= centre_level[s-1];
+    for (int s = 6; s <= 8; s++) begin
+      x_q[s] <= x_q[s-1];
     end
-    y9 <= tree_sum >>> oshift;
-    level10 <= 32'(signed'({4'd0, black})) + (32'(y9) <<< shift);
+    change9 <= 25'(tree_sum >>> oshift) - 25'(x_q[8]);
+    level10 <= 32'(signed'({18'd0, full_pixel[9]})) + (32'(change9) <<< shift);
     if (level10 < 0) begin
       out11 <= 14'd0;
     end else if (level10 > 32'sd16383) begin
@@ -293,9 +304,9 @@ module tnr_stripe_tail (
     end
   end
 
-  logic signed [18:0] residual11;
+  logic signed [14:0] residual11;
 
-  assign residual11 = 19'(centre_level[11]) - 19'(signed'({5'd0, out11}));
+  assign residual11 = signed'({1'b0, full_pixel[11]}) - signed'({1'b0, out11});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -308,13 +319,7 @@ module tnr_stripe_tail (
       if (valid_q[11]) begin
         res_col <= col_q[11];
         res_pixel <= {2'b00, out11};
-        if (residual11 < -19'sd32768) begin
-          res_residual <= 16'h8000;
-        end else if (residual11 > 19'sd32767) begin
-          res_residual <= 16'h7FFF;
-        end else begin
-          res_residual <= residual11[15:0];
-        end
+        res_residual <= 16'(residual11);
       end
     end
   end

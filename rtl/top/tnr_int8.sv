@@ -1,11 +1,13 @@
-// Offset correction and INT8 conversion, two register stages
+// Offset correction and INT8 conversion, two register stages. The corrected
+// pixel comes out beside x, in the same stage.
 module tnr_int8 (
   input  logic              clk,
   input  logic [13:0]       pixel,
   input  logic [11:0]       offset_whole,
   input  logic [13:0]       black,
   input  logic [2:0]        shift,
-  output logic signed [7:0] x
+  output logic signed [7:0] x,
+  output logic [13:0]       full
 );
 
   // corrected = sat(p - (offset >>> 4), 0, 16383)
@@ -32,6 +34,7 @@ module tnr_int8 (
   assign scaled = level >>> shift;
 
   always_ff @(posedge clk) begin
+    full <= corrected;
     if (scaled < -15'sd128) begin
       x <= -8'sd128;
     end else if (scaled > 15'sd127) begin

@@ -358,6 +358,7 @@ module tnr_top (
   logic [2:0]  pw_slot;
   logic [6:0]  pw_col [4];
   logic [7:0]  pw_data;
+  logic [13:0] pw_full;
   logic        write_idle;
 
   tnr_write_pipe u_write_pipe (
@@ -377,6 +378,7 @@ module tnr_top (
     .pw_slot(pw_slot),
     .pw_col(pw_col),
     .pw_data(pw_data),
+    .pw_full(pw_full),
     .line_valid(line_valid),
     .line_id(line_id),
     .idle(write_idle)
@@ -524,6 +526,7 @@ module tnr_top (
     .pw_slot(pw_slot),
     .pw_col(pw_col[0]),
     .pw_data(pw_data),
+    .pw_full(pw_full),
     .cmd_valid(cmd_valid),
     .cmd_op(cmd_op),
     .cmd_step(cmd_step),
@@ -569,6 +572,7 @@ module tnr_top (
     .pw_slot(pw_slot),
     .pw_col(pw_col[1]),
     .pw_data(pw_data),
+    .pw_full(pw_full),
     .cmd_valid(cmd_valid),
     .cmd_op(cmd_op),
     .cmd_step(cmd_step),
@@ -614,6 +618,7 @@ module tnr_top (
     .pw_slot(pw_slot),
     .pw_col(pw_col[2]),
     .pw_data(pw_data),
+    .pw_full(pw_full),
     .cmd_valid(cmd_valid),
     .cmd_op(cmd_op),
     .cmd_step(cmd_step),
@@ -659,6 +664,7 @@ module tnr_top (
     .pw_slot(pw_slot),
     .pw_col(pw_col[3]),
     .pw_data(pw_data),
+    .pw_full(pw_full),
     .cmd_valid(cmd_valid),
     .cmd_op(cmd_op),
     .cmd_step(cmd_step),

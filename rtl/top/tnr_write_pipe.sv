@@ -22,6 +22,7 @@ module tnr_write_pipe (
   output logic [2:0]  pw_slot,
   output logic [6:0]  pw_col [4],
   output logic [7:0]  pw_data,
+  output logic [13:0] pw_full,
 
   output logic        line_valid,
   output logic [1:0]  line_id,
@@ -130,7 +131,8 @@ module tnr_write_pipe (
     .offset_whole(offset_whole),
     .black(conv_black),
     .shift(conv_shift),
-    .x(x)
+    .x(x),
+    .full(pw_full)
   );
 
   // corrected value
