@@ -166,6 +166,10 @@ are on ``clk``.
      - in
      - 8
      - INT8 pixel
+   * - ``pw_full``
+     - in
+     - 14
+     - the same pixel after offset correction, full precision; kept only for local columns 2 to 81
    * - ``cmd_valid``
      - in
      - 1
@@ -275,10 +279,10 @@ are on ``clk``.
      - 4
      - sticky: ``[0]`` raw buffer, ``[1]`` feature buffer, ``[2]`` bank 0, ``[3]`` bank 1
 
-``PARAM`` word 6 carries ``black`` in bits 13:0 and ``shift`` in bits 18:16.
-The gate and output parameters, ``black`` and ``shift`` take effect 16
-cycles after the last ``PARAM`` word, because the previous frame's last
-outputs are still in flight. ``res_valid`` rises 12 cycles after the step-83
+``PARAM`` word 6 carries ``black`` in bits 13:0 and ``shift`` in bits 18:16,
+and the stripe keeps only ``shift``. The gate and output parameters and
+``shift`` take effect 16 cycles after the last ``PARAM`` word, because the
+previous frame's last outputs are still in flight. ``res_valid`` rises 12 cycles after the step-83
 command of its pixel, and the stripe is idle 13 cycles after its last
 command. The four stripes get the same command and the same BIST signals in
 the same cycle, and return their results in the same cycle.
