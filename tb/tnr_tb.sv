@@ -324,16 +324,24 @@ module tnr_tb;
       end
       entry = expect_mem[expect_pc];
       // a frame that may stop early is left when the next frame's first word comes
-      if (frame_policy != EXACT && sof && entry[64] == 1'b0 &&
+      if ((frame_policy == WHOLE_ROWS || frame_policy == ANY_WORDS) && sof && entry[64] == 1'b0 &&
           (frame_policy == ANY_WORDS || frame_pos % ROW_WORDS == 0)) begin
         end_frame(1'b0);
         continue;
       end
-      if (frame_policy != EXACT && frame_pos == 0 &&
+      if ((frame_policy == WHOLE_ROWS || frame_policy == ANY_WORDS) && frame_pos == 0 &&
           {entry[65:64], entry[63:0]} != {prev_bad, sof, data}) begin
         end_frame(1'b0);
         continue;
       end
+      for (int s = 0; s < 4; s++)
+        if (data[16 * s + 14 +: 2] != 2'b00)
+          fail($sformatf("frame %0d.%0d word %0d: stripe %0d pixel %h has bits 15:14 set", frame_label >> 8,
+                         frame_label & 255, frame_pos, s, data[16 * s +: 16]));
+      // An early frame must come whole, but its pixel values are not compared. Its pixels
+      // were corrected partly with the old offsets, and which ones depends on how far the
+      // offset pass had got (spec, Input contract: "the new frame is processed but marked
+      // bad (early_frame), since its pixels were corrected with old offsets").
       if ((frame_policy != FLAGS_ONLY && entry[63:0] != data) || entry[64] != sof || entry[65] != prev_bad) begin
         fail($sformatf("frame %0d.%0d row %0d word %0d: got %h sof %0d prev_bad %0d, expected %h sof %0d prev_bad %0d",
                        frame_label >> 8, frame_label & 255, frame_pos / ROW_WORDS, frame_pos % ROW_WORDS,
