@@ -3,7 +3,7 @@
 include tools/tools.mk
 include tools/checks.mk
 # Own checks on the final netlists, each with its bad-input target
-include tools/flat_timing.mk tools/scan_sim.mk tools/bist_sim.mk tools/shift_ir.mk
+include tools/flat_timing.mk tools/scan_sim.mk tools/bist_sim.mk tools/shift_ir.mk tools/throughput.mk
 
 .PHONY: handoff synth-stripe place-stripe route-stripe stripe-views final-stripe eco-stripe eco-top stripe-final-views synth-top place-top route-top final-top check-floorplan check-floorplan-bad ci-checks-bad ci-flow equiv-stripe signoff-early signoff
 
@@ -28,7 +28,7 @@ signoff-early: tools-signoff-early
 handoff: tools-handoff
 
 # Own checks beside sign-off, each with a run on a bad input
-.PHONY: checks check-reset-x check-reset-x-netlist check-reset-x-bad check-hold-area check-hold-area-bad check-channels check-channels-bad
+.PHONY: checks check-reset-x check-reset-x-netlist check-reset-x-bad check-hold-area check-hold-area-bad check-channels check-channels-bad check-throughput check-throughput-bad
 checks: check-reset-x check-reset-x-netlist check-reset-x-bad check-hold-area check-hold-area-bad check-channels check-channels-bad
 
 check-reset-x: tools-check-reset-x
