@@ -21,12 +21,29 @@ module tnr_tb;
   localparam logic [3:0] KIND_WORD = 4'd0;
   localparam logic [3:0] KIND_FRAME = 4'd1;
   localparam logic [3:0] KIND_CUT = 4'd2;
+  localparam logic [3:0] KIND_PROBE = 4'd3;
   localparam logic [3:0] KIND_END = 4'd15;
 
   localparam int EXACT = 0;
   localparam int WHOLE_ROWS = 1;
   localparam int ANY_WORDS = 2;
   localparam int FLAGS_ONLY = 3;
+
+  // Offset learning in the paced run (H = 16, rate 0, shift 6, 24 counts of
+  // noise, a 1-2-1 smoothing across columns so w = 1/2). The per-frame gain
+  // H (1 - w) / (16 * 2^rate) is 1/2, so the off column's offset takes 10 of
+  // its 20 counts in one frame while each neighbour takes -5, and the excess
+  // over the neighbours drops to 5 counts, then to about 2.5. The noise step
+  // sigma_r sqrt(H) / (16 * 2^rate) is 26 * 4 / 16 = 6.5 counts a column and
+  // frame, about 8 counts in an excess over two neighbours, so 1.4 counts on
+  // the mean of the 31 off columns. An 8-row pass-through frame measures that
+  // mean with 24 * sqrt(1.5) / sqrt(8 * 31) = 1.9 counts rms. The bounds are
+  // three standard deviations: 20 +- 6 before learning, 5 + 3 * 2.4 after the
+  // first frame, and 2.5 + 3 * 2.1 over the six frames after the second.
+  localparam real LEARN_START_LOW = 14.0;
+  localparam real LEARN_START_HIGH = 26.0;
+  localparam real LEARN_ONE_MAX = 12.2;
+  localparam real LEARN_TWO_MAX = 8.8;
 
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -272,6 +289,18 @@ module tnr_tb;
   realtime last_frame_end;
   bit     steady_open;
 
+  // column statistics of flagged frames
+  int          probe_columns[$];
+  bit          frame_probe;
+  int          frame_step;
+  int          frame_rows;
+  logic [13:0] row_pixels [320];
+  logic [13:0] last_row_pixels [320];
+  real         probe_sum;
+  int          probe_count;
+  real         probe_excess[$];
+  int          step_pixels;
+
   function automatic void end_frame(input bit complete);
     if (complete) begin
       if (frame_steady) begin
@@ -284,6 +313,12 @@ module tnr_tb;
       end
       frames_checked++;
       last_frame_end = $realtime;
+      if (frame_probe && probe_count != 0) begin
+        probe_excess.push_back(probe_sum / real'(probe_count));
+        $display("FIGURE learning_excess_%0d %0.2f", probe_excess.size() - 1, probe_excess[$]);
+        $display("frame %0d.%0d: the off columns stand %0.2f counts above their neighbours",
+                 frame_label >> 8, frame_label & 255, probe_excess[$]);
+      end
     end else begin
       $display("frame %0d.%0d stopped after %0d of %0d words (%0d whole rows)", frame_label >> 8,
                frame_label & 255, frame_pos, frame_pos + frame_left, frame_pos / ROW_WORDS);
@@ -300,10 +335,38 @@ module tnr_tb;
     frame_policy = int'(entry[19:16]);
     frame_steady = entry[20];
     frame_label = int'(entry[43:32]);
+    frame_probe = entry[21];
+    frame_step = int'(entry[31:24]);
+    frame_rows = frame_left / ROW_WORDS;
+    probe_sum = 0.0;
+    probe_count = 0;
     frame_pos = 0;
     frame_first = expect_pc + 1;
     expect_pc++;
     return 1'b1;
+  endfunction
+
+  // The bench's own view of the rows: the off columns' excess over their
+  // neighbours, and the last two rows of a step frame, which must stand
+  // exactly `frame_step` counts apart at every column.
+  function automatic void row_done();
+    int row;
+    row = frame_pos / ROW_WORDS;
+    if (frame_probe)
+      foreach (probe_columns[n]) begin
+        int c;
+        c = probe_columns[n];
+        probe_sum += real'(row_pixels[c]) - (real'(row_pixels[c - 1]) + real'(row_pixels[c + 1])) / 2.0;
+        probe_count++;
+      end
+    if (frame_step != 0 && row == frame_rows - 1)
+      for (int c = 0; c < 320; c++) begin
+        step_pixels++;
+        if (int'(row_pixels[c]) - int'(last_row_pixels[c]) != frame_step)
+          fail($sformatf("frame %0d.%0d column %0d: last rows give %0d and %0d, expected %0d apart",
+                         frame_label >> 8, frame_label & 255, c, last_row_pixels[c], row_pixels[c], frame_step));
+      end
+    last_row_pixels = row_pixels;
   endfunction
 
   function automatic void update_done();
@@ -346,6 +409,10 @@ module tnr_tb;
         fail($sformatf("frame %0d.%0d row %0d word %0d: got %h sof %0d prev_bad %0d, expected %h sof %0d prev_bad %0d",
                        frame_label >> 8, frame_label & 255, frame_pos / ROW_WORDS, frame_pos % ROW_WORDS,
                        data, sof, prev_bad, entry[63:0], entry[64], entry[65]));
+      end
+      if (frame_probe || frame_step != 0) begin
+        for (int s = 0; s < 4; s++) row_pixels[80 * s + frame_pos % ROW_WORDS] = data[16 * s +: 14];
+        if (frame_pos % ROW_WORDS == ROW_WORDS - 1) row_done();
       end
       expect_pc++;
       frame_pos++;
@@ -636,8 +703,28 @@ module tnr_tb;
     if (rate < 4.608) fail($sformatf("%0.3f Mpix/s is below 4.608", rate));
   endtask
 
-  // R1 with evenly paced lines
+  // Pass-through weights at every shift, two flat scenes 20 counts apart, offset
+  // learning from the full-precision pixel, then R1 with evenly paced lines
   task automatic scenario_paced();
+    real later;
+    wait (stream_done && checker_done);
+    if (step_pixels != 320) fail($sformatf("%0d pixels of the step rows checked, expected 320", step_pixels));
+    if (probe_excess.size() != 8) begin
+      fail($sformatf("%0d pass-through frames measured, expected 8", probe_excess.size()));
+      return;
+    end
+    later = 0.0;
+    for (int n = 2; n < 8; n++) later += probe_excess[n] / 6.0;
+    $display("off-column excess %0.2f counts before learning, %0.2f after one frame, %0.2f after two",
+             probe_excess[0], probe_excess[1], later);
+    if (probe_excess[0] < LEARN_START_LOW || probe_excess[0] > LEARN_START_HIGH)
+      fail($sformatf("excess %0.2f before learning, expected %0.1f to %0.1f", probe_excess[0],
+                     LEARN_START_LOW, LEARN_START_HIGH));
+    if (probe_excess[1] > LEARN_ONE_MAX)
+      fail($sformatf("excess %0.2f after one learning frame, expected at most %0.1f", probe_excess[1],
+                     LEARN_ONE_MAX));
+    if (later > LEARN_TWO_MAX)
+      fail($sformatf("excess %0.2f after two learning frames, expected at most %0.1f", later, LEARN_TWO_MAX));
   endtask
 
   // R3 and S2, a full weight set right after the last pixel
@@ -937,6 +1024,12 @@ module tnr_tb;
     steady_end = 0.0;
     last_frame_end = 0.0;
     steady_open = 1'b0;
+    frame_probe = 1'b0;
+    frame_step = 0;
+    frame_rows = 0;
+    probe_sum = 0.0;
+    probe_count = 0;
+    step_pixels = 0;
     tap_busy = 1'b0;
     tap_checked = 1'b0;
     tdo_checked = 1'b0;
@@ -961,6 +1054,10 @@ module tnr_tb;
     if (stim_mem[0][39:36] != OP_INFO) begin
       $display("BENCH FAIL: no case files for test %s", test_name);
       $finish;
+    end
+    while (expect_mem[expect_pc][71:68] == KIND_PROBE) begin
+      probe_columns.push_back(int'(expect_mem[expect_pc][8:0]));
+      expect_pc++;
     end
     update_done();
 

@@ -8,7 +8,8 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from tnr_model import TnrModel, make_register_packet, make_weight_packet, pack_weights  # noqa: E402
+from tnr_model import (TnrModel, corrected_pixel, int8_value, make_register_packet,  # noqa: E402
+                       make_weight_packet, pack_weights, passthrough_parameters)
 
 COMMAND = "python3 tests/gen_cases.py"
 CASES = ROOT / "tests" / "cases"
@@ -31,6 +32,7 @@ LINE_START = 1
 KIND_WORD = 0
 KIND_FRAME = 1
 KIND_CUT = 2
+KIND_PROBE = 3
 KIND_END = 15
 
 EXACT = 0
@@ -59,6 +61,25 @@ SYNC_BLANKING = 3000
 BLACK = 2000
 SHIFT = 5
 RATE = 8
+
+# offset learning at shift 6 under the operating noise of the specification
+LEARN_SHIFT = 6
+LEARN_RATE = 0
+LEARN_HEIGHT = 16
+LEARN_BLACK = 5000
+NOISE = 24
+COLUMN_ERROR = 20
+# The scene sits one INT8 step above black, so x stays near 0 and the zero
+# padding beyond the image edges hardly moves the edge columns' offsets.
+LEARN_LEVEL = LEARN_BLACK + 32
+# 31 columns 20 counts off, 10 apart, with 79, 159 and 239 next to a stripe boundary
+OFF_COLUMNS = list(range(9, 310, 10))
+STEP_LEVEL = LEARN_BLACK + 64 * 3 + 8
+
+# pass-through frames, black per shift chosen so that x saturates at -128 and,
+# where the 14-bit range allows, at 127 with any offset of a few hundred counts
+PASS_HEIGHT = 8
+PASS_BLACK = [8000, 8000, 8000, 8000, 8000, 8000, 8191, 16383]
 
 
 # weights and images
@@ -118,6 +139,64 @@ def make_parameters(seed):
             return parameters
 
 
+def smoothing_parameters():
+    """The pass-through network with conv1 smoothing each row 1-2-1 across columns.
+
+    Conv1 lanes 0 to 2 take taps 3, 4 and 5 (dx = -1, 0, +1) as 1, 2, 1 with
+    shift1 2, and bias1 4 x (128, 1, -126) + 2. So every lane sees
+    xs = (x(c-1) + 2 x(c) + x(c+1) + 2) >>> 2, the smoothed pixel rounded half
+    up, and the output layer joins the lanes to y = xs. The DC gain is one and
+    a flat scene comes out unchanged, so its residual is zero. The column's own
+    weight is w = 1/2. Under noise the rounding leaves a common residual of
+    about -D/8 on every column, which moves all offsets together.
+    """
+    parameters = passthrough_parameters()
+    for k, bias in enumerate((128, 1, -126)):
+        parameters["w1"][k] = [0, 0, 0, 1, 2, 1, 0, 0, 0]
+        parameters["bias1"][k] = 4 * bias + 2
+        parameters["shift1"][k] = 2
+    return parameters
+
+
+def learning_rows(generator, height, step_rows=False):
+    """Flat scene with the off columns and Gaussian temporal noise.
+
+    With `step_rows` the last two rows are flat and noiseless, 20 counts apart
+    within one INT8 step.
+    """
+    rows = []
+    for row in range(height):
+        if step_rows and row >= height - 2:
+            rows.append([STEP_LEVEL + COLUMN_ERROR * (row - height + 2)] * WIDTH)
+            continue
+        pixels = []
+        for column in range(WIDTH):
+            value = LEARN_LEVEL + (COLUMN_ERROR if column in OFF_COLUMNS else 0) + generator.gauss(0, NOISE)
+            pixels.append(min(max(int(round(value)), 0), 16383))
+        rows.append(pixels)
+    return rows
+
+
+def passthrough_rows(generator, height, black, shift):
+    """The learning scene around the off columns, extreme and random pixels everywhere else."""
+    rows = learning_rows(generator, height)
+    unit = 1 << shift
+    kept = {column + dx for column in OFF_COLUMNS for dx in (-1, 0, 1)}
+    choices = [min(max(value, 0), 16383) for value in
+               (0, 1, 16382, 16383, black - 129 * unit, black + 128 * unit, black - 1, black, black + unit - 1)]
+    for row in rows:
+        for column in range(WIDTH):
+            if column not in kept:
+                pick = generator.randrange(len(choices) + 3)
+                row[column] = choices[pick] if pick < len(choices) else generator.randrange(16384)
+    return rows
+
+
+def column_excess(pixels):
+    """Mean excess of the off columns over their two neighbours, in counts."""
+    return sum(pixels[c] - (pixels[c - 1] + pixels[c + 1]) / 2 for c in OFF_COLUMNS) / len(OFF_COLUMNS)
+
+
 def make_image(generator, height, black, shift, phase):
     """Bright top rows, dark bottom rows, a column pattern and noise."""
     rows = []
@@ -154,6 +233,9 @@ class Case:
         self.records = []
         self.policy = {}
         self.steady = set()
+        self.probe_frames = set()
+        self.step_frames = set()
+        self.probes = []
         self.segment = 0
         self.cycles = 0
         self.allowance = 0
@@ -279,6 +361,22 @@ class Case:
         if blanking:
             self.idle_until(blanking)
 
+    def quick_frame(self, rows):
+        """Lines 0 to 2 in one 960-word burst, then a line every LINE_SPACING cycles."""
+        for number, row in enumerate(rows):
+            self.line(row, FRAME_START if number == 0 else LINE_START)
+            if 2 <= number < len(rows) - 1:
+                self.idle(LINE_SPACING - WIDTH)
+
+    def retune(self, height, black, shift, rate, parameters=None):
+        """Registers, and a new weight set if given, in the blanking of the frame just sent."""
+        self.idle_until(200)
+        self.words(make_register_packet(black, shift, rate, 1, height))
+        if parameters is not None:
+            self.idle(20)
+            self.burst(make_weight_packet(0, pack_weights(parameters)))
+        self.idle_until(BLANKING)
+
     def current_frame(self):
         return (self.segment, self.model.frames[-1].index)
 
@@ -326,7 +424,7 @@ class Case:
         pixels = self.pixels or [0]
         (CASES / (self.name + ".pix")).write_text(header + "\n".join("%04X" % p for p in pixels) + "\n")
 
-        entries = []
+        entries = [(KIND_PROBE << 68) | column for column in self.probes]
         frames = 0
         for record in self.records:
             if record["key"] == "cut":
@@ -341,7 +439,10 @@ class Case:
             segment, index = record["key"]
             label = ((segment & 0xF) << 8) | (index & 0xFF)
             steady = 1 if record["key"] in self.steady else 0
-            entries.append((KIND_FRAME << 68) | (label << 32) | (steady << 20) | (policy << 16) | len(words))
+            probe = 1 if record["key"] in self.probe_frames else 0
+            step = COLUMN_ERROR if record["key"] in self.step_frames else 0
+            entries.append((KIND_FRAME << 68) | (label << 32) | (step << 24) | (probe << 21) | (steady << 20)
+                           | (policy << 16) | len(words))
             for w in words:
                 flags = (1 if w["sof"] else 0) | (2 if w["prev_bad"] else 0)
                 entries.append((KIND_WORD << 68) | (flags << 64) | w["data"])
@@ -381,12 +482,75 @@ def workload(weights):
 
 def paced(weights):
     case = Case("paced", 12)
-    case.configure(weights[0], height=8)
+    noise = random.Random(612)
+    passthrough = passthrough_parameters()
+    smoothing = smoothing_parameters()
+    case.probes = OFF_COLUMNS
+    checks = []
+
+    def passthrough_frame(shift):
+        rows = passthrough_rows(noise, PASS_HEIGHT, PASS_BLACK[shift], shift)
+        case.quick_frame(rows)
+        case.probe_frames.add(case.current_frame())
+        checks.append((case.current_frame(), shift, rows, list(case.model.offsets)))
+
+    # pass-through at shift 0 with the offsets still zero, then two learning
+    # frames, each followed by pass-through frames that show the offsets
+    schedule = [0, "learn", 1, "learn", 2, 3, 4, 5, 6, 7]
+    first = schedule[0]
+    case.configure(passthrough, height=PASS_HEIGHT, black=PASS_BLACK[first], shift=first, rate=LEARN_RATE)
+    for number, step in enumerate(schedule):
+        if step == "learn":
+            case.quick_frame(learning_rows(noise, LEARN_HEIGHT, step_rows=number == 1))
+            if number == 1:
+                case.step_frames.add(case.current_frame())
+        else:
+            passthrough_frame(step)
+        if number + 1 < len(schedule):
+            following = schedule[number + 1]
+            if following == "learn":
+                case.retune(LEARN_HEIGHT, LEARN_BLACK, LEARN_SHIFT, LEARN_RATE, smoothing)
+            else:
+                case.retune(PASS_HEIGHT, PASS_BLACK[following], following, LEARN_RATE,
+                            passthrough if step == "learn" else None)
+    case.retune(8, BLACK, SHIFT, RATE, weights[0])
+
+    # R1: evenly paced lines at 60 Hz
     period = 120_000_000 // (60 * 240)
     rows = case.image(8)
     case.lines(rows, 0, 5, spacing=period, pace=20)
     case.mark(1, case.expect_status())
+    case.collect()
+    report_passthrough(case, checks)
     case.write()
+
+
+def report_passthrough(case, checks):
+    """Checks that pass-through frames give the corrected pixel, and prints the learning figures."""
+    records = {record["key"]: record["words"] for record in case.records if record["key"] != "cut"}
+    excess = []
+    for key, shift, rows, offsets in checks:
+        black = PASS_BLACK[shift]
+        lows = highs = 0
+        image = [[0] * WIDTH for _ in rows]
+        for word in records[key]:
+            for stripe in range(4):
+                image[word["row"]][80 * stripe + word["word"]] = (word["data"] >> (16 * stripe)) & 0xFFFF
+        for row, pixels in enumerate(rows):
+            for column, pixel in enumerate(pixels):
+                corrected = corrected_pixel(pixel, offsets[column])
+                if image[row][column] != corrected:
+                    raise RuntimeError("pass-through frame %r: out %d, corrected %d at row %d column %d"
+                                       % (key, image[row][column], corrected, row, column))
+                x = int8_value(corrected, black, shift)
+                lows += x == -128
+                highs += x == 127
+        moved = sum(offset >> 4 != 0 for offset in offsets)
+        excess.append(sum(column_excess(pixels) for pixels in image) / len(image))
+        print("  pass-through frame %d, shift %d: out = corrected at all %d pixels, x = -128 at %d, "
+              "x = 127 at %d, %d columns with a non-zero offset, off-column excess %.2f counts"
+              % (key[1], shift, len(rows) * WIDTH, lows, highs, moved, excess[-1]))
+    return excess
 
 
 def blank_packet(weights):
