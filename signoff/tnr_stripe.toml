@@ -51,11 +51,6 @@ modes = ["func", "bist"]
 reason = "The top's synchronized reset is retimed here by two stages, so every group leaves reset on the same CLK edge."
 
 # scan insertion
-# output stages of the tail
-[[retimed]]
-registers = ["u_tail.*"]
-reason = "The register-by-register check finds no partner for the last stages of the tail's valid pipeline (u_tail.valid_q[10] and [11]), and the result registers that they enable follow, although the ranges are declared plainly. The equivalence check of the placed netlist with the RTL (make equiv-stripe, registers free) proves the stripe equal, and the random runs cover the rest."
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
