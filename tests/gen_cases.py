@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench case files in tests/cases from the reference model."""
 
+import math
 import pathlib
 import random
 import sys
@@ -788,6 +789,37 @@ def tap():
     case.write()
 
 
+def learning_settle(rate=2, frames=60, height=LEARN_HEIGHT):
+    """Runs the model's offset learning far longer than a bench run can, and prints where it settles."""
+    noise = random.Random(4242)
+    model = TnrModel()
+    feed_frame(model, [[1000] * WIDTH for _ in range(240)])
+    model.input_words(make_register_packet(LEARN_BLACK, LEARN_SHIFT, rate, 1, height))
+    model.input_words(make_weight_packet(0, pack_weights(smoothing_parameters())))
+    history = []
+    spread = []
+    for number in range(frames):
+        feed_frame(model, learning_rows(noise, height))
+        model.finish_frame()
+        model.take_outputs()
+        applied = [offset >> 4 for offset in model.offsets]
+        left = [COLUMN_ERROR - applied[c] + (applied[c - 1] + applied[c + 1]) / 2 for c in OFF_COLUMNS]
+        history.append(sum(left) / len(left))
+        if number >= frames // 2:
+            spread.extend(left)
+    unit = 1 << LEARN_SHIFT
+    e_min = 2 * unit / math.pi * math.exp(-2 * math.pi ** 2 * NOISE ** 2 / unit ** 2)
+    settled = sum(history[frames // 2:]) / (frames - frames // 2)
+    rms = math.sqrt(sum(v * v for v in spread) / len(spread))
+    print("learning, model only: H %d, rate %d, shift %d, %d counts of noise, %d frames" %
+          (height, rate, LEARN_SHIFT, NOISE, frames))
+    print("  off-column excess every 10 frames: %s counts" %
+          " ".join("%.1f" % history[n] for n in range(0, frames, 10)))
+    print("FIGURE learning_settle_mean %.2f (mean of the off columns over the last %d frames)" %
+          (settled, frames - frames // 2))
+    print("FIGURE learning_settle_column_rms %.2f (one column, same frames; e_min %.2f counts)" % (rms, e_min))
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     weights = [make_parameters(seed) for seed in (101, 202)]
@@ -803,6 +835,7 @@ def main():
     overflow(weights)
     config(weights)
     tap()
+    learning_settle()
 
 
 if __name__ == "__main__":
