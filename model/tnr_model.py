@@ -77,18 +77,27 @@ def blend_values(h, g, state, state_valid):
     return [h[n] + ((g * (state[n] - h[n])) >> 7) for n in range(4)] + list(h[4:])
 
 
-def output_value(b, parameters, x, corrected, shift):
+def network_output(b, parameters):
     ao = parameters["obias"] + sum(w * v for w, v in zip(parameters["wo"], b))
-    y = ao >> parameters["oshift"]
+    return ao >> parameters["oshift"]
+
+
+def output_value(y, x, corrected, shift):
     return sat(corrected + (y - x) * (1 << shift), 0, PIXEL_MAX)
 
 
-def residual_value(corrected, out):
-    return corrected - out
+def residual_value(y, x, corrected, black, shift):
+    if x in (-128, 127):
+        return 0
+    return sat(corrected - (black + y * (1 << shift) + ((1 << shift) >> 1)), -32768, 32767)
 
 
-def learned_offset(offset, total, rate):
-    return sat(offset + (total >> rate), -32768, 32767)
+def mean_column_sum(sums):
+    return (sum(sums) * 205) >> 16
+
+
+def learned_offset(offset, total, mean, rate):
+    return sat(offset + ((total - mean) >> rate), -32768, 32767)
 
 
 # network parameters
@@ -498,7 +507,8 @@ class TnrModel:
         if good and frame.parameters is not None:
             if frame.registers["learn"]:
                 rate = frame.registers["rate"]
-                self.offsets = [learned_offset(offset, total, rate)
+                mean = mean_column_sum(frame.residual_sums)
+                self.offsets = [learned_offset(offset, total, mean, rate)
                                 for offset, total in zip(self.offsets, frame.residual_sums)]
             self.state = frame.new_state
             self.state_valid_next = True
@@ -592,8 +602,9 @@ class TnrModel:
             block = state_row[column >> 2] if state_row is not None else None
             g = gate_value(h, parameters, frame.state_valid)
             b = blend_values(h, g, block, frame.state_valid)
-            out = output_value(b, parameters, x_row[column], full_row[column], shift)
-            residual = residual_value(full_row[column], out)
+            y = network_output(b, parameters)
+            out = output_value(y, x_row[column], full_row[column], shift)
+            residual = residual_value(y, x_row[column], full_row[column], black, shift)
             pixels[column] = out
             frame.residual_sums[column] += residual
             block_sum = sums[column >> 2]
@@ -743,8 +754,11 @@ def selftest():
     check.equal("int8 low clamp", int8_pixel(0, 0, 1000, 2), -128)
     check.equal("offset correction", int8_pixel(1080, -20, 1000, 2), 20)
     check.equal("corrected clamp", int8_pixel(16383, -32768, 0, 7), 127)
-    check.equal("offset learning", learned_offset(0, -4912, 8), -20)
-    check.equal("offset clamp", learned_offset(32000, 1 << 20, 4), 32767)
+    check.equal("offset learning", learned_offset(0, -4912, 0, 8), -20)
+    check.equal("offset clamp", learned_offset(32000, 1 << 20, 0, 4), 32767)
+    check.equal("mean column sum", mean_column_sum([640] * 320), 640)
+    check.equal("mean column sum, negative", mean_column_sum([-640] * 320), -641)
+    check.equal("offset against the mean", learned_offset(0, 900, 100, 2), 200)
 
     # packets
     check.equal("weight packet", make_weight_packet(5, [0x0102030405060708]),
@@ -797,7 +811,7 @@ def selftest():
     check.equal("centre g", centre["g"], 0)
     check.equal("centre b", centre["b"], [68, 35, 83, 0, 125, 127, 0, 0])
     check.equal("centre out", centre["out"], 1264)
-    check.equal("centre residual", centre["residual"], -224)
+    check.equal("centre residual", centre["residual"], -226)
     row3 = [w for w in words if w["row"] == 3 and w["word"] == 5][0]
     check.equal("centre word", row3["data"], 1264 | (1300 << 16) | (1300 << 32) | (1300 << 48))
     check.equal("top edge pixel", word_pixel(words, 1, 0, 100), 1356)
@@ -808,7 +822,7 @@ def selftest():
 
     # frame 2 is uniform and blends with the state of frame 1
     model.input_words(make_frame_words(uniform_frame(16, 1080)))
-    check.equal("learned offset of column 100", model.offsets[100], -20)
+    check.equal("flat scene learns no offset", model.offsets[100], 0)
     check.equal("frame 2 state valid", model.status()["state_valid"], True)
     blended = model.traces[-1]
     check.equal("blend x", blended["x"], 20)
@@ -816,8 +830,8 @@ def selftest():
     check.equal("blend h", blended["h"], [127, 53, 83, 0, 125, 127, 0, 0])
     check.equal("blend g", blended["g"], 125)
     check.equal("blend b", blended["b"], [127, 1, 83, 9, 125, 127, 0, 0])
-    check.equal("blend out", blended["out"], 1302)
-    check.equal("blend residual", blended["residual"], -220)
+    check.equal("blend out", blended["out"], 1300)
+    check.equal("blend residual", blended["residual"], -222)
     model.finish_frame()
     check.equal("new block state", model.block_state(1, 25), [127, 1, 83, 9])
 

@@ -224,8 +224,8 @@ module tnr_stripe (
   logic [15:0] bias2 [8];
   logic [3:0]  shift1 [8];
   logic [3:0]  shift2 [8];
-  logic [42:0] tail_staged;
-  logic [42:0] tail_active;
+  logic [56:0] tail_staged;
+  logic [56:0] tail_active;
   logic [3:0]  commit_count;
   logic        commit_pending;
 
@@ -263,7 +263,8 @@ module tnr_stripe (
         tail_staged[39:0] <= c_weight[39:0];
       end
       if (c_step == 7'd6) begin
-        tail_staged[42:40] <= c_weight[18:16];
+        tail_staged[53:40] <= c_weight[13:0];
+        tail_staged[56:54] <= c_weight[18:16];
       end
     end
   end
@@ -450,7 +451,8 @@ module tnr_stripe (
     .gshift(tail_active[19:16]),
     .obias(tail_active[35:20]),
     .oshift(tail_active[39:36]),
-    .shift(tail_active[42:40]),
+    .black(tail_active[53:40]),
+    .shift(tail_active[56:54]),
     .operand_b(tail_operand),
     .use_g(use_g),
     .g_operand(g_operand),

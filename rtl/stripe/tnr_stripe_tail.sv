@@ -31,6 +31,7 @@ module tnr_stripe_tail (
   input  logic [3:0]   gshift,
   input  logic [15:0]  obias,
   input  logic [3:0]   oshift,
+  input  logic [13:0]  black,
   input  logic [2:0]   shift,
 
   // lanes: stage 4 operands, stage 6 products
@@ -260,14 +261,20 @@ module tnr_stripe_tail (
 
   // Output pixel and residual, stages 5 to 12. The network's change to the
   // INT8 pixel is scaled back and added to the kept 14-bit pixel, so the
-  // bits below the INT8 step reach the output.
+  // bits below the INT8 step reach the output. The residual compares the
+  // kept pixel with the centre of the network's output step.
   logic        valid_q [11:5];
   logic [6:0]  col_q [11:5];
-  logic signed [7:0]  x_q [8:5];
-  logic [13:0] full_pixel [11:5];
-  logic signed [24:0] change9;
+  logic signed [7:0]  x_q [10:5];
+  logic [13:0] full_pixel [9:5];
+  logic signed [23:0] y9;
   logic signed [31:0] level10;
+  logic signed [31:0] gap10;
   logic [13:0] out11;
+  logic [15:0] residual11;
+  logic [6:0]  half_step;
+
+  assign half_step = 7'((8'd1 << shift) >> 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -288,13 +295,17 @@ module tnr_stripe_tail (
     full_pixel[5] <= ctx_full[out_index[4]];
     for (int s = 6; s <= 11; s++) begin
       col_q[s] <= col_q[s-1];
-      full_pixel[s] <= full_pixel[s-1];
     end
-    for (int s = 6; s <= 8; s++) begin
+    for (int s = 6; s <= 10; s++) begin
       x_q[s] <= x_q[s-1];
     end
-    change9 <= 25'(tree_sum >>> oshift) - 25'(x_q[8]);
-    level10 <= 32'(signed'({18'd0, full_pixel[9]})) + (32'(change9) <<< shift);
+    for (int s = 6; s <= 9; s++) begin
+      full_pixel[s] <= full_pixel[s-1];
+    end
+    y9 <= tree_sum >>> oshift;
+    level10 <= 32'(signed'({18'd0, full_pixel[9]})) + ((32'(y9) - 32'(x_q[9])) <<< shift);
+    gap10 <= 32'(signed'({18'd0, full_pixel[9]})) - 32'(signed'({18'd0, black})) - (32'(y9) <<< shift)
+             - 32'(signed'({25'd0, half_step}));
     if (level10 < 0) begin
       out11 <= 14'd0;
     end else if (level10 > 32'sd16383) begin
@@ -302,11 +313,17 @@ module tnr_stripe_tail (
     end else begin
       out11 <= level10[13:0];
     end
+    // A saturated x says nothing about where the pixel lies, so it adds nothing.
+    if ((x_q[10] == -8'sd128) || (x_q[10] == 8'sd127)) begin
+      residual11 <= 16'd0;
+    end else if (gap10 < -32'sd32768) begin
+      residual11 <= 16'h8000;
+    end else if (gap10 > 32'sd32767) begin
+      residual11 <= 16'h7fff;
+    end else begin
+      residual11 <= gap10[15:0];
+    end
   end
-
-  logic signed [14:0] residual11;
-
-  assign residual11 = signed'({1'b0, full_pixel[11]}) - signed'({1'b0, out11});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -319,7 +336,7 @@ module tnr_stripe_tail (
       if (valid_q[11]) begin
         res_col <= col_q[11];
         res_pixel <= {2'b00, out11};
-        res_residual <= 16'(residual11);
+        res_residual <= residual11;
       end
     end
   end

@@ -3,6 +3,8 @@
 // memory, write back computed words and issue the reads of the residual
 // read-modify-write and the frame-end update, so a write is never starved by
 // new reads. Residuals that arrive after a frame end wait behind the update.
+// The update moves each column by its sum less the frame's mean column sum,
+// so learning never shifts the whole image.
 module tnr_offset_unit (
   input  logic        clk,
   input  logic        rst_n,
@@ -110,6 +112,8 @@ module tnr_offset_unit (
   logic [8:0]  pass_addr;
   logic        pass_apply;
   logic [3:0]  pass_rate;
+  logic signed [23:0] pass_mean;
+  logic signed [32:0] frame_total;
   logic [1:0]  owed;
 
   logic        w_valid;
@@ -198,7 +202,7 @@ module tnr_offset_unit (
   assign sum_old = $signed(rdata_q[47:16]);
   assign offset_old = $signed(rdata_q[15:0]);
   assign sum_new = sum_old + 32'(signed'(r2_res));
-  assign delta = sum_old >>> pass_rate;
+  assign delta = 32'((33'(sum_old) - 33'(pass_mean)) >>> pass_rate);
   assign total = 33'(offset_old) + 33'(delta);
 
   always_comb begin
@@ -214,6 +218,14 @@ module tnr_offset_unit (
   end
 
   assign computed = r2_update ? {32'd0, offset_new} : {sum_new, 16'd0};
+
+  // Mean column sum, the frame's total times 205 / 2^16 (1 / 319.7)
+  logic signed [40:0] total_scaled;
+  logic signed [40:0] mean_wide;
+
+  assign total_scaled = (41'(frame_total) <<< 7) + (41'(frame_total) <<< 6) + (41'(frame_total) <<< 3)
+                        + (41'(frame_total) <<< 2) + 41'(frame_total);
+  assign mean_wide = total_scaled >>> 16;
 
   // queue bookkeeping
   logic [4:0] q_count_next;
@@ -232,6 +244,8 @@ module tnr_offset_unit (
       pass_addr <= 9'd0;
       pass_apply <= 1'b0;
       pass_rate <= 4'd0;
+      pass_mean <= 24'sd0;
+      frame_total <= 33'sd0;
       owed <= 2'd0;
       w_valid <= 1'b0;
       w_k <= 2'd0;
@@ -326,6 +340,7 @@ module tnr_offset_unit (
           if ((marker == 5'd0) && !w_valid && pipe_empty) begin
             phase <= P_READ;
             pass_addr <= 9'd0;
+            pass_mean <= 24'(mean_wide);
           end
         end
         P_READ: begin
@@ -342,6 +357,13 @@ module tnr_offset_unit (
           end
         end
       endcase
+
+      // the frame's residual total, restarted by each update pass
+      if ((phase == P_WAIT) && (marker == 5'd0) && !w_valid && pipe_empty) begin
+        frame_total <= 33'sd0;
+      end else if (r2_valid && !r2_update) begin
+        frame_total <= frame_total + 33'(signed'(r2_res));
+      end
 
       // frames whose update is still owed
       if (frame_begin && !((phase == P_DRAIN) && pipe_empty)) begin
@@ -368,6 +390,7 @@ module tnr_offset_unit (
         w_valid <= 1'b0;
         owed <= 2'd0;
         qovf_frame <= 1'b0;
+        frame_total <= 33'sd0;
       end
     end
   end
