@@ -285,24 +285,41 @@ tools-ci-checks-bad:
 # Views of the stripe for the top: LEF and a timing model per corner, each in
 # a session of its own, from an SDC without the drivers that name the slow
 # library. Early views of a routed stripe go to early/, the final ones where
-# sign-off of the top looks for them.
+# sign-off of the top looks for them. The final views read sign-off's
+# parasitics of their own corner: the flow's single extraction is nominal,
+# and a slow view made from it gave clock-to-output up to 0.14 ns shorter
+# than sign-off's slow corner (make check-views).
 STRIPE_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call macro_libs,$(STRIPE_MACROS),typ_1p20V_25C)
 STRIPE_VIEWS ?= $(BUILD)/tnr_stripe/early
-stage_parasitics = $(if $(filter final,$(2)),$(BUILD)/$(1)/final.spef,$(if $(filter global_routed,$(2)),-global_routing,-placement))
+extraction_slow := slow_1p08V_125C
+extraction_typ := typ_1p20V_25C
+extraction_fast := fast_1p32V_m40C
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+# The sign-off folder of a level whose layout is the current final one: the
+# whole run's, else the newest ECO round's. Fails where there is none.
+signoff_of_final = dir=$$(for dir in $(BUILD)/signoff/$(1) $$(ls -dt $(BUILD)/signoff/$(1).round* 2>/dev/null); do \
+    cmp -s $$dir/layout/final.def $(BUILD)/$(1)/final.def && { echo $$dir; break; }; done); \
+  test -n "$$dir" || { echo "$(1): no sign-off run of build/$(1)/final.def, so no parasitics for its views"; exit 1; }
+
+# $(1) stage, $(2) folder, $(3) parasitics of a corner as a function of it
+early_parasitics = -global_routing
+final_parasitics = $$dir/parasitics/$(extraction_$(1)).spef
 write_views = mkdir -p $(2) && grep -v set_driving_cell $(BUILD)/tnr_stripe/synth.sdc > $(2)/views.sdc && \
-  $(foreach corner,slow typ fast,LIBS="$(STRIPE_$(shell echo $(corner) | tr a-z A-Z)_LIBS)" CORNER=$(corner) \
+  $(foreach corner,slow typ fast,LIBS="$(STRIPE_$(call upper,$(corner))_LIBS)" CORNER=$(corner) \
     ODB_FILE=$(BUILD)/tnr_stripe/$(1).odb SDC_FILE=$(2)/views.sdc SETRC=$(SETRC) \
-    PARASITICS=$(call stage_parasitics,tnr_stripe,$(1)) OUT_DIR=$(2) \
+    PARASITICS=$(call $(3),$(corner)) OUT_DIR=$(2) \
     WRITE_LEF=$(if $(filter slow,$(corner)),1,0) $(PNR_EXE) -exit -no_init $(PROJECT)/flow/scripts/write_abstract.tcl \
     > $(2)/views_$(corner).log 2>&1 &&) true
 
 .PHONY: tools-stripe-views tools-stripe-final-views
 tools-stripe-views:
-	$(call write_views,global_routed,$(BUILD)/tnr_stripe/early)
+	$(call write_views,global_routed,$(BUILD)/tnr_stripe/early,early_parasitics)
 	ls $(BUILD)/tnr_stripe/early
 
 tools-stripe-final-views: tools-final-stripe
-	$(call write_views,final,$(BUILD)/tnr_stripe)
+	$(call signoff_of_final,tnr_stripe); echo "tnr_stripe: views on the parasitics of $$dir"; \
+	$(call write_views,final,$(BUILD)/tnr_stripe,final_parasitics)
 	ls $(BUILD)/tnr_stripe/tnr_stripe*
 
 # Early sign-off of the placed stripe
