@@ -384,29 +384,110 @@ tools-eco-top:
 	-$(call image_stage,tnr_top,final,TOP)
 
 # Hand-off views of both levels under build/handoff/LEVEL: GDS, abstract,
-# a timing model per corner, the final netlist, sign-off's parasitics and
-# the mode constraints. Run after make signoff, whose sign-off folders give
-# the netlists and parasitics. The top's views come from its own final
-# database, each corner in a session of its own.
+# a timing model per corner for each set of mode constraints, the final
+# netlist, sign-off's parasitics, the constraints that sign-off read for each
+# mode ([[mode]] in signoff/LEVEL.toml) and, for each set and corner, the
+# constraints as sign-off's timer held them. Run after make signoff, whose
+# sign-off folders give the netlists, parasitics and held constraints. The
+# stripe's main views are those that the top read. Every other model is
+# written here, one corner a session, the top's from the stripe's model of
+# the same constraints. MANIFEST.tsv lists them all.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_LOGS = $(BUILD)/handoff.logs
+HANDOFF_COMMIT = $(shell cd $(PROJECT) && git rev-parse --short HEAD)$(shell cd $(PROJECT) && git diff --quiet HEAD || echo +changes)
+STRIPE_RUN ?= unnamed
+TOP_RUN ?= unnamed
 TOP_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call macro_libs,$(TOP_MACROS),typ_1p20V_25C)
-TOP_VIEW_TYP_LIBS = $(TOP_TYP_LIBS) $(STRIPE_VIEWS)/tnr_stripe_typ.lib
-handoff_common = mkdir -p $(HANDOFF)/$(1) && \
+level_modes = $(or $(modes_of_$(1)),$(eval modes_of_$(1) := $(shell python3 $(PROJECT)/scripts/signoff_modes.py \
+  $(PROJECT)/signoff/$(1).toml modes | tr ' ' :))$(modes_of_$(1)))
+# NAME:VIEW:SDC... entries; the main mode is the first
+entry_name = $(word 1,$(subst :, ,$(1)))
+entry_view = $(word 2,$(subst :, ,$(1)))
+entry_sdc = $(wordlist 3,99,$(subst :, ,$(1)))
+view_modes = $(foreach entry,$(1),$(if $(filter $(call entry_name,$(entry)),$(call entry_view,$(entry))),$(entry)))
+main_mode = $(call entry_name,$(firstword $(call level_modes,$(1))))
+# model file of a level, view mode and corner
+model_name = $(1)$(if $(filter $(call main_mode,$(1)),$(2)),,_$(2))_$(3)
+
+# $(1) level, $(2) mode entry, $(3) corner, $(4) further libraries
+handoff_model = cat $(addprefix $(PROJECT)/,$(call entry_sdc,$(2))) | grep -v set_driving_cell > $(HANDOFF_LOGS)/$(1)_$(call entry_name,$(2)).sdc && \
+  LIBS="$($(if $(filter tnr_top,$(1)),TOP,STRIPE)_$(call upper,$(3))_LIBS) $(4)" CORNER=$(3) \
+  VIEW_NAME=$(call model_name,$(1),$(call entry_name,$(2)),$(3)) \
+  ODB_FILE=$(BUILD)/$(1)/final.odb SDC_FILE=$(HANDOFF_LOGS)/$(1)_$(call entry_name,$(2)).sdc SETRC=$(SETRC) \
+  PARASITICS=$(BUILD)/signoff/$(1)/parasitics/$(extraction_$(3)).spef OUT_DIR=$(HANDOFF)/$(1) \
+  WRITE_LEF=$(if $(and $(filter slow,$(3)),$(filter $(call main_mode,$(1)),$(call entry_name,$(2)))),1,0) \
+  $(PNR_EXE) -exit -no_init $(PROJECT)/flow/scripts/write_abstract.tcl \
+  > $(HANDOFF_LOGS)/$(call model_name,$(1),$(call entry_name,$(2)),$(3)).log 2>&1
+
+# Sign-off's held constraints, with their loads in pF
+held_sdc = python3 $(PROJECT)/scripts/held_sdc.py $(BUILD)/signoff/$(1)/timing/$(2)/$(3)/effective.sdc "$(1) in mode $(2) at $(3)" \
+  > $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc
+
+# $(1) level: layout, netlist, parasitics and constraints
+handoff_common = rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) && \
+  test -f $(BUILD)/signoff/$(1)/report.json && \
   cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds && \
   cp $(BUILD)/signoff/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v && \
-  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,cp $(BUILD)/signoff/$(1)/parasitics/$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) \
-  $(foreach mode,func shift capture,cp $(PROJECT)/constraints/$(1)_$(mode).sdc $(HANDOFF)/$(1)/$(1).$(mode).sdc &&) \
-  cp $(PROJECT)/constraints/$(1)_func.sdc $(HANDOFF)/$(1)/$(1).bist.sdc
+  $(foreach corner,slow typ fast,cp $(BUILD)/signoff/$(1)/parasitics/$(extraction_$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(extraction_$(corner)).spef &&) \
+  $(foreach entry,$(call level_modes,$(1)),cat $(addprefix $(PROJECT)/,$(call entry_sdc,$(entry))) > $(HANDOFF)/$(1)/$(1).$(call entry_name,$(entry)).sdc &&) \
+  $(foreach entry,$(call view_modes,$(call level_modes,$(1))),$(foreach corner,slow typ fast,\
+    $(call held_sdc,$(1),$(call entry_name,$(entry)),$(extraction_$(corner))) &&)) true
 
 .PHONY: tools-handoff
 tools-handoff:
+	test -n "$(call level_modes,tnr_stripe)" && test -n "$(call level_modes,tnr_top)"
+	rm -rf $(HANDOFF_LOGS) && mkdir -p $(HANDOFF_LOGS)
 	$(call handoff_common,tnr_stripe)
-	cp $(BUILD)/tnr_stripe/tnr_stripe.lef $(foreach corner,slow typ fast,$(BUILD)/tnr_stripe/tnr_stripe_$(corner).lib) $(HANDOFF)/tnr_stripe/
+	cp $(STRIPE_VIEWS)/tnr_stripe.lef $(foreach corner,slow typ fast,$(STRIPE_VIEWS)/tnr_stripe_$(corner).lib) $(HANDOFF)/tnr_stripe/
+	$(foreach entry,$(filter-out $(call main_mode,tnr_stripe):%,$(call view_modes,$(call level_modes,tnr_stripe))),\
+	  $(foreach corner,slow typ fast,$(call handoff_model,tnr_stripe,$(entry),$(corner)) &&)) true
 	$(call handoff_common,tnr_top)
-	grep -v set_driving_cell $(BUILD)/tnr_top/synth.sdc > $(HANDOFF)/tnr_top/views.sdc
-	$(foreach corner,slow typ fast,LIBS="$(TOP_VIEW_$(shell echo $(corner) | tr a-z A-Z)_LIBS)" CORNER=$(corner) \
-	  ODB_FILE=$(BUILD)/tnr_top/final.odb SDC_FILE=$(HANDOFF)/tnr_top/views.sdc SETRC=$(SETRC) \
-	  PARASITICS=$(BUILD)/tnr_top/final.spef OUT_DIR=$(HANDOFF)/tnr_top WRITE_LEF=$(if $(filter slow,$(corner)),1,0) \
-	  $(PNR_EXE) -exit -no_init $(PROJECT)/flow/scripts/write_abstract.tcl > $(HANDOFF)/tnr_top/views_$(corner).log 2>&1 &&) true
-	rm $(HANDOFF)/tnr_top/views.sdc
-	ls -l $(HANDOFF)/tnr_stripe $(HANDOFF)/tnr_top
+	$(foreach entry,$(call view_modes,$(call level_modes,tnr_top)),$(foreach corner,slow typ fast,\
+	  $(call handoff_model,tnr_top,$(entry),$(corner),$(HANDOFF)/tnr_stripe/$(call model_name,tnr_stripe,$(call entry_name,$(entry)),$(corner)).lib) &&)) true
+	python3 $(PROJECT)/scripts/handoff_manifest.py $(HANDOFF) $(BUILD)/signoff $(HANDOFF_COMMIT) \
+	  tnr_stripe=$(STRIPE_RUN) tnr_top=$(TOP_RUN)
+	$(MAKE) -f $(PROJECT)/Makefile -C $(PROJECT) check-views check-views-bad handoff-manifest-bad
+
+# The stripe's hand-off models against its netlist and sign-off's
+# parasitics, in each set of mode constraints at each corner, under the port
+# budgets of signoff/tnr_stripe.toml (scripts/check_views.tcl)
+VIEWS_OUT = $(CHECKS_OUT)/views
+VIEWS_TOLERANCE = 0.02
+views_budget = $(shell python3 $(PROJECT)/scripts/signoff_modes.py $(PROJECT)/signoff/tnr_stripe.toml budget)
+
+# $(1) folder, $(2) mode entry, $(3) corner, $(4) side, $(5) model
+views_item = $(call entry_name,$(2))_$(3)
+views_session = cat $(addprefix $(PROJECT)/,$(call entry_sdc,$(2))) | grep -v set_driving_cell > $(1)/$(call entry_name,$(2)).sdc && \
+  VIEWS_SIDE=$(4) VIEWS_LIBS="$(STRIPE_$(call upper,$(3))_LIBS)" VIEWS_NETLIST=$(BUILD)/signoff/tnr_stripe/layout/final.v \
+  VIEWS_SPEF=$(BUILD)/signoff/tnr_stripe/parasitics/$(extraction_$(3)).spef VIEWS_MODEL=$(5) \
+  VIEWS_SDC=$(1)/$(call entry_name,$(2)).sdc VIEWS_CLOCK=clk \
+  VIEWS_INPUT_PCT=$(word 1,$(views_budget)) VIEWS_OUTPUT_PCT=$(word 2,$(views_budget)) \
+  VIEWS_SLACKS=$(1)/$(views_item).slacks VIEWS_TOLERANCE=$(VIEWS_TOLERANCE) VIEWS_ITEM=tnr_stripe/$(views_item) \
+  $(PNR_EXE) -exit -no_init -threads 1 $(PROJECT)/scripts/check_views.tcl > $(1)/$(views_item).$(4).log 2>&1; \
+  code=$$?; grep -E '^(PASS|FAIL)|^      ' $(1)/$(views_item).$(4).log || tail -5 $(1)/$(views_item).$(4).log; \
+  test $$code -eq 0 || status=1
+
+# $(1) folder, $(2) mode entry, $(3) corner, $(4) model
+views_pair = $(call views_session,$(1),$(2),$(3),design,); $(call views_session,$(1),$(2),$(3),view,$(4))
+
+.PHONY: tools-check-views tools-check-views-bad
+tools-check-views:
+	test -n "$(views_budget)"
+	rm -rf $(VIEWS_OUT) && mkdir -p $(VIEWS_OUT)
+	@status=0; $(foreach entry,$(call view_modes,$(call level_modes,tnr_stripe)),$(foreach corner,slow typ fast,\
+	  $(call views_pair,$(VIEWS_OUT),$(entry),$(corner),$(HANDOFF)/tnr_stripe/$(call model_name,tnr_stripe,$(call entry_name,$(entry)),$(corner)).lib);)) \
+	exit $$status
+
+# The check must fail on a slow model written from the flow's own extraction
+# (tests/cases), as the stripe's views were before they took sign-off's
+VIEWS_BAD = $(CHECKS_OUT)/views_bad
+views_main = $(firstword $(call level_modes,tnr_stripe))
+tools-check-views-bad:
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	grep -v set_driving_cell $(BUILD)/tnr_stripe/synth.sdc > $(VIEWS_BAD)/views.sdc
+	LIBS="$(STRIPE_SLOW_LIBS)" CORNER=slow ODB_FILE=$(BUILD)/tnr_stripe/final.odb SDC_FILE=$(VIEWS_BAD)/views.sdc SETRC=$(SETRC) \
+	  FLOW_SPEF=$(BUILD)/tnr_stripe/final.spef WRITE_ABSTRACT=$(PROJECT)/flow/scripts/write_abstract.tcl OUT_DIR=$(VIEWS_BAD) WRITE_LEF=0 \
+	  $(PNR_EXE) -exit -no_init $(PROJECT)/tests/cases/views_flow_parasitics.tcl > $(VIEWS_BAD)/write.log 2>&1
+	@status=0; $(call views_pair,$(VIEWS_BAD),$(views_main),slow,$(VIEWS_BAD)/tnr_stripe_slow.lib); test $$status -eq 1
+	grep -q '^FAIL  views tnr_stripe/$(call entry_name,$(views_main))_slow' $(VIEWS_BAD)/$(call entry_name,$(views_main))_slow.view.log
+	grep -q 'view .* ns, design .* ns' $(VIEWS_BAD)/$(call entry_name,$(views_main))_slow.view.log
