@@ -5,7 +5,7 @@ include tools/checks.mk
 # Own checks on the final netlists, each with its bad-input target
 include tools/flat_timing.mk tools/scan_sim.mk tools/bist_sim.mk tools/shift_ir.mk tools/throughput.mk
 
-.PHONY: handoff synth-stripe place-stripe route-stripe stripe-views final-stripe eco-stripe eco-top stripe-final-views synth-top place-top route-top final-top check-floorplan check-floorplan-bad ci-checks-bad ci-flow equiv-stripe signoff-early signoff
+.PHONY: handoff check-views check-views-bad handoff-manifest-bad synth-stripe place-stripe route-stripe stripe-views final-stripe eco-stripe eco-top stripe-final-views synth-top place-top route-top final-top check-floorplan check-floorplan-bad ci-checks-bad ci-flow equiv-stripe signoff-early signoff
 
 synth-stripe: tools-synth-stripe
 place-stripe: tools-place-stripe
@@ -26,6 +26,18 @@ ci-flow: tools-ci-flow
 equiv-stripe: tools-eqcheck-stripe
 signoff-early: tools-signoff-early
 handoff: tools-handoff
+check-views: tools-check-views
+check-views-bad: tools-check-views-bad
+
+# The manifest must fail on a copy of the hand-off with one view left out
+# and one empty (tests/cases)
+MANIFEST_BAD = $(BUILD)/checks/handoff_gaps
+handoff-manifest-bad:
+	python3 tests/cases/handoff_gaps.py $(HANDOFF) $(MANIFEST_BAD)
+	! python3 scripts/handoff_manifest.py $(MANIFEST_BAD) $(BUILD)/signoff bad > $(MANIFEST_BAD).log 2>&1
+	cat $(MANIFEST_BAD).log
+	grep -q '^FAIL  handoff-manifest tnr_stripe/tnr_stripe_fast.lib: missing' $(MANIFEST_BAD).log
+	grep -q '^FAIL  handoff-manifest tnr_top/tnr_top.v: empty' $(MANIFEST_BAD).log
 
 # Own checks beside sign-off, each with a run on a bad input
 .PHONY: checks check-reset-x check-reset-x-netlist check-reset-x-bad check-hold-area check-hold-area-bad check-channels check-channels-bad check-throughput check-throughput-bad
