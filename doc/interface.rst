@@ -394,7 +394,7 @@ Requests that meet
      - The residual write changes only the sum field (byte mask), so the order is free.
    * - raw line buffer
      - pixel write, conv1 read
-     - Reads win, and the residual's centre pixel is taken from the first conv1 read of its pixel. Writes come at most every second cycle and wait in a four-entry queue. A conv1 tap that shares a word with the tap before it in the same row reuses the captured word, so a computation reads at most two words per row. Where a row's two priming computations meet, three reads come in a row, and a gap-free burst for the stripe at that time can bring the queue past four entries.
+     - Reads win, and the residual's centre pixel is taken from the first conv1 read of its pixel. Writes come at most every second cycle and wait in an eight-entry queue. A conv1 tap that shares a word with the tap before it in the same row reuses the captured word, so a computation reads at most two words per row. Where a row's two priming computations meet, three reads come in a row, and a gap-free burst for the stripe at that time brings the queue to five entries at most. An assertion in the stripe checks that the queue never overflows.
    * - raw row slot
      - a new line, a row still in use
      - The line is dropped and the frame abandoned (``overflow``).
@@ -404,6 +404,9 @@ Requests that meet
    * - state bank
      - state read, sum update, write-back
      - State read and sum update use the bank of the current block row, write-back the other one.
+   * - state bank 0
+     - full-precision pair write, any scheduled access (full-precision read at step 40 included)
+     - The scheduled access wins and the pair write waits for the next free cycle. Scheduled accesses to a bank are never in consecutive cycles and pairs come at most every second cycle, so one pair waits at most. An assertion in the stripe checks that a new pair never finds the last one still waiting.
    * - memories
      - BIST and functional traffic
      - BIST waits until the input is blocked and every pipeline has drained. The wrappers hold both enables low for a cycle either side of the ``A_BIST_EN`` change.

@@ -138,13 +138,28 @@ value::
     ao       = obias + sum over k of wo[k] * b[k]
     y        = ao >>> oshift
     out      = sat(corrected(r, c) + (y - x(r, c)) * 2^shift, 0, 16383)
-    residual = corrected(r, c) - out
+    residual = sat(corrected(r, c) - (black + y * 2^shift + (2^shift >> 1)), -32768, 32767)
+    residual = 0                  where x(r, c) is -128 or 127
 
 The network sees only the INT8 pixel, and ``y - x`` is the change that it
 makes to it. That change is scaled back by ``2^shift`` and added to the
 full-precision pixel, so the low ``shift`` bits of the image pass to the
 output untouched, and a pixel whose ``x`` saturated at -128 or 127 keeps its
-value too. The residual lies within -16,383 and 16,383.
+value too. The output is formed in 32 bits (``ao`` stays under 2^18 and
+``(y - x) * 2^shift`` under 2^31), so nothing wraps before the clamp.
+
+The residual compares the full-precision pixel with the centre of the
+network's output step, ``black + y * 2^shift`` plus half a step. A saturated
+``x`` tells the network nothing about where the pixel lies, so such a pixel
+adds nothing to learning.
+
+Noise below one INT8 step passes to the output with the low bits. Whatever
+the weights, ``out - corrected`` is a whole number of steps ``D = 2^shift``,
+so even a network that knew each pixel's noise could only bring it into
+``-D/2`` to ``D/2``. For temporal noise of 24 counts rms that bound is 4.6
+counts rms at ``shift`` 4, 9.2 at 5, 17.8 at 6 and 23.7 at 7. So ``shift``
+should put ``D`` well below the camera's noise wherever noise reduction
+matters more than the INT8 range.
 
 Weights that pass the pixel through (``y = x`` for every ``x`` from -128 to
 127) give ``out = corrected`` exactly, at every ``shift``. Conv1 clamps at 0
@@ -185,33 +200,41 @@ next frame, unless this frame is bad or abandoned (see Input contract) or
 the next frame has another height.
 
 Offset learning. Over a frame, each column's residuals are summed in a
-32-bit signed sum. When every residual of a frame has arrived, and if the
-frame is good and its own ``learn`` bit is set, each column's offset becomes
-``sat(offset + (sum >>> rate), -32768, 32767)`` with the frame's own ``rate``.
-Every sum is then cleared, whatever the frame's outcome, so an abandoned
-frame still gets a pass that only clears the sums.
+32-bit signed sum, and all of them in the frame's total ``T``. When every
+residual of a frame has arrived, and if the frame is good and its own
+``learn`` bit is set, each column's offset becomes
+``sat(offset + ((sum - m) >>> rate), -32768, 32767)`` with the frame's own
+``rate`` and the mean column sum ``m = (T * 205) >>> 16`` (``T / 319.7``).
+Taking out the mean leaves the image's level alone, so learning only evens
+out the columns. Every sum and ``T`` are then cleared, whatever the frame's
+outcome, so an abandoned frame still gets a pass that only clears them.
 
-What offset learning can resolve. The residual is ``(x - y) * 2^shift``
-while ``out`` is not clipped, so it moves in steps of one INT8 step
-``D = 2^shift`` counts. A column that is ``e`` counts off its neighbours
-shows in the residual only through the mean of its quantized pixels. A
-network that smooths across columns, with weight ``w`` on the pixel's own
-column, leaves a mean residual of ``(1 - w) e`` on that column, and learning
-moves the column's offset until that mean is zero. Without noise, ``x`` does
-not change at all for an error below one step, so an error of up to ``D``
-counts can stay unseen. Temporal noise of ``sigma`` counts rms dithers the
-quantization: the mean of ``D * floor((v + n) / D)`` then follows ``v`` up to
-a periodic error of amplitude ``(D / pi) exp(-2 pi^2 sigma^2 / D^2)`` (the
-first term of the Fourier series of the floor's sawtooth). Two columns can
-take that error with opposite signs, so the smallest column error that
-learning resolves is::
+What offset learning can resolve. Take a flat region in which column ``c``
+is ``e`` counts off its neighbours, and a network whose estimate ``y`` is a
+weighted mean of ``x`` over a neighbourhood, with weight ``w`` on the pixel
+itself. The residual of column ``c`` then exceeds its neighbours' by
+``e - D w (x_c - x_n)`` on average, with ``D = 2^shift``. The first term
+comes from the full-precision pixel, and the second from the network's own
+quantized view of the error. Learning moves the offset until that
+difference is zero.
 
-    e_min = (2 D / pi) exp(-2 pi^2 sigma^2 / D^2)
+Without noise ``x_c - x_n`` is 0 or 1, so the column can settle where
+``e = w D`` (16 counts at ``shift`` 6 with ``w = 1/4``). Temporal noise of
+``sigma`` counts rms dithers the quantization: the mean of
+``D * floor((v + n) / D)`` then follows ``v`` up to a periodic error of
+amplitude ``(D / pi) exp(-2 pi^2 sigma^2 / D^2)`` (the first term of the
+Fourier series of the floor's sawtooth), so the difference becomes
+``(1 - w) e`` up to ``w`` times that error. Two columns can take the error
+with opposite signs, so the smallest column error that learning resolves
+is::
 
+    e_min = (2 w D / pi) exp(-2 pi^2 sigma^2 / D^2) / (1 - w)    with noise
+    e_min = w D                                                   without
+
+A network that passes the pixel through (``w = 1``) cannot learn offsets.
 The operating condition for offset learning is temporal noise of at least
-``3D/8`` rms, for example 24 counts at ``shift`` 6, where ``e_min`` is 2.5
-counts. At 16 counts and ``shift`` 6 it is 11.9 counts. For a camera whose
-noise is 24 counts:
+``3D/8`` rms, for example 24 counts at ``shift`` 6. For a camera whose noise
+is 24 counts and a network with ``w = 1/4``:
 
 .. list-table::
    :header-rows: 1
@@ -226,10 +249,9 @@ noise is 24 counts:
      - 128
    * - ``e_min`` (counts)
      - under 0.01
-     - 2.5
-     - 40.7
+     - 0.85
+     - 13.6
 
-So at ``shift`` 7 such a camera's 20-count column error is not learned.
 Each frame moves an offset by ``H (1 - w) e / (16 * 2^rate)`` counts (the
 offset has four fraction bits), and the noise adds a random step of
 ``sigma_r sqrt(H) / (16 * 2^rate)`` counts, with ``sigma_r`` the residual's
