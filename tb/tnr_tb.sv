@@ -30,20 +30,22 @@ module tnr_tb;
   localparam int FLAGS_ONLY = 3;
 
   // Offset learning in the paced run (H = 16, rate 0, shift 6, 24 counts of
-  // noise, a 1-2-1 smoothing across columns so w = 1/2). The per-frame gain
-  // H (1 - w) / (16 * 2^rate) is 1/2, so the off column's offset takes 10 of
-  // its 20 counts in one frame while each neighbour takes -5, and the excess
-  // over the neighbours drops to 5 counts, then to about 2.5. The noise step
-  // sigma_r sqrt(H) / (16 * 2^rate) is 26 * 4 / 16 = 6.5 counts a column and
-  // frame, about 8 counts in an excess over two neighbours, so 1.4 counts on
-  // the mean of the 31 off columns. An 8-row pass-through frame measures that
-  // mean with 24 * sqrt(1.5) / sqrt(8 * 31) = 1.9 counts rms. The bounds are
-  // three standard deviations: 20 +- 6 before learning, 5 + 3 * 2.4 after the
-  // first frame, and 2.5 + 3 * 2.1 over the six frames after the second.
-  localparam real LEARN_START_LOW = 14.0;
-  localparam real LEARN_START_HIGH = 26.0;
-  localparam real LEARN_ONE_MAX = 12.2;
-  localparam real LEARN_TWO_MAX = 8.8;
+  // noise, a 1-2-1 smoothing across columns so w = 1/2). An off column's
+  // residual exceeds its neighbours' by (1 - w) e, and the per-frame gain
+  // H (1 - w) / (16 * 2^rate) is 1/2, so the column's offset takes 10 of its
+  // 20 counts in one frame while each neighbour takes -5. Its excess over the
+  // neighbours drops to 5 counts, then to about 2.5. The noise step
+  // sigma_r sqrt(H) / (16 * 2^rate), with sigma_r = 21 counts from the model,
+  // is 5.3 counts a column and frame, 6.5 in an excess over two neighbours
+  // and 1.2 on the mean of the 31 off columns. An 8-row pass-through frame
+  // measures that mean with 24 sqrt(1.5) / sqrt(8 * 31) = 1.9 counts rms.
+  // The bounds are three standard deviations: 20 +- 5.7 before learning,
+  // 5 + 3 * 2.25 after one frame, and 2.5 + 3 * 1.9 over the six
+  // pass-through frames after the second.
+  localparam real LEARN_START_LOW = 14.3;
+  localparam real LEARN_START_HIGH = 25.7;
+  localparam real LEARN_ONE_MAX = 11.7;
+  localparam real LEARN_TWO_MAX = 8.2;
 
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [3:0] IR_IDCODE = 4'b0001;

@@ -178,16 +178,24 @@ def learning_rows(generator, height, step_rows=False):
     return rows
 
 
-def passthrough_rows(generator, height, black, shift):
-    """The learning scene around the off columns, extreme and random pixels everywhere else."""
+def passthrough_rows(generator, height, black, shift, bright_rows=0):
+    """The learning scene around the off columns, extreme and random pixels everywhere else.
+
+    The first `bright_rows` rows take only pixels less than 42 INT8 steps
+    below black there, so lane 0 (x + 128) stays above 85 and the block sums
+    of that lane pass 1024 before the block row ends.
+    """
     rows = learning_rows(generator, height)
     unit = 1 << shift
     kept = {column + dx for column in OFF_COLUMNS for dx in (-1, 0, 1)}
     choices = [min(max(value, 0), 16383) for value in
                (0, 1, 16382, 16383, black - 129 * unit, black + 128 * unit, black - 1, black, black + unit - 1)]
-    for row in rows:
+    for number, row in enumerate(rows):
         for column in range(WIDTH):
             if column not in kept:
+                if number < bright_rows:
+                    row[column] = generator.randrange(max(black - 40 * unit, 0), 16384)
+                    continue
                 pick = generator.randrange(len(choices) + 3)
                 row[column] = choices[pick] if pick < len(choices) else generator.randrange(16384)
     return rows
@@ -489,8 +497,10 @@ def paced(weights):
     case.probes = OFF_COLUMNS
     checks = []
 
+    # The last pass-through frame leaves high block sums of lane 0 in its
+    # first block row, which the paced frame after it blends through its gate.
     def passthrough_frame(shift):
-        rows = passthrough_rows(noise, PASS_HEIGHT, PASS_BLACK[shift], shift)
+        rows = passthrough_rows(noise, PASS_HEIGHT, PASS_BLACK[shift], shift, bright_rows=4 if shift == 7 else 0)
         case.quick_frame(rows)
         case.probe_frames.add(case.current_frame())
         checks.append((case.current_frame(), shift, rows, list(case.model.offsets)))
@@ -808,7 +818,8 @@ def learning_settle(rate=2, frames=60, height=LEARN_HEIGHT):
         if number >= frames // 2:
             spread.extend(left)
     unit = 1 << LEARN_SHIFT
-    e_min = 2 * unit / math.pi * math.exp(-2 * math.pi ** 2 * NOISE ** 2 / unit ** 2)
+    own = 0.5
+    e_min = 2 * own * unit / math.pi * math.exp(-2 * math.pi ** 2 * NOISE ** 2 / unit ** 2) / (1 - own)
     settled = sum(history[frames // 2:]) / (frames - frames // 2)
     rms = math.sqrt(sum(v * v for v in spread) / len(spread))
     print("learning, model only: H %d, rate %d, shift %d, %d counts of noise, %d frames" %
