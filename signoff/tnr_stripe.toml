@@ -59,6 +59,9 @@ reason = "Scan flops and chains are put in after the floorplan, and the scan por
 
 # power
 # The stripe is tested where it stands, so its activity is that of stripe 0
-# in the top's workload run.
+# in the top's workload run. Power is averaged over the run's steady frame
+# alone, as at the top, because start-up and configuration would dilute it.
 [power]
 workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

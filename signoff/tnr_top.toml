@@ -150,8 +150,13 @@ reason = "Scan flops and chains are put in after the floorplan, and the scan por
 # 4600 x 1696 um outline: three on the north side at 1/6, 1/2 and 5/6 of the
 # width, two on the south side at 1/3 and 2/3. Each point lies on its
 # strap's centre line (VDD at 20 and 1620 um, VSS at 70 and 1670 um).
+# Power, and so the drop, is averaged over the workload's last frame, the
+# steady window that the bench prints, and not over start-up and
+# configuration.
 [power]
 workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 sources.VDD = [["TopMetal2", 766.7, 1620.0], ["TopMetal2", 2300.0, 1620.0], ["TopMetal2", 3833.3, 1620.0], ["TopMetal2", 1533.3, 20.0], ["TopMetal2", 3066.7, 20.0]]
 sources.VSS = [["TopMetal2", 766.7, 1670.0], ["TopMetal2", 2300.0, 1670.0], ["TopMetal2", 3833.3, 1670.0], ["TopMetal2", 1533.3, 70.0], ["TopMetal2", 3066.7, 70.0]]
 
