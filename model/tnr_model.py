@@ -77,19 +77,19 @@ def blend_values(h, g, state, state_valid):
     return [h[n] + ((g * (state[n] - h[n])) >> 7) for n in range(4)] + list(h[4:])
 
 
-def network_output(b, parameters):
-    ao = parameters["obias"] + sum(w * v for w, v in zip(parameters["wo"], b))
-    return ao >> parameters["oshift"]
+def output_sum(b, parameters):
+    return parameters["obias"] + sum(w * v for w, v in zip(parameters["wo"], b))
 
 
 def output_value(y, x, corrected, shift):
     return sat(corrected + (y - x) * (1 << shift), 0, PIXEL_MAX)
 
 
-def residual_value(y, x, corrected, black, shift):
+def residual_value(ao, x, corrected, black, shift, oshift):
     if x in (-128, 127):
         return 0
-    return sat(corrected - (black + y * (1 << shift) + ((1 << shift) >> 1)), -32768, 32767)
+    estimate = ((ao << (shift + 1)) + (1 << (shift + oshift))) >> (oshift + 1)
+    return sat(corrected - black - estimate, -32768, 32767)
 
 
 def mean_column_sum(sums):
@@ -97,7 +97,8 @@ def mean_column_sum(sums):
 
 
 def learned_offset(offset, total, mean, rate):
-    return sat(offset + ((total - mean) >> rate), -32768, 32767)
+    rounding = (1 << rate) >> 1
+    return sat(offset + ((total - mean + rounding) >> rate), -32768, 32767)
 
 
 # network parameters
@@ -602,9 +603,10 @@ class TnrModel:
             block = state_row[column >> 2] if state_row is not None else None
             g = gate_value(h, parameters, frame.state_valid)
             b = blend_values(h, g, block, frame.state_valid)
-            y = network_output(b, parameters)
+            ao = output_sum(b, parameters)
+            y = ao >> parameters["oshift"]
             out = output_value(y, x_row[column], full_row[column], shift)
-            residual = residual_value(y, x_row[column], full_row[column], black, shift)
+            residual = residual_value(ao, x_row[column], full_row[column], black, shift, parameters["oshift"])
             pixels[column] = out
             frame.residual_sums[column] += residual
             block_sum = sums[column >> 2]
@@ -754,7 +756,7 @@ def selftest():
     check.equal("int8 low clamp", int8_pixel(0, 0, 1000, 2), -128)
     check.equal("offset correction", int8_pixel(1080, -20, 1000, 2), 20)
     check.equal("corrected clamp", int8_pixel(16383, -32768, 0, 7), 127)
-    check.equal("offset learning", learned_offset(0, -4912, 0, 8), -20)
+    check.equal("offset learning", learned_offset(0, -4912, 0, 8), -19)
     check.equal("offset clamp", learned_offset(32000, 1 << 20, 0, 4), 32767)
     check.equal("mean column sum", mean_column_sum([640] * 320), 640)
     check.equal("mean column sum, negative", mean_column_sum([-640] * 320), -641)

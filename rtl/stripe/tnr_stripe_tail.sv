@@ -262,19 +262,17 @@ module tnr_stripe_tail (
   // Output pixel and residual, stages 5 to 12. The network's change to the
   // INT8 pixel is scaled back and added to the kept 14-bit pixel, so the
   // bits below the INT8 step reach the output. The residual compares the
-  // kept pixel with the centre of the network's output step.
+  // kept pixel with the network's estimate before it is cut to whole steps.
   logic        valid_q [11:5];
   logic [6:0]  col_q [11:5];
   logic signed [7:0]  x_q [10:5];
   logic [13:0] full_pixel [9:5];
   logic signed [23:0] y9;
+  logic signed [31:0] estimate9;
   logic signed [31:0] level10;
   logic signed [31:0] gap10;
   logic [13:0] out11;
   logic [15:0] residual11;
-  logic [6:0]  half_step;
-
-  assign half_step = 7'((8'd1 << shift) >> 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -303,9 +301,10 @@ module tnr_stripe_tail (
       full_pixel[s] <= full_pixel[s-1];
     end
     y9 <= tree_sum >>> oshift;
+    // ao * 2^shift / 2^oshift plus half a step, to the nearest count
+    estimate9 <= ((32'(tree_sum) <<< (4'(shift) + 4'd1)) + (32'sd1 <<< (5'(shift) + 5'(oshift)))) >>> (5'(oshift) + 5'd1);
     level10 <= 32'(signed'({18'd0, full_pixel[9]})) + ((32'(y9) - 32'(x_q[9])) <<< shift);
-    gap10 <= 32'(signed'({18'd0, full_pixel[9]})) - 32'(signed'({18'd0, black})) - (32'(y9) <<< shift)
-             - 32'(signed'({25'd0, half_step}));
+    gap10 <= 32'(signed'({18'd0, full_pixel[9]})) - 32'(signed'({18'd0, black})) - estimate9;
     if (level10 < 0) begin
       out11 <= 14'd0;
     end else if (level10 > 32'sd16383) begin

@@ -202,7 +202,11 @@ module tnr_offset_unit (
   assign sum_old = $signed(rdata_q[47:16]);
   assign offset_old = $signed(rdata_q[15:0]);
   assign sum_new = sum_old + 32'(signed'(r2_res));
-  assign delta = 32'((33'(sum_old) - 33'(pass_mean)) >>> pass_rate);
+  // to the nearest step, so an unbiased column does not creep
+  logic signed [32:0] rounding;
+
+  assign rounding = (pass_rate == 4'd0) ? 33'sd0 : (33'sd1 <<< (pass_rate - 4'd1));
+  assign delta = 32'((33'(sum_old) - 33'(pass_mean) + rounding) >>> pass_rate);
   assign total = 33'(offset_old) + 33'(delta);
 
   always_comb begin
