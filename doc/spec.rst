@@ -138,20 +138,23 @@ value::
     ao       = obias + sum over k of wo[k] * b[k]
     y        = ao >>> oshift
     out      = sat(corrected(r, c) + (y - x(r, c)) * 2^shift, 0, 16383)
-    residual = sat(corrected(r, c) - (black + y * 2^shift + (2^shift >> 1)), -32768, 32767)
+    estimate = (ao * 2^(shift+1) + 2^(shift+oshift)) >>> (oshift + 1)
+    residual = sat(corrected(r, c) - black - estimate, -32768, 32767)
     residual = 0                  where x(r, c) is -128 or 127
 
 The network sees only the INT8 pixel, and ``y - x`` is the change that it
 makes to it. That change is scaled back by ``2^shift`` and added to the
 full-precision pixel, so the low ``shift`` bits of the image pass to the
-output untouched, and a pixel whose ``x`` saturated at -128 or 127 keeps its
-value too. The output is formed in 32 bits (``ao`` stays under 2^18 and
+output untouched. A pixel whose ``x`` saturated at -128 or 127 keeps its
+value too, as long as the network leaves it unchanged (``y = x``). The output is formed in 32 bits (``ao`` stays under 2^18 and
 ``(y - x) * 2^shift`` under 2^31), so nothing wraps before the clamp.
 
-The residual compares the full-precision pixel with the centre of the
-network's output step, ``black + y * 2^shift`` plus half a step. A saturated
-``x`` tells the network nothing about where the pixel lies, so such a pixel
-adds nothing to learning.
+The residual compares the full-precision pixel with the network's estimate
+of it, ``ao * 2^shift / 2^oshift`` plus half a step, rounded to the nearest
+count. The estimate keeps the fraction that ``y`` drops, so a smoothed
+estimate is not cut to whole steps a second time. A saturated ``x`` tells the
+network nothing about where the pixel lies, so such a pixel adds nothing to
+learning.
 
 Noise below one INT8 step passes to the output with the low bits. Whatever
 the weights, ``out - corrected`` is a whole number of steps ``D = 2^shift``,
@@ -200,14 +203,32 @@ next frame, unless this frame is bad or abandoned (see Input contract) or
 the next frame has another height.
 
 Offset learning. Over a frame, each column's residuals are summed in a
-32-bit signed sum, and all of them in the frame's total ``T``. When every
-residual of a frame has arrived, and if the frame is good and its own
-``learn`` bit is set, each column's offset becomes
-``sat(offset + ((sum - m) >>> rate), -32768, 32767)`` with the frame's own
-``rate`` and the mean column sum ``m = (T * 205) >>> 16`` (``T / 319.7``).
-Taking out the mean leaves the image's level alone, so learning only evens
-out the columns. Every sum and ``T`` are then cleared, whatever the frame's
-outcome, so an abandoned frame still gets a pass that only clears them.
+32-bit signed sum, and all of them in the frame's 33-bit total ``T``. When
+every residual of a frame has arrived, and if the frame is good and its own
+``learn`` bit is set, each column's offset becomes::
+
+    m      = (T * 205) >>> 16                 (T / 319.7, a 41-bit product)
+    offset = sat(offset + ((sum - m + (2^rate >> 1)) >>> rate), -32768, 32767)
+
+with the frame's own ``rate``. Taking out the mean column sum leaves the
+image's level alone, so learning only evens out the columns, and the update
+is rounded to the nearest step so that a column with no error does not
+creep. ``205 / 2^16`` is 0.1% above ``1/320``, so a frame whose residuals
+average ``a`` counts leaves a common term of ``0.24 a`` in every ``sum - m``.
+That term is rounded away while it stays under half a step of ``2^rate``.
+Every sum and ``T`` are then cleared, whatever the frame's outcome, so an
+abandoned frame still gets a pass that only clears them. The clear pass after
+reset and after BIST clears ``T`` too.
+
+Learning needs a network that smooths (``w < 1`` below). With weights that
+pass the pixel through, the residual is the pixel's place within its step,
+and learning would build a staircase of whole steps on a ramp, so ``learn``
+must then be 0. ``rate`` must be at least 4. A pattern of alternate columns
+high and low is corrected with gain ``2 (1 - w) H / (16 * 2^rate)``, which
+must stay under 2 for the update to settle, and at ``H`` = 240 that needs
+``rate`` 4 for any ``w``. Pixels whose ``x`` saturated add nothing, so a
+column with many of them has fewer residuals than its neighbours, and any
+common bias of the network's estimate then shows between them.
 
 What offset learning can resolve. Take a flat region in which column ``c``
 is ``e`` counts off its neighbours, and a network whose estimate ``y`` is a
@@ -224,7 +245,9 @@ Without noise ``x_c - x_n`` is 0 or 1, so the column can settle where
 ``D * floor((v + n) / D)`` then follows ``v`` up to a periodic error of
 amplitude ``(D / pi) exp(-2 pi^2 sigma^2 / D^2)`` (the first term of the
 Fourier series of the floor's sawtooth), so the difference becomes
-``(1 - w) e`` up to ``w`` times that error. Two columns can take the error
+``(1 - w) e`` up to ``w`` times that error. This holds because the estimate
+keeps its fraction. Had it been cut to whole steps, its own, smaller noise
+would have had to dither that second cut too. Two columns can take the error
 with opposite signs, so the smallest column error that learning resolves
 is::
 
