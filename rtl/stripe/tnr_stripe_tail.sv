@@ -263,7 +263,7 @@ module tnr_stripe_tail (
   // INT8 pixel is scaled back and added to the kept 14-bit pixel, so the
   // bits below the INT8 step reach the output. The residual compares the
   // kept pixel with the network's estimate before it is cut to whole steps.
-  logic        valid_q [11:5];
+  logic [11:5] valid_q;
   logic [6:0]  col_q [11:5];
   logic signed [7:0]  x_q [10:5];
   logic [13:0] full_pixel [9:5];
@@ -276,14 +276,9 @@ module tnr_stripe_tail (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 5; s <= 11; s++) begin
-        valid_q[s] <= 1'b0;
-      end
+      valid_q <= '0;
     end else begin
-      valid_q[5] <= out_q[4] && out_valid;
-      for (int s = 6; s <= 11; s++) begin
-        valid_q[s] <= valid_q[s-1];
-      end
+      valid_q <= {valid_q[10:5], out_q[4] && out_valid};
     end
   end
 
