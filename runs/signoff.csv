@@ -10,7 +10,7 @@ tnr_stripe,excepted_endpoints,0
 tnr_stripe,exceptions,7
 tnr_stripe,hold_slack_ns,0.075808
 tnr_stripe,period_ns,8.333
-tnr_stripe,power_mw,27.2474
+tnr_stripe,power_mw,28.7125
 tnr_stripe,setup_slack_ns,0.2638
 tnr_stripe,synth_cells,17681
 tnr_stripe,timed_endpoints,30709
@@ -27,7 +27,7 @@ tnr_top,exceptions,14
 tnr_top,hold_slack_ns,0.068265
 tnr_top,max_delays_ns,8
 tnr_top,period_ns,8.333
-tnr_top,power_mw,149.461
+tnr_top,power_mw,156.037
 tnr_top,setup_slack_ns,0.770809
 tnr_top,synth_cells,18649
 tnr_top,timed_endpoints,46721
