@@ -377,10 +377,10 @@ class Case:
             if 2 <= number < len(rows) - 1:
                 self.idle(LINE_SPACING - WIDTH)
 
-    def retune(self, height, black, shift, rate, parameters=None):
+    def retune(self, height, black, shift, rate, parameters=None, learn=1):
         """Registers, and a new weight set if given, in the blanking of the frame just sent."""
         self.idle_until(200)
-        self.words(make_register_packet(black, shift, rate, 1, height))
+        self.words(make_register_packet(black, shift, rate, learn, height))
         if parameters is not None:
             self.idle(20)
             self.burst(make_weight_packet(0, pack_weights(parameters)))
@@ -509,7 +509,10 @@ def paced(weights):
     # frames, each followed by pass-through frames that show the offsets
     schedule = [0, "learn", 1, "learn", 2, 3, 4, 5, 6, 7]
     first = schedule[0]
-    case.configure(passthrough, height=PASS_HEIGHT, black=PASS_BLACK[first], shift=first, rate=LEARN_RATE)
+    # Pass-through frames leave the offsets alone (learn 0), since their
+    # residual is each pixel's place within its step.
+    case.configure(passthrough, height=PASS_HEIGHT, black=PASS_BLACK[first], shift=first, rate=LEARN_RATE,
+                   learn=0)
     for number, step in enumerate(schedule):
         if step == "learn":
             case.quick_frame(learning_rows(noise, LEARN_HEIGHT, step_rows=number == 1))
@@ -523,7 +526,7 @@ def paced(weights):
                 case.retune(LEARN_HEIGHT, LEARN_BLACK, LEARN_SHIFT, LEARN_RATE, smoothing)
             else:
                 case.retune(PASS_HEIGHT, PASS_BLACK[following], following, LEARN_RATE,
-                            passthrough if step == "learn" else None)
+                            passthrough if step == "learn" else None, learn=0)
     case.retune(8, BLACK, SHIFT, RATE, weights[0])
 
     # R1: evenly paced lines at 60 Hz
@@ -724,8 +727,13 @@ def overflow(weights):
     case.idle(3000)
 
     # frame 4 is good but its blanking is short, so frame 5 starts before its learning update ends
-    # and was corrected partly with the old offsets: only its markers are compared
-    case.frame(case.image(8), blanking=4000)
+    # and was corrected partly with the old offsets: only its markers are compared. A new set in
+    # that blanking makes frame 5's parameter words follow frame 4's last pixels closely, so the
+    # last outputs of frame 4 show whether the tail kept the old gate and output parameters.
+    case.lines(case.image(8))
+    case.idle_until(200)
+    case.burst(make_weight_packet(0, pack_weights(weights[1])))
+    case.idle_until(4000)
     rows = case.image(8)
     case.lines(rows, 0, 1)
     case.policy[case.current_frame()] = FLAGS_ONLY
