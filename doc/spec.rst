@@ -223,10 +223,11 @@ reset and after BIST clears ``T`` too.
 Learning needs a network that smooths (``w < 1`` below). With weights that
 pass the pixel through, the residual is the pixel's place within its step,
 and learning would build a staircase of whole steps on a ramp, so ``learn``
-must then be 0. ``rate`` must be at least 4. A pattern of alternate columns
-high and low is corrected with gain ``2 (1 - w) H / (16 * 2^rate)``, which
-must stay under 2 for the update to settle, and at ``H`` = 240 that needs
-``rate`` 4 for any ``w``. Pixels whose ``x`` saturated add nothing, so a
+must then be 0. A pattern of alternate columns high and low is corrected
+with gain ``2 (1 - w) H / (16 * 2^rate)``, which must stay under 2 for the
+update to settle, so ``2^rate`` must exceed ``(1 - w) H / 16``. At ``H`` =
+240 that needs ``rate`` 4 or more for any ``w``, and at ``H`` = 16 any
+``rate`` serves. Pixels whose ``x`` saturated add nothing, so a
 column with many of them has fewer residuals than its neighbours, and any
 common bias of the network's estimate then shows between them.
 
@@ -275,8 +276,10 @@ is 24 counts and a network with ``w = 1/4``:
      - 0.85
      - 13.6
 
-Each frame moves an offset by ``H (1 - w) e / (16 * 2^rate)`` counts (the
-offset has four fraction bits), and the noise adds a random step of
+A local smoother hardly sees an offset pattern that changes slowly across
+many columns, so such a pattern is learned much more slowly than an isolated
+column. Each frame moves an isolated column's offset by
+``H (1 - w) e / (16 * 2^rate)`` counts (the offset has four fraction bits), and the noise adds a random step of
 ``sigma_r sqrt(H) / (16 * 2^rate)`` counts, with ``sigma_r`` the residual's
 rms. At ``H`` = 240, ``w`` = 1/4, ``sigma_r`` = 24 counts and ``rate`` 5 that
 is 35% of the error and 0.7 counts a frame.
