@@ -6,11 +6,12 @@ it: ordinary frames, limits and mode changes, and the area, timing, clock and
 power budgets. Each row below is a case that failed, with its severity, the
 fix now in :doc:`spec` (or the reason there is none) and the test or run that
 covers it. Rows R1 to R10 come from the review of the first architecture and
-rows S1 to S6 from the review of the revised specification. Tests are runs of
-the testbench ``tb/tnr_tb.sv``, named by their plusarg. Every bench run named
-here passes on the RTL at commit ``3825071`` (sign-off's bench check, 12 runs
-in 16 s). Layout runs are those of the runs folder. Where an entry says
-"not run yet", that part is still open.
+rows S1 to S6 from the review of the revised specification. Rows S3.1 to
+S3.14 come from two reviews of the change for S3, each working cases through
+the changed specification with only the requirements beside it. Tests are
+runs of the testbench ``tb/tnr_tb.sv``, named by their plusarg. Every bench
+run named here passes on the RTL of the sign-off runs in the runs folder.
+Where an entry says "none", no run covers it.
 
 .. list-table::
    :header-rows: 1
@@ -168,11 +169,119 @@ in 16 s). Layout runs are those of the runs folder. Where an entry says
        the low bits of the 14-bit image. With a shift of 6 the steps are 64
        counts, and a 20-count column error is not learned.
      - high
-     - Open, not built. A fix would keep the full-precision centre pixels
-       beside the raw buffer (for example in the state banks' spare words)
-       and form the output as the corrected pixel minus a correction from
-       the network.
+     - Fixed after RTL freeze. The owning stripe keeps the corrected pixel in
+       bank 0's spare words, the output is the corrected pixel plus the
+       network's change in whole steps, and the residual compares the
+       corrected pixel with the network's estimate (:doc:`spec`,
+       Arithmetic and Offset learning). What learning resolves is derived
+       there, with its operating condition of noise of at least 3/8 of a
+       step.
+     - ``+test=paced``: pass-through weights at shifts 0 to 7 with
+       saturated INT8 values and learned offsets (out equal to the corrected
+       pixel), two flat rows 20 counts apart at shift 6 (outputs exactly 20
+       apart), and 31 columns 20 counts off under 24 counts of noise (excess
+       21.96, then 7.56, then 5.37 counts); the case generator's 60-frame
+       model run (settles at 0.20 counts)
+   * - S3.1
+     - With the corrected pixel passed through, ``out - corrected`` is a
+       whole number of steps, so no weights can reduce noise below half a
+       step (17.8 counts rms at best for 24 counts of noise at shift 6).
+     - high
+     - A limit of the design, stated in :doc:`spec` (Arithmetic) with the
+       bound for each shift. ``shift`` must put the step below the noise
+       where noise reduction matters.
+     - none; the bound is arithmetic
+   * - S3.2
+     - The first residual, ``corrected - out``, equalled the old one
+       whenever ``out`` was not clipped, so learning was unchanged.
+     - high
+     - The residual compares the corrected pixel with the network's
+       estimate, and the update takes out the mean column sum.
+     - ``+test=paced`` (learning); every run compares the residual path
+       through the offsets bit for bit with the model
+   * - S3.3
+     - The statement that no sum overflows 24 bits read as if it covered
+       ``(y - x) * 2^shift``, which needs 25 bits at shift 7.
+     - low
+     - The output is formed in 32 bits, and the specification says so.
+     - none beyond the model comparison of every run
+   * - S3.4
+     - :doc:`interface` had no outcome for a full-precision write meeting a
+       scheduled access of bank 0, and an old text for PARAM word 6.
+     - low
+     - A row in Requests that meet, and an assertion in the stripe that a
+       pair never finds the last one waiting.
+     - the assertion, on in every run
+   * - S3.5
+     - The stripe utilization figure predates the change.
+     - low
+     - Measured again at the frozen outline after synthesis of the new RTL.
+     - the floorplan check and sign-off's utilization in the layout run
+   * - S3.6
+     - :doc:`interface` gave the raw write queue four entries, and a burst
+       at the start of a row needs five.
+     - medium
+     - The queue has eight entries with an overflow assertion; the text was
+       wrong, not the RTL.
+     - the assertion, on in ``+test=workload`` with 960-word bursts
+   * - S3.7
+     - The mean taken as ``T * 205 / 2^16`` and the update rounded down made
+       every column creep the same way, so the whole image drifted (a
+       sixteenth of a count a frame in a flat scene at rate 8).
+     - high
+     - The update is rounded to the nearest step. The common term that the
+       constant leaves (0.24 counts of sum per count of mean residual) is
+       rounded away.
+     - the model's flat-scene check (no offset learned); not run over 1,000
+       frames
+   * - S3.8
+     - A residual against the whole-step estimate cut a smoothed estimate a
+       second time, and flat noisy scenes grew column steps of about one
+       step.
+     - high
+     - The residual uses the estimate before the cut, ``ao * 2^shift /
+       2^oshift`` plus half a step, rounded to the nearest count.
+     - ``+test=paced`` compares it bit for bit; the long soak that showed
+       the steps was a model of the reviewer's and is not run here
+   * - S3.9
+     - With pass-through weights and ``learn`` set, the residual is the
+       pixel's place within its step, and a ramp becomes a staircase.
+     - medium
+     - :doc:`spec` says that learning needs a smoothing network and
+       ``learn`` 0 otherwise.
+     - ``+test=paced`` runs its pass-through frames with ``learn`` 0
+   * - S3.10
+     - A column with many saturated pixels has fewer residuals, so a common
+       bias of the estimate shows as a column step.
+     - medium
+     - Stated as a limit in :doc:`spec` (Offset learning). The estimate is
+       rounded to the nearest count, so an unbiased network leaves none.
      - none
+   * - S3.11
+     - BIST did not clear the frame total ``T``.
+     - medium
+     - The clear pass after reset and BIST clears ``T`` (the RTL already
+       did), and the specification says so.
+     - ``+test=bist_frames`` (frames with learning after BIST, bit for bit
+       with the model)
+   * - S3.12
+     - No lower limit on ``rate``: an alternating column pattern diverges at
+       rate 3 with 240 lines.
+     - medium
+     - :doc:`spec` gives the rule ``2^rate > (1 - w) H / 16``. The register
+       is not checked against it.
+     - none
+   * - S3.13
+     - Widths of ``T`` and of its product with 205 were not given.
+     - low
+     - 33 and 41 bits, stated.
+     - none beyond the model comparison
+   * - S3.14
+     - "A saturated pixel keeps its value" holds only where the network
+       leaves it unchanged.
+     - low
+     - The sentence says so.
+     - ``+test=paced`` pass-through frames
    * - S4
      - The test controller could not know which SCLK cycle clocks which
        group, so it could not line up its scan data with the shift slots.
