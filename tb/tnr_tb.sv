@@ -128,10 +128,17 @@ module tnr_tb;
     forever #(TCK_HALF) tck = ~tck;
   end
 
+  // The tap run lets SCLK run free, then stops it low for its test-mode part.
+  bit sclk_free;
+
   initial begin
     sclk = 1'b0;
     run_sclk = $test$plusargs("test=tap");
-    if (run_sclk) forever #(SCLK_HALF) sclk = ~sclk;
+    sclk_free = run_sclk;
+    forever begin
+      #(SCLK_HALF);
+      if (sclk_free) sclk = ~sclk;
+    end
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -941,6 +948,30 @@ module tnr_tb;
   endtask
 
   // R7: IR capture, IDCODE, BYPASS and BIST_CTRL
+  // test mode: one SCLK period, scan_phase read before the next rising edge
+  task automatic sclk_pulse(output logic phase);
+    #(SCLK_HALF) sclk = 1'b1;
+    #(SCLK_HALF) sclk = 1'b0;
+    phase = scan_phase;
+  endtask
+
+  // capture pulses keep scan_phase low; a load marks slot 0 first, then every fifth cycle
+  task automatic scan_phase_load(input int captures, input int shifts);
+    logic phase;
+    scan_en = 1'b0;
+    for (int n = 0; n < captures; n++) begin
+      sclk_pulse(phase);
+      if (phase !== 1'b0) fail($sformatf("capture pulse %0d: scan_phase %b, expected 0", n, phase));
+    end
+    scan_en = 1'b1;
+    for (int n = 0; n < shifts; n++) begin
+      sclk_pulse(phase);
+      if (phase !== ((n % 5) == 0))
+        fail($sformatf("shift cycle %0d after %0d captures: scan_phase %b, expected %b", n, captures, phase, (n % 5) == 0));
+    end
+    scan_en = 1'b0;
+  endtask
+
   task automatic scenario_tap();
     logic [31:0] value;
     logic [31:0] pattern;
@@ -983,6 +1014,20 @@ module tnr_tb;
     tap_dr(7, 32'h7E, value);
     if (value[6:0] != 7'h7E) fail($sformatf("BIST_CTRL %h after a second trst_n, expected 7e", value[6:0]));
     tap_release();
+
+    // Shift slots at the port. SCLK stops low before test_mode changes; CLK
+    // keeps running here, and the run checks nothing of CLK's logic after it.
+    @(negedge sclk);
+    sclk_free = 1'b0;
+    #(4 * SCLK_HALF);
+    test_mode = 1'b1;
+    #(4 * SCLK_HALF);
+    scan_phase_load(1, 7);
+    scan_phase_load(1, 12);
+    scan_phase_load(2, 5);
+    scan_phase_load(3, 11);
+    #(4 * SCLK_HALF);
+    test_mode = 1'b0;
     release_hold(1);
   endtask
 
