@@ -115,7 +115,8 @@ check-scan-shift:
 	exit $$status
 
 # The bench must fail on copies of the top's netlist with one flop left out
-# of a chain and with stripe 0's shift clock select tied low, untimed, and
+# of a chain and with stripe 0's shift clock select tied low (chain 4 then
+# shows no length or a wrong one, as the other slots' clocks reach it), untimed, and
 # at the fast corner with one flop's clock made late in the SDF
 # (tests/cases)
 SCAN_SHIFT_BAD := $(SCAN_SHIFT_OUT)/bad
@@ -129,7 +130,7 @@ check-scan-shift-bad:
 	  grep -q "^FAIL  scan-shift top flops $$((flops - 1)) in chains, netlist has $$flops$$" $(SCAN_SHIFT_BAD)/skip_flop/sim.log
 	@! ( $(call scan_shift,$(SCAN_SHIFT_BAD)/clock_select,$(SCAN_SHIFT_BAD)/clock_select.v,$(STRIPE_SIGNOFF)/layout/final.v,clock-select,) )
 	grep -q "^FAIL  scan-shift chain 4 scan_out changed [0-9]* times outside group 1's slot" $(SCAN_SHIFT_BAD)/clock_select/sim.log
-	grep -q '^FAIL  scan-shift chain 4 no length found' $(SCAN_SHIFT_BAD)/clock_select/sim.log
+	grep -Eq '^FAIL  scan-shift chain 4 (no length found|length [0-9]+, netlist gives [0-9]+ shifts)' $(SCAN_SHIFT_BAD)/clock_select/sim.log
 	@! ( $(call scan_shift,$(SCAN_SHIFT_BAD)/late_clock,$(TOP_SIGNOFF)/layout/final.v,$(STRIPE_SIGNOFF)/layout/final.v,late-clock,fast,$(PROJECT)/tests/cases/scan_shift_late_clock.py) )
 	flops=$$(sed -n 's/^+top_flops=//p' $(SCAN_SHIFT_BAD)/late_clock/top_chains.f) && \
 	  grep -q "^FAIL  scan-shift top flops $$((flops - 1)) in chains, netlist has $$flops$$" $(SCAN_SHIFT_BAD)/late_clock/sim.log
