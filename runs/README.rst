@@ -301,11 +301,45 @@ macros. The records beside this file give the paths and the fixes.
      - as S6 and T13
      - 0
      - identical to S6 and T13
+   * - S8
+     - stripe
+     - ``be4313e``
+     - the first RTL of the S3 change; whole sign-off OPEN on the register check (39 registers behind the tail's unpacked valid pipeline); stopped before the top
+     - +0.405 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - not read
+     - 0
+     -
+   * - S9, T15
+     - both
+     - ``373dd48``
+     - the final RTL of the S3 change, one uninterrupted ``make signoff`` from a clean clone; the top after three ECO rounds; SIGNOFF PASS at both levels, every own check passes
+     - +0.405, +0.691 (sign-off)
+     - 0
+     - +0.071, +0.079 (sign-off)
+     - 212 and 1 tracks at global route
+     - 0
+     - 409,984 (57.9%), 489,768
+   * - S10, T16
+     - both
+     - ``ceeaf8d``
+     - the same build inputs as S9 and T15, one uninterrupted ``make signoff`` from a clean clone; both levels SIGNOFF PASS, every own check passes, one bad-input target's message match failed
+     - +0.405, +0.691 (sign-off)
+     - 0
+     - +0.071, +0.079 (sign-off)
+     - as S9 and T15
+     - 0
+     - identical to S9 and T15
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 :doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
 :doc:`freeze_and_top_grid` gives T9, T10 and the runs at the RTL freeze
-outline (S6, T11 to T14), which come from ``make signoff`` in a clean clone. Pictures: ``tnr_stripe_final.png``
-(routed, S6), ``tnr_top_final.png`` (routed, T13), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
-``tnr_stripe_global_route.png`` (S6) and ``tnr_top_global_route.png`` (T13), the last two as guide use per
+outline (S6, T11 to T14), which come from ``make signoff`` in a clean clone.
+:doc:`full_precision` gives S8 to S10, T15 and T16, after the S3 change,
+:doc:`power_window` the power over the steady frame, :doc:`flat_timing_reference`
+the flat check's port reference, and :doc:`release_1_0` the release run.
+Pictures: ``tnr_stripe_final.png``
+(routed, S9), ``tnr_top_final.png`` (routed, T15), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
+``tnr_stripe_global_route.png`` (S9) and ``tnr_top_global_route.png`` (T15), the last two as guide use per
 gcell with the overloaded gcells in red.
