@@ -13,7 +13,7 @@ budgets earlier by up to 0.25 ns.
 A shift in either direction makes two of the four port checks optimistic.
 With the earlier reference, input setup and output hold came out too good,
 so the difference was not on the safe side. ``scripts/check_flat_timing.tcl``
-now narrows the helper's sinks to the top's registers each time an SDC
+now narrows the arrival procedure's sinks to the top's registers each time an SDC
 sources it, and fails if no SDC did. Every session also prints both means
 for each clock, the reference pin it took and the worst slack from input
 ports and to output ports. A scratch copy of the check also printed the
@@ -117,7 +117,7 @@ up to 3 ns, but more than 7 ns is left. ``make check-flat-timing-bad`` still
 fails as it must, at both corners (hold -0.358 ns slow and -0.482 ns fast).
 The whole run takes 24 s on four sessions of one thread.
 
-Not checked: the helper's form for the router's timer counts only registers
+Not checked: the arrival procedure's form for the router's timer counts only registers
 clocked on the rising edge, while the sign-off's form counts both edges. On
 this build both chose pins of the same arrival in every mode and corner, but
 that was seen on the one build only. The typical corner is not timed flat.

@@ -19,7 +19,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 # port reference
 # The top's sign-off sees each stripe as a block, so its port budgets count
 # from the mean clock arrival at the top's own registers. Every SDC sources
-# the arrival helper afresh, so its sinks are narrowed to those registers
+# the arrival procedure afresh, so its sinks are narrowed to those registers
 # after each source. A clock that reaches no register of the top (shift_clk1
 # to 4) then gets no reference pin, as in that sign-off.
 proc top_register {pin} {
@@ -32,7 +32,7 @@ proc narrow_sinks {command code result op} {
     return
   }
   if {[info commands ::clock_arrival::sinks] eq ""} {
-    fail "the arrival helper [lindex $command end] has no sinks to narrow"
+    fail "the arrival procedure [lindex $command end] has no sinks to narrow"
   }
   catch {rename ::clock_arrival::all_sinks {}}
   rename ::clock_arrival::sinks ::clock_arrival::all_sinks
@@ -59,7 +59,7 @@ foreach sdc $::env(FLAT_SDC) {
 }
 set_propagated_clock [all_clocks]
 if {$narrowed == 0} {
-  fail "no SDC sourced the arrival helper, so the port reference is not the top's"
+  fail "no SDC sourced the arrival procedure, so the port reference is not the top's"
 }
 
 # Mean arrival over the top's registers and over all, and the reference pin
