@@ -80,6 +80,29 @@ check-channels-bad:
 	grep -q '^FAIL  channels order' $(CHECKS_OUT)/channels/swapped.check
 	grep -q '^FAIL  channels u_stripe1-u_stripe3' $(CHECKS_OUT)/channels/swapped.check
 
+# Formal proof that the offset unit's residual queue never overflows within
+# the input contract (formal/README.rst), and the same proof with a port debt
+# one entry too high, which must end in an overflow trace
+FORMAL_OUT ?= $(BUILD)/formal
+QUEUE_ASSERT_LINE = $(shell grep -n 'assert (!qovf_set)' $(PROJECT)/formal/tnr_offset_queue_props.sv | cut -d: -f1)
+.PHONY: prove-queue prove-queue-bad
+
+prove-queue:
+	mkdir -p $(FORMAL_OUT)
+	cd $(PROJECT)/formal && sby -f -d $(FORMAL_OUT)/queue_stream tnr_offset_queue_stream.sby > $(FORMAL_OUT)/queue_stream.log 2>&1; \
+	  status=$$?; grep -E 'summary|DONE' $(FORMAL_OUT)/queue_stream.log; test $$status -eq 0
+	cd $(PROJECT)/formal && sby -f -d $(FORMAL_OUT)/queue tnr_offset_queue.sby > $(FORMAL_OUT)/queue.log 2>&1; \
+	  status=$$?; grep -E 'summary|DONE' $(FORMAL_OUT)/queue.log; test $$status -eq 0
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_OUT)/queue_stream.log
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_OUT)/queue.log
+
+prove-queue-bad:
+	mkdir -p $(FORMAL_OUT)
+	cd $(PROJECT)/tests/cases && sby -f -d $(FORMAL_OUT)/queue_bad offset_queue_debt_limit.sby > $(FORMAL_OUT)/queue_bad.log 2>&1; \
+	  status=$$?; grep -E 'summary|DONE' $(FORMAL_OUT)/queue_bad.log; test $$status -eq 2
+	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_OUT)/queue_bad.log
+	grep -q 'failed assertion .* at tnr_offset_queue_props.sv:$(QUEUE_ASSERT_LINE)\.' $(FORMAL_OUT)/queue_bad.log
+
 # Both levels from a clean checkout to sign-off, with the own checks
 signoff:
 	bash scripts/signoff.sh
