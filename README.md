@@ -132,8 +132,10 @@ Weaknesses found and listed, not mended:
 - Chain 1 shifts in one cycle fewer than its flop count, because the TAP's
   falling-edge `tdo` flop sits in it (`doc/clocking.rst`).
 - The residual queue's overflow flag is not reached by any run, since
-  raw-buffer overflow comes first in every stream that could fill it; a
-  formal proof that it cannot be set was started and did not land.
+  raw-buffer overflow comes first in every stream that could fill it. A
+  formal harness that is to prove it cannot be set (`make prove-queue`, with
+  `prove-queue-bad`, in `formal/`) was added last; its result is not
+  recorded here, and `make signoff` does not run it.
 
 ## Building
 
