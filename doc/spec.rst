@@ -456,6 +456,14 @@ What breaks the contract, and what happens:
    * - the residual queue is full when residuals arrive
      - sticky ``queue_overflow``, the frame that ends next is marked bad and its offset update is skipped
 
+Within the input contract the residual queue never fills. A row keeps its
+three raw rows until it ends, so at most three lines of offset reads can hold
+the SRAM port while its residuals arrive, and the offset unit needs at most
+nine free port cycles for each entry. ``queue_overflow`` is a guard for
+streams that break the contract: when it is set, residuals were lost from
+the column sums, so the frame that ends next is marked bad and its offset
+update is skipped.
+
 An abandoned frame is marked bad. The sequencer finishes the row that it has
 started, skips the frame's other rows, frees its raw rows and skips its
 state write-back. Its offset pass only clears the sums. A bad frame's

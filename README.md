@@ -131,11 +131,12 @@ Weaknesses found and listed, not mended:
   pipelines are packed vectors.
 - Chain 1 shifts in one cycle fewer than its flop count, because the TAP's
   falling-edge `tdo` flop sits in it (`doc/clocking.rst`).
-- The residual queue's overflow flag is not reached by any run, since
-  raw-buffer overflow comes first in every stream that could fill it. A
-  formal harness that is to prove it cannot be set (`make prove-queue`, with
-  `prove-queue-bad`, in `formal/`) was added last; its result is not
-  recorded here, and `make signoff` does not run it.
+- The residual queue's overflow flag is reached by no run. `make
+  prove-queue` (`formal/README.rst`) proves in two parts, under the input
+  contract's assumptions, that it cannot be set (36 minutes, PASS), and
+  `prove-queue-bad` fails as it must with a looser bound. The join of the
+  two parts is argued, not proved, which breach of the contract sets the
+  flag is not known, and `make signoff` does not run the proof.
 
 ## Building
 
