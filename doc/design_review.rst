@@ -98,9 +98,10 @@ Where an entry says "none", no run covers it.
      - medium
      - The TAP takes group 0's test clock through its own mux. ``test_mode``
        changes with TCK stopped as well.
-     - ``+test=tap``, and the scan-phase bench (``tb/tnr_scan_tb.sv``), which
-       reads IDCODE through the TAP on group 0's test clock in capture and
-       in shift; the top's whole sign-off (run T13), which times the TAP's
+     - ``+test=tap``, which reads IDCODE through the TAP on group 0's test
+       clock in capture and, in shift, checks that ``tdo`` moves in slot 0
+       alone, on the RTL and both netlists; the scan-phase bench
+       (``tb/tnr_scan_tb.sv``), which also reads IDCODE in shift on the RTL; the top's whole sign-off (run T13), which times the TAP's
        flops in shift and capture with every other register (worst setup
        +5.37 ns in shift and +7.79 ns in capture, both into ``u_tap.tdo``;
        worst hold +0.099 ns in both; removal +0.229 ns);
@@ -289,9 +290,9 @@ Where an entry says "none", no run covers it.
      - The ring is held at slot 0 while ``scan_en`` is low, so every load
        starts with group 0, and the ``scan_phase`` output marks slot 0
        (:doc:`clocking`).
-     - the scan-phase bench, which checks ``scan_phase`` over loads of every
-       length after one to three capture pulses and fails on a ring that runs
-       free; the scan shift simulation of the final netlists, which checks
+     - ``+test=tap`` and the scan-phase bench, which check ``scan_phase``
+       over loads of several lengths after one to three capture pulses and
+       fail on a ring that runs free; the scan shift simulation of the final netlists, which checks
        ``scan_phase`` in every SCLK cycle of a load through all 20 chains
    * - S5
      - Configuration words could not be told from pixels or flags. After a

@@ -116,6 +116,14 @@ Ports of ``tnr_top``
      - async
      - TAP reset, active low
 
+While ``test_mode`` is high the output port carries scan data, so no word
+is transferred and the AGC block must ignore ``out_valid``. The TAP then runs
+on group 0's test clock: on every SCLK cycle in capture, and in shift on
+slot 0 alone, where its flops are part of a scan chain and ``tdo`` changes
+only at the end of slot 0's pulse. Scan leaves test data in every flop, so
+``rst_n`` and ``trst_n`` are asserted before ``test_mode`` falls and held for
+their minimum lengths after it.
+
 Ports of ``tnr_stripe``
 -----------------------
 

@@ -53,6 +53,8 @@ module tnr_tb;
   localparam logic [3:0] IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0] IR_STATUS = 4'b0100;
   localparam logic [31:0] IDCODE = 32'h1A31_7001;
+  // TMS from Test-Logic-Reset to Shift-DR
+  localparam bit IDCODE_WALK [4] = '{1'b0, 1'b1, 1'b0, 1'b0};
   localparam int BACKGROUND_CYCLES = 5120;
   localparam int BIST_OVERHEAD_MAX = 900;
 
@@ -266,11 +268,11 @@ module tnr_tb;
         fail($sformatf("word changed while waiting: %h, then %h", stall_word, {out_prev_bad, out_sof, out_data}));
     end
 
-    seen_transfer = rst_n && out_valid && out_ready;
+    seen_transfer = rst_n && !test_mode && out_valid && out_ready;
     seen_data = out_data;
     seen_sof = out_sof;
     seen_prev_bad = out_prev_bad;
-    stall_pending = rst_n && out_valid && !out_ready;
+    stall_pending = rst_n && !test_mode && out_valid && !out_ready;
     stall_word = {out_prev_bad, out_sof, out_data};
   end
 
@@ -972,6 +974,45 @@ module tnr_tb;
     scan_en = 1'b0;
   endtask
 
+  // TAP on group 0's test clock in capture: one SCLK pulse per TAP clock
+  task automatic test_idcode(input string where);
+    logic [31:0] value;
+    logic phase;
+    foreach (IDCODE_WALK[n]) begin
+      tms = IDCODE_WALK[n];
+      sclk_pulse(phase);
+    end
+    for (int n = 0; n < 32; n++) begin
+      tms = 1'b0;
+      #1 value[n] = tdo;
+      sclk_pulse(phase);
+    end
+    tms = 1'b1;
+    repeat (6) sclk_pulse(phase);
+    if (value !== IDCODE) fail($sformatf("IDCODE on group 0's test clock in %s: %h, expected %h", where, value, IDCODE));
+  endtask
+
+  // In shift the TAP's flops sit in a scan chain of the netlist, so only tdo's
+  // timing is checked: it changes in slot 0 alone. TMS at slot 0 walks the
+  // TAP into Shift-DR. The TMS values at slots 1 to 4 would walk a TAP that is
+  // clocked in those slots there too, so that a wrong slot moves tdo.
+  task automatic shift_tdo_slots();
+    logic phase;
+    logic held;
+    for (int group = 0; group < 36; group++) begin
+      tms = group < 4 ? IDCODE_WALK[group] : 1'b0;
+      sclk_pulse(phase);
+      #1 held = tdo;
+      for (int slot = 1; slot < 5; slot++) begin
+        tms = group == 0 && slot == 2;
+        sclk_pulse(phase);
+        if (tdo !== held)
+          fail($sformatf("shift group %0d: tdo moved from %b to %b in slot %0d", group, held, tdo, slot));
+      end
+    end
+    tms = 1'b1;
+  endtask
+
   task automatic scenario_tap();
     logic [31:0] value;
     logic [31:0] pattern;
@@ -1015,10 +1056,11 @@ module tnr_tb;
     if (value[6:0] != 7'h7E) fail($sformatf("BIST_CTRL %h after a second trst_n, expected 7e", value[6:0]));
     tap_release();
 
-    // Shift slots at the port. SCLK stops low before test_mode changes; CLK
-    // keeps running here, and the run checks nothing of CLK's logic after it.
+    // Test mode at the ports. SCLK stops low before test_mode changes. CLK
+    // keeps running, and the output port is not read while test_mode is high.
     @(negedge sclk);
     sclk_free = 1'b0;
+    tdo_checked = 1'b0;
     #(4 * SCLK_HALF);
     test_mode = 1'b1;
     #(4 * SCLK_HALF);
@@ -1026,8 +1068,34 @@ module tnr_tb;
     scan_phase_load(1, 12);
     scan_phase_load(2, 5);
     scan_phase_load(3, 11);
+
+    // trst_n reaches the TAP directly in test mode
+    tms = 1'b1;
+    trst_n = 1'b0;
+    #(4 * SCLK_HALF);
+    trst_n = 1'b1;
+    #(4 * SCLK_HALF);
+    scan_en = 1'b0;
+    test_idcode("capture");
+    scan_en = 1'b1;
+    shift_tdo_slots();
+    scan_en = 1'b0;
+
+    // Scan leaves test data in every flop, so both resets are applied
+    // before test_mode falls and held for their minimum lengths after it.
+    #(4 * SCLK_HALF);
+    rst_n = 1'b0;
+    trst_n = 1'b0;
     #(4 * SCLK_HALF);
     test_mode = 1'b0;
+    fork
+      pulse_rst_n(8);
+      begin
+        pulse_trst_n();
+        tap_after_trst();
+      end
+    join
+    tdo_checked = 1'b1;
     release_hold(1);
   endtask
 
