@@ -101,11 +101,11 @@ Where an entry says "none", no run covers it.
      - ``+test=tap``, which reads IDCODE through the TAP on group 0's test
        clock in capture and, in shift, checks that ``tdo`` moves in slot 0
        alone, on the RTL and both netlists; the scan-phase bench
-       (``tb/tnr_scan_tb.sv``), which also reads IDCODE in shift on the RTL; the top's whole sign-off (run T13), which times the TAP's
-       flops in shift and capture with every other register (worst setup
-       +5.37 ns in shift and +7.79 ns in capture, both into ``u_tap.tdo``;
-       worst hold +0.099 ns in both; removal +0.229 ns);
-       and the scan shift simulation through every chain
+       (``tb/tnr_scan_tb.sv``), which also reads IDCODE in shift on the
+       RTL; the top's whole sign-off (run T13), which times the TAP's flops
+       in shift and capture with every other register (worst setup +5.37 ns
+       in shift and +7.79 ns in capture, both into ``u_tap.tdo``; worst hold
+       +0.099 ns in both; removal +0.229 ns); and the scan shift simulation through every chain
        (``make check-scan-shift``)
    * - R8
      - Reset cleared only flops. The offsets started as X and stayed X after
