@@ -331,6 +331,16 @@ macros. The records beside this file give the paths and the fixes.
      - as S9 and T15
      - 0
      - identical to S9 and T15
+   * - S11, T17
+     - both
+     - ``a3a0a37``
+     - release 1.0: the same build inputs, one uninterrupted ``make signoff`` from a clean clone (111 minutes); both levels SIGNOFF PASS, every own check passes; ``signoff run --release`` PASS at both levels
+     - +0.405, +0.691 (sign-off)
+     - 0
+     - +0.071, +0.079 (sign-off)
+     - as S9 and T15
+     - 0
+     - identical to S9 and T15
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 :doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
@@ -338,7 +348,7 @@ Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 outline (S6, T11 to T14), which come from ``make signoff`` in a clean clone.
 :doc:`full_precision` gives S8 to S10, T15 and T16, after the S3 change,
 :doc:`power_window` the power over the steady frame, :doc:`flat_timing_reference`
-the flat check's port reference, and :doc:`release_1_0` the release run.
+the flat check's port reference, and :doc:`release_1_0` the release runs (S11, T17 and the release bars).
 Pictures: ``tnr_stripe_final.png``
 (routed, S9), ``tnr_top_final.png`` (routed, T15), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
 ``tnr_stripe_global_route.png`` (S9) and ``tnr_top_global_route.png`` (T15), the last two as guide use per

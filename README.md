@@ -15,17 +15,15 @@ The stripe as routed in run S9: bank 0, bank 1 and the feature buffer in a
 column on the west, the raw buffer in the north-east corner, the main logic
 below and the passage east of the column.
 
-**Signed off at both levels; release 1.0 is not yet given for the top.**
-Both levels give SIGNOFF PASS on the RTL with the full-precision output
-(review case S3), and `signoff/pending` is empty. The figures below come
-from runs S9 and T15, one uninterrupted `make signoff` from a clean clone of
-commit `373dd48`. Run S10 and T16, the same from a clean clone of commit
-`ceeaf8d` with the same build inputs, gave the same figures, with one
-bad-input target failing on its message match (mended in `61bf077`, not run
-again). `signoff run --release` passes on the stripe and fails on the top's
-mutants, because a release does not count the extra scan-phase bench; the
-main bench now carries those checks (`7c85e43`), and the top's release run
-has not been repeated (runs/release_1_0.rst).
+**Release 1.0, commit `a3a0a37`: signed off at both levels, release bars
+passed.** Both levels give SIGNOFF PASS on the RTL with the full-precision
+output (review case S3), `signoff/pending` is empty, and `signoff run
+--release`, which allows nothing open, passes on both. The figures below
+come from runs S11 and T17, one uninterrupted `make signoff` from a clean
+clone of `a3a0a37` in which every own check passed. Runs S9/T15 and
+S10/T16 built the same layouts from the same inputs and gave the same
+figures, apart from coverage, which the later tap run raised
+(runs/release_1_0.rst).
 
 ## Targets and results
 
@@ -34,28 +32,28 @@ hold at the fast corner too. Runs are in [runs/](runs/README.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| stripe sign-off, all modes and corners | SIGNOFF PASS | PASS, 28 checks; setup +0.405 ns, hold +0.071 ns | run S9 |
-| top sign-off, all modes and corners | SIGNOFF PASS | PASS, 29 checks; setup +0.691 ns, hold +0.079 ns | run T15 |
-| release bars | SIGNOFF PASS with nothing open | stripe PASS (29 checks); top FAIL on mutants, 24 of 30 without the extra bench; not repeated after the bench change | `signoff run --release` on S9 and T15 |
-| flat timing across the hierarchy, every mode, slow and fast | met | setup +0.405 ns, hold +0.071 ns (func, fast), capture hold +0.100 ns | `make check-flat-timing`, S9 and T15 |
-| throughput, frames of 16 lines | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s at the minimum blanking | bench `+test=workload`, S9 |
-| throughput, full 320x240 frames | at least 4.608 Mpix/s | 5.594 Mpix/s, frame period 1,647,519 cycles (13.73 ms) | `make check-throughput`, T15's run |
+| stripe sign-off, all modes and corners | SIGNOFF PASS | PASS, 28 checks; setup +0.405 ns, hold +0.071 ns | run S11 |
+| top sign-off, all modes and corners | SIGNOFF PASS | PASS, 29 checks; setup +0.691 ns, hold +0.079 ns | run T17 |
+| release bars | SIGNOFF PASS with nothing open | stripe PASS (29 checks), top PASS (30 checks) | `signoff run --release`, bench of `a3a0a37`, layouts of S10 and T16 |
+| flat timing across the hierarchy, every mode, slow and fast | met | setup +0.405 ns, hold +0.071 ns (func, fast), capture hold +0.100 ns | `make check-flat-timing`, S11 and T17 |
+| throughput, frames of 16 lines | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s at the minimum blanking | bench `+test=workload`, S11 |
+| throughput, full 320x240 frames | at least 4.608 Mpix/s | 5.594 Mpix/s, frame period 1,647,519 cycles (13.73 ms) | `make check-throughput`, T17's run |
 | output precision | pass-through weights give the corrected pixel | exact at shifts 0 to 7 on every column, saturated INT8 values included; flat rows 20 counts apart stay 20 apart at shift 6 | bench `+test=paced` |
 | offset learning at shift 6 under 24 counts of noise | a 20-count column learned | 31 off columns: excess 21.96, 7.56, then 5.37 counts in the run; 0.20 counts after 60 frames of the model | bench `+test=paced`, case generator |
-| stripe static IR drop, func, steady frame | 0.6% at the workload's power | 0.056% at 30.5 mW | run S9 |
-| top static IR drop, func, steady frame | 1.0% at the workload's power | 0.998% at 162.6 mW | run T15 |
-| shift IR per slot, group drawn within 20 ns | 0.6% stripe, 1.0% top, at 1 times | stripe 0.111%, top 0.475% (slots 1 and 4) | `make check-shift-ir`, S9 and T15 |
-| adjacent shift clocks at their flops, every corner | at least 16 ns apart | 18.97 ns (slow), 19.36 ns (typical), 19.58 ns (fast) | `make check-shift-clocks`, S9 and T15 |
-| stripe utilization | 56% | 57.9% in sign-off, 57.0% at placement (check window 56 +- 2) | run S9, `make check-floorplan` |
-| channels between stripes | at most 40 um | 30.24, 29.76 and 30.24 um | `make check-channels`, T15 |
-| hold buffers | under 10% of cell area | stripe 0.63%, top 1.93% at global route | `make check-hold-area`, S9 and T15 |
-| memory BIST from the TAP on the final netlist | all 18 memories pass | 64 backgrounds in 328,360 CLK cycles, fail map 0, all 18 memories reached | `make check-bist-netlist`, S9 and T15 |
-| scan shift through every chain at the staggered clocks | every chain | all 20 chains and the stripe's 4, untimed and with delays at the slow and fast corners | `make check-scan-shift`, S9 and T15 |
+| stripe static IR drop, func, steady frame | 0.6% at the workload's power | 0.056% at 30.5 mW | run S11 |
+| top static IR drop, func, steady frame | 1.0% at the workload's power | 0.998% at 162.6 mW | run T17 |
+| shift IR per slot, group drawn within 20 ns | 0.6% stripe, 1.0% top, at 1 times | stripe 0.111%, top 0.475% (slots 1 and 4) | `make check-shift-ir`, S11 and T17 |
+| adjacent shift clocks at their flops, every corner | at least 16 ns apart | 18.97 ns (slow), 19.36 ns (typical), 19.58 ns (fast) | `make check-shift-clocks`, S11 and T17 |
+| stripe utilization | 56% | 57.9% in sign-off, 57.0% at placement (check window 56 +- 2) | run S11, `make check-floorplan` |
+| channels between stripes | at most 40 um | 30.24, 29.76 and 30.24 um | `make check-channels`, T17 |
+| hold buffers | under 10% of cell area | stripe 0.63%, top 1.93% at global route | `make check-hold-area`, S11 and T17 |
+| memory BIST from the TAP on the final netlist | all 18 memories pass | 64 backgrounds in 328,360 CLK cycles, fail map 0, all 18 memories reached | `make check-bist-netlist`, S11 and T17 |
+| scan shift through every chain at the staggered clocks | every chain | all 20 chains and the stripe's 4, untimed and with delays at the slow and fast corners | `make check-scan-shift`, S11 and T17 |
 | four-state reset | no control output unknown after reset | 0 of 20,085 samples unknown (RTL, and the stripe's netlist) | `make check-reset-x` |
-| coverage | 90% of lines and branches | stripe 99.3% and 98.8%; top 96.8% and 93.9% | runs S9, T15 |
-| mutants | 26 of 30 and 14 of 20 caught | stripe 29 and 18; top 26 and 17 | runs S9, T15 |
-| stripe cells (plan 18,000) | within the locked ceiling | 19,323 at synthesis, 23,119 placed | run S9 |
-| top cells, own logic (plan 13,000) | within the locked ceiling | 20,004 at synthesis, 26,747 placed | run T15 |
+| coverage | 90% of lines and branches | stripe 99.7% and 99.6%; top 96.9% and 94.0%, by the main bench alone | runs S11, T17 |
+| mutants | 26 of 30 and 14 of 20 caught | stripe 29 and 18; top 26 and 17, by the main bench alone | runs S11, T17 |
+| stripe cells (plan 18,000) | within the locked ceiling | 19,323 at synthesis, 23,119 placed | run S11 |
+| top cells, own logic (plan 13,000) | within the locked ceiling | 20,004 at synthesis, 26,747 placed | run T17 |
 
 ## RTL freeze and outlines
 
@@ -77,8 +75,8 @@ Closed:
   whose twelve runs all pass on the RTL and the netlists, with benches of the
   top for test-mode clocking, four-state reset, scan shift, BIST on the
   netlist and full-frame throughput.
-- Both levels to GDS at the frozen outlines, each with SIGNOFF PASS and the
-  the stripe's release verdict, and the hand-off views with their manifest
+- Both levels to GDS at the frozen outlines, each with SIGNOFF PASS and a
+  passing `--release` verdict, and the hand-off views with their manifest
   (`make handoff`).
 - `make signoff`: both levels from a clean checkout, with ECO rounds, whole
   sign-off with `--record`, the hand-off views, and the own checks on their
@@ -87,9 +85,8 @@ Closed:
   and flat timing takes the top's own port reference
   (runs/flat_timing_reference.rst).
 
-Open: nothing in `signoff/pending`. The top's `--release` run is to be
-repeated on the bench of `7c85e43`, and `check-scan-shift-bad` to be run
-again after `61bf077`.
+Open: nothing in `signoff/pending`, and no failing check. What follows are
+limits and weaknesses that stay with the release.
 
 Limits of the design, stated in `doc/spec.rst` (Arithmetic, Offset
 learning):
@@ -107,18 +104,22 @@ learning):
 Weaknesses found and listed, not mended:
 
 - The top's drop is 0.998% of its 1.0% share over the steady frame (run
-  T15). Any growth in the stripes' power needs the top grid widened.
+  T17). Any growth in the stripes' power needs the top grid widened.
 - The stripe's utilization is 57.9% in sign-off, inside the floorplan
   check's window of 56 +- 2% but above the specification's 56%, after the
   S3 change added 25,400 um2 of cells at the frozen outline.
 - Mutant survivors, each argued in `tests/cases/README.rst` (Mutants that
-  survive), none by a machine proof: at the top, a frame record's swap bit and shift
-  enable, a group clock mux input in test mode, stripe 0's second reset
+  survive), none by a machine proof: at the top, a frame record's swap bit
+  and shift enable, a group clock mux input in test mode, stripe 0's second reset
   stage, a stripe's parameter commit counter, a wrapper's BIST-enable guard
   and the raw queue's `blocked` term; in the stripe, a BIST compare byte, the
   wrappers' test-mode block and an unread element of the bank schedule.
 - The twelve bench runs took 27 s on a quiet machine and up to 47 s while
   layout runs shared it, against sign-off's 40 s for all runs together.
+- The scan-phase checks stand in both the main bench's tap run and the
+  extra bench (`tb/tnr_scan_tb.sv`), which also reads IDCODE in shift on
+  the RTL. A release counts only the main bench, which now catches every
+  mutant that the extra bench catches.
 - The netlist simulations (scan shift, BIST) are untimed with a 0.1 ns
   clock-to-output on every flop, or, for scan shift, timed with one delay
   per arc and no derates. Setup and hold rest on sign-off.
@@ -127,8 +128,8 @@ Weaknesses found and listed, not mended:
 - The equivalence proof covers functional mode only.
 - Sign-off's register check numbers an unpacked array from 0 where
   synthesis keeps the declared indices (`tests/cases/README.rst`, Sign-off
-  tool cases). Nothing in the design meets it now, since the tail's
-  pipelines are packed vectors.
+  tool cases; the same with sign-off 1.6d). Nothing in the design meets it
+  now, since the tail's pipelines are packed vectors.
 - Chain 1 shifts in one cycle fewer than its flop count, because the TAP's
   falling-edge `tdo` flop sits in it (`doc/clocking.rst`).
 - The residual queue's overflow flag is reached by no run. `make
@@ -147,7 +148,7 @@ their settings are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included, `signoff run` on each level with `--record`, the hand-off views, and every own check on its real and its planted bad input; one uninterrupted run from a clean clone took 121 minutes with `SIGNOFF_JOBS=4` (run S10 and T16) |
+| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included, `signoff run` on each level with `--record`, the hand-off views, and every own check on its real and its planted bad input; one uninterrupted run from a clean clone took 111 minutes with `SIGNOFF_JOBS=4` (run S11 and T17) |
 | `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, cases, bench, coverage and mutants at both levels, the four-state reset check, the stripe through global placement with its constraint and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
 | `make place-stripe`, `make route-stripe`, `make final-stripe` | the stripe to placement, global route, GDS |
 | `make eco-stripe`, `make eco-top` | an ECO round on a routed level, on the parasitics of the last sign-off run (`SIGNOFF_PARASITICS`, `TOP_SIGNOFF_PARASITICS`), in the constraints of one mode (`ECO_SDC`) |
