@@ -331,6 +331,26 @@ macros. The records beside this file give the paths and the fixes.
      - as S9 and T15
      - 0
      - identical to S9 and T15
+   * - S9, T15 release
+     - both
+     - ``373dd48``
+     - ``signoff run --release`` on the S9 and T15 layouts: stripe PASS (29 checks); top FAIL on mutants, 24 of 30 by the main bench alone
+     - as S9 and T15
+     - 0
+     - as S9 and T15
+     - as S9 and T15
+     - 0
+     - as S9 and T15
+   * - S10, T16 release
+     - both
+     - ``cb5c95a``
+     - ``signoff run --release`` on the S10 and T16 layouts: FAIL at both levels on gatesim (the tap run on the final netlists), and the top's mutants 25 of 30
+     - as S9 and T15
+     - 0
+     - as S9 and T15
+     - as S9 and T15
+     - 0
+     - as S9 and T15
    * - S11, T17
      - both
      - ``a3a0a37``
