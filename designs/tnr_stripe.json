@@ -1,6 +1,7 @@
 {
   "top": "tnr_stripe",
   "files": [
+    "rtl/common/tnr_clock_gate.sv",
     "rtl/common/tnr_reset_sync.sv",
     "rtl/common/tnr_sram.sv",
     "rtl/test/tnr_background.sv",

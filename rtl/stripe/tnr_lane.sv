@@ -5,6 +5,7 @@
 module tnr_lane (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // stage 4 operands
   input  logic signed [8:0]  operand_a,
@@ -67,10 +68,26 @@ module tnr_lane (
 
   assign acc_base = first_q ? 24'(bias_q) : acc;
 
-  always_ff @(posedge clk) begin
-    if (accumulate_q) begin
-      acc <= acc_base + 24'(product);
-    end
+  // load enables as gated clocks
+  logic acc_clk;
+  logic result_clk;
+
+  tnr_clock_gate u_acc_gate (
+    .clk(clk),
+    .enable(accumulate_q),
+    .test_enable(scan_en),
+    .gated_clk(acc_clk)
+  );
+
+  tnr_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(final_q),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    acc <= acc_base + 24'(product);
   end
 
   // requantization
@@ -87,10 +104,8 @@ module tnr_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (final_q) begin
-      result <= saturated;
-    end
+  always_ff @(posedge result_clk) begin
+    result <= saturated;
   end
 
 endmodule

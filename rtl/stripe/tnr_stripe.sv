@@ -80,7 +80,7 @@ module tnr_stripe (
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic scan_unused;
-  assign scan_unused = scan_en ^ (^scan_in);
+  assign scan_unused = ^scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // input registers
@@ -229,54 +229,89 @@ module tnr_stripe (
   logic [3:0]  commit_count;
   logic        commit_pending;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Each PARAM word loads its registers on a clock gated by its step.
+  logic [6:0] param_clk;
+
+  for (genvar w = 0; w < 7; w++) begin : g_param_gate
+    tnr_clock_gate u_gate (
+      .clk(clk),
+      .enable(param && (c_step == 7'(w))),
+      .test_enable(scan_en),
+      .gated_clk(param_clk[w])
+    );
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_bias
+    logic [15:0] bias1_q;
+    logic [15:0] bias2_q;
+
+    always_ff @(posedge param_clk[k/4] or negedge reset_n) begin
+      if (!reset_n) begin
+        bias1_q <= 16'd0;
+      end else begin
+        bias1_q <= c_weight[16*(k%4) +: 16];
+      end
+    end
+
+    always_ff @(posedge param_clk[2 + k/4] or negedge reset_n) begin
+      if (!reset_n) begin
+        bias2_q <= 16'd0;
+      end else begin
+        bias2_q <= c_weight[16*(k%4) +: 16];
+      end
+    end
+
+    assign bias1[k] = bias1_q;
+    assign bias2[k] = bias2_q;
+  end
+
+  always_ff @(posedge param_clk[4] or negedge reset_n) begin
     if (!reset_n) begin
       for (int k = 0; k < 8; k++) begin
-        bias1[k] <= 16'd0;
-        bias2[k] <= 16'd0;
         shift1[k] <= 4'd0;
         shift2[k] <= 4'd0;
       end
-      tail_staged <= '0;
-    end else if (param) begin
-      for (int n = 0; n < 4; n++) begin
-        if (c_step == 7'd0) begin
-          bias1[n] <= c_weight[16*n +: 16];
-        end
-        if (c_step == 7'd1) begin
-          bias1[n+4] <= c_weight[16*n +: 16];
-        end
-        if (c_step == 7'd2) begin
-          bias2[n] <= c_weight[16*n +: 16];
-        end
-        if (c_step == 7'd3) begin
-          bias2[n+4] <= c_weight[16*n +: 16];
-        end
-      end
-      if (c_step == 7'd4) begin
-        for (int k = 0; k < 8; k++) begin
-          shift1[k] <= c_weight[4*k +: 4];
-          shift2[k] <= c_weight[32 + 4*k +: 4];
-        end
-      end
-      if (c_step == 7'd5) begin
-        tail_staged[39:0] <= c_weight[39:0];
-      end
-      if (c_step == 7'd6) begin
-        tail_staged[53:40] <= c_weight[13:0];
-        tail_staged[56:54] <= c_weight[18:16];
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        shift1[k] <= c_weight[4*k +: 4];
+        shift2[k] <= c_weight[32 + 4*k +: 4];
       end
     end
   end
 
+  logic [39:0] tail_staged_low;
+  logic [16:0] tail_staged_high;
+
+  always_ff @(posedge param_clk[5] or negedge reset_n) begin
+    if (!reset_n) begin
+      tail_staged_low <= '0;
+    end else begin
+      tail_staged_low <= c_weight[39:0];
+    end
+  end
+
+  always_ff @(posedge param_clk[6] or negedge reset_n) begin
+    if (!reset_n) begin
+      tail_staged_high <= '0;
+    end else begin
+      tail_staged_high <= {c_weight[18:16], c_weight[13:0]};
+    end
+  end
+
+  assign tail_staged = {tail_staged_high, tail_staged_low};
+
   // The gate and output parameters take effect 16 cycles after the last
   // PARAM word, so that the previous frame's last outputs, still in the
   // pipeline when the next frame's PARAM words arrive, use the old values.
+  logic commit;
+  logic commit_clk;
+
+  assign commit = !param && (commit_count == 4'd0) && commit_pending;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       commit_count <= 4'd0;
       commit_pending <= 1'b0;
-      tail_active <= '0;
     end else if (param) begin
       commit_count <= 4'd15;
       commit_pending <= 1'b1;
@@ -284,6 +319,20 @@ module tnr_stripe (
       commit_count <= commit_count - 4'd1;
     end else if (commit_pending) begin
       commit_pending <= 1'b0;
+    end
+  end
+
+  tnr_clock_gate u_commit_gate (
+    .clk(clk),
+    .enable(commit),
+    .test_enable(scan_en),
+    .gated_clk(commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tail_active <= '0;
+    end else begin
       tail_active <= tail_staged;
     end
   end
@@ -328,6 +377,7 @@ module tnr_stripe (
   tnr_stripe_raw u_raw (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .pw_valid(pw_valid_q),
     .pw_slot(pw_slot_q),
@@ -360,6 +410,7 @@ module tnr_stripe (
   tnr_stripe_feature u_feature (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .conv2(conv2),
     .step(c_step),
@@ -395,6 +446,7 @@ module tnr_stripe (
   tnr_stripe_state u_state (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .pixel(pixel),
     .output_step(output_step),
@@ -433,6 +485,7 @@ module tnr_stripe (
   tnr_stripe_tail u_tail (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .pixel_start(pixel && (c_step == 7'd0)),
     .pixel_state(pixel && (c_step == 7'd10)),
     .pixel_full(pixel && (c_step == 7'd40)),
@@ -489,6 +542,7 @@ module tnr_stripe (
     tnr_lane u_lane (
       .clk(clk),
       .rst_n(reset_n),
+      .scan_en(scan_en),
       .operand_a(operand_a),
       .operand_b(operand_b),
       .accumulate(accumulate_q[5]),

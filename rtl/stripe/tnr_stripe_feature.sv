@@ -5,6 +5,7 @@
 module tnr_stripe_feature (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        test_mode,
 
   // stage 1 command
@@ -134,11 +135,18 @@ module tnr_stripe_feature (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (conv1_done) begin
-      pending_addr <= result_addr;
-      pending_data <= result_zero ? 56'd0 : conv1_result;
-    end
+  logic pending_clk;
+
+  tnr_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(conv1_done),
+    .test_enable(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_addr <= result_addr;
+    pending_data <= result_zero ? 56'd0 : conv1_result;
   end
 
   always_comb begin

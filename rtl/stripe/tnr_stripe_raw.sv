@@ -8,6 +8,7 @@
 module tnr_stripe_raw (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       test_mode,
 
   // pixel writes, registered at the stripe edge
@@ -113,10 +114,17 @@ module tnr_stripe_raw (
   logic [7:0]  push_addr;
   logic [15:0] push_data;
 
-  always_ff @(posedge clk) begin
-    if (pw_valid && !pw_col[0]) begin
-      even_pixel <= pw_data;
-    end
+  logic even_clk;
+
+  tnr_clock_gate u_even_gate (
+    .clk(clk),
+    .enable(pw_valid && !pw_col[0]),
+    .test_enable(scan_en),
+    .gated_clk(even_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_pixel <= pw_data;
   end
 
   assign push = pw_valid && pw_col[0];
@@ -135,11 +143,26 @@ module tnr_stripe_raw (
 
   assign pop = !read_req && (count != 4'd0) && !blocked && !bist_on;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_addr[tail] <= push_addr;
-      queue_data[tail] <= push_data;
+  // Each queue entry loads on a clock gated by its push.
+  for (genvar e = 0; e < 8; e++) begin : g_queue
+    logic        entry_clk;
+    logic [7:0]  entry_addr;
+    logic [15:0] entry_data;
+
+    tnr_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && (tail == 3'(e))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_addr <= push_addr;
+      entry_data <= push_data;
     end
+
+    assign queue_addr[e] = entry_addr;
+    assign queue_data[e] = entry_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

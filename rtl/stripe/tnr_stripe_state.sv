@@ -9,6 +9,7 @@
 module tnr_stripe_state (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        test_mode,
 
   // stage 1 command
@@ -117,15 +118,31 @@ module tnr_stripe_state (
   assign own_column = pw_valid && (pw_col >= 7'd2) && (pw_col <= 7'd81);
   assign pair_done = own_column && pw_col[0];
 
-  always_ff @(posedge clk) begin
-    if (own_column && !pw_col[0]) begin
-      even_pixel <= pw_full;
-    end
-    if (pair_done) begin
-      pair_addr <= 9'd320 + 9'(pw_slot) * 9'd20 + 9'(pair_index[6:2]);
-      pair_high <= pair_index[1];
-      pair_data <= {2'b00, pw_full, 2'b00, even_pixel};
-    end
+  logic even_clk;
+  logic pair_clk;
+
+  tnr_clock_gate u_even_gate (
+    .clk(clk),
+    .enable(own_column && !pw_col[0]),
+    .test_enable(scan_en),
+    .gated_clk(even_clk)
+  );
+
+  tnr_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(pair_done),
+    .test_enable(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_pixel <= pw_full;
+  end
+
+  always_ff @(posedge pair_clk) begin
+    pair_addr <= 9'd320 + 9'(pw_slot) * 9'd20 + 9'(pair_index[6:2]);
+    pair_high <= pair_index[1];
+    pair_data <= {2'b00, pw_full, 2'b00, even_pixel};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -203,14 +220,21 @@ module tnr_stripe_state (
     flush5_phase0 <= out_phase0_4;
   end
 
-  always_ff @(posedge clk) begin
-    if (flush5_valid) begin
-      for (int n = 0; n < 4; n++) begin
-        if (flush5_first) begin
-          block_acc[9*n +: 9] <= 9'(flush5_b[7*n +: 7]);
-        end else begin
-          block_acc[9*n +: 9] <= block_acc[9*n +: 9] + 9'(flush5_b[7*n +: 7]);
-        end
+  logic acc_clk;
+
+  tnr_clock_gate u_acc_gate (
+    .clk(clk),
+    .enable(flush5_valid),
+    .test_enable(scan_en),
+    .gated_clk(acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (flush5_first) begin
+        block_acc[9*n +: 9] <= 9'(flush5_b[7*n +: 7]);
+      end else begin
+        block_acc[9*n +: 9] <= block_acc[9*n +: 9] + 9'(flush5_b[7*n +: 7]);
       end
     end
   end
@@ -447,11 +471,18 @@ module tnr_stripe_state (
   assign old_sum = captured[flush7_bank];
 
   // mean of 16 pixels
-  always_ff @(posedge clk) begin
-    if (wb_read4) begin
-      for (int n = 0; n < 4; n++) begin
-        wb_mean[8*n +: 8] <= wb_sum[16*n + 4 +: 8];
-      end
+  logic mean_clk;
+
+  tnr_clock_gate u_mean_gate (
+    .clk(clk),
+    .enable(wb_read4),
+    .test_enable(scan_en),
+    .gated_clk(mean_clk)
+  );
+
+  always_ff @(posedge mean_clk) begin
+    for (int n = 0; n < 4; n++) begin
+      wb_mean[8*n +: 8] <= wb_sum[16*n + 4 +: 8];
     end
   end
 

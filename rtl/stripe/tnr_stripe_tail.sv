@@ -7,6 +7,7 @@
 module tnr_stripe_tail (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // stage 1 command
   input  logic         pixel_start,
@@ -145,26 +146,66 @@ module tnr_stripe_tail (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_q[4]) begin
-      ctx_col[pixel_index[4]] <= column_q[4];
-      ctx_x[pixel_index[4]] <= centre;
+  // Each entry's fields load on clocks gated by the step that writes them.
+  for (genvar e = 0; e < 4; e++) begin : g_ctx
+    logic [5:0]  load;
+    logic [5:0]  load_clk;
+    logic [6:0]  entry_col;
+    logic [7:0]  entry_x;
+    logic [27:0] entry_s;
+    logic [13:0] entry_full;
+    logic [55:0] entry_h;
+    logic [7:0]  entry_g;
+    logic [27:0] entry_b;
+
+    assign load[0] = start_q[4] && (pixel_index[4] == 2'(e));
+    assign load[1] = state_q[4] && (pixel_index[4] == 2'(e));
+    assign load[2] = full_q[4] && (pixel_index[4] == 2'(e));
+    assign load[3] = h_q[8] && (pixel_index[8] == 2'(e));
+    assign load[4] = gate_q[8] && (gate_index[8] == 2'(e));
+    assign load[5] = blend_q[6] && (blend_index[6] == 2'(e));
+
+    for (genvar f = 0; f < 6; f++) begin : g_gate
+      tnr_clock_gate u_gate (
+        .clk(clk),
+        .enable(load[f]),
+        .test_enable(scan_en),
+        .gated_clk(load_clk[f])
+      );
     end
-    if (state_q[4]) begin
-      ctx_s[pixel_index[4]] <= state;
+
+    always_ff @(posedge load_clk[0]) begin
+      entry_col <= column_q[4];
+      entry_x <= centre;
     end
-    if (full_q[4]) begin
-      ctx_full[pixel_index[4]] <= full;
+
+    always_ff @(posedge load_clk[1]) begin
+      entry_s <= state;
     end
-    if (h_q[8]) begin
-      ctx_h[pixel_index[8]] <= h_result;
+
+    always_ff @(posedge load_clk[2]) begin
+      entry_full <= full;
     end
-    if (gate_q[8]) begin
-      ctx_g[gate_index[8]] <= g_value;
+
+    always_ff @(posedge load_clk[3]) begin
+      entry_h <= h_result;
     end
-    if (blend_q[6]) begin
-      ctx_b[blend_index[6]] <= b_value;
+
+    always_ff @(posedge load_clk[4]) begin
+      entry_g <= g_value;
     end
+
+    always_ff @(posedge load_clk[5]) begin
+      entry_b <= b_value;
+    end
+
+    assign ctx_col[e] = entry_col;
+    assign ctx_x[e] = entry_x;
+    assign ctx_s[e] = entry_s;
+    assign ctx_full[e] = entry_full;
+    assign ctx_h[e] = entry_h;
+    assign ctx_g[e] = entry_g;
+    assign ctx_b[e] = entry_b;
   end
 
   // stage 4 operands
@@ -319,19 +360,32 @@ module tnr_stripe_tail (
     end
   end
 
+  logic res_clk;
+
+  tnr_clock_gate u_res_gate (
+    .clk(clk),
+    .enable(valid_q[11]),
+    .test_enable(scan_en),
+    .gated_clk(res_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
+    end else begin
+      res_valid <= valid_q[11];
+    end
+  end
+
+  always_ff @(posedge res_clk or negedge rst_n) begin
+    if (!rst_n) begin
       res_col <= 7'd0;
       res_pixel <= 16'd0;
       res_residual <= 16'd0;
     end else begin
-      res_valid <= valid_q[11];
-      if (valid_q[11]) begin
-        res_col <= col_q[11];
-        res_pixel <= {2'b00, out11};
-        res_residual <= residual11;
-      end
+      res_col <= col_q[11];
+      res_pixel <= {2'b00, out11};
+      res_residual <= residual11;
     end
   end
 
