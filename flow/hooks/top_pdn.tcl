@@ -12,20 +12,42 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+
+# TopMetal1 links beside the stripes. TopMetal1 is the only north-south
+# layer, and the band's straps stop at the stripes, so the current from the
+# two south feeds reaches the stripes through these links alone: with one
+# 2.2 um strap a net in each channel, VDD dropped 1.0% (run T17). A 10 um VDD
+# and VSS strap fill each channel and the same place in the west and east
+# margins, at the stripe pitch.
+set stripe0 [$block findInst u_stripe0]
+set stripe_x0 [expr {[[$stripe0 getBBox] xMin] / double($dbu)}]
+set stripe_pitch [expr {[[$stripe0 getMaster] getWidth] / double($dbu) + $::env(TOP_STRIPE_CHANNEL)}]
+set link_width 10.0
+set link_gap 4.0
+set link_x0 [expr {$stripe_x0 - $::env(TOP_STRIPE_CHANNEL) + ($::env(TOP_STRIPE_CHANNEL) - 2 * $link_width - $link_gap) / 2.0}]
+add_pdn_stripe -grid top -layer TopMetal1 -width $link_width -spacing $link_gap -starts_with POWER \
+  -pitch $stripe_pitch -offset [expr {$link_x0 - $core_x0}]
+
+# TopMetal1 straps for the band's cells, 16 pairs a stripe pitch, placed so
+# that in every channel the VDD strap lies inside the VDD link and the VSS
+# strap falls under a stripe, where it is cut
+set band_pitch [expr {$stripe_pitch / 16.0}]
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch $band_pitch -starts_with POWER \
+  -offset [expr {$link_x0 + ($link_width - 2.2) / 2.0 - $core_x0}]
 
 # TopMetal2: a VDD and a VSS strap every 100 um, the first VDD 20 um and the
 # first VSS 70 um from the south edge. The feed points are single points on
 # the straps nearest the edges, so the straps are 20 um wide: at 5 um the
 # current spreading from each point along its strap made most of the drop
 # (1.4% at the workload's power, run T9).
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-add_pdn_stripe -grid top -layer TopMetal2 -width 20.0 -pitch 100.0 -nets VDD -offset [expr {20.0 - $core_y0}]
-add_pdn_stripe -grid top -layer TopMetal2 -width 20.0 -pitch 100.0 -nets VSS -offset [expr {70.0 - $core_y0}]
+add_pdn_stripe -grid top -layer TopMetal2 -width 28.0 -pitch 100.0 -nets VDD -offset [expr {20.0 - $core_y0}]
+add_pdn_stripe -grid top -layer TopMetal2 -width 28.0 -pitch 100.0 -nets VSS -offset [expr {70.0 - $core_y0}]
 
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
