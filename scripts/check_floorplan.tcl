@@ -22,8 +22,11 @@ proc result {name ok detail} {
 }
 
 # Targets
+# Utilization: the specification's 56%, and below 56.5% at placement and on
+# the routed database
 set utilization_target 56.0
-set utilization_tolerance 2.0
+set utilization_floor 54.0
+set utilization_limit 56.5
 set halo 10.0
 set state_channel 70.0
 set passage_least 250.0
@@ -53,9 +56,9 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f +- %.0f" \
-    $utilization $cell_area $macro_area $core_area $utilization_target $utilization_tolerance]
+result utilization [expr {$utilization >= $utilization_floor && $utilization < $utilization_limit}] \
+  [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f, from %.1f to below %.1f" \
+    $utilization $cell_area $macro_area $core_area $utilization_target $utilization_floor $utilization_limit]
 
 # Macro roles, places and orientations
 proc macro_of {macros master pattern} {

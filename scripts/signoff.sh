@@ -24,8 +24,27 @@ step() {
   fi
 }
 
-# A timing run is clean when every check it ran passed. Its verdict alone
-# does not serve, because a check listed in signoff/pending leaves it OPEN.
+# A timing run is clean when every check it ran passed and the margins kept
+# since release 1.1 hold: setup at least 0.25 ns (3% of the period) and hold
+# at least 0.05 ns in every mode and corner. The verdict alone does not
+# serve, because a check listed in signoff/pending leaves it OPEN.
+margins() {
+  python3 -c '
+import json, re, sys
+report = json.load(open(sys.argv[1]))
+floor = {"setup": 0.25, "hold": 0.05}
+short = []
+for name, value in report.get("figures", {}).items():
+    match = re.fullmatch(r"(setup|hold)_slack_(\w+?)_([a-z]+_[\w.]+)_ns", name)
+    if match and value < floor[match.group(1)]:
+        short.append((value - floor[match.group(1)], match.group(2), name, value))
+for side in floor:
+    if side + "_slack_ns" not in report.get("figures", {}):
+        short.append((-1.0, "func", side + "_slack_ns", "missing"))
+for gap, mode, name, value in sorted(short):
+    print(mode, name, value)' "$1"
+}
+
 all_passed() {
   test -f "$1/report.json" || { echo "$1: no report"; return 1; }
   python3 -c '
@@ -33,11 +52,20 @@ import json, sys
 report = json.load(open(sys.argv[1]))
 bad = [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a")]
 print("checks not passed:", " ".join(bad) if bad else "none")
-sys.exit(1 if bad else 0)' "$1/report.json"
+sys.exit(1 if bad else 0)' "$1/report.json" || return 1
+  local short
+  short=$(margins "$1/report.json")
+  if [ -n "$short" ]; then
+    echo "margins not kept:"
+    echo "$short" | sed 's/^/  /'
+    return 1
+  fi
+  echo "margins kept: setup at least 0.25 ns, hold at least 0.05 ns"
 }
 
-# The mode of the worst failing timing item, so that the next ECO round
-# repairs in that mode's constraints (bist shares func's)
+# The mode of the worst failing timing item, else of the widest margin
+# shortfall, so that the next ECO round repairs in that mode's constraints
+# (bist shares func's)
 worst_mode() {
   python3 -c '
 import json, re, sys
@@ -50,8 +78,8 @@ for item in report["checks"].get("slack", {}).get("items", []):
         slack = float(value.group(1))
         if worst is None or slack < worst[0]:
             worst = (slack, match.group(1))
-mode = worst[1] if worst else "func"
-print("bist" == mode and "func" or mode)' "$1/report.json"
+mode = worst[1] if worst else (sys.argv[2] or "func")
+print("bist" == mode and "func" or mode)' "$1/report.json" "$(margins "$1/report.json" | head -1 | cut -d' ' -f1)"
 }
 
 # Timing sign-off of the routed level, and an ECO round on its parasitics

@@ -65,3 +65,10 @@ reason = "Scan flops and chains are put in after the floorplan, and the scan por
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# goals
+# Utilization of the routed stripe, cells and macros over the core: the
+# specification's 56%, held below 56.5%
+[[goal]]
+figure = "utilisation_pct"
+max = 56.5

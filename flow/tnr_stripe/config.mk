@@ -71,6 +71,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.1
+# Setup repair aims 0.3 ns above the clock, so that sign-off's extraction
+# still leaves 3% of the period
+export SETUP_SLACK_MARGIN = 0.3
 # Repair with headroom on slew and load: the first stripe sign-off found
 # one net 6% over its load limit (318 fF against 300) and three pins over
 # their slew limit once the routed layout was extracted.
