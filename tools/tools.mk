@@ -216,6 +216,7 @@ tools-check-floorplan-bad:
 	grep -E '^FAIL' $(BUILD)/tnr_stripe/cases/bank1_flipped.check
 	grep -q '^FAIL  orientation bank1' $(BUILD)/tnr_stripe/cases/bank1_flipped.check
 	grep -q '^FAIL  pin side' $(BUILD)/tnr_stripe/cases/bank1_flipped.check
+	grep -q '^FAIL  utilization' $(BUILD)/tnr_stripe/cases/bank1_flipped.check
 
 # Equivalence of the placed stripe with its RTL
 # eqcheck refuses paths through links (build is one), so it runs in the real
@@ -357,7 +358,7 @@ eco_round = test -f $(call orfs_results,$(1))/6_final.odb && \
   ODB_IN=$(call eco_results,$(1))/eco_in.odb ODB_OUT=$(call eco_results,$(1))/6_1_fill.odb \
   SDC_FILE=$(3) LIBS_SLOW="$($(2)_SLOW_LIBS)" LIBS_FAST="$($(2)_FAST_LIBS)" SETRC=$(SETRC) \
   SPEF_SLOW=$(4)/slow_1p08V_125C.spef SPEF_FAST=$(4)/fast_1p32V_m40C.spef \
-  FILL_CELLS="$(or $(call flow_setting,$(1),FILL_CELLS),$(PLATFORM_FILL_CELLS))" SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_MARGIN=0.1 HOLD_MARGIN=0.02 MACRO_PIN_BUFFER=sg13g2_buf_4 \
+  FILL_CELLS="$(or $(call flow_setting,$(1),FILL_CELLS),$(PLATFORM_FILL_CELLS))" SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_MARGIN=0.3 HOLD_MARGIN=0.06 MACRO_PIN_BUFFER=sg13g2_buf_4 \
   THREADS=$(THREADS) REPORT_DIR=$(call eco_reports,$(1)) \
   $(PNR_EXE) -exit -no_init -threads $(THREADS) $(PROJECT)/flow/scripts/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 \
   || { tail -30 $(BUILD)/$(1)/eco.log; exit 1; }; \
