@@ -22,24 +22,25 @@ add_pdn_stripe -grid top -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -follow
 # TopMetal1 links beside the stripes. TopMetal1 is the only north-south
 # layer, and the band's straps stop at the stripes, so the current from the
 # two south feeds reaches the stripes through these links alone: with one
-# 2.2 um strap a net in each channel, VDD dropped 1.0% (run T17). A 10 um VDD
-# and VSS strap fill each channel and the same place in the west and east
-# margins, at the stripe pitch.
+# 2.2 um strap a net in each channel, VDD dropped 1.0% (run T17). A VDD and
+# a VSS link stand in the middle of each channel and at the same place in
+# the west and east margins, at the stripe pitch. Rows, and so straps, end
+# 10 um from the stripes, which leaves 10 um for the pair.
 set stripe0 [$block findInst u_stripe0]
 set stripe_x0 [expr {[[$stripe0 getBBox] xMin] / double($dbu)}]
 set stripe_pitch [expr {[[$stripe0 getMaster] getWidth] / double($dbu) + $::env(TOP_STRIPE_CHANNEL)}]
-set link_width 10.0
-set link_gap 4.0
-set link_x0 [expr {$stripe_x0 - $::env(TOP_STRIPE_CHANNEL) + ($::env(TOP_STRIPE_CHANNEL) - 2 * $link_width - $link_gap) / 2.0}]
+set link_width 3.8
+set link_gap 2.0
+set link_centre [expr {$stripe_x0 - ($::env(TOP_STRIPE_CHANNEL) + $link_width + $link_gap) / 2.0}]
 add_pdn_stripe -grid top -layer TopMetal1 -width $link_width -spacing $link_gap -starts_with POWER \
-  -pitch $stripe_pitch -offset [expr {$link_x0 - $core_x0}]
+  -pitch $stripe_pitch -offset [expr {$link_centre - $core_x0}]
 
 # TopMetal1 straps for the band's cells, 16 pairs a stripe pitch, placed so
 # that in every channel the VDD strap lies inside the VDD link and the VSS
 # strap falls under a stripe, where it is cut
 set band_pitch [expr {$stripe_pitch / 16.0}]
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch $band_pitch -starts_with POWER \
-  -offset [expr {$link_x0 + ($link_width - 2.2) / 2.0 - $core_x0}]
+  -offset [expr {$link_centre - $core_x0}]
 
 # TopMetal2: a VDD and a VSS strap every 100 um, the first VDD 20 um and the
 # first VSS 70 um from the south edge. The feed points are single points on
