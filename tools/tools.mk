@@ -492,3 +492,22 @@ tools-check-views-bad:
 	@status=0; $(call views_pair,$(VIEWS_BAD),$(views_main),slow,$(VIEWS_BAD)/tnr_stripe_slow.lib); test $$status -eq 1
 	grep -q '^FAIL  views tnr_stripe/$(call entry_name,$(views_main))_slow' $(VIEWS_BAD)/$(call entry_name,$(views_main))_slow.view.log
 	grep -q 'view .* ns, design .* ns' $(VIEWS_BAD)/$(call entry_name,$(views_main))_slow.view.log
+
+# Area tables of the run records: standard-cell area by RTL module from a
+# synthesis that keeps every module (not the one laid out), and by kind of
+# cell at each saved stage of a level's layout
+AREA_OUT = $(BUILD)/area
+AREA_STAGES = floorplan placed cts global_routed final.pre_eco final
+area_units = mkdir -p $(AREA_OUT)/$(1) && SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_SDC_DIR=/opt/signoff gatesyn $(PROJECT)/tools/area_units.tcl \
+  $(1) $(AREA_OUT)/$(1) $($(2)_SDC) "$($(2)_SLOW_LIBS)" "$($(2)_RTL)" $(3) > $(AREA_OUT)/$(1)/units.log 2>&1 && \
+  python3 $(PROJECT)/scripts/area_units.py $(AREA_OUT)/$(1)/units.rpt
+area_stages = $(foreach stage,$(AREA_STAGES),ODB_FILE=$(BUILD)/$(1)/$(stage).odb OUT=$(AREA_OUT)/$(1)/$(stage).txt \
+    $(PNR_EXE) -exit -no_init $(PROJECT)/scripts/area_dump.tcl > $(AREA_OUT)/$(1)/$(stage).log 2>&1 &&) \
+  python3 $(PROJECT)/scripts/area_stages.py $(BUILD)/$(1)/synth_cells.rpt $(foreach stage,$(AREA_STAGES),$(stage)=$(AREA_OUT)/$(1)/$(stage).txt)
+
+.PHONY: area-table
+area-table:
+	$(call area_units,tnr_stripe,STRIPE)
+	$(call area_stages,tnr_stripe)
+	$(call area_units,tnr_top,TOP,tnr_stripe)
+	$(call area_stages,tnr_top)
