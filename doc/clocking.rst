@@ -81,8 +81,10 @@ Modes
 Func and bist differ only in whether a BIST run is in progress, so they share
 the clock setup. ``scan_en`` must be low whenever ``test_mode`` is low.
 ``test_mode`` and ``scan_en`` are the static selects of the clock muxes and
-must change only while CLK, SCLK and TCK are all stopped. SCLK is stopped
-low, because the clock gates take their enables while SCLK is low.
+must change only while CLK, SCLK and TCK are all stopped low. SCLK must be
+low because the clock gates take their enables while it is low. CLK and TCK
+must be low because the group and TAP muxes would otherwise give each group
+and the TAP one rising edge when ``test_mode`` changes.
 
 In ``test_mode`` the memory wrappers hold both enables low and
 ``A_BIST_EN`` at 0 from a flop outside the chains, so random shift data cannot
@@ -156,6 +158,59 @@ The TAP flops have a separate mux, which picks TCK in func and bist and
 group 0's test clock in shift and capture. Without it the TAP would be
 unclocked in both scan modes.
 
+Clock gates in the stripe
+-------------------------
+
+A stripe data register that loads only on some cycles takes its clock from
+a latch-based gate (``tnr_clock_gate``, ``sg13g2_slgcp_1``) instead of an
+enable multiplexer in front of its flops. Registers that load every cycle
+(the window, operand, product and pipeline registers) need neither. The
+small control registers (counters, pointers, valid bits), the 9-bit conv1
+result address and the memory wrappers' flops keep their multiplexers, 44
+flops in all. The gate's enable is the register's
+load condition, and its test enable is the stripe's ``scan_en``, so every
+gate is open in shift and works from its enable in capture, func and bist.
+The enable is latched while ``clk`` is low, so the gated clock has no
+glitch and a register loads exactly on the edges where its enable was high,
+as with a multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - gates
+     - enable
+   * - biases, shifts and staged tail parameters
+     - 7
+     - a PARAM word of step 0 to 6
+   * - active tail parameters
+     - 1
+     - the commit, 16 cycles after the last PARAM word
+   * - tail context, per entry and field
+     - 24
+     - the step that writes the field for that entry
+   * - tail residual outputs
+     - 1
+     - a result leaving stage 11
+   * - raw write queue, per entry, and the even pixel
+     - 9
+     - a push to that entry, an even column
+   * - pending conv1 result
+     - 1
+     - a finished conv1 result
+   * - state unit: even pixel, pixel pair, block sum, write-back mean
+     - 4
+     - the input pixel, the pair, the flush of stage 5, the write-back read
+   * - lane accumulator and result, per lane
+     - 16
+     - the lane's accumulate and final-step controls
+
+The 63 gates replace 1,705 enable multiplexers and their enable fan-out
+(run record *Stripe area at its cause*, section Area by unit). Each gate drives up to 64 flops, so the tree
+builder puts its own buffers behind the gate and balances those branches
+against the ungated ones. The gates are not scan flops and are not in any
+chain.
+
 Separation at the flops
 -----------------------
 
@@ -163,8 +218,9 @@ The shift clocks leave the gates 20 ns apart. At the flops, adjacent slots
 must stay at least 16 ns apart at each corner, measured from the latest
 edge of one group to the earliest edge of the next. The pairs are 0 and 1, 1
 and 2, 2 and 3, 3 and 4, and 4 and the next period's 0. This leaves 4 ns for
-the spread of insertion delay between the groups, so the trees of the five
-groups are balanced to within 4 ns of each other in shift.
+the spread of insertion delay, counted from the latest flop of one group to
+the earliest flop of the next, with the branches behind the stripes' clock
+gates included, at each corner.
 
 Lockup rule
 -----------

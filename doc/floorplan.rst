@@ -197,9 +197,9 @@ of about 350 um, and the overflow was 4 tracks.
 
 At RTL freeze the stripe grows to 1,318.32 um, and the top keeps its band.
 The top's supply taps are points on the TopMetal2 straps nearest the north
-and south edges (see the power grid below). The grid puts a 20 um VDD strap
-every 100 um from 20 um above the south edge, and a VSS strap 50 um above
-each. The north-most VSS strap (centre 1,670 um) has to fit under the
+and south edges (see the power grid below). The grid puts a VDD strap every
+100 um from 20 um above the south edge, and a VSS strap 50 um above each,
+20 um wide at RTL freeze and 28 um since release 1.1. The north-most VSS strap (centre 1,670 um) has to fit under the
 core's north edge, which lies 11.37 um inside the die.
 
 .. code-block:: text
@@ -208,7 +208,8 @@ core's north edge, which lies 11.37 um inside the die.
     VSS strap top  = 1,670 + 10 <= H - 11.37     so H >= 1,691.4 um
     RTL freeze outline, with 4 um to spare        = 4,600 x 1,696 um
 
-The band is then about 355 um tall.
+The band is then about 355 um tall. The 28 um straps of release 1.1 reach
+1,684 um, 0.63 um inside the core's north edge.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +237,7 @@ The top adds TopMetal1 straps in the band, in the channels and in the die
 margin, and TopMetal2 straps running east-west over the whole die. The
 TopMetal2 straps connect to the TopMetal1 pins of all four stripes.
 
-The TopMetal2 straps are 20 um wide, a VDD strap every 100 um starting
+The TopMetal2 straps are 28 um wide, a VDD strap every 100 um starting
 20 um above the south edge and a VSS strap 50 um above each VDD strap. The
 width is set by the taps. Each tap is a single point, and its current
 spreads east and west along one strap before the TopMetal1 straps take it
@@ -248,10 +249,27 @@ a strap of width W drops
 
     drop = (0.0145 / W) x 16.5e-6 x 767^2 / 2 = 70 mV um / W
 
-which is 14 mV (1.2%) at 5 um and 3.5 mV at 20 um. In sign-off, run T9
+which is 14 mV (1.2%) at 5 um and 2.5 mV at 28 um. In sign-off, run T9
 with 5 um straps measured 1.44% on VDD, and run T11 with 20 um straps
-0.89%. The rest of T11's drop lies on the way from the straps into the
-middle of the stripes, which the estimate leaves out.
+0.89%.
+
+TopMetal1 is the only layer that runs north-south over the whole die, and
+the top can draw it only outside the stripes: in the band, in the three
+channels and in the west and east margins. The band's straps stop at the
+stripes, and no VDD TopMetal2 strap lies over both the band and the
+stripes (the VSS strap at 370 um does), so the current of the two south
+taps reaches the stripes only through the TopMetal1 straps beside them.
+Until release 1.0 these were one 2.2 um strap a net in each channel, and
+the stripes were fed almost only from the north: VDD dropped 1.00% at run
+T17, and 0.21% with TopMetal1 taken as ideal. The top now has a VDD and a
+VSS link, each 3.8 um wide with a 2 um gap, in the middle of every channel
+and at the same place in both margins, at the stripe pitch. Rows, and with
+them the grid's straps, end 10 um from a stripe, so the pair fills the
+10 um of rows in the middle of a channel. The band's 2.2 um straps repeat
+16 times a stripe pitch (70.6 um), placed so that a channel's band VDD
+strap lies inside its VDD link. With T17's power on a placed top, the links
+and the wider TopMetal2 straps gave 0.71% on VDD and 0.61% on VSS
+(runs/top_grid_links.rst).
 
 Each rail has five taps on TopMetal2, on the straps nearest the edges
 (VDD at 20 and 1,620 um, VSS at 70 and 1,670 um from the south edge), and
