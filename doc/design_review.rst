@@ -8,7 +8,9 @@ fix now in :doc:`spec` (or the reason there is none) and the test or run that
 covers it. Rows R1 to R10 come from the review of the first architecture and
 rows S1 to S6 from the review of the revised specification. Rows S3.1 to
 S3.14 come from two reviews of the change for S3, each working cases through
-the changed specification with only the requirements beside it. Tests are
+the changed specification with only the requirements beside it. Rows G1 to
+G3 come from one review of the stripe's clock gates (release 1.1), done the
+same way on :doc:`clocking`. Tests are
 runs of the testbench ``tb/tnr_tb.sv``, named by their plusarg. Every bench
 run named here passes on the RTL of the sign-off runs in the runs folder.
 Where an entry says "none", no run covers it.
@@ -314,6 +316,39 @@ Where an entry says "none", no run covers it.
        (``queue_overflow``).
      - ``+test=workload`` with 960-word bursts (no overflow); no run fills
        the queue, so the ``queue_overflow`` flag itself is not exercised
+
+   * - G1
+     - A change from capture to func with CLK stopped high: the stripe's
+       ``clk`` port is low while SCLK is selected, so when ``test_mode``
+       falls the mux gives every group, and the TAP through its own mux,
+       one rising edge with no reset around it. The text fixed only SCLK's
+       stop level.
+     - low
+     - CLK, SCLK and TCK are stopped low at every change of ``test_mode``
+       and ``scan_en`` (:doc:`clocking`, Modes; :doc:`integration`). Leaving
+       scan also asserts ``rst_n`` and ``trst_n`` first.
+     - none; the tap run keeps CLK and TCK running across the change
+   * - G2
+     - The clock-gate section cited its run record by file name.
+     - low
+     - Cited by title and section.
+     - none needed
+   * - G3
+     - The 4 ns left by the 16 ns shift separation was given as a balance of
+       the group trees, which gated branches that land later than the
+       ungated ones in the same group could break.
+     - low
+     - The rule is stated flop to flop, gated branches included, at each
+       corner.
+     - ``make check-shift-clocks`` on the final netlists and parasitics
+
+The review of the clock gates also worked through, and found sound, loads
+on exactly the enabled edges, the test enable in shift and capture, the
+mode changes with SCLK low, reset, chains and lockup, timing at the gate,
+power in capture and shift, and BIST. It left to the runs: setup on enables
+decoded from the stripe's inputs, hold in shift across gated and ungated
+flops, balancing of the branches behind the gates, the four-state reset,
+the gate-level BIST run and the scan shift simulation.
 
 The first review also found these sound: the lockup flop on the later
 group's falling edge (about 10 ns of hold margin), glitch-free shift clocks
