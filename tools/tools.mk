@@ -218,38 +218,52 @@ tools-check-floorplan-bad:
 	grep -q '^FAIL  pin side' $(BUILD)/tnr_stripe/cases/bank1_flipped.check
 	grep -q '^FAIL  utilization' $(BUILD)/tnr_stripe/cases/bank1_flipped.check
 
-# Equivalence of the placed stripe with its RTL
+# Equivalence of a saved stage with its RTL
 # eqcheck refuses paths through links (build is one), so it runs in the real
 # folder with its inputs one folder below. Scan is held off and the scan
 # outputs leave both sides. test_mode is held at 0 too: with it free, the
 # reset bypass mux counts as a clear that may pulse (control hazard, exit 2),
 # and test_mode only changes while the clocks are stopped.
 EQ_DIR = $(realpath $(BUILD))/tnr_stripe/eqcheck
-.PHONY: tools-eqcheck-stripe
+# $(1) level, $(2) saved stage, $(3) folder, $(4) libraries, $(5) sources,
+# $(6) clocks, $(7) more reference options, $(8) more job lines
+eqcheck_job = rm -rf $(3) && mkdir -p $(3)/in && \
+  gatesyn ref --top $(1) $(foreach lib,$(4),--lib $(lib)) --ignore-assertions $(7) \
+    --remove-port scan_out --findings $(3)/in/findings.txt -o $(3)/in/ref.v $(5) > $(3)/ref.log 2>&1 && \
+  ODB_FILE=$(realpath $(BUILD))/$(1)/$(2).odb NETLIST=$(3)/in/netlist.v REMOVE_PORTS='scan_out*' \
+    $(PNR_EXE) -exit -no_init $(PROJECT)/flow/scripts/write_netlist.tcl > $(3)/netlist.log 2>&1 && \
+  cp -r $(realpath $(BUILD))/$(1)/stages $(3)/in/stages && \
+  printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+    "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+    "verilog_design1_top: '$(1)'" \
+    "verilog_design2_top: '$(1)'" \
+    "liberty_files: $(call yaml_list,$(4))" \
+    "mode: replace" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: $(call yaml_list,$(6))" \
+    "constants: {scan_en: 0, test_mode: 0}" \
+    $(8) \
+    "hints: ['in/stages']" \
+    "threads: $(THREADS)" \
+    "budget_wall_s: 1800" \
+    "report_json: 'report.json'" > $(3)/job.yaml && \
+  cd $(3) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 $(3)/eqcheck.log; exit $$status
+
+.PHONY: tools-eqcheck-stripe tools-eqcheck-stripe-final tools-eqcheck-top-final
 tools-eqcheck-stripe:
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top tnr_stripe $(foreach lib,$(STRIPE_SLOW_LIBS),--lib $(lib)) --ignore-assertions \
-	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(STRIPE_RTL) > $(EQ_DIR)/ref.log 2>&1
-	ODB_FILE=$(realpath $(BUILD))/tnr_stripe/placed.odb NETLIST=$(EQ_DIR)/in/placed.v REMOVE_PORTS='scan_out*' \
-	  $(PNR_EXE) -exit -no_init $(PROJECT)/flow/scripts/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
-	cp -r $(realpath $(BUILD))/tnr_stripe/stages $(EQ_DIR)/in/stages
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/placed.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: 'tnr_stripe'" \
-	  "verilog_design2_top: 'tnr_stripe'" \
-	  "liberty_files: $(call yaml_list,$(STRIPE_SLOW_LIBS))" \
-	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
-	  "clock: ['clk']" \
-	  "constants: {scan_en: 0, test_mode: 0}" \
-	  "hints: ['in/stages']" \
-	  "threads: $(THREADS)" \
-	  "budget_wall_s: 1200" \
-	  "report_json: 'report.json'" > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 eqcheck.log; exit $$status
+	$(call eqcheck_job,tnr_stripe,placed,$(EQ_DIR),$(STRIPE_SLOW_LIBS),$(STRIPE_RTL),clk)
+
+# The routed levels after every repair and ECO round. The top's stripes are
+# boxes compared at their pins, and with CLK, TCK and SCLK listed the
+# control rule is off, so glitches and crossings are left to sign-off.
+tools-eqcheck-stripe-final:
+	$(call eqcheck_job,tnr_stripe,final,$(realpath $(BUILD))/tnr_stripe/eqcheck_final,$(STRIPE_SLOW_LIBS),$(STRIPE_RTL),clk)
+
+tools-eqcheck-top-final:
+	$(call eqcheck_job,tnr_top,final,$(realpath $(BUILD))/tnr_top/eqcheck_final,$(TOP_SLOW_LIBS),$(TOP_RTL),clk tck sclk,--blackbox tnr_stripe,"control_rule: off")
 
 # CI: the stripe through global placement, held to its constraints in every
 # mode, its supplies, a legal placement and the floorplan targets
