@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Area by RTL module from a cell-usage report of a synthesis that kept
+"""Area and cell count by RTL module from a cell-usage report of a synthesis that kept
 every module (tools/area_units.tcl), for the area table of a run record.
 A module built alike at several places is listed once, so its area counts
 once per variant, not per instance.
@@ -11,16 +11,22 @@ import sys
 def modules(path):
     text = open(path).read()
     area = {}
+    cells = {}
     name = None
     for line in text.splitlines():
-        match = re.match(r"=== (\S+) ===", line)
+        match = re.match(r"=== (.+) ===", line)
         if match:
-            name = match.group(1)
+            name = match.group(1).lstrip("\\")
+            cells[name] = 0
+            continue
+        match = re.match(r"\s+(\d+)\s+[\d.]+\s+sg13g2_\w+$", line)
+        if match and name:
+            cells[name] += int(match.group(1))
             continue
         match = re.match(r"\s+Chip area for module '\\?([^']+)': ([\d.]+)", line)
         if match:
             area[match.group(1)] = float(match.group(2))
-    return area
+    return {name: (value, cells.get(name, 0)) for name, value in area.items()}
 
 
 def base(name):
@@ -30,9 +36,10 @@ def base(name):
 columns = [modules(path) for path in sys.argv[1:]]
 units = sorted({base(name) for column in columns for name in column})
 print("%-22s" % "module" + "".join("%17s" % ("report %d" % (i + 1)) for i in range(len(columns))))
-print("%-22s" % "" + "".join("%17s" % "um2 (variants)" for _ in columns))
+print("%-22s" % "" + "".join("%25s" % "um2, cells (variants)" for _ in columns))
 for unit in units:
-    sums = [sum(a for n, a in column.items() if base(n) == unit) for column in columns]
+    sums = [sum(a for n, (a, _) in column.items() if base(n) == unit) for column in columns]
+    cells = [sum(c for n, (_, c) in column.items() if base(n) == unit) for column in columns]
     counts = [sum(1 for n in column if base(n) == unit) for column in columns]
-    print("%-22s" % unit + "".join("%12.0f (%2d)" % (s, c) for s, c in zip(sums, counts)))
-print("%-22s" % "total" + "".join("%17.0f" % sum(column.values()) for column in columns))
+    print("%-22s" % unit + "".join("%12.0f %7d (%2d)" % (s, c, v) for s, c, v in zip(sums, cells, counts)))
+print("%-22s" % "total" + "".join("%12.0f %7d     " % (sum(a for a, _ in column.values()), sum(c for _, c in column.values())) for column in columns))
