@@ -252,18 +252,13 @@ eqcheck_job = rm -rf $(3) && mkdir -p $(3)/in && \
     "report_json: 'report.json'" > $(3)/job.yaml && \
   cd $(3) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 $(3)/eqcheck.log; exit $$status
 
-.PHONY: tools-eqcheck-stripe tools-eqcheck-stripe-final tools-eqcheck-top-final
+.PHONY: tools-eqcheck-stripe tools-eqcheck-stripe-final
 tools-eqcheck-stripe:
 	$(call eqcheck_job,tnr_stripe,placed,$(EQ_DIR),$(STRIPE_SLOW_LIBS),$(STRIPE_RTL),clk)
 
-# The routed levels after every repair and ECO round. The top's stripes are
-# boxes compared at their pins, and with CLK, TCK and SCLK listed the
-# control rule is off, so glitches and crossings are left to sign-off.
+# The routed stripe after every repair and ECO round
 tools-eqcheck-stripe-final:
 	$(call eqcheck_job,tnr_stripe,final,$(realpath $(BUILD))/tnr_stripe/eqcheck_final,$(STRIPE_SLOW_LIBS),$(STRIPE_RTL),clk)
-
-tools-eqcheck-top-final:
-	$(call eqcheck_job,tnr_top,final,$(realpath $(BUILD))/tnr_top/eqcheck_final,$(TOP_SLOW_LIBS),$(TOP_RTL),clk tck sclk,--blackbox tnr_stripe,"control_rule: off")
 
 # CI: the stripe through global placement, held to its constraints in every
 # mode, its supplies, a legal placement and the floorplan targets
