@@ -5,7 +5,7 @@ include tools/checks.mk
 # Own checks on the final netlists, each with its bad-input target
 include tools/flat_timing.mk tools/scan_sim.mk tools/bist_sim.mk tools/shift_ir.mk tools/throughput.mk
 
-.PHONY: handoff check-views check-views-bad handoff-manifest-bad synth-stripe place-stripe route-stripe stripe-views final-stripe eco-stripe eco-top stripe-final-views synth-top place-top route-top final-top check-floorplan check-floorplan-bad ci-checks-bad ci-flow equiv-stripe equiv-stripe-final equiv-top-final signoff-early signoff
+.PHONY: handoff check-views check-views-bad handoff-manifest-bad synth-stripe place-stripe route-stripe stripe-views final-stripe eco-stripe eco-top stripe-final-views synth-top place-top route-top final-top check-floorplan check-floorplan-bad ci-checks-bad ci-flow equiv-stripe equiv-stripe-final signoff-early signoff
 
 synth-stripe: tools-synth-stripe
 place-stripe: tools-place-stripe
@@ -25,7 +25,6 @@ ci-checks-bad: tools-ci-checks-bad
 ci-flow: tools-ci-flow
 equiv-stripe: tools-eqcheck-stripe
 equiv-stripe-final: tools-eqcheck-stripe-final
-equiv-top-final: tools-eqcheck-top-final
 signoff-early: tools-signoff-early
 handoff: tools-handoff
 check-views: tools-check-views

@@ -122,6 +122,7 @@ step "top ECO" eco_rounds tnr_top eco-top TOP_SIGNOFF_PARASITICS
 rm -rf build/signoff/tnr_top
 step "top sign-off" signoff run signoff/tnr_top.toml -j "$jobs" --record
 step "hand-off views" make handoff STRIPE_VIEWS="$stripe_views"
+step "stripe equivalence" make equiv-stripe-final
 
 # Own checks on both levels' final netlists, parasitics and layouts
 # and each of them on its planted bad input, where it must fail
