@@ -94,46 +94,56 @@ makes 63.5 um2 (52,300 um2 for scan alone). No antenna diode and no tap
 cell is placed. The floorplan's one-tie-a-load is merged to 729 ties at
 placement, 352 of them on single macro pins.
 
-By RTL module, at synthesis (um2, macros taken out of the wrappers):
+By RTL module, at synthesis (um2, macros taken out of the wrappers; cells
+and flops of release 1.1 count a unit with the modules inside it):
 
 .. list-table::
    :header-rows: 1
 
    * - module
-     - release 1.0
-     - release 1.1
+     - release 1.0, um2
+     - release 1.1, um2
+     - release 1.1, cells
      - flops
    * - MAC lanes (8)
      - 95,146
      - 90,323
+     - 6,447
      - 696
    * - tail: gate, blend, output layer, full-precision output
      - 95,099
      - 82,690
+     - 3,909
      - 1,152
    * - stripe level: command and window registers, parameters, operand selects
      - 57,494
      - 48,829
+     - 1,763
      - 827
    * - state unit, with the pixel pairs and block sums
      - 32,830
      - 30,666
+     - 1,268
      - 481
    * - raw buffer logic
      - 17,935
      - 13,881
+     - 407
      - 259
    * - feature buffer logic
      - 11,758
      - 10,541
+     - 377
      - 188
    * - BIST compare (4) and memory wrappers (4)
      - 13,881
      - 14,142
+     - 1,230
      - inside the units
    * - clock gates
      - 0
-     - about 2,000 (63 gates)
+     - 1,943
+     - 63
      - 0
 
 Of the 1,152 tail flops and 481 of the state unit, about 390 are the S3
@@ -198,8 +208,10 @@ ECO rounds until sign-off shows setup of at least 0.25 ns and hold of at
 least 0.05 ns in every mode and corner. That test failed on the first
 gated layout (setup 0.116 ns in func and bist) and passed on the next.
 
-Run S12 (``make signoff`` from a clean clone of ``338db52``), by kind of
-cell:
+Run S12 (``make signoff`` from a clean clone of ``338db52``) built this
+stripe and was stopped by a machine restart during the stripe's sign-off.
+Runs S13 and S14 built it again from later commits with the same build
+inputs and gave the same databases. By kind of cell (um2, then cells):
 
 .. list-table::
    :header-rows: 1
@@ -212,68 +224,75 @@ cell:
      - global route
      - final (after ECO)
    * - registers
-     - 176,610
-     - 228,879
-     - 228,879
-     - 228,921
-     - 228,907
-     - 228,907
+     - 176,610 / 3,605
+     - 228,879 / 3,605
+     - 228,879 / 3,605
+     - 228,921 / 3,605
+     - 228,907 / 3,605
+     - 228,907 / 3,605
    * - clock gates
-     - 1,943
-     - 1,943
-     - 1,943
-     - 1,943
-     - 1,943
-     - 1,943
+     - 1,943 / 63
+     - 1,943 / 63
+     - 1,943 / 63
+     - 1,943 / 63
+     - 1,943 / 63
+     - 1,943 / 63
    * - tie cells
-     - 15
-     - 22,861
-     - 5,320
-     - 5,320
-     - 5,320
-     - 5,320
+     - 15 / 2
+     - 22,861 / 3,150
+     - 5,320 / 733
+     - 5,320 / 733
+     - 5,320 / 733
+     - 5,320 / 733
    * - clock tree
      - 0
      - 0
      - 0
-     - 14,591
-     - 14,591
-     - 14,591
+     - 14,591 / 1,444
+     - 14,591 / 1,444
+     - 14,591 / 1,444
    * - hold
      - 0
      - 0
      - 0
-     - 1,751
-     - 3,179
-     - 5,806
+     - 1,751 / 159
+     - 3,179 / 294
+     - 5,806 / 655
    * - design repair
      - 0
      - 0
-     - 15,150
-     - 11,146
-     - 12,311
-     - 12,538
+     - 15,150 / 1,845
+     - 11,146 / 1,335
+     - 12,311 / 1,393
+     - 12,538 / 1,410
    * - timing repair
      - 0
-     - 2,379
-     - 2,168
-     - 7,639
-     - 7,778
-     - 7,775
+     - 2,379 / 337
+     - 2,168 / 337
+     - 7,639 / 993
+     - 7,778 / 1,064
+     - 7,775 / 1,064
+   * - antenna diodes
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 5 / 1
    * - logic
-     - 114,337
-     - 112,045
-     - 111,936
-     - 109,448
-     - 109,229
-     - 109,227
+     - 114,337 / 11,759
+     - 112,045 / 11,518
+     - 111,936 / 11,514
+     - 109,448 / 11,195
+     - 109,229 / 11,186
+     - 109,227 / 11,186
    * - total
-     - 292,905
-     - 368,107
-     - 365,397
-     - 380,759
-     - 383,258
-     - 386,112
+     - 292,905 / 15,429
+     - 368,107 / 18,673
+     - 365,397 / 18,097
+     - 380,759 / 19,527
+     - 383,258 / 19,782
+     - 386,112 / 20,161
 
 The logic fell by 30,600 um2 and design repair by 700 um2. The clock tree
 grew by 2,100 um2 for the branches behind the gates, and hold by 2,900 um2,
@@ -288,47 +307,145 @@ reports ``FAIL utilization 57.92%``. Sign-off holds the routed stripe's own
 The top's own logic
 -------------------
 
-The top was not changed. Its 20,004 cells (608,601 um2 with its two macros)
-stand against the plan's 13,000. By module at synthesis:
+The top's RTL was not changed. Its 20,004 cells at synthesis (608,601 um2
+with its two macros) stand against the plan's 13,000. By module at
+synthesis, in the same way as the stripe's:
 
 .. list-table::
    :header-rows: 1
 
    * - module
      - um2
+     - cells
      - flops
    * - offset unit (residual sums, queue, learning update)
      - 144,104
-     - 1,702
+     - 8,529
+     - 1,690
    * - output FIFO
      - 101,977
+     - 5,418
      - 1,356
    * - input parser
      - 28,356
+     - 1,542
      - 371
    * - sequencer
      - 28,148
+     - 1,410
      - 388
    * - frame table
      - 11,790
+     - 591
      - 166
-   * - write pipe
-     - 10,140
+   * - write pipe, with the INT8 conversion
+     - 14,016
+     - 549
      - 223
    * - weight unit
      - 7,704
      - 167
+     - 155
    * - BIST controller, fan-out and compares
      - 17,314
-     - 180
-   * - memory wrappers (2)
-     - 3,224
-     - in the units
-   * - INT8 conversion, TAP, synchronizers, scan clocks and the rest
-     - 12,430
+     - 919
+     - 196
+   * - memory wrappers (2), without the macros
+     - 3,224 (both with macros: 246,506)
+     - 320
+     - 6
+   * - TAP, synchronizers, scan clocks, status and the top level
+     - 8,554
+     - 581
      - 91
 
-The offset unit and the output FIFO hold 65% of the top's flops. Moving the
-FIFO into an SRAM would change the architecture and needs its own review,
-so it stays listed. The top has no utilization target, and its figures in
-the release record are those of the layout with the new grid.
+By kind of cell and stage, run T19 (um2, then cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - synthesis
+     - floorplan
+     - placed
+     - clock tree
+     - global route
+     - final (after ECO)
+   * - registers
+     - 227,524 / 4,644
+     - 294,896 / 4,644
+     - 294,914 / 4,644
+     - 294,963 / 4,644
+     - 294,963 / 4,644
+     - 294,963 / 4,644
+   * - clock gates
+     - 154 / 5
+     - 154 / 5
+     - 154 / 5
+     - 154 / 5
+     - 154 / 5
+     - 154 / 5
+   * - tie cells
+     - 15 / 2
+     - 18,870 / 2,600
+     - 4,137 / 570
+     - 4,137 / 570
+     - 4,195 / 578
+     - 4,195 / 578
+   * - clock tree
+     - 0
+     - 0
+     - 0
+     - 18,242 / 1,263
+     - 18,242 / 1,263
+     - 18,242 / 1,263
+   * - hold
+     - 0
+     - 40 / 3
+     - 0
+     - 5,307 / 408
+     - 12,332 / 1,052
+     - 13,586 / 1,220
+   * - design repair
+     - 0
+     - 0
+     - 3,571 / 466
+     - 4,373 / 549
+     - 4,961 / 628
+     - 5,037 / 638
+   * - timing repair
+     - 0
+     - 5,387 / 754
+     - 33,906 / 4,653
+     - 32,490 / 4,653
+     - 32,207 / 4,623
+     - 32,405 / 4,645
+   * - antenna diodes
+     - 0
+     - 0
+     - 0
+     - 0
+     - 4,681 / 860
+     - 4,752 / 873
+   * - logic
+     - 137,625 / 15,353
+     - 132,417 / 14,851
+     - 122,229 / 13,487
+     - 121,926 / 13,487
+     - 121,926 / 13,487
+     - 121,828 / 13,487
+   * - total
+     - 365,318 / 20,004
+     - 451,764 / 22,857
+     - 458,911 / 23,825
+     - 481,593 / 25,579
+     - 493,662 / 27,140
+     - 495,162 / 27,353
+
+The offset unit and the output FIFO hold 66% of the top's flops, and the
+flops are 60% of its final area. Timing repair at placement (4,653
+rebuffer and remap cells, 33,906 um2) is the second item, and its paths
+were not traced in this release. The top
+has no utilization target, and moving the FIFO into an SRAM would change
+the architecture and need its own review, so both stay listed, not
+changed, in this release.
