@@ -109,18 +109,33 @@ eco_rounds() {
   all_passed "$out"
 }
 
+# Whole sign-off of a level. Only SIGNOFF PASS passes: an OPEN verdict
+# exits 0 but leaves the level not signed off.
+verdict_is_pass() {
+  python3 -c '
+import json, sys
+verdict = json.load(open(sys.argv[1])).get("verdict")
+print("verdict:", verdict)
+sys.exit(0 if verdict == "PASS" else 1)' "$1/report.json"
+}
+
+signed_off() {
+  signoff run signoff/$1.toml -j "$jobs" --record || return 1
+  verdict_is_pass build/signoff/$1
+}
+
 # Stripe
 step "stripe layout" make final-stripe
 step "stripe ECO" eco_rounds tnr_stripe eco-stripe SIGNOFF_PARASITICS
 step "stripe views" make stripe-final-views
 rm -rf build/signoff/tnr_stripe
-step "stripe sign-off" signoff run signoff/tnr_stripe.toml -j "$jobs" --record
+step "stripe sign-off" signed_off tnr_stripe
 
 # Top, on the stripe's final views
 step "top layout" make final-top STRIPE_VIEWS="$stripe_views"
 step "top ECO" eco_rounds tnr_top eco-top TOP_SIGNOFF_PARASITICS
 rm -rf build/signoff/tnr_top
-step "top sign-off" signoff run signoff/tnr_top.toml -j "$jobs" --record
+step "top sign-off" signed_off tnr_top
 step "hand-off views" make handoff STRIPE_VIEWS="$stripe_views"
 step "stripe equivalence" make equiv-stripe-final
 
