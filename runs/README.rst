@@ -361,6 +361,36 @@ macros. The records beside this file give the paths and the fixes.
      - as S9 and T15
      - 0
      - identical to S9 and T15
+   * - S12, T18
+     - both
+     - ``338db52``
+     - release 1.1 trial: the stripe with clock gates routed, through its ECO rounds and views; stopped by a machine restart in the stripe's sign-off
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - stripe 365,397 (54.82%)
+   * - S13, T19
+     - both
+     - ``45f5b21``
+     - clean clone, grid with full-height links: stripe SIGNOFF PASS; top every check but mutants (25 of 30, FAIL); every own check passes
+     - +0.358, +0.296 (sign-off)
+     - 0
+     - +0.098, +0.073 (sign-off)
+     - 0
+     - 0
+     - stripe 365,397 (54.82%), top 458,911
+   * - S14, T20
+     - both
+     - ``434b594``
+     - release 1.1: one uninterrupted ``make signoff`` from a clean clone; stripe SIGNOFF PASS, top OPEN on its listed mutant score; ``signoff run --release`` on both levels
+     - as S13 and T19
+     - 0
+     - as S13 and T19
+     - 0
+     - 0
+     - as S13 and T19
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 :doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
@@ -369,7 +399,10 @@ outline (S6, T11 to T14), which come from ``make signoff`` in a clean clone.
 :doc:`full_precision` gives S8 to S10, T15 and T16, after the S3 change,
 :doc:`power_window` the power over the steady frame, :doc:`flat_timing_reference`
 the flat check's port reference, and :doc:`release_1_0` the release runs (S11, T17 and the release bars).
+:doc:`area_recovery` and :doc:`top_grid_links` give the causes and fixes of
+release 1.1, and :doc:`release_1_1` its runs (S12 to S14, T18 to T20) and
+release bars.
 Pictures: ``tnr_stripe_final.png``
-(routed, S9), ``tnr_top_final.png`` (routed, T15), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
+(routed, S14), ``tnr_top_final.png`` (routed, T20), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
 ``tnr_stripe_global_route.png`` (S9) and ``tnr_top_global_route.png`` (T15), the last two as guide use per
 gcell with the overloaded gcells in red.
