@@ -109,19 +109,11 @@ eco_rounds() {
   all_passed "$out"
 }
 
-# Whole sign-off of a level. Only SIGNOFF PASS passes: an OPEN verdict
-# exits 0 but leaves the level not signed off.
-verdict_is_pass() {
-  python3 -c '
-import json, sys
-verdict = json.load(open(sys.argv[1])).get("verdict")
-print("verdict:", verdict)
-sys.exit(0 if verdict == "PASS" else 1)' "$1/report.json"
-}
-
+# Whole sign-off of a level, held to the same rule as the ECO rounds: an
+# OPEN verdict exits 0 but leaves the level not signed off
 signed_off() {
   signoff run signoff/$1.toml -j "$jobs" --record || return 1
-  verdict_is_pass build/signoff/$1
+  all_passed build/signoff/$1
 }
 
 # Stripe
