@@ -226,9 +226,9 @@ tools-check-floorplan-bad:
 # and test_mode only changes while the clocks are stopped.
 EQ_DIR = $(realpath $(BUILD))/tnr_stripe/eqcheck
 # $(1) level, $(2) saved stage, $(3) folder, $(4) libraries, $(5) sources,
-# $(6) clocks, $(7) more reference options, $(8) more job lines
+# $(6) clocks
 eqcheck_job = rm -rf $(3) && mkdir -p $(3)/in && \
-  gatesyn ref --top $(1) $(foreach lib,$(4),--lib $(lib)) --ignore-assertions $(7) \
+  gatesyn ref --top $(1) $(foreach lib,$(4),--lib $(lib)) --ignore-assertions \
     --remove-port scan_out --findings $(3)/in/findings.txt -o $(3)/in/ref.v $(5) > $(3)/ref.log 2>&1 && \
   ODB_FILE=$(realpath $(BUILD))/$(1)/$(2).odb NETLIST=$(3)/in/netlist.v REMOVE_PORTS='scan_out*' \
     $(PNR_EXE) -exit -no_init $(PROJECT)/flow/scripts/write_netlist.tcl > $(3)/netlist.log 2>&1 && \
@@ -245,7 +245,6 @@ eqcheck_job = rm -rf $(3) && mkdir -p $(3)/in && \
     "coarse_cells: true" \
     "clock: $(call yaml_list,$(6))" \
     "constants: {scan_en: 0, test_mode: 0}" \
-    $(8) \
     "hints: ['in/stages']" \
     "threads: $(THREADS)" \
     "budget_wall_s: 1800" \
