@@ -71,10 +71,12 @@ The verdicts and the run's last line::
 
 The top's step passed because the script took the command's exit status,
 which is 0 for OPEN, so the last line overstates the run: the top is not
-signed off. Commit ``5dfd6cb`` makes each level's sign-off step pass on
-SIGNOFF PASS alone. On the reports of this run the changed step fails for
-T20 (``verdict: OPEN``) and passes for S14; no whole run has been made
-with it.
+signed off. Since commit ``315ca0d`` each level's sign-off step passes
+only when every check passed and the margins hold, the rule that the ECO
+rounds already used (a first version, ``5dfd6cb``, read the verdict
+alone). On the reports of this run the changed step fails for T20
+(``checks not passed: mutants``) and passes for S14; no whole run has been
+made with it.
 
 Every own check passed on its real input and failed on its planted one.
 

@@ -127,11 +127,12 @@ Open:
   SIGNOFF OPEN and its `--release` verdict fails.
 - `make signoff` of `434b594` (runs S14 and T20) ended in `PASS every
   level and every own check`, because its sign-off steps passed on the
-  command's exit status, which is 0 for OPEN. Commit `5dfd6cb` makes those
-  steps pass on SIGNOFF PASS alone, so `make signoff` now ends in FAIL on
+  command's exit status, which is 0 for OPEN. Since commit `315ca0d` those
+  steps pass only when every check passed and the margins hold, the rule
+  that the ECO rounds already used, so `make signoff` now ends in FAIL on
   the top's sign-off step until the miss above is closed. The changed step
-  fails on T20's report and passes on S14's; no whole run has been made
-  with it.
+  fails on T20's report (mutants) and passes on S14's; no whole run has
+  been made with it.
 
 What follows are limits and weaknesses that stay with the release.
 
