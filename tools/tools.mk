@@ -221,17 +221,36 @@ tools-check-floorplan-bad:
 # Equivalence of a saved stage with its RTL
 # eqcheck refuses paths through links (build is one), so it runs in the real
 # folder with its inputs one folder below. Scan is held off and the scan
-# outputs leave both sides. test_mode is held at 0 too: with it free, the
-# reset bypass mux counts as a clear that may pulse (control hazard, exit 2),
-# and test_mode only changes while the clocks are stopped.
+# outputs leave both sides. test_mode is held too: with it free, the reset
+# bypass mux counts as a clear that may pulse (control hazard, exit 2), and
+# test_mode only changes while the clocks are stopped.
 EQ_DIR = $(realpath $(BUILD))/tnr_stripe/eqcheck
+
+# Capture mode holds test_mode high with scan_en low. The clock gates' test
+# enables follow scan_en and stay low as in func, while the clock muxes pick
+# SCLK, the reset synchronizers pass rst_n straight through and the memory
+# wrappers block every access.
+EQ_CONSTANTS_func := {scan_en: 0, test_mode: 0}
+EQ_CONSTANTS_capture := {scan_en: 0, test_mode: 1}
+
+# The top's RTL has one read that can leave its array (slot occupancy in
+# the input parser, only past the sixth slot, which no run from reset
+# reaches), and the synthesis may put any value there. The top is therefore
+# proved with the golden's x as don't care, and make equiv-top-units proves
+# every unit, the parser from its reset, with the x free. Three clocks need
+# the control rule off.
+EQ_REF_tnr_top := --blackbox tnr_stripe
+EQ_JOB_tnr_top := "golden_x: dont_care" "control_rule: off"
+
 # $(1) level, $(2) saved stage, $(3) folder, $(4) libraries, $(5) sources,
-# $(6) clocks
+# $(6) clocks, $(7) mode (func unless given), $(8) planted fault
+# (tests/cases/netlist_fault.py arguments, for the bad-input targets)
 eqcheck_job = rm -rf $(3) && mkdir -p $(3)/in && \
-  gatesyn ref --top $(1) $(foreach lib,$(4),--lib $(lib)) --ignore-assertions \
+  gatesyn ref --top $(1) $(foreach lib,$(4),--lib $(lib)) --ignore-assertions $(EQ_REF_$(1)) \
     --remove-port scan_out --findings $(3)/in/findings.txt -o $(3)/in/ref.v $(5) > $(3)/ref.log 2>&1 && \
-  ODB_FILE=$(realpath $(BUILD))/$(1)/$(2).odb NETLIST=$(3)/in/netlist.v REMOVE_PORTS='scan_out*' \
+  ODB_FILE=$(realpath $(BUILD))/$(1)/$(2).odb NETLIST=$(3)/$(if $(8),layout.v,in/netlist.v) REMOVE_PORTS='scan_out*' \
     $(PNR_EXE) -exit -no_init $(PROJECT)/flow/scripts/write_netlist.tcl > $(3)/netlist.log 2>&1 && \
+  $(if $(8),python3 $(PROJECT)/tests/cases/netlist_fault.py $(3)/layout.v $(3)/in/netlist.v $(8) &&) \
   cp -r $(realpath $(BUILD))/$(1)/stages $(3)/in/stages && \
   printf '%s\n' \
     "input_paths:" \
@@ -241,15 +260,18 @@ eqcheck_job = rm -rf $(3) && mkdir -p $(3)/in && \
     "verilog_design2_top: '$(1)'" \
     "liberty_files: $(call yaml_list,$(4))" \
     "mode: replace" \
-    "golden_x: free" \
+    $(or $(EQ_JOB_$(1)),"golden_x: free") \
     "coarse_cells: true" \
     "clock: $(call yaml_list,$(6))" \
-    "constants: {scan_en: 0, test_mode: 0}" \
+    "constants: $(EQ_CONSTANTS_$(or $(7),func))" \
     "hints: ['in/stages']" \
     "threads: $(THREADS)" \
     "budget_wall_s: 1800" \
     "report_json: 'report.json'" > $(3)/job.yaml && \
   cd $(3) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -20 $(3)/eqcheck.log; exit $$status
+
+# A bad-input target passes only where the check ends with a difference
+eqcheck_bad = ! ( $(1) ) && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(2)/eqcheck.log
 
 .PHONY: tools-eqcheck-stripe tools-eqcheck-stripe-final
 tools-eqcheck-stripe:
@@ -258,6 +280,61 @@ tools-eqcheck-stripe:
 # The routed stripe after every repair and ECO round
 tools-eqcheck-stripe-final:
 	$(call eqcheck_job,tnr_stripe,final,$(realpath $(BUILD))/tnr_stripe/eqcheck_final,$(STRIPE_SLOW_LIBS),$(STRIPE_RTL),clk)
+
+# The routed levels in capture mode, and the routed top with the stripes as
+# boxes. Each bad-input target plants one fault in a copy of the layout's
+# netlist (tests/cases/netlist_fault.py): the stripe's test_mode port tied
+# low, the core clock mux held on CLK, and one bit of the offset unit's
+# clear address inverted.
+TOP_EQ_DIR = $(realpath $(BUILD))/tnr_top
+.PHONY: tools-eqcheck-stripe-capture tools-eqcheck-top-final tools-eqcheck-top-capture
+.PHONY: tools-eqcheck-stripe-capture-bad tools-eqcheck-top-final-bad tools-eqcheck-top-capture-bad
+tools-eqcheck-stripe-capture:
+	$(call eqcheck_job,tnr_stripe,final,$(realpath $(BUILD))/tnr_stripe/eqcheck_capture,$(STRIPE_SLOW_LIBS),$(STRIPE_RTL),clk,capture)
+
+tools-eqcheck-top-final:
+	$(call eqcheck_job,tnr_top,final,$(TOP_EQ_DIR)/eqcheck_final,$(TOP_SLOW_LIBS),$(TOP_RTL),clk tck sclk)
+
+tools-eqcheck-top-capture:
+	$(call eqcheck_job,tnr_top,final,$(TOP_EQ_DIR)/eqcheck_capture,$(TOP_SLOW_LIBS),$(TOP_RTL),clk tck sclk,capture)
+
+tools-eqcheck-stripe-capture-bad:
+	$(call eqcheck_bad,$(call eqcheck_job,tnr_stripe,final,$(realpath $(BUILD))/tnr_stripe/eqcheck_capture_bad,$(STRIPE_SLOW_LIBS),$(STRIPE_RTL),clk,capture,port0 test_mode),$(realpath $(BUILD))/tnr_stripe/eqcheck_capture_bad)
+
+tools-eqcheck-top-final-bad:
+	$(call eqcheck_bad,$(call eqcheck_job,tnr_top,final,$(TOP_EQ_DIR)/eqcheck_final_bad,$(TOP_SLOW_LIBS),$(TOP_RTL),clk tck sclk,func,invert 'u_offset.clear_addr[3]$$_DFFE_PP0P_' D),$(TOP_EQ_DIR)/eqcheck_final_bad)
+
+tools-eqcheck-top-capture-bad:
+	$(call eqcheck_bad,$(call eqcheck_job,tnr_top,final,$(TOP_EQ_DIR)/eqcheck_capture_bad,$(TOP_SLOW_LIBS),$(TOP_RTL),clk tck sclk,capture,tie0 u_scan_clocks.u_mux_func0.u_cell S),$(TOP_EQ_DIR)/eqcheck_capture_bad)
+
+# The top's own logic unit by unit: a synthesis that keeps each unit at the
+# ports of its text (not the netlist laid out), each unit proved against its
+# RTL and the glue with all units and stripes as boxes, the golden's x free
+# throughout. The parser is proved from its reset. Its bad input inverts one
+# bit of the offset unit's pass_mean.
+TOP_UNITS := tnr_scan_clocks tnr_reset_sync tnr_tap tnr_bist_ctrl tnr_bist_fanout tnr_input_parser:rst_n \
+  tnr_frame_table tnr_offset_unit tnr_write_pipe tnr_weight_unit tnr_sequencer tnr_output_fifo tnr_status
+UNITS_DIR = $(realpath $(BUILD))/tnr_top_units
+eqcheck_units = EQ_THREADS=$(THREADS) $(PROJECT)/tools/eqcheck_units.sh $(1) $(2) "$(TOP_SLOW_LIBS)" "$(TOP_RTL)" \
+  tnr_stripe $(TOP_UNITS)
+
+$(BUILD)/tnr_top_units/synth.v: $(TOP_RTL) $(TOP_SDC) $(PROJECT)/tools/synth_units.tcl $(PROJECT)/tools/tools.mk
+	mkdir -p $(@D)
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) TMPDIR=/tmp gatesyn $(PROJECT)/tools/synth_units.tcl \
+	  tnr_top $(@D) $(TOP_SDC) "$(TOP_SLOW_LIBS)" "$(TOP_RTL)" tnr_stripe "$(foreach unit,$(TOP_UNITS),$(firstword $(subst :, ,$(unit))))" \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E '^cells|^registers' $(@D)/synth.log
+
+.PHONY: tools-eqcheck-top-units tools-eqcheck-top-units-bad
+tools-eqcheck-top-units: $(BUILD)/tnr_top_units/synth.v
+	$(call eqcheck_units,$(UNITS_DIR)/eqcheck,$(UNITS_DIR)/synth.v)
+
+tools-eqcheck-top-units-bad: $(BUILD)/tnr_top_units/synth.v
+	rm -rf $(UNITS_DIR)/bad && mkdir -p $(UNITS_DIR)/bad
+	python3 $(PROJECT)/tests/cases/netlist_fault.py $(UNITS_DIR)/synth.v $(UNITS_DIR)/bad/synth.v invert 'pass_mean[5]$$_DFFE_PN0P_' D
+	! $(call eqcheck_units,$(UNITS_DIR)/bad/eqcheck,$(UNITS_DIR)/bad/synth.v) > $(UNITS_DIR)/bad/result.txt
+	cat $(UNITS_DIR)/bad/result.txt
+	grep -q '^tnr_offset_unit: Verdict: NOT-EQUIVALENT (exit 1)' $(UNITS_DIR)/bad/result.txt
 
 # CI: the stripe through global placement, held to its constraints in every
 # mode, its supplies, a legal placement and the floorplan targets
