@@ -5,7 +5,7 @@ include tools/checks.mk
 # Own checks on the final netlists, each with its bad-input target
 include tools/flat_timing.mk tools/scan_sim.mk tools/bist_sim.mk tools/shift_ir.mk tools/throughput.mk
 
-.PHONY: handoff check-views check-views-bad handoff-manifest-bad synth-stripe place-stripe route-stripe stripe-views final-stripe eco-stripe eco-top stripe-final-views synth-top place-top route-top final-top check-floorplan check-floorplan-bad ci-checks-bad ci-flow equiv-stripe equiv-stripe-final signoff-early signoff
+.PHONY: handoff check-views check-views-bad handoff-manifest-bad synth-stripe place-stripe route-stripe stripe-views final-stripe eco-stripe eco-top stripe-final-views synth-top place-top route-top final-top check-floorplan check-floorplan-bad ci-checks-bad ci-flow equiv-stripe equiv-stripe-final equiv-stripe-capture equiv-top-final equiv-top-capture equiv-top-units equiv-stripe-capture-bad equiv-top-final-bad equiv-top-capture-bad equiv-top-units-bad signoff-early signoff
 
 synth-stripe: tools-synth-stripe
 place-stripe: tools-place-stripe
@@ -25,6 +25,14 @@ ci-checks-bad: tools-ci-checks-bad
 ci-flow: tools-ci-flow
 equiv-stripe: tools-eqcheck-stripe
 equiv-stripe-final: tools-eqcheck-stripe-final
+equiv-stripe-capture: tools-eqcheck-stripe-capture
+equiv-top-final: tools-eqcheck-top-final
+equiv-top-capture: tools-eqcheck-top-capture
+equiv-top-units: tools-eqcheck-top-units
+equiv-stripe-capture-bad: tools-eqcheck-stripe-capture-bad
+equiv-top-final-bad: tools-eqcheck-top-final-bad
+equiv-top-capture-bad: tools-eqcheck-top-capture-bad
+equiv-top-units-bad: tools-eqcheck-top-units-bad
 signoff-early: tools-signoff-early
 handoff: tools-handoff
 check-views: tools-check-views
