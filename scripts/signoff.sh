@@ -129,12 +129,18 @@ step "top ECO" eco_rounds tnr_top eco-top TOP_SIGNOFF_PARASITICS
 rm -rf build/signoff/tnr_top
 step "top sign-off" signed_off tnr_top
 step "hand-off views" make handoff STRIPE_VIEWS="$stripe_views"
-step "stripe equivalence" make equiv-stripe-final
+
+# Equivalence with the RTL: the routed levels in functional and capture
+# mode, and the top unit by unit
+for target in equiv-stripe-final equiv-stripe-capture equiv-top-final equiv-top-capture equiv-top-units; do
+  step "$target" make "$target"
+done
 
 # Own checks on both levels' final netlists, parasitics and layouts
 # and each of them on its planted bad input, where it must fail
 for check in checks check-floorplan check-flat-timing check-shift-clocks check-scan-shift check-bist-netlist check-shift-ir check-throughput \
-    check-floorplan-bad check-flat-timing-bad check-shift-clocks-bad check-scan-shift-bad check-bist-netlist-bad check-shift-ir-bad check-throughput-bad; do
+    check-floorplan-bad check-flat-timing-bad check-shift-clocks-bad check-scan-shift-bad check-bist-netlist-bad check-shift-ir-bad check-throughput-bad \
+    equiv-stripe-capture-bad equiv-top-final-bad equiv-top-capture-bad equiv-top-units-bad; do
   step "$check" make "$check" STRIPE_VIEWS="$stripe_views"
 done
 
