@@ -109,17 +109,35 @@ module tnr_tb;
   endfunction
 
   // clocks
-  realtime clk_high;
-  realtime clk_low;
+  // Every delay in the bench is a constant. Once any delay is computed at run
+  // time, the simulator samples every flop again in each time step, which
+  // costs about a sixth of the run. CLK therefore takes constant half periods
+  // at 8.333 ns and builds any other period from constant steps.
+  int clk_high_ps;
+  int clk_low_ps;
+
+  task automatic wait_ps(input int ps);
+    repeat (ps / 1000) #1;
+    repeat (ps / 100 % 10) #0.1;
+    repeat (ps / 10 % 10) #0.01;
+    repeat (ps % 10) #0.001;
+  endtask
 
   initial begin
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
-    clk_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    clk_low = period_ns - clk_high;
+    clk_high_ps = int'($floor(period_ns * 500.0 + 0.5));
+    clk_low_ps = int'($floor(period_ns * 1000.0 + 0.5)) - clk_high_ps;
+    if (clk_low_ps == 4166 && clk_high_ps == 4167)
+      forever begin
+        #4.166 clk = 1'b1;
+        #4.167 clk = 1'b0;
+      end
     forever begin
-      #(clk_low) clk = 1'b1;
-      #(clk_high) clk = 1'b0;
+      wait_ps(clk_low_ps);
+      clk = 1'b1;
+      wait_ps(clk_high_ps);
+      clk = 1'b0;
     end
   end
 
@@ -131,6 +149,7 @@ module tnr_tb;
   end
 
   // The tap run lets SCLK run free, then stops it low for its test-mode part.
+  // The generator sleeps while SCLK is stopped.
   bit sclk_free;
 
   initial begin
@@ -138,6 +157,7 @@ module tnr_tb;
     run_sclk = $test$plusargs("test=tap");
     sclk_free = run_sclk;
     forever begin
+      wait (sclk_free);
       #(SCLK_HALF);
       if (sclk_free) sclk = ~sclk;
     end
@@ -843,14 +863,11 @@ module tnr_tb;
     tap_acquire();
     bist_write(5, 1'b0);
     @(negedge clk);
-    begin
-      realtime asserted;
-      asserted = $realtime;
-      trst_n = 1'b0;
+    trst_n = 1'b0;
+    fork
+      #(4.0 * TCK_HALF) trst_n = 1'b1;
       pulse_rst_n(8, 1'b1);
-      #(asserted + 4.0 * TCK_HALF - $realtime);
-      trst_n = 1'b1;
-    end
+    join
     tap_after_trst();
     check_idcode("IDCODE after both resets", 1'b0);
     tap_ir(IR_BIST_CTRL);
