@@ -141,11 +141,40 @@ module tnr_tb;
     end
   end
 
-  // TCK is not a multiple of CLK and starts at an odd phase
+  // TCK is not a multiple of CLK and starts at an odd phase. Except in the
+  // runs that keep it free, TCK stops high once the TAP has been idle for
+  // TCK_IDLE_CYCLES, and falls again on its own grid when the TAP is wanted,
+  // so every access sees the edges of a free-running TCK.
+  localparam int TCK_IDLE_CYCLES = 8;
+  localparam longint TCK_FALL_PS = 3700;
+  localparam longint TCK_PERIOD_PS = 40000;
+
+  bit tck_free;
+  int tck_idle;
+
   initial begin
+    string name;
+    realtime now;
+    longint now_ps;
     tck = 1'b0;
+    tck_idle = 0;
+    void'($value$plusargs("test=%s", name));
+    tck_free = name inside {"workload", "bist", "tap"};
     #3.7;
-    forever #(TCK_HALF) tck = ~tck;
+    forever begin
+      #(TCK_HALF) tck = 1'b1;
+      #(TCK_HALF);
+      if (!tck_free && tap_checked && !tap_busy && tck_idle >= TCK_IDLE_CYCLES) begin
+        // A free-running TCK falls before a process that CLK wakes in the
+        // same time step, so that process waits a whole period too.
+        wait (tap_busy);
+        now = $realtime;
+        now_ps = longint'($floor(now * 1000.0 + 0.5));
+        wait_ps(int'(TCK_PERIOD_PS - (now_ps - TCK_FALL_PS) % TCK_PERIOD_PS));
+      end
+      tck = 1'b0;
+      tck_idle = (tap_busy || !tap_checked) ? 0 : tck_idle + 1;
+    end
   end
 
   // The tap run lets SCLK run free, then stops it low for its test-mode part.
@@ -164,6 +193,14 @@ module tnr_tb;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // as `while (cycle < last) @(negedge clk)`, with one wake-up
+  task automatic wait_cycle(input longint last);
+    if (cycle < last) begin
+      wait (cycle >= last);
+      @(negedge clk);
+    end
+  endtask
 
   // markers between the input stream and the scenario
   bit          mark_hit [256];
@@ -192,7 +229,7 @@ module tnr_tb;
         end
         OP_IDLE: begin
           in_valid = 1'b0;
-          repeat (int'(argument)) @(negedge clk);
+          wait_cycle(cycle + longint'(argument));
         end
         OP_LINE: begin
           int count;
@@ -663,7 +700,7 @@ module tnr_tb;
     longint length;
     expected = longint'(BACKGROUND_CYCLES) * longint'(last) + longint'(BACKGROUND_CYCLES);
 
-    while (cycle < start_cycle + 2000) @(negedge clk);
+    wait_cycle(start_cycle + 2000);
     tap_acquire();
     tap_ir(IR_BIST_STATUS);
     bist_status(value);
@@ -672,7 +709,7 @@ module tnr_tb;
       fail($sformatf("BIST_STATUS %h 2000 cycles into the run, expected busy", value));
 
     if (trst_in_run) begin
-      while (cycle < start_cycle + expected / 2) @(negedge clk);
+      wait_cycle(start_cycle + expected / 2);
       tap_acquire();
       pulse_trst_n();
       tap_after_trst();
@@ -686,7 +723,7 @@ module tnr_tb;
       tap_release();
     end
 
-    while (cycle < start_cycle + expected - 200) @(negedge clk);
+    wait_cycle(start_cycle + expected - 200);
     tap_acquire();
     tap_ir(IR_BIST_STATUS);
     value = '0;
@@ -885,7 +922,7 @@ module tnr_tb;
       sweep_armed = 1'b1;
       tap_dr(7, 32'h01, value);
       wait (!sweep_armed);
-      while (cycle < reset_release_cycle + 1000) @(negedge clk);
+      wait_cycle(reset_release_cycle + 1000);
       tap_ir(IR_BIST_STATUS);
       bist_status(state);
       if (state != 0)
@@ -893,7 +930,7 @@ module tnr_tb;
       tap_release();
     end
     // start is still high, and a one-background run would be over by now
-    while (cycle < reset_release_cycle + 7000) @(negedge clk);
+    wait_cycle(reset_release_cycle + 7000);
     tap_acquire();
     tap_ir(IR_BIST_STATUS);
     bist_status(state);
@@ -1250,7 +1287,7 @@ module tnr_tb;
   // watchdog
   initial begin
     wait (budget != 0);
-    while (cycle < budget + budget / 4 + 20000) @(posedge clk);
+    wait (cycle >= budget + budget / 4 + 20000);
     fail($sformatf("watchdog after %0d cycles: stream %s, %0d words taken, next expected entry %0d (%0d words left in frame %0d.%0d)",
                    cycle, stream_done ? "done" : "running", words_taken, expect_pc, frame_left,
                    frame_label >> 8, frame_label & 255));
