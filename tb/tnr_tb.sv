@@ -168,6 +168,8 @@ module tnr_tb;
         // A free-running TCK falls before a process that CLK wakes in the
         // same time step, so that process waits a whole period too.
         wait (tap_busy);
+        // $realtime is read into a variable first, because the simulator
+        // rounds it to whole ns inside the conversion below.
         now = $realtime;
         now_ps = longint'($floor(now * 1000.0 + 0.5));
         wait_ps(int'(TCK_PERIOD_PS - (now_ps - TCK_FALL_PS) % TCK_PERIOD_PS));
