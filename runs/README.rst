@@ -401,7 +401,8 @@ outline (S6, T11 to T14), which come from ``make signoff`` in a clean clone.
 the flat check's port reference, and :doc:`release_1_0` the release runs (S11, T17 and the release bars).
 :doc:`area_recovery` and :doc:`top_grid_links` give the causes and fixes of
 release 1.1, and :doc:`release_1_1` its runs (S12 to S14, T18 to T20) and
-release bars.
+release bars. :doc:`bench_time` gives where the bench's run time goes and
+the clock changes that brought the twelve runs from 76 s down.
 Pictures: ``tnr_stripe_final.png``
 (routed, S14), ``tnr_top_final.png`` (routed, T20), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
 ``tnr_stripe_global_route.png`` (S9) and ``tnr_top_global_route.png`` (T15), the last two as guide use per
