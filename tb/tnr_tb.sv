@@ -57,6 +57,9 @@ module tnr_tb;
   localparam bit IDCODE_WALK [4] = '{1'b0, 1'b1, 1'b0, 1'b0};
   localparam int BACKGROUND_CYCLES = 5120;
   localparam int BIST_OVERHEAD_MAX = 900;
+  // capture at a row's end: the three tail groups' words, and the SCLK cycles allowed for them
+  localparam int CAPTURE_WORDS = 3;
+  localparam int CAPTURE_PULSES = 40;
 
   // ports
   logic        clk;
@@ -795,6 +798,54 @@ module tnr_tb;
     pulse_rst_n(8, 1'b1);
     if (words_before == 0) fail("no output before rst_n, so the reset was not in mid-traffic");
     $display("%0d words sent before rst_n", words_before);
+    capture_row_end();
+  endtask
+
+  // The run's last row ends in capture. Its last words have left the stripes'
+  // memory stages by then, so with every group on SCLK they must come out as
+  // in func, one SCLK cycle for each CLK cycle, and a stripe whose clock is
+  // missing leaves its old pixel in them. Both resets end test mode.
+  task automatic capture_row_end();
+    int left;
+    int pulses;
+    logic phase;
+    wait (stream_done && status_checks_open == 0);
+    tap_acquire();
+    while (!(frame_left != 0 && frame_left <= CAPTURE_WORDS &&
+             expect_mem[expect_pc + frame_left][71:68] == KIND_END)) @(negedge clk);
+
+    // CLK, SCLK and TCK low when test_mode rises
+    while (tck) @(negedge clk);
+    test_mode = 1'b1;
+    seen_transfer = 1'b0;
+    stall_pending = 1'b0;
+    tdo_checked = 1'b0;
+    left = frame_left;
+    pulses = 0;
+    while (pulses < CAPTURE_PULSES) begin
+      if (out_valid && out_ready) take_word(out_data, out_sof, out_prev_bad);
+      sclk_pulse(phase);
+      pulses++;
+    end
+    if (frame_left != 0)
+      fail($sformatf("%0d of the row's last %0d words did not come in %0d capture cycles", frame_left, left,
+                     CAPTURE_PULSES));
+    else
+      $display("%0d words of the row's end came in capture", left);
+
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    #(4 * SCLK_HALF);
+    test_mode = 1'b0;
+    fork
+      pulse_rst_n(8);
+      begin
+        pulse_trst_n();
+        tap_after_trst();
+      end
+    join
+    tdo_checked = 1'b1;
+    tap_release();
   endtask
 
   // R8: trst_n alone during a BIST run and during a frame
@@ -1013,6 +1064,94 @@ module tnr_tb;
     tms = 1'b1;
   endtask
 
+  // TAP scans on SCLK in capture, with a count of SCLK cycles
+  int sclk_cycles;
+  int sclk_capture;
+  int sclk_update;
+
+  task automatic sclk_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    logic phase;
+    tms = tms_value;
+    tdi = tdi_value;
+    #1 tdo_value = tdo;
+    sclk_pulse(phase);
+    sclk_cycles++;
+  endtask
+
+  task automatic sclk_ir(input logic [3:0] code);
+    bit b;
+    logic [3:0] captured;
+    sclk_step(1'b0, 1'b0, b);
+    sclk_step(1'b1, 1'b0, b);
+    sclk_step(1'b1, 1'b0, b);
+    sclk_step(1'b0, 1'b0, b);
+    sclk_step(1'b0, 1'b0, b);
+    for (int i = 0; i < 4; i++) begin
+      sclk_step(i == 3, code[i], b);
+      captured[i] = b;
+    end
+    sclk_step(1'b1, 1'b0, b);
+    sclk_step(1'b0, 1'b0, b);
+    if (captured != 4'b0001) fail($sformatf("IR captured %b on SCLK, expected 0001", captured));
+  endtask
+
+  // from Run-Test/Idle, back to it
+  task automatic sclk_dr(input int width, input logic [31:0] write_value, output logic [31:0] read_value);
+    bit b;
+    read_value = '0;
+    sclk_step(1'b1, 1'b0, b);
+    sclk_step(1'b0, 1'b0, b);
+    sclk_capture = sclk_cycles;
+    sclk_step(1'b0, 1'b0, b);
+    for (int i = 0; i < width; i++) begin
+      sclk_step(i == width - 1, write_value[i], b);
+      read_value[i] = b;
+    end
+    sclk_step(1'b1, 1'b0, b);
+    sclk_update = sclk_cycles;
+    sclk_step(1'b0, 1'b0, b);
+  endtask
+
+  task automatic sclk_idle(input int last_cycle);
+    bit b;
+    while (sclk_cycles < last_cycle) sclk_step(1'b0, 1'b0, b);
+  endtask
+
+  // A one-background BIST run in capture goes through its whole sequence on
+  // SCLK, but the wrappers keep A_BIST_EN at 0, so no read reaches a memory
+  // or a compare and the fail map stays empty.
+  task automatic capture_bist();
+    logic [31:0] value;
+    int start;
+    int length;
+    sclk_ir(IR_BIST_CTRL);
+    sclk_dr(7, 32'h00, value);
+    sclk_dr(7, 32'h01, value);
+    start = sclk_update;
+    sclk_ir(IR_BIST_STATUS);
+
+    sclk_idle(start + 2000);
+    sclk_dr(20, 32'd0, value);
+    if (value[19:0] != 20'h2)
+      fail($sformatf("BIST_STATUS %h 2000 SCLK cycles into a run in capture, expected busy", value[19:0]));
+
+    sclk_idle(start + BACKGROUND_CYCLES - 200);
+    value = '0;
+    while (!value[0] && sclk_cycles < start + BACKGROUND_CYCLES + 2000) sclk_dr(20, 32'd0, value);
+    length = sclk_capture - start;
+    if (!value[0]) begin
+      fail($sformatf("BIST in capture not done after %0d SCLK cycles", length));
+      return;
+    end
+    $display("BIST of 1 background in capture done after %0d SCLK cycles, fail map %h", length, value[19:2]);
+    if (value[1]) fail("BIST_STATUS busy together with done in capture");
+    if (value[19:2] != 0) fail($sformatf("BIST fail map %h in capture, expected 0", value[19:2]));
+    if (length < BACKGROUND_CYCLES || length > BACKGROUND_CYCLES + BIST_OVERHEAD_MAX)
+      fail($sformatf("BIST run in capture took %0d SCLK cycles, expected %0d plus at most %0d", length,
+                     BACKGROUND_CYCLES, BIST_OVERHEAD_MAX));
+    repeat (6) sclk_step(1'b1, 1'b0, value[0]);
+  endtask
+
   task automatic scenario_tap();
     logic [31:0] value;
     logic [31:0] pattern;
@@ -1077,6 +1216,8 @@ module tnr_tb;
     #(4 * SCLK_HALF);
     scan_en = 1'b0;
     test_idcode("capture");
+    sclk_cycles = 0;
+    capture_bist();
     scan_en = 1'b1;
     shift_tdo_slots();
     scan_en = 1'b0;
