@@ -91,6 +91,31 @@ In ``test_mode`` the memory wrappers hold both enables low and
 make a memory access. In shift ``scan_en`` also opens all functional clock
 gates through their test enables.
 
+Capture is a functional cycle. Each SCLK rising edge clocks every group and
+the TAP once, and each flop takes the value that a CLK edge (a TCK edge for
+the TAP) would give it in func, with the resets taken straight from the
+ports. Only the memories behave differently, because they are held idle. A
+write is lost, and a read returns the word that the macro read last, since
+a disabled macro keeps its output. Work that needs no memory access
+therefore goes on in capture as it would in func, one SCLK cycle for each
+CLK cycle.
+
+The end of a row is an example. Its last three output words come from the
+three tail groups, whose commands follow the row's last pixel command within
+9 cycles when no weight word is written meanwhile. The word before them is the result of that pixel command and
+reaches the port more than 12 cycles after it, because ``res_valid`` follows
+a step-83 command by 12 cycles. So once such a row's 77th word has been taken,
+every command of the row has been sent, and in capture the row's last three
+words leave the port with the values that func would give them. A stripe
+that missed its capture clock would leave its previous pixel in its part of
+those words.
+
+A BIST run can be started from the TAP in capture. The controller then goes
+through its whole sequence on SCLK, but ``A_BIST_EN`` stays 0, so no march
+access reaches a memory. A read is compared only while ``A_BIST_EN`` is
+high, so the run ends with ``done`` and a fail map of 0, which says nothing
+about the memories. BIST is meant for func.
+
 Shift clock generation
 ----------------------
 

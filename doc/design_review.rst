@@ -90,7 +90,9 @@ Where an entry says "none", no run covers it.
        0 from a flop outside the chains.
      - scan shift simulation of the final netlists (``make
        check-scan-shift``, where the wrappers' assertions no longer exist
-       and only the chains' data is checked), and shift IR per slot (``make
+       and only the chains' data is checked); ``+test=tap`` on the RTL,
+       whose one-background BIST run in capture must end with an empty fail
+       map, since no wrapper raises ``A_BIST_EN``; and shift IR per slot (``make
        check-shift-ir``: stripe 0.106%, top 0.439% at 1 times). The IR check
        still counts the disabled macros' input-pin power from their Liberty
        (3.9 mW a stripe), so it does not show the macros at leakage only
@@ -102,7 +104,8 @@ Where an entry says "none", no run covers it.
        changes with TCK stopped as well.
      - ``+test=tap``, which reads IDCODE through the TAP on group 0's test
        clock in capture and, in shift, checks that ``tdo`` moves in slot 0
-       alone, on the RTL and both netlists; the scan-phase bench
+       alone, on the RTL and both netlists, and which also starts and reads
+       back a BIST run through the TAP on SCLK (on the RTL alone); the scan-phase bench
        (``tb/tnr_scan_tb.sv``), which also reads IDCODE in shift on the
        RTL; the top's whole sign-off (run T13), which times the TAP's flops
        in shift and capture with every other register (worst setup +5.37 ns

@@ -116,13 +116,19 @@ Ports of ``tnr_top``
      - async
      - TAP reset, active low
 
-While ``test_mode`` is high the output port carries scan data, so no word
-is transferred and the AGC block must ignore ``out_valid``. The TAP then runs
-on group 0's test clock: on every SCLK cycle in capture, and in shift on
-slot 0 alone, where its flops are part of a scan chain and ``tdo`` changes
-only at the end of slot 0's pulse. Scan leaves test data in every flop, so
-``rst_n`` and ``trst_n`` are asserted before ``test_mode`` falls and held for
-their minimum lengths after it.
+While ``test_mode`` is high the output port belongs to the tester, so no
+word is transferred to the AGC block, which must ignore ``out_valid``. In
+shift the port carries scan data. In capture every SCLK rising edge is one
+functional cycle (see :doc:`clocking`, Modes), so the port behaves as in func
+at the rate of SCLK. The output FIFO offers its words on ``out_valid``,
+``out_data``, ``out_sof`` and ``out_prev_bad``, and lets one go at each edge
+with ``out_valid`` and ``out_ready`` high. The TAP runs on group 0's test
+clock: on every SCLK cycle in capture, where it answers as it does on TCK,
+and in shift on slot 0 alone, where its flops are part of a scan chain and
+``tdo`` changes only at the end of slot 0's pulse. The chains are inserted
+at layout, so ``scan_out`` is 0 in the RTL. Scan leaves test data in every
+flop, so ``rst_n`` and ``trst_n`` are asserted before ``test_mode`` falls
+and held for their minimum lengths after it.
 
 Ports of ``tnr_stripe``
 -----------------------

@@ -767,4 +767,6 @@ starts with group 0, and the ``scan_phase`` output is high during the SCLK
 cycle of slot 0. The scan inputs of group ``g`` are sampled by that group's
 rising edge, so the tester changes them at the falling edge of the group's
 shift clock, 10 ns after it rises, and reads the group's ``scan_out`` before
-its next rising edge.
+its next rising edge. In capture every group and the TAP take one
+functional cycle at each SCLK rising edge while the memories are held idle,
+and a BIST run started there makes no access and reports no failure.
