@@ -34,14 +34,19 @@ driver = "sg13g2_buf_2"
 load_ff = 30
 
 # macros
+# Our own SRAM model, the kit's behaviour with a stuck-cell hook for the
+# BIST run (+stuck)
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/tnr_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/tnr_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/tnr_sram_model.sv"]
 
 # crossings
 [[crossing]]

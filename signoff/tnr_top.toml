@@ -84,14 +84,19 @@ modes = ["capture"]
 output_ns = [0.0, 4.0]
 
 # macros
+# Our own SRAM model, the kit's behaviour with a stuck-cell hook for the
+# BIST run (+stuck)
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/tnr_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/tnr_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/tnr_sram_model.sv"]
 
 [[macro]]
 name = "tnr_stripe"
