@@ -68,7 +68,7 @@
       "+test=reset_clk",
       "+test=reset_tap",
       "+test=reset_both",
-      "+test=bist",
+      "+test=bist +stuck=u_stripe0.u_feature:17:45:0",
       "+test=bist_frames",
       "+test=overflow",
       "+test=config",

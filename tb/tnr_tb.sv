@@ -887,22 +887,108 @@ module tnr_tb;
     release_hold(1);
   endtask
 
+  // Fail map bit of the memory that +stuck=INSTANCE:... names, from the
+  // instance names of the top and the stripe; -1 when it names none or more
+  // than one
+  function automatic int stuck_fail_bit(input string request);
+    string path;
+    int    stripe;
+    int    found;
+    int    index;
+    path = "";
+    for (int i = 0; i < request.len() && request[i] != ":"; i++) path = {path, request.substr(i, i)};
+    stripe = -1;
+    found = 0;
+    index = -1;
+    for (int s = 0; s < 4; s++) begin
+      if (has_text(path, $sformatf("u_stripe%0d.", s))) begin
+        stripe = s;
+        found++;
+      end
+    end
+    if (found > 1) return -1;
+    found = 0;
+    if (has_text(path, "u_offset")) begin index = 0; found++; end
+    if (has_text(path, "u_weight")) begin index = 1; found++; end
+    if (has_text(path, "u_raw")) begin index = 2; found++; end
+    if (has_text(path, "u_feature")) begin index = 3; found++; end
+    if (has_text(path, "g_bank[0]")) begin index = 4; found++; end
+    if (has_text(path, "g_bank[1]")) begin index = 5; found++; end
+    if (found != 1) return -1;
+    if (index >= 2 && stripe < 0) return -1;
+    if (index < 2 && stripe >= 0) return -1;
+    return index >= 2 ? index + 4 * stripe : index;
+  endfunction
+
+  function automatic bit has_text(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Waits for done after a start at `start_cycle` and expects exactly one
+  // fail map bit; the timing is that of a clean run.
+  task automatic bist_finish_stuck(input int last, input longint start_cycle, input int fail_bit);
+    logic [19:0] value;
+    longint expected;
+    longint length;
+    expected = longint'(BACKGROUND_CYCLES) * longint'(last) + longint'(BACKGROUND_CYCLES);
+
+    while (cycle < start_cycle + expected - 200) @(negedge clk);
+    tap_acquire();
+    tap_ir(IR_BIST_STATUS);
+    value = '0;
+    while (!value[0] && cycle < start_cycle + expected + 20000) bist_status(value);
+    tap_release();
+    length = capture_cycle - start_cycle;
+    if (!value[0]) begin
+      fail($sformatf("BIST with a stuck bit not done after %0d cycles", length));
+      return;
+    end
+    $display("BIST of %0d backgrounds with a stuck bit done after %0d cycles, fail map %h", last + 1, length,
+             value[19:2]);
+    if (value[1]) fail("BIST_STATUS busy together with done");
+    if (value[19:2] != 18'(1) << fail_bit)
+      fail($sformatf("BIST fail map %h with a stuck bit, expected %h", value[19:2], 18'(1) << fail_bit));
+    if (length < expected || length > expected + longint'(BIST_OVERHEAD_MAX))
+      fail($sformatf("BIST run took %0d cycles, expected %0d plus at most %0d", length, expected,
+                     BIST_OVERHEAD_MAX));
+  endtask
+
   // R5: BIST started in mid-burst of a frame
+  // With +stuck the memory models hold one cell stuck in the first run, so
+  // that run takes one background and must fail in that memory alone. The
+  // run with the case's backgrounds follows at once and must pass.
   task automatic scenario_bist();
     longint start_cycle;
     int last;
+    string request;
+    int fail_bit;
+    bit stuck;
+    stuck = $value$plusargs("stuck=%s", request);
+    fail_bit = stuck ? stuck_fail_bit(request) : -1;
+    if (stuck && fail_bit < 0) fail({"+stuck=", request, " names no single memory"});
     wait (mark_hit[9]);
     last = int'(mark_argument[9][7:0]);
     tap_acquire();
-    bist_write(last, 1'b0);
+    bist_write(stuck ? 0 : last, 1'b0);
     tap_release();
 
     wait (mark_hit[1]);
     tap_acquire();
-    bist_write(last, 1'b1);
+    bist_write(stuck ? 0 : last, 1'b1);
     start_cycle = update_cycle;
     if (!in_valid) fail("the BIST start did not come in mid-burst");
     tap_release();
+    if (stuck) begin
+      bist_finish_stuck(0, start_cycle, fail_bit);
+      tap_acquire();
+      bist_write(last, 1'b0);
+      bist_write(last, 1'b1);
+      start_cycle = update_cycle;
+      tap_release();
+    end
     bist_finish(last, start_cycle, 1'b0);
     wait (hold_hit[2]);
     release_hold(2);
