@@ -32,16 +32,17 @@ BIST_SCOPE := tnr_bist_netlist_tb.dut
 bist_sdf_args = -sdf $(BIST_SCOPE)=tnr_top_unit.sdf $(foreach stripe,0 1 2 3,-sdf $(BIST_SCOPE).u_stripe$(stripe)=tnr_stripe_unit.sdf)
 
 # Run the bench in folder $(1) on the top netlist $(2) and stripe netlist
-# $(3), under the label $(4), for backgrounds 0 to $(5). A pass needs a zero
+# $(3), under the label $(4), for backgrounds 0 to $(5), with the models $(6)
+# in place of sim_models if given and the plusargs $(7). A pass needs a zero
 # exit, the bench's PASS line, all five SDF annotations complete and no
 # timing check violation.
 bist_sim = mkdir -p $(1) && rm -f $(1)/sim.log $(1)/result.txt $(1)/timing_checks.txt && \
   $(call unit_sdf,$(2),tnr_top,$(1)/tnr_top_unit.sdf) && $(call unit_sdf,$(3),tnr_stripe,$(1)/tnr_stripe_unit.sdf) && \
-  printf '%s\n' $(filter-out -nospecify,$(sim_models)) $(2) $(3) $(BIST_BENCH) > $(1)/files.f && \
+  printf '%s\n' $(filter-out -nospecify,$(or $(6),$(sim_models))) $(2) $(3) $(BIST_BENCH) > $(1)/files.f && \
   start=$$(date +%s) && \
   ( cd $(1) && poppy sim -f files.f --top tnr_bist_netlist_tb --seed 1 --threads $(BIST_SIM_THREADS) \
     --build-threads $(BIST_SIM_THREADS) $(bist_sdf_args) -tchk_report timing_checks.txt \
-    +last=$(5) +label=$(4) > sim.log 2>&1 ); status=$$?; \
+    +last=$(5) +label=$(4) $(7) > sim.log 2>&1 ); status=$$?; \
   echo "simulation of $(4): $$(( $$(date +%s) - start )) s, exit $$status"; \
   grep -E '^(  u_|BIST of|BENCH)' $(1)/sim.log | head -60; \
   sdf=$$(grep -cE '^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\).*parse errors 0' $(1)/sim.log); \
@@ -66,8 +67,16 @@ check-bist-netlist:
 # The check must fail on a copy of the stripe netlist with one read bit of
 # the bank-1 SRAM stuck at 0 (tests/cases), with bank 1 of every stripe in
 # the fail map and no other fault. Two backgrounds are enough there.
+# It must also fail with our SRAM model in place of the kit's and one cell
+# of stripe 0's feature buffer stuck at 0 in the BIST run, with that memory
+# alone in the fail map and alone wrong at its pins. One background is
+# enough there.
 BIST_BAD := $(BIST_SIM_OUT)/dout_stuck
 BIST_BAD_LINE := FAIL  bist-netlist dout-stuck fail map 22220 (u_stripe0.u_state.g_bank[1] u_stripe1.u_state.g_bank[1] u_stripe2.u_state.g_bank[1] u_stripe3.u_state.g_bank[1])
+BIST_CELL := $(BIST_SIM_OUT)/cell_stuck
+BIST_CELL_LINE := FAIL  bist-netlist cell-stuck fail map 00008 (u_stripe0.u_feature)
+BIST_CELL_PINS := FAIL  bist-netlist cell-stuck march wrong at the pins of 1 of 18 memories
+own_sram_models = +define+FUNCTIONAL $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v $(PROJECT)/tb/tnr_sram_model.sv
 check-bist-netlist-bad:
 	@$(call bist_inputs,$(BIST_NETLISTS),dout-stuck)
 	rm -rf $(BIST_BAD) && mkdir -p $(BIST_BAD)
@@ -75,3 +84,8 @@ check-bist-netlist-bad:
 	@! ( $(call bist_sim,$(BIST_BAD)/sim,$(TOP_SIGNOFF)/layout/final.v,$(BIST_BAD)/tnr_stripe_stuck.v,dout-stuck,1) )
 	grep -qxF '$(BIST_BAD_LINE)' $(BIST_BAD)/sim/result.txt
 	test $$(grep -c . $(BIST_BAD)/sim/result.txt) -eq 1
+	@! ( $(call bist_sim,$(BIST_CELL),$(TOP_SIGNOFF)/layout/final.v,$(STRIPE_SIGNOFF)/layout/final.v,cell-stuck,0,$(own_sram_models),+stuck=u_stripe0.u_feature:17:45:0) )
+	grep -qxF '$(BIST_CELL_LINE)' $(BIST_CELL)/result.txt
+	grep -qxF '$(BIST_CELL_PINS)' $(BIST_CELL)/sim.log
+	grep -q '^BENCH ERROR u_stripe0.u_feature .*read of word 17 gave ffffdfffffffffff' $(BIST_CELL)/sim.log
+	test $$(grep -c . $(BIST_CELL)/result.txt) -eq 2
