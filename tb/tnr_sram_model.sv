@@ -1,14 +1,9 @@
-// Behavioural models of the IHP SRAM macros with a BIST port, for simulation.
-// Each macro is one clocked port: A_BIST_EN selects the BIST pins or the
-// functional pins, clock included. On a rising edge of the selected clock an
-// enabled write stores DIN under the bit mask, a write with REN also returns
-// the stored word, and a read alone returns the addressed word. DOUT holds
-// otherwise, and A_DLY has no effect.
-//
-// Fault hook for the BIST's own test: +stuck=INSTANCE:ADDRESS:BIT:VALUE
-// holds one cell at VALUE in every instance whose path contains INSTANCE,
-// while A_BIST_EN is high, until A_BIST_EN falls after the first BIST
-// access. Functional accesses never see the fault.
+// Behavioural model of the IHP single-port SRAM macros with a BIST port.
+// A_BIST_EN selects the BIST pins or the functional pins, clock included. A
+// rising edge of the selected clock writes DIN under the bit mask, reads, or
+// does both, when DOUT returns the new word. DOUT holds otherwise, and A_DLY
+// has no effect. +stuck=INSTANCE:WORD:BIT:VALUE holds one cell at VALUE in
+// the first BIST run, for testing the BIST itself.
 module tnr_sram_model #(
   parameter int WORDS = 256,
   parameter int BITS = 64,
@@ -38,7 +33,8 @@ module tnr_sram_model #(
 
   assign A_DOUT = read_word;
 
-  // stuck cell
+  // Only BIST accesses see the stuck cell, in every macro whose path
+  // contains INSTANCE, until A_BIST_EN falls after the first of them.
   bit        stuck_armed = 1'b0;
   bit        stuck_used = 1'b0;
   int        stuck_address;
