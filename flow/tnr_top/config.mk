@@ -28,6 +28,7 @@ export DIE_AREA = 0 0 4600 1696
 export CORE_AREA = 9.6 9.45 4590.4 1684.63
 export MAKE_TRACKS = $(HOOKS)/tracks.tcl
 export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/tnr_top/wire_rc.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
 export SCAN_EXCLUDE = *u_scan_clocks.* *bist_en_q*
 export SCAN_NOT_LAST = *.stage1*
