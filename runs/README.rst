@@ -391,6 +391,106 @@ macros. The records beside this file give the paths and the fixes.
      - 0
      - 0
      - as S13 and T19
+   * - T17 rebuilt
+     - both
+     - ``a3a0a37``
+     - release 1.0 rebuilt from a clean clone, the stripe through its ECO round and views, the top routed; the top's sign-off before its ECO rounds (worst into ``u_stripe3/pw_full[8]``)
+     - +0.691 (sign-off)
+     - 0
+     - -0.052 (sign-off)
+     - 0 at global route
+     - 0
+     - 459,061
+   * - T21
+     - top
+     - ``f5db5ac``
+     - release 1.1's flow on S14's views, routed: T20's DEF before its ECO round, byte for byte (worst into ``u_stripe3/cmd_raw_slot0[1]``)
+     - +0.188 (sign-off)
+     - 0
+     - +0.068 (sign-off)
+     - 4 at global route
+     - 0
+     - 458,911
+   * - T22
+     - top
+     - ``f5db5ac``
+     - T21 with the grid of release 1.0, routed
+     - +0.476 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 3 at global route
+     - 0
+     - 458,911
+   * - T23
+     - top
+     - ``f5db5ac``
+     - T21 with the TopMetal2 straps back at 20 um, routed
+     - -0.005 (sign-off)
+     - -0.005
+     - +0.060 (sign-off)
+     - 1 at global route
+     - 0
+     - 458,911
+   * - T24
+     - top
+     - ``f5db5ac``
+     - T21 on the stripe views of the rebuilt T17, routed
+     - +0.354 (sign-off)
+     - 0
+     - +0.002 (sign-off)
+     - 4 at global route
+     - 0
+     - 459,061
+   * - T25
+     - top
+     - ``f5db5ac``
+     - T21 with placement keeping none of its own repair buffers, routed
+     - +0.699 (sign-off)
+     - 0
+     - -0.052 (sign-off, removal in capture)
+     - 8 at global route
+     - 0
+     - 458,087
+   * - T26
+     - top
+     - ``f5db5ac``
+     - T21 with a setup repair margin of 0.3 ns, routed
+     - +0.395 (sign-off)
+     - 0
+     - -0.240 (sign-off, removal in capture)
+     - 4 at global route
+     - 0
+     - 457,697
+   * - T27
+     - top
+     - ``f5db5ac``
+     - T25 with a delay cell at ``rst_n``, routed
+     - -0.112 (sign-off)
+     - -0.169
+     - +0.004 (sign-off)
+     - 4 at global route
+     - 0
+     - 458,087
+   * - T28
+     - top
+     - ``f75a0ab``
+     - slow-corner wire estimates fitted to sign-off's extraction, routed; sign-off's timing, grid, power and IR checks pass before any ECO round
+     - +0.785 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 2 at global route
+     - 0
+     - 461,044
+   * - T29
+     - top
+     - ``f75a0ab``
+     - T28 on the stripe views of the rebuilt T17, routed
+     - +0.787 (sign-off)
+     - 0
+     - +0.025 (sign-off)
+     - 1 at global route
+     - 0
+     - 459,896
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 :doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
@@ -402,6 +502,8 @@ the flat check's port reference, and :doc:`release_1_0` the release runs (S11, T
 :doc:`area_recovery` and :doc:`top_grid_links` give the causes and fixes of
 release 1.1, and :doc:`release_1_1` its runs (S12 to S14, T18 to T20) and
 release bars.
+:doc:`top_setup_margin` gives the top's setup margin at its cause and the
+fix (the rebuilt T17, T21 to T29).
 Pictures: ``tnr_stripe_final.png``
 (routed, S14), ``tnr_top_final.png`` (routed, T20), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
 ``tnr_stripe_global_route.png`` (S9) and ``tnr_top_global_route.png`` (T15), the last two as guide use per
