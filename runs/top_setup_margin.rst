@@ -343,7 +343,10 @@ T28 ran sign-off's timing, grid and IR checks only, so the bench, gate
 simulation, equivalence, the RTL check, routing, antenna, DRC and LVS were
 not run on it. The repair after global route now rebuilds logic cones, so
 the ``equiv`` and ``rtl`` checks take longer there. The fitted values come
-from one layout and were compared with two others. The fast corner's
-estimates were not fitted. T25 to T27 were judged on their routed layouts
+from one layout and were compared with one other. The fast corner's
+estimates were not fitted. The stage reports of the flow
+(``build/tnr_top/*.slack``) still time with the platform's values, and the
+final one with the flow's nominal extraction. They stay blind to the long
+nets of the band (+0.690 ns on T21 against sign-off's +0.188 ns). T25 to T27 were judged on their routed layouts
 and not at global route. The stripe was not changed, and the ECO rounds on
 the copy of T28 were not followed by a whole sign-off.
