@@ -491,6 +491,26 @@ macros. The records beside this file give the paths and the fixes.
      - 1 at global route
      - 0
      - 459,896
+   * - T30
+     - top
+     - ``d328878``
+     - T28 with the TopMetal2 straps at 20 um, routed; removal of ``rst_n`` in capture missed
+     - +0.721 (sign-off)
+     - 0
+     - -0.027 (sign-off, removal in capture)
+     - 5 at global route
+     - 0
+     - 461,044
+   * - T31
+     - top
+     - ``d328878``
+     - T28 with the grid of release 1.0, routed
+     - +0.815 (sign-off)
+     - 0
+     - +0.025 (sign-off)
+     - 0 at global route
+     - 0
+     - 461,044
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 :doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
@@ -503,7 +523,7 @@ the flat check's port reference, and :doc:`release_1_0` the release runs (S11, T
 release 1.1, and :doc:`release_1_1` its runs (S12 to S14, T18 to T20) and
 release bars.
 :doc:`top_setup_margin` gives the top's setup margin at its cause and the
-fix (the rebuilt T17, T21 to T29).
+fix (the rebuilt T17, T21 to T31).
 Pictures: ``tnr_stripe_final.png``
 (routed, S14), ``tnr_top_final.png`` (routed, T20), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
 ``tnr_stripe_global_route.png`` (S9) and ``tnr_top_global_route.png`` (T15), the last two as guide use per

@@ -1,4 +1,4 @@
-Top setup margin at its cause (T21 to T29)
+Top setup margin at its cause (T21 to T31)
 ==========================================
 
 The top's sign-off setup slack fell from +0.691 ns at run T17 (release 1.0)
@@ -201,9 +201,12 @@ then signed off with ``signoff run signoff/tnr_top.toml --only
 timing,grid,ir -j 4 --out build/so_top_timing``. All ten checks that ran
 passed. Its worst setup path is now the offset SRAM's read into
 ``u_offset.rdata_q[1]``, which the macro's access time sets, and every
-stripe input keeps at least +1.16 ns. T29 is the same flow with the stripe
-views of release 1.0 and gives +0.787 ns, so the result no longer hangs on
-those details.
+stripe input keeps at least +1.16 ns. The same flow with the stripe views
+of release 1.0 (T29), with the TopMetal2 straps at 20 um (T30) and with the
+grid of release 1.0 (T31) gives +0.787, +0.721 and +0.815 ns, each time on
+the SRAM's read path, so setup no longer hangs on those details. T30
+missed the removal check of ``rst_n`` at the port reset synchronizer in
+capture mode by 0.027 ns (see Open items).
 
 That sign-off run found no report of the stripe's sign-off in the build
 folder, so it counted the top's own 40.6 mW alone and gave a drop of
@@ -335,6 +338,21 @@ their place (23,399 of ``load_slew``, 7,323 of ``fanout``), so the area
 is needed for the limits, whoever puts it in. T25 read -1.168 ns at placement
 before the tree's repair and +0.780 ns at global route in the flow's own
 timing, against +0.992 and +0.613 ns for T21.
+
+Open items
+----------
+
+The flow never times ``rst_n`` for removal, because the functional
+constraints leave hold from that port unchecked, while capture mode times
+it as a tester input against the mean clock arrival. The synchronizer's two
+flops clock up to 0.2 ns after that mean, so the check lands near zero by
+chance. Before any ECO round it missed by 0.017 ns (T17), 0.052 ns (T25),
+0.240 ns (T26) and 0.027 ns (T30), and passed in T21, T28, T29 and T31. The ECO
+round in capture mode mends it, as it did for T17. A delay cell behind
+``rst_n`` among the port delays after the tree would take it off the ECO
+round, but the one tried (``dlygate4sd2_1``, T27) gives only 0.124 ns at
+the fast corner, so the cell must be sized on the largest lateness seen.
+This was not done here.
 
 What went unchecked
 -------------------
