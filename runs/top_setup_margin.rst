@@ -357,10 +357,11 @@ This was not done here.
 What went unchecked
 -------------------
 
-T28 ran sign-off's timing, grid and IR checks only, so the bench, gate
-simulation, equivalence, the RTL check, routing, antenna, DRC and LVS were
-not run on it. The repair after global route now rebuilds logic cones, so
-the ``equiv`` and ``rtl`` checks take longer there. The fitted values come
+On T28 sign-off ran its timing group, grid, power and IR, and then
+``equiv`` and ``structure``, which passed (the repair after global route
+now rebuilds logic cones, and the final netlist still proves equal to the
+synthesized one). The bench, gate simulation, the RTL check, routing,
+antenna, DRC and LVS were not run on it. The fitted values come
 from one layout and were compared with one other. The fast corner's
 estimates were not fitted. The stage reports of the flow
 (``build/tnr_top/*.slack``) still time with the platform's values, and the
