@@ -511,6 +511,26 @@ macros. The records beside this file give the paths and the fixes.
      - 0 at global route
      - 0
      - 461,044
+   * - T32
+     - top
+     - ``d328878``
+     - T28 with a larger delay cell at ``rst_n`` after the tree, routed (candidate, not committed)
+     - +0.783 (sign-off)
+     - 0
+     - +0.012 (sign-off)
+     - 7 at global route
+     - 0
+     - 461,044
+   * - T33
+     - top
+     - ``d328878``
+     - T32 with the TopMetal2 straps at 20 um, routed
+     - +0.732 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 2 at global route
+     - 0
+     - 461,044
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 :doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
@@ -523,7 +543,7 @@ the flat check's port reference, and :doc:`release_1_0` the release runs (S11, T
 release 1.1, and :doc:`release_1_1` its runs (S12 to S14, T18 to T20) and
 release bars.
 :doc:`top_setup_margin` gives the top's setup margin at its cause and the
-fix (the rebuilt T17, T21 to T31).
+fix (the rebuilt T17, T21 to T33).
 Pictures: ``tnr_stripe_final.png``
 (routed, S14), ``tnr_top_final.png`` (routed, T20), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
 ``tnr_stripe_global_route.png`` (S9) and ``tnr_top_global_route.png`` (T15), the last two as guide use per

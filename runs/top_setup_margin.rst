@@ -1,4 +1,4 @@
-Top setup margin at its cause (T21 to T31)
+Top setup margin at its cause (T21 to T33)
 ==========================================
 
 The top's sign-off setup slack fell from +0.691 ns at run T17 (release 1.0)
@@ -349,19 +349,25 @@ flops clock up to 0.2 ns after that mean, so the check lands near zero by
 chance. Before any ECO round it missed by 0.017 ns (T17), 0.052 ns (T25),
 0.240 ns (T26) and 0.027 ns (T30), and passed in T21, T28, T29 and T31. The ECO
 round in capture mode mends it, as it did for T17. A delay cell behind
-``rst_n`` among the port delays after the tree would take it off the ECO
-round, but the one tried (``dlygate4sd2_1``, T27) gives only 0.124 ns at
-the fast corner, so the cell must be sized on the largest lateness seen.
-This was not done here.
+``rst_n`` among the port delays after the tree takes it off the ECO round
+if it is large enough. ``dlygate4sd2_1`` (T27) gives only 0.124 ns at the
+fast corner. With ``dlygate4sd3_1`` (about 0.25 ns there) on T28's flow,
+T32 gave +0.783 ns setup and +0.012 ns hold (the offset SRAM's data-in at
+the fast corner), and T33, the same with 20 um TopMetal2 straps, gave
++0.732 and +0.040 ns where T30 had missed. Hold in the other places stays
+under 0.05 ns either way, so the ECO rounds are still needed for hold, and
+this change is left as a candidate, not committed.
 
 What went unchecked
 -------------------
 
-On T28 sign-off ran its timing group, grid, power and IR, and then
-``equiv`` and ``structure``, which passed (the repair after global route
-now rebuilds logic cones, and the final netlist still proves equal to the
-synthesized one). The bench, gate simulation, the RTL check, routing,
-antenna, DRC and LVS were not run on it. The fitted values come
+On T28 sign-off ran its timing group, grid, power and IR, then
+``equiv``, ``structure`` and ``rtl``, and then placement, macros, routing
+and antenna, and all passed. The repair after global route now rebuilds
+logic cones, and the final netlist still proves equal to the synthesized
+one. The RTL check leaves 12 compare points of ``u_offset.pass_mean`` to
+its random cycles (11 in release 1.1). The bench, gate simulation,
+crossings, DRC and LVS were not run on T28. The fitted values come
 from one layout and were compared with one other. The fast corner's
 estimates were not fitted. The stage reports of the flow
 (``build/tnr_top/*.slack``) still time with the platform's values, and the
