@@ -29,6 +29,7 @@ verdict() {
 
 step model python3 model/tnr_model.py --selftest
 step cases bash -c "python3 tests/gen_cases.py && git diff --quiet --exit-code -- tests/cases"
+step sram-model make check-sram-model check-sram-model-bad
 step signoff-stripe verdict signoff/tnr_stripe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_stripe
 step signoff-top verdict signoff/tnr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step reset-x make check-reset-x check-reset-x-bad

@@ -138,8 +138,8 @@ done
 
 # Own checks on both levels' final netlists, parasitics and layouts
 # and each of them on its planted bad input, where it must fail
-for check in checks check-floorplan check-flat-timing check-shift-clocks check-scan-shift check-bist-netlist check-shift-ir check-throughput \
-    check-floorplan-bad check-flat-timing-bad check-shift-clocks-bad check-scan-shift-bad check-bist-netlist-bad check-shift-ir-bad check-throughput-bad \
+for check in checks check-sram-model check-floorplan check-flat-timing check-shift-clocks check-scan-shift check-bist-netlist check-shift-ir check-throughput \
+    check-sram-model-bad check-floorplan-bad check-flat-timing-bad check-shift-clocks-bad check-scan-shift-bad check-bist-netlist-bad check-shift-ir-bad check-throughput-bad \
     equiv-stripe-capture-bad equiv-top-final-bad equiv-top-capture-bad equiv-top-units-bad; do
   step "$check" make "$check" STRIPE_VIEWS="$stripe_views"
 done
