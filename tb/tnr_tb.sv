@@ -199,10 +199,32 @@ module tnr_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // one wake-up for every wait on the cycle count
+  // Each waiter sleeps on cycle_reached and leaves its target in wake_cycle.
+  // A `wait` on the count at each call site would add a trigger of its own,
+  // which the simulator evaluates in every pass of every time step.
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint wake_cycle = NEVER;
+  event   cycle_reached;
+
+  always @(cycle)
+    if (cycle >= wake_cycle) begin
+      wake_cycle = NEVER;
+      -> cycle_reached;
+    end
+
+  // as `wait (cycle >= last)`
+  task automatic wait_count(input longint last);
+    while (cycle < last) begin
+      if (last < wake_cycle) wake_cycle = last;
+      @(cycle_reached);
+    end
+  endtask
+
   // as `while (cycle < last) @(negedge clk)`, with one wake-up
   task automatic wait_cycle(input longint last);
     if (cycle < last) begin
-      wait (cycle >= last);
+      wait_count(last);
       @(negedge clk);
     end
   endtask
@@ -811,7 +833,7 @@ module tnr_tb;
     wait (mark_hit[1]);
     start = cycle;
     ready_mode = READY_RANDOM;
-    while (cycle < start + 13000) @(negedge clk);
+    wait_cycle(start + 13000);
     ready_mode = READY_SET;
     low_total = 0;
     while (!mark_hit[2] && low_total < 12000) begin
@@ -1042,7 +1064,7 @@ module tnr_tb;
     longint length;
     expected = longint'(BACKGROUND_CYCLES) * longint'(last) + longint'(BACKGROUND_CYCLES);
 
-    while (cycle < start_cycle + expected - 200) @(negedge clk);
+    wait_cycle(start_cycle + expected - 200);
     tap_acquire();
     tap_ir(IR_BIST_STATUS);
     value = '0;
@@ -1516,7 +1538,7 @@ module tnr_tb;
   // watchdog
   initial begin
     wait (budget != 0);
-    wait (cycle >= budget + budget / 4 + 20000);
+    wait_count(budget + budget / 4 + 20000);
     fail($sformatf("watchdog after %0d cycles: stream %s, %0d words taken, next expected entry %0d (%0d words left in frame %0d.%0d)",
                    cycle, stream_done ? "done" : "running", words_taken, expect_pc, frame_left,
                    frame_label >> 8, frame_label & 255));
