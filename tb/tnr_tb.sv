@@ -162,7 +162,7 @@ module tnr_tb;
     tck = 1'b0;
     tck_idle = 0;
     void'($value$plusargs("test=%s", name));
-    tck_free = name inside {"workload", "bist", "tap"};
+    tck_free = name inside {"workload", "tap"};
     #3.7;
     forever begin
       #(TCK_HALF) tck = 1'b1;
