@@ -197,21 +197,23 @@ module tnr_tb;
     end
   end
 
-  always @(posedge clk) cycle <= cycle + 1;
-
-  // one wake-up for every wait on the cycle count
+  // cycle count, and one wake-up for every wait on it
   // Each waiter sleeps on cycle_reached and leaves its target in wake_cycle.
   // A `wait` on the count at each call site would add a trigger of its own,
-  // which the simulator evaluates in every pass of every time step.
+  // and a process woken by every change of the count would add a pass to
+  // every time step. The simulator evaluates all of the design's clock
+  // triggers in each pass.
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   longint wake_cycle = NEVER;
   event   cycle_reached;
 
-  always @(cycle)
-    if (cycle >= wake_cycle) begin
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle + 1 >= wake_cycle) begin
       wake_cycle = NEVER;
       -> cycle_reached;
     end
+  end
 
   // as `wait (cycle >= last)`
   task automatic wait_count(input longint last);
