@@ -236,6 +236,154 @@ frames. Fewer cycles need fewer configurations (one run that takes two
 scenarios saves a first frame, 80,600 cycles or about 1 s) or a shorter
 first frame after reset, which is a change to the RTL.
 
-Note that outside ``workload``, ``bist`` and ``tap`` a new TAP access must
+Note that outside ``workload`` and ``tap`` (and ``bist`` before the second
+round below) a new TAP access must
 start with ``tap_acquire``, which raises ``tap_busy``, or it will wait for
 a TCK that stays stopped. Sign-off's gate-level simulation was not run.
+
+Second round
+------------
+
+Three checks came in after ``c871cd8`` (a one-background BIST in capture
+in ``tap``, a BIST with a stuck memory cell in ``bist``, a capture at a
+row's end in ``reset_clk``), and the twelve runs took about 41 s on one
+thread again. The profile of ``reset_tap`` (``cachegrind``, functions)
+shows that a quarter of its instructions, 2.68 billion of 11.77, go into
+the scheduler's trigger evaluation. The simulator evaluates every trigger,
+most of them the design's gated clocks, in each pass of a time step, so a
+bench process that adds a pass to every CLK cycle costs far more than one
+more trigger.
+
+* Every wait on the cycle count sleeps on one event (``cycle_reached``)
+  and leaves its target in ``wake_cycle``. The counter's own ``always
+  @(posedge clk)`` block triggers the event when the earliest target is
+  reached, and waiters whose target is later sleep again. This replaces
+  sixteen triggers of their own (fifteen wait sites for the stream's idle
+  cycles, the BIST waits and the reset sweep, and the watchdog).
+* Backpressure's first 13,000 cycles and the wait before the stuck-cell
+  run's status reads polled the count every cycle, and now take the same
+  wait.
+* TCK stops between accesses in ``bist`` too. Each access restarts TCK on
+  its own 40 ns grid, so the BIST start still comes in mid-burst at the
+  same cycle, with and without ``+stuck``.
+
+Our first version of the shared wait woke a separate block on every change
+of ``cycle``. That block added a pass to every cycle, and ``reset_tap``
+took 12.18 billion instructions, 3.5% more than before. We also tried
+putting the waits on the markers and flags (``mark_hit``, ``hold_hit``,
+``stream_done``, ``checker_done``) on one shared event. The runs then hung
+in their first hold (the watchdog ended ``reset_tap`` with no word taken),
+and we left that change out for lack of time. The bench's twelve other
+wait triggers therefore remain (28 before this round), as do the two
+monitors on CLK and the stream's wake for each word.
+
+The base column below is our build of ``d0a3c79``, the other our build of
+``2feef0c``, both with sign-off's Verilator options. Each run was timed on
+one thread from the worktree root with the command of sign-off's
+``run.test=NAME.log.cmd``, the two builds one after the other, twice over,
+at a load average of 1 to 5, and the table gives the shorter time.
+Instructions were counted with ``valgrind --tool=cachegrind
+--cache-sim=no`` over the whole run. For lack of time we counted four runs
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - instructions before (billion)
+     - instructions after (billion)
+     - before (s)
+     - after (s)
+   * - ``workload``
+     -
+     -
+     - 4.41
+     - 4.05
+   * - ``paced``
+     -
+     -
+     - 9.49
+     - 9.08
+   * - ``blank_packet``
+     -
+     -
+     - 2.11
+     - 1.95
+   * - ``backpressure``
+     - 15.00
+     - 14.15
+     - 1.80
+     - 1.73
+   * - ``reset_clk``
+     -
+     -
+     - 2.51
+     - 2.77
+   * - ``reset_tap``
+     - 11.77
+     - 11.11
+     - 1.44
+     - 1.25
+   * - ``reset_both``
+     -
+     -
+     - 3.94
+     - 3.65
+   * - ``bist`` (``+stuck``)
+     - 18.40
+     - 15.32
+     - 2.15
+     - 1.83
+   * - ``bist_frames``
+     -
+     -
+     - 3.01
+     - 3.02
+   * - ``overflow``
+     -
+     -
+     - 3.74
+     - 3.82
+   * - ``config``
+     -
+     -
+     - 3.59
+     - 3.44
+   * - ``tap``
+     - 2.40
+     - 2.23
+     - 0.28
+     - 0.27
+   * - all
+     -
+     -
+     - 38.5
+     - 36.8
+
+The shared wait saves about 6% where TCK runs free or stops alike
+(``reset_tap``, ``backpressure``, ``tap``), and the stopped TCK takes
+``bist`` down by 17%. Over the twelve runs we expect about 6%, short of the
+10% we aimed at, and the wall times (4% in all) stay within the spread of
+the shared machine. Note that the 40 s guide is met here only at a low
+load, with little margin.
+
+Each of the twelve runs prints the same lines as before, compared line by
+line without the simulator's own report lines (the ``$finish`` source line
+and the wall time), in our builds and in sign-off's, whose logs match
+those of sign-off on ``d0a3c79`` including the probe lines. ``bist``
+without ``+stuck`` was compared as well. Sign-off ran on ``2feef0c``
+(``signoff run signoff/tnr_stripe.toml --only
+design,bench,coverage,mutants -j 2``) with the scores of ``d0a3c79``::
+
+    PASS  bench        15 of 15 items passed, 134 s
+            note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 154 s
+            lines: 99.72 %, 713 of 715 covered
+            branches: 99.533 %, 213 of 214 covered
+    PASS  mutants      2 of 2 items passed, 1037 s
+            all: 96.667 %, 29 of 30 caught (survivor 9)
+            control: 85 %, 17 of 20 caught (survivors 90, 92 and 93)
+
+Sign-off's bench figure is ``rtl_simulation_s`` 40.7, against 48.7 in its
+run on ``d0a3c79`` at another load. The top's sign-off and gate-level
+simulation were not run in this round.
