@@ -163,7 +163,7 @@ module tnr_tb;
     tck = 1'b0;
     tck_idle = 0;
     void'($value$plusargs("test=%s", name));
-    tck_free = name inside {"workload", "bist", "tap"};
+    tck_free = name inside {"workload", "tap"};
     #3.7;
     forever begin
       #(TCK_HALF) tck = 1'b1;
@@ -198,12 +198,36 @@ module tnr_tb;
     end
   end
 
-  always @(posedge clk) cycle <= cycle + 1;
+  // cycle count, and one wake-up for every wait on it
+  // Each waiter sleeps on cycle_reached and leaves its target in wake_cycle.
+  // A `wait` on the count at each call site would add a trigger of its own,
+  // and a process woken by every change of the count would add a pass to
+  // every time step. The simulator evaluates all of the design's clock
+  // triggers in each pass.
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint wake_cycle = NEVER;
+  event   cycle_reached;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle + 1 >= wake_cycle) begin
+      wake_cycle = NEVER;
+      -> cycle_reached;
+    end
+  end
+
+  // as `wait (cycle >= last)`
+  task automatic wait_count(input longint last);
+    while (cycle < last) begin
+      if (last < wake_cycle) wake_cycle = last;
+      @(cycle_reached);
+    end
+  endtask
 
   // as `while (cycle < last) @(negedge clk)`, with one wake-up
   task automatic wait_cycle(input longint last);
     if (cycle < last) begin
-      wait (cycle >= last);
+      wait_count(last);
       @(negedge clk);
     end
   endtask
@@ -812,7 +836,7 @@ module tnr_tb;
     wait (mark_hit[1]);
     start = cycle;
     ready_mode = READY_RANDOM;
-    while (cycle < start + 13000) @(negedge clk);
+    wait_cycle(start + 13000);
     ready_mode = READY_SET;
     low_total = 0;
     while (!mark_hit[2] && low_total < 12000) begin
@@ -1043,7 +1067,7 @@ module tnr_tb;
     longint length;
     expected = longint'(BACKGROUND_CYCLES) * longint'(last) + longint'(BACKGROUND_CYCLES);
 
-    while (cycle < start_cycle + expected - 200) @(negedge clk);
+    wait_cycle(start_cycle + expected - 200);
     tap_acquire();
     tap_ir(IR_BIST_STATUS);
     value = '0;
@@ -1520,7 +1544,7 @@ module tnr_tb;
   // watchdog
   initial begin
     wait (budget != 0);
-    wait (cycle >= budget + budget / 4 + 20000);
+    wait_count(budget + budget / 4 + 20000);
     fail($sformatf("watchdog after %0d cycles: stream %s, %0d words taken, next expected entry %0d (%0d words left in frame %0d.%0d)",
                    cycle, stream_done ? "done" : "running", words_taken, expect_pc, frame_left,
                    frame_label >> 8, frame_label & 255));
