@@ -39,7 +39,7 @@ experiments, not benches.
      - 87.6k
    * - CLK and reset alone, constant delays
      - 76.0k
-   * - this branch (``c871cd8``, TCK stopped)
+   * - commit ``c871cd8`` (TCK stopped)
      - 94.1k
 
 So about three fifths of the cost is the design itself, at two time steps
