@@ -273,12 +273,12 @@ eqcheck_job = rm -rf $(3) && mkdir -p $(3)/in && \
 # A bad-input target passes only where the check ends with a difference
 eqcheck_bad = ! ( $(1) ) && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(2)/eqcheck.log
 
-.PHONY: tools-eqcheck-stripe tools-eqcheck-stripe-final
-tools-eqcheck-stripe:
+.PHONY: tools-equiv-stripe tools-equiv-stripe-final
+tools-equiv-stripe:
 	$(call eqcheck_job,tnr_stripe,placed,$(EQ_DIR),$(STRIPE_SLOW_LIBS),$(STRIPE_RTL),clk)
 
 # The routed stripe after every repair and ECO round
-tools-eqcheck-stripe-final:
+tools-equiv-stripe-final:
 	$(call eqcheck_job,tnr_stripe,final,$(realpath $(BUILD))/tnr_stripe/eqcheck_final,$(STRIPE_SLOW_LIBS),$(STRIPE_RTL),clk)
 
 # The routed levels in capture mode, and the routed top with the stripes as
@@ -287,24 +287,24 @@ tools-eqcheck-stripe-final:
 # low, the core clock mux held on CLK, and one bit of the offset unit's
 # clear address inverted.
 TOP_EQ_DIR = $(realpath $(BUILD))/tnr_top
-.PHONY: tools-eqcheck-stripe-capture tools-eqcheck-top-final tools-eqcheck-top-capture
-.PHONY: tools-eqcheck-stripe-capture-bad tools-eqcheck-top-final-bad tools-eqcheck-top-capture-bad
-tools-eqcheck-stripe-capture:
+.PHONY: tools-equiv-stripe-capture tools-equiv-top-final tools-equiv-top-capture
+.PHONY: tools-equiv-stripe-capture-bad tools-equiv-top-final-bad tools-equiv-top-capture-bad
+tools-equiv-stripe-capture:
 	$(call eqcheck_job,tnr_stripe,final,$(realpath $(BUILD))/tnr_stripe/eqcheck_capture,$(STRIPE_SLOW_LIBS),$(STRIPE_RTL),clk,capture)
 
-tools-eqcheck-top-final:
+tools-equiv-top-final:
 	$(call eqcheck_job,tnr_top,final,$(TOP_EQ_DIR)/eqcheck_final,$(TOP_SLOW_LIBS),$(TOP_RTL),clk tck sclk)
 
-tools-eqcheck-top-capture:
+tools-equiv-top-capture:
 	$(call eqcheck_job,tnr_top,final,$(TOP_EQ_DIR)/eqcheck_capture,$(TOP_SLOW_LIBS),$(TOP_RTL),clk tck sclk,capture)
 
-tools-eqcheck-stripe-capture-bad:
+tools-equiv-stripe-capture-bad:
 	$(call eqcheck_bad,$(call eqcheck_job,tnr_stripe,final,$(realpath $(BUILD))/tnr_stripe/eqcheck_capture_bad,$(STRIPE_SLOW_LIBS),$(STRIPE_RTL),clk,capture,port0 test_mode),$(realpath $(BUILD))/tnr_stripe/eqcheck_capture_bad)
 
-tools-eqcheck-top-final-bad:
+tools-equiv-top-final-bad:
 	$(call eqcheck_bad,$(call eqcheck_job,tnr_top,final,$(TOP_EQ_DIR)/eqcheck_final_bad,$(TOP_SLOW_LIBS),$(TOP_RTL),clk tck sclk,func,invert 'u_offset.clear_addr[3]$$_DFFE_PP0P_' D),$(TOP_EQ_DIR)/eqcheck_final_bad)
 
-tools-eqcheck-top-capture-bad:
+tools-equiv-top-capture-bad:
 	$(call eqcheck_bad,$(call eqcheck_job,tnr_top,final,$(TOP_EQ_DIR)/eqcheck_capture_bad,$(TOP_SLOW_LIBS),$(TOP_RTL),clk tck sclk,capture,tie0 u_scan_clocks.u_mux_func0.u_cell S),$(TOP_EQ_DIR)/eqcheck_capture_bad)
 
 # The top's own logic unit by unit: a synthesis that keeps each unit at the
@@ -325,11 +325,11 @@ $(BUILD)/tnr_top_units/synth.v: $(TOP_RTL) $(TOP_SDC) $(PROJECT)/tools/synth_uni
 	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -E '^cells|^registers' $(@D)/synth.log
 
-.PHONY: tools-eqcheck-top-units tools-eqcheck-top-units-bad
-tools-eqcheck-top-units: $(BUILD)/tnr_top_units/synth.v
+.PHONY: tools-equiv-top-units tools-equiv-top-units-bad
+tools-equiv-top-units: $(BUILD)/tnr_top_units/synth.v
 	$(call eqcheck_units,$(UNITS_DIR)/eqcheck,$(UNITS_DIR)/synth.v)
 
-tools-eqcheck-top-units-bad: $(BUILD)/tnr_top_units/synth.v
+tools-equiv-top-units-bad: $(BUILD)/tnr_top_units/synth.v
 	rm -rf $(UNITS_DIR)/bad && mkdir -p $(UNITS_DIR)/bad
 	python3 $(PROJECT)/tests/cases/netlist_fault.py $(UNITS_DIR)/synth.v $(UNITS_DIR)/bad/synth.v invert 'pass_mean[5]$$_DFFE_PN0P_' D
 	! $(call eqcheck_units,$(UNITS_DIR)/bad/eqcheck,$(UNITS_DIR)/bad/synth.v) > $(UNITS_DIR)/bad/result.txt
