@@ -531,6 +531,16 @@ macros. The records beside this file give the paths and the fixes.
      - 2 at global route
      - 0
      - 461,044
+   * - S15, T34
+     - both
+     - ``5ccf4a4``
+     - release 1.2: one uninterrupted ``make signoff`` from a clean clone; SIGNOFF PASS at both levels; ``signoff run --release`` passes on both; the top before its ECO rounds as T28
+     - stripe +0.358, top +0.785 (sign-off, final)
+     - 0
+     - stripe +0.098, top +0.090 (sign-off, final; top +0.020 before its rounds)
+     - as S14 and T28
+     - 0
+     - as S14 and T28
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 :doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
@@ -544,8 +554,10 @@ release 1.1, and :doc:`release_1_1` its runs (S12 to S14, T18 to T20) and
 release bars. :doc:`bench_time` gives where the bench's run time goes and
 the clock changes that brought the twelve runs from 76 s down.
 :doc:`top_setup_margin` gives the top's setup margin at its cause and the
-fix (the rebuilt T17, T21 to T33).
+fix (the rebuilt T17, T21 to T33), :doc:`equivalence_1_2` the
+equivalence runs of both routed levels and of the top's units, and
+:doc:`release_1_2` the release run of 1.2 (S15, T34) and its bars.
 Pictures: ``tnr_stripe_final.png``
-(routed, S14), ``tnr_top_final.png`` (routed, T20), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
+(routed, S14 and S15, the same layout), ``tnr_top_final.png`` (routed, T34), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
 ``tnr_stripe_global_route.png`` (S9) and ``tnr_top_global_route.png`` (T15), the last two as guide use per
 gcell with the overloaded gcells in red.

@@ -182,3 +182,16 @@ holds no placed stripe. ``make signoff`` can take ``equiv-stripe-capture``,
 ``equiv-top-final``, ``equiv-top-capture`` and ``equiv-top-units``, which
 together add about 50 s to the stripe's 7 s, and their four ``-bad`` twins,
 about 2 minutes more.
+
+The release run
+---------------
+
+In the release run of 1.2 (S15 and T34, :doc:`release_1_2`) every target
+above proved or found its planted fault except ``equiv-top-final``, which
+ended ``INCONCLUSIVE (exit 2): no-proof`` on T34's routed top after 4
+minutes, where it proves T20's in seconds. With ``rst_n`` and ``trst_n``
+named as a 4-cycle reset it ended ``budget-exhausted`` after 650 s, and on
+T34's netlist before its ECO rounds ``no-proof`` again. T34's top was laid
+out with the fitted slow-corner wire estimates of :doc:`top_setup_margin`,
+whose repair restructures more logic; that is the likely cause and was not
+shown. The item stands in ``signoff/pending``.

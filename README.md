@@ -11,41 +11,52 @@ one top level, `tnr_top`, and four copies of one hardened partition,
 
 <img src="runs/tnr_stripe_final.png" width="300" alt="Routed tnr_stripe: the SRAM column on the west, the raw buffer in the north-east corner, the logic in the south and the passage">
 
-The stripe as routed in run S14: bank 0, bank 1 and the feature buffer in a
+The stripe as routed in run S15 (the same layout as S14): bank 0, bank 1 and the feature buffer in a
 column on the west, the raw buffer in the north-east corner, the main logic
 below and the passage east of the column.
 
-**Release 1.1, commit `434b594`: the stripe is signed off; the top is not,
-on one miss.** The stripe gives SIGNOFF PASS. The top passes every check
-but mutants, where the locked bench catches 25 of 30 drawn mutants against
-a bar of 26, so the top stands SIGNOFF OPEN with that row in
-`signoff/pending` and fails the release bar. Every own check passes on its
-real and its planted input. The figures below come from runs S14 and T20,
-one uninterrupted `make signoff` from a clean clone of `434b594`
-(runs/release_1_1.rst). Release 1.0 is rebuilt from commit `a3a0a37`.
+**Release 1.2, commit `5ccf4a4`: both levels are signed off; one own
+check is open.** The stripe and the top give SIGNOFF PASS, and `signoff run
+--release` passes at both levels with nothing of theirs in
+`signoff/pending`. One uninterrupted `make signoff` from a clean clone of
+`5ccf4a4` (runs S15 and T34, 130 minutes, runs/release_1_2.rst) passed
+every step but one: the new equivalence proof of the routed top in
+functional mode (`make equiv-top-final`) ended INCONCLUSIVE on T34's
+netlist, where it had proved T20's in seconds. Two further attempts on T34
+also ended without an answer, so it stands in `signoff/pending` as a
+listed miss. The routed top in capture mode and the top's units do prove.
+The figures below come from S15 and T34. Release 1.1 is rebuilt from
+commit `434b594`, and release 1.0 from commit `a3a0a37`.
 
-Release 1.1 brings the stripe below the 56.5% utilization line by clock
-gates on its load-enabled registers (runs/area_recovery.rst), and the
-top's static drop from 0.998% to 0.54% by supply links over the full
-height of every channel and wider TopMetal2 straps (runs/top_grid_links.rst).
-The outlines, the 18 macros, the 84-step schedule, the four-cycle weight
-path and the five feed points per rail are those of release 1.0.
+Release 1.2 gives the bench checks of test mode and of a failing BIST,
+which catch two more drawn mutants (`tests/cases/README.rst`, Mutants that
+survive), cuts the bench's run time (runs/bench_time.rst), brings back the
+top's setup margin by fitting the slow corner's wire estimates to sign-off's
+extraction (runs/top_setup_margin.rst), and adds proofs of both routed levels in capture mode and of the top's
+units (runs/equivalence_1_2.rst). The RTL,
+the outlines and the grid are those of release 1.1.
 
-| figure | release 1.0 (S11, T17) | release 1.1 (S14, T20) |
+| figure | release 1.1 (S14, T20) | release 1.2 (S15, T34) |
 |---|---|---|
-| stripe utilization, routed (cells and macros over the core) | 57.92% | 56.26% |
-| stripe standard-cell area, routed | 409,984 um2 | 386,112 um2 |
-| stripe cells, synthesis and routed | 19,323 and 23,119 | 15,429 and 20,161 |
-| stripe power, steady frame | 30.5 mW | 22.4 mW |
-| stripe static drop | 0.056% | 0.055% |
-| stripe setup and hold, sign-off | +0.405 ns, +0.071 ns | +0.358 ns, +0.098 ns |
-| top standard-cell area, own logic, routed | 489,768 um2 | 495,162 um2 |
-| top cells, synthesis and routed | 20,004 and 26,747 | 20,004 and 27,353 |
-| top power with the four stripes, steady frame | 162.6 mW | 130.4 mW |
-| top static drop, VDD and VSS | 0.998%, 0.83% | 0.54%, 0.47% |
-| top setup and hold, sign-off | +0.691 ns, +0.079 ns | +0.296 ns, +0.073 ns |
-| flat timing, worst setup and hold | +0.405 ns, +0.071 ns | +0.295 ns, +0.061 ns |
-| shift IR per slot, stripe and top | 0.111%, 0.475% | 0.097%, 0.307% |
+| stripe mutants caught (all, control) | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| top mutants caught (all, control) | 25 of 30, 17 of 20 | 26 of 30, 17 of 20 |
+| stripe coverage, lines and branches | 99.7%, 99.5% | 99.7%, 99.5% |
+| top coverage, lines and branches | 96.9%, 93.7% | 96.9%, 93.7% |
+| bench, twelve runs, one thread, sign-off's binaries of both releases back to back | 69.9 s | 39.6 s |
+| bench, sign-off's figure in the release run, stripe and top | 75.7 s, 75.7 s | 35.0 s, 49.3 s (machine loaded) |
+| top setup before any ECO round, worst mode and corner | +0.188 ns | +0.785 ns |
+| top hold before any ECO round, worst mode and corner | +0.068 ns | +0.020 ns (capture) |
+| top setup and hold, sign-off, after the ECO rounds | +0.296 ns, +0.073 ns | +0.785 ns, +0.090 ns |
+| stripe setup and hold, sign-off | +0.358 ns, +0.098 ns | +0.358 ns, +0.098 ns |
+| flat timing, worst setup and hold | +0.295 ns, +0.061 ns | +0.356 ns (func, slow), +0.078 ns (capture, fast) |
+| stripe power, steady frame | 22.4 mW | 22.4 mW |
+| top power with the four stripes, steady frame | 130.4 mW | 130.3 mW |
+| top static drop, VDD and VSS | 0.54%, 0.47% | 0.54%, 0.47% |
+| stripe static drop, VDD and VSS | 0.055%, 0.052% | 0.055%, 0.052% |
+| stripe standard-cell area, routed | 386,112 um2 (56.26%) | 386,112 um2 (56.26%) |
+| top standard-cell area, own logic, routed | 495,162 um2 | 506,392 um2 |
+| top cells, synthesis and routed | 20,004 and 27,353 | 20,004 and 28,334 |
+| equivalence with the RTL | routed stripe, functional mode | routed stripe, functional and capture mode; routed top, capture mode (functional INCONCLUSIVE); top unit by unit |
 
 ## Targets and results
 
@@ -57,28 +68,28 @@ slack of at least +0.25 ns (3% of the period) and hold of at least
 
 | target | specification | measured | from |
 |---|---|---|---|
-| stripe sign-off, all modes and corners | SIGNOFF PASS | PASS, 29 checks; setup +0.358 ns, hold +0.098 ns | run S14 |
-| top sign-off, all modes and corners | SIGNOFF PASS | OPEN: 29 checks pass, mutants 25 of 30 (listed in `signoff/pending`); setup +0.296 ns, hold +0.073 ns | run T20 |
-| release bars | SIGNOFF PASS with nothing open | stripe PASS (30 checks); top FAIL on mutants, 30 checks passing | `signoff run --release` on S14 and T20 |
-| flat timing across the hierarchy, every mode, slow and fast | met | setup +0.295 ns (func, slow), hold +0.061 ns (capture, fast) | `make check-flat-timing`, S14 and T20 |
-| throughput, frames of 16 lines | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s at the minimum blanking | bench `+test=workload`, S14 |
-| throughput, full 320x240 frames | at least 4.608 Mpix/s | 5.594 Mpix/s, frame period 1,647,519 cycles (13.73 ms) | `make check-throughput`, S14 and T20's run |
+| stripe sign-off, all modes and corners | SIGNOFF PASS | PASS, 29 checks; setup +0.358 ns, hold +0.098 ns | run S15 |
+| top sign-off, all modes and corners | SIGNOFF PASS | PASS, 30 checks; setup +0.785 ns, hold +0.090 ns | run T34 |
+| release bars | SIGNOFF PASS with nothing open | stripe PASS (30 checks), top PASS (31 checks) | `signoff run --release` on S15 and T34 |
+| flat timing across the hierarchy, every mode, slow and fast | met | setup +0.356 ns (func, slow), hold +0.078 ns (capture, fast) | `make check-flat-timing`, S15 and T34 |
+| throughput, frames of 16 lines | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s at the minimum blanking | bench `+test=workload`, S15 |
+| throughput, full 320x240 frames | at least 4.608 Mpix/s | 5.594 Mpix/s, frame period 1,647,519 cycles (13.73 ms) | `make check-throughput`, run of S15 and T34 |
 | output precision | pass-through weights give the corrected pixel | exact at shifts 0 to 7 on every column, saturated INT8 values included; flat rows 20 counts apart stay 20 apart at shift 6 | bench `+test=paced` |
-| offset learning at shift 6 under 24 counts of noise | a 20-count column learned | 31 off columns: excess 21.96, 7.56, then 5.31 counts in the run; 0.20 counts after 60 frames of the model | bench `+test=paced` (S14), case generator |
-| stripe static IR drop, func, steady frame | 0.6% at the workload's power | 0.055% at 22.4 mW | run S14 |
-| top static IR drop, func, steady frame | 1.0% at the workload's power; 0.85% in this release | VDD 0.54%, VSS 0.47% at 130.4 mW | run T20 |
-| shift IR per slot, group drawn within 20 ns | 0.6% stripe, 1.0% top, at 1 times | stripe 0.097%, top 0.307% (slot 4) | `make check-shift-ir`, S14 and T20 |
-| adjacent shift clocks at their flops, every corner | at least 16 ns apart | 18.50 ns (slow), 19.09 ns (typical), 19.40 ns (fast) | `make check-shift-clocks`, S14 and T20 |
-| stripe utilization | 56%; below 56.5% in this release | 56.26% routed, 54.82% at placement (check window 54 to below 56.5) | run S14, `make check-floorplan` |
-| channels between stripes | at most 40 um | 30.24, 29.76 and 30.24 um | `make check-channels`, T20 |
-| hold buffers | under 10% of cell area | stripe 0.65%, top 2.21% at global route | `make check-hold-area`, S14 and T20 |
-| memory BIST from the TAP on the final netlist | all 18 memories pass | 64 backgrounds in 328,360 CLK cycles, fail map 0, all 18 memories reached | `make check-bist-netlist`, S14 and T20 |
-| scan shift through every chain at the staggered clocks | every chain | all 20 chains and the stripe's 4, untimed and with delays at the slow and fast corners | `make check-scan-shift`, S14 and T20 |
-| four-state reset | no control output unknown after reset | 0 of 20,085 samples unknown (RTL, and the stripe's netlist) | `make check-reset-x`, S14 |
-| coverage | 90% of lines and branches | stripe 99.7% and 99.5%; top 96.9% and 93.7%, by the main bench alone | runs S14, T20 |
-| mutants | 26 of 30 and 14 of 20 caught | stripe 28 and 17; top 25 and 17, by the main bench alone | runs S14, T20 |
-| stripe cells (plan 18,000) | within the locked ceiling | 15,429 at synthesis, 20,161 routed | run S14 |
-| top cells, own logic (plan 13,000) | within the locked ceiling | 20,004 at synthesis, 27,353 routed | run T20 |
+| offset learning at shift 6 under 24 counts of noise | a 20-count column learned | 31 off columns: excess 21.96, 7.56, then 5.31 counts in the run; 0.20 counts after 60 frames of the model | bench `+test=paced` (S15), case generator |
+| stripe static IR drop, func, steady frame | 0.6% at the workload's power | VDD 0.055%, VSS 0.052% at 22.4 mW | run S15 |
+| top static IR drop, func, steady frame | 1.0% at the workload's power; 0.85% since release 1.1 | VDD 0.54%, VSS 0.47% at 130.3 mW | run T34 |
+| shift IR per slot, group drawn within 20 ns | 0.6% stripe, 1.0% top, at 1 times | stripe 0.097%, top 0.307% (slot 4) | `make check-shift-ir`, S15 and T34 |
+| adjacent shift clocks at their flops, every corner | at least 16 ns apart | 18.64 ns (slow), 19.18 ns (typical), 19.44 ns (fast) | `make check-shift-clocks`, S15 and T34 |
+| stripe utilization | 56%; below 56.5% since release 1.1 | 56.26% routed (check window at placement 54 to below 56.5) | run S15, `make check-floorplan` |
+| channels between stripes | at most 40 um | 30.24, 29.76 and 30.24 um | `make check-channels`, T34 |
+| hold buffers | under 10% of cell area | stripe 0.65%, top 1.90% at global route | `make check-hold-area`, S15 and T34 |
+| memory BIST from the TAP on the final netlist | all 18 memories pass | 64 backgrounds in 328,360 CLK cycles, fail map 0, all 18 memories reached | `make check-bist-netlist`, S15 and T34 |
+| scan shift through every chain at the staggered clocks | every chain | all 20 chains and the stripe's 4, untimed and with delays at the slow and fast corners | `make check-scan-shift`, S15 and T34 |
+| four-state reset | no control output unknown after reset | 0 of 20,085 samples unknown (RTL, and the stripe's netlist) | `make check-reset-x`, S15 |
+| coverage | 90% of lines and branches | stripe 99.7% and 99.5%; top 96.9% and 93.7%, by the main bench alone | runs S15, T34 |
+| mutants | 26 of 30 and 14 of 20 caught | stripe 29 and 17; top 26 and 17, by the main bench alone | runs S15, T34 |
+| stripe cells (plan 18,000) | within the locked ceiling | 15,429 at synthesis, 20,161 routed | run S15 |
+| top cells, own logic (plan 13,000) | within the locked ceiling | 20,004 at synthesis, 28,334 routed | run T34 |
 
 ## RTL freeze and outlines
 
@@ -97,42 +108,53 @@ Closed:
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
   clocking, floorplan, integration notes (`doc/integration.rst`) and the
   review table, with the reviews of the S3 change (rows S3.1 to S3.14) and
-  of the clock gates (rows G1 to G3).
+  of the clock gates (rows G1 to G3). Capture mode is now specified at the
+  ports (`doc/clocking.rst`, Modes): each SCLK edge is one functional cycle
+  of every group and of the TAP, with the memories idle.
 - The bit-exact reference model (`model/`), with its own self-test.
-- The RTL of both levels (`rtl/`), and the testbench (`tb/tnr_tb.sv`),
-  whose twelve runs all pass on the RTL and the netlists, with benches of the
-  top for test-mode clocking, four-state reset, scan shift, BIST on the
-  netlist and full-frame throughput. The bench is held fixed in release 1.1.
-- The stripe to GDS at its frozen outline with SIGNOFF PASS and a passing
-  `--release` verdict, at 56.26% utilization.
-- The top to GDS at its frozen outline, every sign-off check but mutants
-  passing, with its static drop at 0.54% (VDD) and 0.47% (VSS) against
-  this release's 0.85%.
+- The RTL of both levels (`rtl/`), unchanged since release 1.1, and the
+  testbench (`tb/tnr_tb.sv`), whose twelve runs all pass on the RTL and the
+  netlists. It now checks a row's last words in capture, a BIST run in
+  capture, and a BIST run that must fail on a stuck memory cell, on the
+  project's own SRAM model (`tb/tnr_sram_model.sv`), which
+  `make check-sram-model` compares with the kit's behavioural model. Benches
+  of the top cover test-mode clocking, four-state reset, scan shift, BIST
+  on the netlist and full-frame throughput.
+- Both levels to GDS at their frozen outlines with SIGNOFF PASS and a
+  passing `--release` verdict, the stripe at 56.26% utilization and the top
+  with its static drop at 0.54% (VDD) and 0.47% (VSS) against 0.85%.
+- The top's setup margin at its cause: the slow corner's wire estimates in
+  the top's flow now match sign-off's extraction, so repair sizes the long
+  command nets into stripe 3, and setup is +0.785 ns before any ECO round.
 - Setup at least +0.25 ns and hold at least +0.05 ns at every level, mode
   and corner, flat timing included.
+- Equivalence with the RTL: the routed stripe in functional and in capture
+  mode, the routed top in capture mode, and the top's 13 units and glue one
+  by one on a synthesis that keeps them, each target with a planted fault
+  that it must find (runs/equivalence_1_2.rst).
 - The hand-off views with their manifest (`make handoff`).
 - `make signoff`: both levels from a clean checkout, with ECO rounds until
   the margins hold, whole sign-off with `--record`, the hand-off views, the
-  routed stripe's equivalence with its RTL, and the own checks on their real
-  and planted bad inputs.
+  equivalence runs, and the own checks on their real and planted bad
+  inputs. Runs S15 and T34 passed every step but `equiv-top-final` and
+  ended in `FAIL  equiv-top-final` after 130 minutes.
 
 Open:
 
-- `tnr_top:mutants:all` in `signoff/pending`: 25 of 30 caught, against 26.
-  The clock gates changed the RTL and with it the draw. The new survivor
-  (a state read decoded without its `pixel` term) changes no output under
-  the input contract. Of the other four, only the group clock mux input in
-  test mode could be caught, by a bench that checks the group clocks in
-  test mode, and the bench is held fixed in this release. So the top is
-  SIGNOFF OPEN and its `--release` verdict fails.
-- `make signoff` of `434b594` (runs S14 and T20) ended in `PASS every
-  level and every own check`, because its sign-off steps passed on the
-  command's exit status, which is 0 for OPEN. Since commit `315ca0d` those
-  steps pass only when every check passed and the margins hold, the rule
-  that the ECO rounds already used, so `make signoff` now ends in FAIL on
-  the top's sign-off step until the miss above is closed. The changed step
-  fails on T20's report (mutants) and passes on S14's; no whole run has
-  been made with it.
+- `equiv-top-final` in `signoff/pending`: the routed top in functional mode
+  is not proved equal to its RTL on T34. The job that proved T20's routed
+  top in seconds ended `INCONCLUSIVE (exit 2): no-proof no relation between
+  the registers was found` on T34's netlist after 4 minutes, again with
+  `rst_n` and `trst_n` named as a 4-cycle reset (`budget-exhausted` at
+  650 s), and on T34's netlist before its ECO rounds (no-proof). T34's flow
+  repairs the top's long nets differently since its wire estimates were
+  fitted, which is the likely cause, not shown. So the clean-clone
+  `make signoff` ends in FAIL on that step. The routed top's capture proof, the units proof and
+  sign-off's own RTL comparison (all outputs and macro pins proved, 12
+  points on random cycles) pass on the same release.
+- The top catches 26 of 30 drawn mutants, exactly its bar, so one more
+  survivor from the next change to the RTL would reopen it. Its other four
+  survivors are argued, not proved, and the aim of 27 was not reached.
 
 What follows are limits and weaknesses that stay with the release.
 
@@ -153,29 +175,59 @@ Weaknesses found and listed, not mended:
 
 - Sign-off's RTL comparison holds `scan_en` and `test_mode` at 0, and some
   of its compare points rest on 20,000 random cycles, not a proof: 96 of
-  11,790 in the stripe (the MAC lanes' `product` bits) and 11 of 15,291 at
-  the top (`u_offset.pass_mean`), in runs S14 and T20. The project's own
-  equivalence run of the routed stripe (`make equiv-stripe-final`, in
-  `make signoff`) ends EQUIVALENT with its certificate checked, comparing
-  the 44 outputs and the 940 SRAM pins under the same two constants, so it
-  covers what the product bits drive but does not take them as compare
-  points of their own. The top has no equivalence run of the project: one
-  trial on the top's synthesized netlist ended inconclusive after 20
-  minutes (runs/release_1_1.rst), so `u_offset.pass_mean` rests on
-  sign-off's random cycles alone.
-- The equivalence proofs (`make equiv-stripe`, `make equiv-stripe-final`)
-  cover functional mode only.
+  11,790 in the stripe (the MAC lanes' `product` bits) and 12 of 15,291 at
+  the top (`u_offset.pass_mean`), in runs S15 and T34. The project's own
+  equivalence runs prove the routed stripe in functional and capture mode,
+  so the product bits are covered through everything that they drive. At
+  the top, `pass_mean` lies inside the proved logic of the offset unit's
+  own proof on the units synthesis, which is not the netlist that was laid
+  out, and of the routed top's capture proof, but the routed top's
+  functional proof did not end on T34 (Open, above). The routed top is
+  checked with the RTL's unknown values taken as don't-care, because one
+  read of the input parser (`busy[slot_next]`, six slots behind a 3-bit
+  index) gives x past slot 5; with those values free the routed top of T20
+  found no answer in three attempts (4 and 20 minutes in release 1.1, 660 s
+  in this release), and the units proof, where the parser proves with x
+  free from one clock of reset, closes that gap only on the units synthesis
+  (runs/equivalence_1_2.rst).
+- No proof covers shift mode (`scan_en` high), and the top's proofs run with
+  the checker's rule on clock and reset glitches off, since it has three
+  clocks.
 - Mutant survivors, each argued in `tests/cases/README.rst` (Mutants that
-  survive), none by a machine proof: at the top, the state read above, a
-  frame record's swap bit and shift enable, a group clock mux input in test
-  mode, stripe 0's second reset stage, a stripe's parameter commit counter,
-  a wrapper's BIST-enable guard and the raw queue's `blocked` term; in the
-  stripe, a BIST compare byte, one tail context gate's clock, the
-  parameter commit's count term, the wrappers' test-mode block and bank 1's
-  schedule term.
-- The twelve bench runs take 76 s on the gated RTL (run S13), against
-  sign-off's 40 s for all runs together, so gatesim and mutants take 35
-  and 49 minutes in the stripe's sign-off.
+  survive), none by a machine proof, and for none was an equivalence run of
+  the mutant under the input contract tried: at the top, a stripe's state
+  read decoded without its `pixel` term, a frame record's swap bit and
+  shift enable, stripe 0's second reset stage, a stripe's parameter commit
+  counter, a wrapper's BIST-enable guard and the raw queue's `blocked` term;
+  in the stripe, one tail context gate's clock, the parameter commit's
+  count term, the wrappers' test-mode block and bank 1's schedule term. A
+  check of the first cycles after a reset of minimum length was tried for
+  stripe 0's reset stage and cannot see it, since the stage never moves the
+  release edge.
+- The twelve bench runs took 39.6 s on one thread after the release run
+  (69.9 s for release 1.1's bench, back to back, with one equivalence run
+  beside them), and 36.8 s at low load in runs/bench_time.rst, so they sit
+  just under sign-off's 40 s, and sign-off's own figure depends on the
+  machine's load: 35.0 s (stripe) and 49.3 s (top) in the release run, 51 s in the
+  top's release bars. About 27% of the 3.25 million simulated cycles are
+  the 240-line first frame that every configured run must send, and the
+  design itself costs about 76,000 instructions a CLK cycle in the
+  simulator (runs/bench_time.rst).
+- The capture BIST check allows up to 2,000 SCLK cycles after the march,
+  because from two of four random starts of the final top netlist `done`
+  came about 300 cycles later than on the RTL (6,047 against 5,722). The
+  cause was not traced.
+- The project's SRAM model, which sign-off's benches now use, was compared
+  with the kit's behavioural model in a two-state simulator only, so its
+  handling of unknown values is not compared, and neither model has the
+  datasheet's rule on accesses next to an `A_BIST_EN` change.
+- The top's hold is +0.020 ns before its ECO rounds (capture, typical
+  corner) and meets +0.05 ns only after two rounds. The removal check of
+  `rst_n` in capture is not timed by the flow and missed in some trial
+  layouts (runs/top_setup_margin.rst); it passes in T34. The fitted wire
+  values cover the slow corner only, from one layout checked against
+  another, and the flow's own stage reports still use the platform's
+  values.
 - The top's own logic is 20,004 cells at synthesis against the plan's
   13,000, two thirds of its flops in the offset unit and the output FIFO
   (runs/area_recovery.rst). It has no utilization target and was not
@@ -210,7 +262,7 @@ their settings are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included until setup keeps 0.25 ns and hold 0.05 ns, `signoff run` on each level with `--record`, the hand-off views, the routed stripe's equivalence with its RTL, and every own check on its real and its planted bad input; one uninterrupted run from a clean clone took 160 minutes with `SIGNOFF_JOBS=4` (runs S14 and T20) |
+| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included until setup keeps 0.25 ns and hold 0.05 ns, `signoff run` on each level with `--record`, the hand-off views, the equivalence runs of both routed levels and of the top's units, and every own check on its real and its planted bad input; one uninterrupted run from a clean clone took 130 minutes with `SIGNOFF_JOBS=4` (runs S15 and T34) |
 | `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, cases, bench, coverage and mutants at both levels, the four-state reset check, the stripe through global placement with its constraint and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
 | `make place-stripe`, `make route-stripe`, `make final-stripe` | the stripe to placement, global route, GDS |
 | `make eco-stripe`, `make eco-top` | an ECO round on a routed level, on the parasitics of the last sign-off run (`SIGNOFF_PARASITICS`, `TOP_SIGNOFF_PARASITICS`), in the constraints of one mode (`ECO_SDC`) |
@@ -221,7 +273,9 @@ their settings are described in [tools/README.rst](tools/README.rst).
 | `make checks` | four-state reset, hold buffer area and channel width, each with its planted bad input |
 | `make check-flat-timing`, `check-shift-clocks`, `check-scan-shift`, `check-bist-netlist`, `check-shift-ir` | the own checks on the final netlists and sign-off's parasitics (`TOP_SIGNOFF`, `STRIPE_SIGNOFF` name the sign-off folders); each has a `-bad` target |
 | `make check-floorplan` | the floorplan and scan targets of the placed stripe |
-| `make equiv-stripe`, `make equiv-stripe-final` | equivalence of the placed and of the routed stripe with its RTL, in functional mode |
+| `make equiv-stripe`, `make equiv-stripe-final`, `make equiv-stripe-capture` | equivalence of the placed and of the routed stripe with its RTL, in functional mode, and of the routed stripe in capture mode |
+| `make equiv-top-final`, `make equiv-top-capture`, `make equiv-top-units` | equivalence of the routed top with its RTL in functional and capture mode, and of the top's units one by one; each has a `-bad` target |
+| `make check-sram-model` | the project's SRAM model against the kit's behavioural model; has a `-bad` target |
 | `make area-table` | standard-cell area and cells of both levels by RTL module and by kind of cell at each saved stage, for the run records |
 | `make check-throughput` | the RTL over four full 320x240 frames at the contract's fastest input; has a `-bad` target |
 
