@@ -1,6 +1,6 @@
 #!/bin/sh
 # Equivalence of the top's units with their own RTL, then of the top's glue
-# with every unit and stripe as a box, on a netlist from tools/synth_units.tcl
+# with every unit and stripe as a box, on a netlist from tools/synth.tcl with its units argument
 #   tools/eqcheck_units.sh OUT_DIR NETLIST LIBS SOURCES STRIPE UNIT[:RESET]..
 # OUT_DIR must be a real path (eqcheck refuses links). A unit's clocks are
 # its clock inputs, and its scan_en and test_mode inputs are held at 0.

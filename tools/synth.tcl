@@ -1,7 +1,9 @@
 # Synthesis of one level with gatesyn, called from tools.mk
-#   gatesyn tools/synth.tcl TOP OUT_DIR SDC LIBS SOURCES [BLACKBOXES]
-# Each list argument is one word with its items separated by blanks.
-lassign $argv top out_dir sdc libs sources blackboxes
+#   gatesyn tools/synth.tcl TOP OUT_DIR SDC LIBS SOURCES [BLACKBOXES [UNITS]]
+# Each list argument is one word with its items separated by blanks. UNITS
+# keeps the named units behind their own ports, for the equivalence check
+# unit by unit; that netlist is not laid out.
+lassign $argv top out_dir sdc libs sources blackboxes units
 
 set threads 8
 if {[info exists env(SYNTH_THREADS)]} {
@@ -21,6 +23,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+if {$units ne ""} {
+  set_keep_hierarchy -ports {*}$units
+}
 
 # Sources
 read_rtl -top $top -ignore_assertions {*}$sources

@@ -318,9 +318,9 @@ UNITS_DIR = $(realpath $(BUILD))/tnr_top_units
 eqcheck_units = EQ_THREADS=$(THREADS) $(PROJECT)/tools/eqcheck_units.sh $(1) $(2) "$(TOP_SLOW_LIBS)" "$(TOP_RTL)" \
   tnr_stripe $(TOP_UNITS)
 
-$(BUILD)/tnr_top_units/synth.v: $(TOP_RTL) $(TOP_SDC) $(PROJECT)/tools/synth_units.tcl $(PROJECT)/tools/tools.mk
+$(BUILD)/tnr_top_units/synth.v: $(TOP_RTL) $(TOP_SDC) $(PROJECT)/tools/synth.tcl $(PROJECT)/tools/tools.mk
 	mkdir -p $(@D)
-	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) TMPDIR=/tmp gatesyn $(PROJECT)/tools/synth_units.tcl \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) TMPDIR=/tmp gatesyn $(PROJECT)/tools/synth.tcl \
 	  tnr_top $(@D) $(TOP_SDC) "$(TOP_SLOW_LIBS)" "$(TOP_RTL)" tnr_stripe "$(foreach unit,$(TOP_UNITS),$(firstword $(subst :, ,$(unit))))" \
 	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -E '^cells|^registers' $(@D)/synth.log
