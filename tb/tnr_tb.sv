@@ -889,6 +889,23 @@ module tnr_tb;
   // memory stages by then, so with every group on SCLK they must come out as
   // in func, one SCLK cycle for each CLK cycle, and a stripe whose clock is
   // missing leaves its old pixel in them. Both resets end test mode.
+  // Scan leaves test data in every flop, so both resets are applied
+  // before test_mode falls and held for their minimum lengths after it.
+  task automatic leave_test_mode();
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    #(4 * SCLK_HALF);
+    test_mode = 1'b0;
+    fork
+      pulse_rst_n(8);
+      begin
+        pulse_trst_n();
+        tap_after_trst();
+      end
+    join
+    tdo_checked = 1'b1;
+  endtask
+
   task automatic capture_row_end();
     int left;
     int pulses;
@@ -917,18 +934,7 @@ module tnr_tb;
     else
       $display("%0d words of the row's end came in capture", left);
 
-    rst_n = 1'b0;
-    trst_n = 1'b0;
-    #(4 * SCLK_HALF);
-    test_mode = 1'b0;
-    fork
-      pulse_rst_n(8);
-      begin
-        pulse_trst_n();
-        tap_after_trst();
-      end
-    join
-    tdo_checked = 1'b1;
+    leave_test_mode();
     tap_release();
   endtask
 
@@ -1392,21 +1398,8 @@ module tnr_tb;
     shift_tdo_slots();
     scan_en = 1'b0;
 
-    // Scan leaves test data in every flop, so both resets are applied
-    // before test_mode falls and held for their minimum lengths after it.
     #(4 * SCLK_HALF);
-    rst_n = 1'b0;
-    trst_n = 1'b0;
-    #(4 * SCLK_HALF);
-    test_mode = 1'b0;
-    fork
-      pulse_rst_n(8);
-      begin
-        pulse_trst_n();
-        tap_after_trst();
-      end
-    join
-    tdo_checked = 1'b1;
+    leave_test_mode();
     release_hold(1);
   endtask
 
