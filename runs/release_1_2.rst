@@ -97,3 +97,13 @@ there. No proof covers shift mode, and the routed top's functional proof is
 open as above. A whole ``make signoff`` with that item listed was not run
 again. The capture BIST window and the SRAM model's limits
 are listed in the README.
+
+After the release commit
+------------------------
+
+Later commits rename the equivalence recipes' make targets, give the main
+synthesis script a units argument in place of a second copy for the units
+proof (``make equiv-top-units`` and its planted fault pass again), and
+turn the bench's two copies of the test-mode exit into one task (all twelve
+runs print the same lines as in S15 and T34). No whole ``make signoff`` was
+run on them; CI was.

@@ -25,8 +25,12 @@ functional mode (`make equiv-top-final`) ended INCONCLUSIVE on T34's
 netlist, where it had proved T20's in seconds. Two further attempts on T34
 also ended without an answer, so it stands in `signoff/pending` as a
 listed miss. The routed top in capture mode and the top's units do prove.
-The figures below come from S15 and T34. Release 1.1 is rebuilt from
-commit `434b594`, and release 1.0 from commit `a3a0a37`.
+The figures below come from S15 and T34. Commits after `5ccf4a4` change
+the records, rename the equivalence recipes' make targets, fold the units
+synthesis into the main synthesis script and the bench's two test-mode
+exits into one task; the bench prints the same lines and the units proof
+proves again, and no whole `make signoff` was run on them. Release 1.1 is
+rebuilt from commit `434b594`, and release 1.0 from commit `a3a0a37`.
 
 Release 1.2 gives the bench checks of test mode and of a failing BIST,
 which catch two more drawn mutants (`tests/cases/README.rst`, Mutants that
