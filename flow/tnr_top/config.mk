@@ -76,6 +76,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.1
+# Repair resizes and buffers but keeps the synthesized logic. With the
+# fitted wire values the global-route repair rebuilt 1,159 logic cones, and
+# the routed top's equivalence proof then found no register correspondence.
+export SKIP_PIN_SWAP = 1
 # Repair with headroom on slew and load: the first stripe sign-off found
 # one net 6% over its load limit (318 fF against 300) and three pins over
 # their slew limit once the routed layout was extracted.
