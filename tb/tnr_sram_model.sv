@@ -2,8 +2,9 @@
 // A_BIST_EN selects the BIST pins or the functional pins, clock included. A
 // rising edge of the selected clock writes DIN under the bit mask, reads, or
 // does both, when DOUT returns the new word. DOUT holds otherwise, and A_DLY
-// has no effect. +stuck=INSTANCE:WORD:BIT:VALUE holds one cell at VALUE in
-// the first BIST run, for testing the BIST itself.
+// has no effect. +stuck=INSTANCE:WORD:BIT:VALUE[,...] holds one cell at
+// VALUE in the first BIST run, for testing the BIST itself. Each macro takes
+// the first entry whose INSTANCE its path contains.
 module tnr_sram_model #(
   parameter int WORDS = 256,
   parameter int BITS = 64,
@@ -34,7 +35,8 @@ module tnr_sram_model #(
   assign A_DOUT = read_word;
 
   // Only BIST accesses see the stuck cell, in every macro whose path
-  // contains INSTANCE, until A_BIST_EN falls after the first of them.
+  // contains the entry's INSTANCE, until A_BIST_EN falls after the first of
+  // them.
   bit        stuck_armed = 1'b0;
   bit        stuck_used = 1'b0;
   int        stuck_address;
@@ -63,27 +65,41 @@ module tnr_sram_model #(
   endfunction
 
   initial begin
+    string here;
     string request;
+    string entry;
     string fields [4];
     int    field;
+    here = $sformatf("%m");
     if ($value$plusargs("stuck=%s", request)) begin
-      field = 0;
-      foreach (fields[i]) fields[i] = "";
-      for (int i = 0; i < request.len(); i++) begin
-        if (request[i] == ":" && field < 3) field++;
-        else fields[field] = {fields[field], request.substr(i, i)};
-      end
-      if (field == 3 && fields[0].len() > 0 && contains(plain_path($sformatf("%m")), fields[0])) begin
+      entry = "";
+      for (int i = 0; i <= request.len() && !stuck_armed; i++) begin
+        if (i < request.len() && request[i] != ",") begin
+          entry = {entry, request.substr(i, i)};
+          continue;
+        end
+
+        // one entry
+        field = 0;
+        foreach (fields[f]) fields[f] = "";
+        for (int j = 0; j < entry.len(); j++) begin
+          if (entry[j] == ":" && field < 3) field++;
+          else fields[field] = {fields[field], entry.substr(j, j)};
+        end
+        entry = "";
+        if (field != 3 || fields[0].len() == 0 || !contains(plain_path(here), fields[0])) continue;
+
         stuck_address = fields[1].atoi();
         stuck_bit = fields[2].atoi();
         stuck_value = fields[3].atoi() != 0;
         if (stuck_address >= WORDS || stuck_bit >= BITS) begin
-          $error("%m: +stuck=%s is outside a %0d x %0d array", request, WORDS, BITS);
-        end else begin
-          stuck_armed = 1'b1;
-          $display("%m: bit %0d of word %0d stuck at %0d in the first BIST run", stuck_bit, stuck_address,
-                   stuck_value);
+          $error("%s: +stuck entry %s:%s:%s:%s is outside a %0d x %0d array", here, fields[0], fields[1],
+                 fields[2], fields[3], WORDS, BITS);
+          break;
         end
+        stuck_armed = 1'b1;
+        $display("%s: bit %0d of word %0d stuck at %0d in the first BIST run", here, stuck_bit, stuck_address,
+                 stuck_value);
       end
     end
   end

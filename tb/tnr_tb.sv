@@ -1025,9 +1025,9 @@ module tnr_tb;
     release_hold(1);
   endtask
 
-  // Fail map bit of the memory that +stuck=INSTANCE:... names, from the
-  // instance names of the top and the stripe; -1 when it names none or more
-  // than one
+  // Fail map bit of the memory that a +stuck entry (INSTANCE:...) names,
+  // from the instance names of the top and the stripe; -1 when it names none
+  // or more than one
   function automatic int stuck_fail_bit(input string request);
     string path;
     int    stripe;
@@ -1065,9 +1065,30 @@ module tnr_tb;
     return 1'b0;
   endfunction
 
-  // Waits for done after a start at `start_cycle` and expects exactly one
-  // fail map bit; the timing is that of a clean run.
-  task automatic bist_finish_stuck(input int last, input longint start_cycle, input int fail_bit);
+  // Fail map that a +stuck list must give, or -1 when an entry names no
+  // single memory
+  function automatic longint stuck_fail_map(input string request);
+    string entry;
+    longint map;
+    int fail_bit;
+    entry = "";
+    map = 0;
+    for (int i = 0; i <= request.len(); i++) begin
+      if (i < request.len() && request[i] != ",") begin
+        entry = {entry, request.substr(i, i)};
+        continue;
+      end
+      fail_bit = stuck_fail_bit(entry);
+      if (fail_bit < 0) return -1;
+      map |= longint'(1) << fail_bit;
+      entry = "";
+    end
+    return map;
+  endfunction
+
+  // Waits for done after a start at `start_cycle` and expects exactly the
+  // stuck memories' fail map bits; the timing is that of a clean run.
+  task automatic bist_finish_stuck(input int last, input longint start_cycle, input logic [17:0] fail_map);
     logic [19:0] value;
     longint expected;
     longint length;
@@ -1087,26 +1108,27 @@ module tnr_tb;
     $display("BIST of %0d backgrounds with a stuck bit done after %0d cycles, fail map %h", last + 1, length,
              value[19:2]);
     if (value[1]) fail("BIST_STATUS busy together with done");
-    if (value[19:2] != 18'(1) << fail_bit)
-      fail($sformatf("BIST fail map %h with a stuck bit, expected %h", value[19:2], 18'(1) << fail_bit));
+    if (value[19:2] != fail_map)
+      fail($sformatf("BIST fail map %h with a stuck bit, expected %h", value[19:2], fail_map));
     if (length < expected || length > expected + longint'(BIST_OVERHEAD_MAX))
       fail($sformatf("BIST run took %0d cycles, expected %0d plus at most %0d", length, expected,
                      BIST_OVERHEAD_MAX));
   endtask
 
   // R5: BIST started in mid-burst of a frame
-  // With +stuck the memory models hold one cell stuck in the first run, so
-  // that run takes one background and must fail in that memory alone. The
-  // run with the case's backgrounds follows at once and must pass.
+  // With +stuck the memory models hold one cell stuck in each listed memory
+  // in the first run, so that run takes one background and must fail in
+  // those memories alone. The run with the case's backgrounds follows at
+  // once and must pass.
   task automatic scenario_bist();
     longint start_cycle;
     int last;
     string request;
-    int fail_bit;
+    longint fail_map;
     bit stuck;
     stuck = $value$plusargs("stuck=%s", request);
-    fail_bit = stuck ? stuck_fail_bit(request) : -1;
-    if (stuck && fail_bit < 0) fail({"+stuck=", request, " names no single memory"});
+    fail_map = stuck ? stuck_fail_map(request) : -1;
+    if (stuck && fail_map < 0) fail({"+stuck=", request, " names no single memory"});
     wait (mark_hit[9]);
     last = int'(mark_argument[9][7:0]);
     tap_acquire();
@@ -1120,7 +1142,7 @@ module tnr_tb;
     if (!in_valid) fail("the BIST start did not come in mid-burst");
     tap_release();
     if (stuck) begin
-      bist_finish_stuck(0, start_cycle, fail_bit);
+      bist_finish_stuck(0, start_cycle, 18'(fail_map));
       tap_acquire();
       bist_write(last, 1'b0);
       bist_write(last, 1'b1);
