@@ -271,7 +271,7 @@ strap lies inside its VDD link. With T17's power on a placed top, the links
 and the wider TopMetal2 straps gave 0.71% on VDD and 0.61% on VSS
 (runs/top_grid_links.rst). In sign-off of the routed top, with the gated
 stripes' lower power (130.4 mW in all), the drop is 0.54% on VDD and 0.47%
-on VSS (run T20), and the same at 130.3 mW in release 1.2 (run T34).
+on VSS (run T20), and the same at 130.7 mW in release 1.2 (run T38).
 
 Each rail has five taps on TopMetal2, on the straps nearest the edges
 (VDD at 20 and 1,620 um, VSS at 70 and 1,670 um from the south edge), and

@@ -541,6 +541,46 @@ macros. The records beside this file give the paths and the fixes.
      - as S14 and T28
      - 0
      - as S14 and T28
+   * - T35
+     - top
+     - ``ceb63a4``
+     - T34's build with the top's repair held to sizing and buffering (``SKIP_PIN_SWAP``), routed, no ECO round
+     - +0.672 (sign-off, slack and electrical checks)
+     - 0
+     - +0.061 (sign-off, capture, fast)
+     - 3 at global route
+     - not run
+     - 503,231
+   * - S16, T36
+     - both
+     - ``ceb63a4``
+     - one uninterrupted ``make signoff`` from a clean clone; SIGNOFF PASS at both levels; the routed top proves in functional mode; the top needs no ECO round
+     - stripe +0.358, top +0.672 (sign-off, final)
+     - 0
+     - stripe +0.098, top +0.061 (sign-off, final)
+     - as S14; top 3 at global route
+     - 0
+     - as S14; top 503,231
+   * - S17, T37
+     - both
+     - ``58a817d``
+     - one uninterrupted ``make signoff`` from a clean clone, beside three other sign-off runs: the top's sign-off failed on its mutants check, whose read of the RTL stopped part way; every other step passed; ``signoff run --release`` passes on both; layouts identical to S16 and T36
+     - stripe +0.358, top +0.672 (sign-off, final)
+     - 0
+     - stripe +0.098, top +0.061 (sign-off, final)
+     - as S16 and T36
+     - 0
+     - as S16 and T36
+   * - S18, T38
+     - both
+     - ``58a817d``
+     - release 1.2: one uninterrupted ``make signoff`` from a clean clone, ending in PASS at every level and every own check; layouts identical to S16 and T36
+     - stripe +0.358, top +0.672 (sign-off, final)
+     - 0
+     - stripe +0.098, top +0.061 (sign-off, final)
+     - as S16 and T36
+     - 0
+     - as S16 and T36
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 :doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
@@ -556,8 +596,10 @@ the clock changes that brought the twelve runs from 76 s down.
 :doc:`top_setup_margin` gives the top's setup margin at its cause and the
 fix (the rebuilt T17, T21 to T33), :doc:`equivalence_1_2` the
 equivalence runs of both routed levels and of the top's units, and
-:doc:`release_1_2` the release run of 1.2 (S15, T34) and its bars.
+:doc:`top_repair_logic` why the routed top of T34 did not prove and the
+repair setting that followed (T35), and :doc:`release_1_2` the release runs
+of 1.2 (S15 to S18, T34 and T36 to T38) and their bars.
 Pictures: ``tnr_stripe_final.png``
-(routed, S14 and S15, the same layout), ``tnr_top_final.png`` (routed, T34), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
+(routed, S14 to S18, the same layout), ``tnr_top_final.png`` (routed, T36 to T38, the same layout), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
 ``tnr_stripe_global_route.png`` (S9) and ``tnr_top_global_route.png`` (T15), the last two as guide use per
 gcell with the overloaded gcells in red.

@@ -195,7 +195,7 @@ multiplexers, and 44 flops of small control keep theirs. Synthesis fell
 from 19,327 cells and 323,871 um2 to 15,433 cells and 292,905 um2, with the
 same 3,605 registers. The bench passes on the new RTL with release 1.0's
 figures. Because registers that several gated clocks load became
-generate-local with new names, eqcheck against the release 1.0 RTL ends
+generate-local with new names, the equivalence check against the release 1.0 RTL ends
 inconclusive (exit 2, 1,875 registers without a partner), so the
 equivalence with release 1.0 rests on the locked bench at both levels; the
 new netlist is proved equal to the new RTL.

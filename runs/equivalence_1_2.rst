@@ -183,15 +183,20 @@ holds no placed stripe. ``make signoff`` can take ``equiv-stripe-capture``,
 together add about 50 s to the stripe's 7 s, and their four ``-bad`` twins,
 about 2 minutes more.
 
-The release run
----------------
+The release runs
+----------------
 
-In the release run of 1.2 (S15 and T34, :doc:`release_1_2`) every target
-above proved or found its planted fault except ``equiv-top-final``, which
-ended ``INCONCLUSIVE (exit 2): no-proof`` on T34's routed top after 4
+In the first release run of 1.2 (S15 and T34, :doc:`release_1_2`) every
+target above proved or found its planted fault except ``equiv-top-final``,
+which ended without an answer (exit 2) on T34's routed top after 4
 minutes, where it proves T20's in seconds. With ``rst_n`` and ``trst_n``
-named as a 4-cycle reset it ended ``budget-exhausted`` after 650 s, and on
-T34's netlist before its ECO rounds ``no-proof`` again. T34's top was laid
-out with the fitted slow-corner wire estimates of :doc:`top_setup_margin`,
-whose repair restructures more logic; that is the likely cause and was not
-shown. The item stands in ``signoff/pending``.
+named as a 4-cycle reset its search budget ran out after 650 s, and on
+T34's netlist before its ECO rounds it ended without an answer again.
+
+The cause was the timing repair at T34's global route, which rebuilt 1,159
+logic cones once the top's wire estimates had been fitted to sign-off's
+extraction (:doc:`top_repair_logic`). With the top's repair held to sizing
+and buffering (``SKIP_PIN_SWAP = 1``) the same job proves the routed top in
+6 s (T35), and in runs S16 and T36 and the release run S18 and T38 every
+target above proved and every planted fault was found, ``equiv-top-final``
+included. ``signoff/pending`` holds no row.

@@ -375,3 +375,19 @@ final one with the flow's nominal extraction. They stay blind to the long
 nets of the band (+0.690 ns on T21 against sign-off's +0.188 ns). T25 to T27 were judged on their routed layouts
 and not at global route. The stripe was not changed, and the ECO rounds on
 the copy of T28 were not followed by a whole sign-off.
+
+After the first release run
+---------------------------
+
+The repair that rebuilt logic cones left the routed top of T34 without an
+equivalence proof (sign-off's own ``equiv`` check, which compares the
+final netlist with the synthesized one, passed throughout). From ``ceb63a4``
+the top's repair sizes and buffers only (:doc:`top_repair_logic`). On the
+same fitted wire values this gives setup +0.672 ns and hold +0.061 ns
+before any ECO round (T35, and T36 to T38 in the release runs), against
++0.785 ns and +0.020 ns for T34, so the top now meets both of the project's
+margins in its own sign-off without a round and keeps +0.25 ns of setup
+in every mode and corner. Flat timing, with its own port reference, gives
++0.048 ns on the ``rst_n`` removal check in capture at the fast corner
+(``u_rst_port.stage1``), 0.002 ns short of the hold margin. The ECO rounds
+read sign-off's figures only, so no round mended it.
