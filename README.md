@@ -22,8 +22,9 @@ uninterrupted `make signoff` from a clean clone of `58a817d` (runs S18 and
 T38, 118 minutes, runs/release_1_2.rst) ended in `PASS  every level and
 every own check`, and `signoff run --release` passed on the same layouts in
 a second clone of that commit (S17 and T37). The figures below come from
-S18 and T38. Later commits change only documents, run records and the
-tools' notes.
+S18 and T38. Later commits change only documents, run records, the
+tools' notes and one bad-input case of the bench (`tests/cases`, run by
+hand, not by make).
 
 The first release run of 1.2 (S15 and T34, commit `5ccf4a4`) passed every
 step but the routed top's functional equivalence proof, which ended
