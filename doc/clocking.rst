@@ -236,6 +236,253 @@ builder puts its own buffers behind the gate and balances those branches
 against the ungated ones. The gates are not scan flops and are not in any
 chain.
 
+Clock gates in the top
+----------------------
+
+The top's own logic uses the same gate as the stripe (``tnr_clock_gate``,
+test enable ``scan_en``). Every gate is open in shift and follows its
+enable in capture, func and bist, so a register loads on exactly the edges
+where its multiplexer used to select the new value. A gate covers one
+register or a set of registers that load under one condition. Where a set
+has inner conditions (the sequencer's frame registers, the parser's packet
+state), those stay as multiplexers behind the gate, and the gate only stops
+the clock in the cycles where nothing in the set can change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - enable
+     - gates
+     - flops
+   * - offset unit
+     - residual queue, per entry (column, four residuals)
+     - a push to that entry (``q_push``, ``q_tail`` equal to the entry)
+     - 16
+     - 1,136
+   * - offset unit
+     - write queue, per entry (address, word, full-word flag)
+     - a computed word for that entry (``r2_valid``, ``wq_tail``)
+     - 4
+     - 232
+   * - offset unit
+     - work entry (``w_k``, ``w_addr``, ``w_res``)
+     - a queue pop or a read of the entry's next column
+     - 1
+     - 75
+   * - offset unit
+     - frame residual total
+     - the start of an update pass, a residual word, or the clear start
+     - 1
+     - 33
+   * - offset unit
+     - update pass: mean column sum, pass address, rate and apply flag,
+       marker
+     - pass start, pass read, frame end taken, queue pop while waiting
+     - 4
+     - 43
+   * - offset unit
+     - clear address, queue head, queue tail
+     - a clear write or clear start, a pop or clear start, a push or clear
+       start
+     - 3
+     - 17
+   * - output FIFO
+     - word store, per entry
+     - a gathered word for that entry (``r1_valid``, ``wr_ptr``)
+     - 16
+     - 1,056
+   * - output FIFO
+     - output stage, per word
+     - a fill of that word (``fill``, ``fill_sel``)
+     - 2
+     - 132
+   * - output FIFO
+     - write and read pointers
+     - ``r1_valid``, ``fill``
+     - 2
+     - 8
+   * - input parser
+     - line state (line and column counts, slots, frame number, slot owners)
+     - an accepted word, or the rising edge of the memory test block
+     - 1
+     - 50
+   * - input parser
+     - packet state (type, counts, address, checksum, byte, bad flag)
+     - a configuration word
+     - 1
+     - 37
+   * - input parser
+     - packet bytes 0 to 6
+     - a data word at that byte position
+     - 7
+     - 56
+   * - input parser
+     - weight word to the weight unit
+     - the eighth byte of a good weight word
+     - 1
+     - 71
+   * - input parser
+     - staged, active and frame-record registers, pixel event fields
+     - a good register packet's checksum, a frame start with staged
+       registers, a frame start, a pixel or line start
+     - 4
+     - 117
+   * - frame table
+     - record fields, per record
+     - a frame start for that record
+     - 4
+     - 128
+   * - frame table
+     - line count, per record
+     - a frame start or a line for that record
+     - 4
+     - 32
+   * - write pipeline
+     - conversion registers, line margin count
+     - a frame's first pixel, the line's last pixel or a running count
+     - 2
+     - 24
+   * - sequencer
+     - frame registers (base, last row, black level, shift, rate, flags,
+       last height)
+     - a frame start that is taken
+     - 1
+     - 41
+   * - sequencer
+     - row context, row position (row, raw slot, feature slot)
+     - the start of the conv1 pass or of a row, the end of a row's last
+       tail group or of the conv1 pass
+     - 2
+     - 44
+   * - sequencer
+     - frame end (apply flag, rate, last block row), row release,
+       pixels in flight
+     - the end of a frame's drain, a row end or a running release count,
+       a result or a pixel's first step or the end of a memory test
+     - 3
+     - 27
+   * - BIST controller
+     - march position (address count, element, background, last background),
+       fail map
+     - the controller is out of idle, the end of the tail wait
+     - 2
+     - 43
+   * - TAP
+     - data shift register, instruction registers, BIST control
+     - capture or shift of a data register, an instruction register step
+       or reset, an update of BIST control or reset
+     - 3
+     - 47
+
+That is 84 gates over 3,467 of the 4,644 flops. These keep their
+multiplexers, or have none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - reason
+   * - pipeline and capture stages: the sequencer's three command stages,
+       the write pipeline's four stages, the offset unit's read pipeline,
+       the FIFO's gather stage, the parser's port register, the weight
+       write stage, the capture registers at both SRAMs' outputs and the
+       BIST fan-out
+     - about 1,000
+     - no load enable, since they take a new value on every edge. The
+       capture registers also keep nothing in front of them, because the
+       SRAM read path is the slowest path of the top
+   * - counts written every cycle (queue counts, FIFO count, slot busy
+       bits, sticky status)
+     - 30
+     - their next value is computed in every cycle from push, pop and
+       release terms, and a gate would need the OR of those terms
+   * - the sequencer's step, column, tail group and drain count, and its
+       issue stage (``s0_op``, ``s0_step``, ``s0_col``)
+     - 39
+     - step and the issue stage load in almost every cycle of a row. The
+       others load from five arms of the state machine, and a separate
+       enable would repeat its decode for 15 flops
+   * - registers of one to three bits (state, flags, two-bit pointers, tag
+       queue, record abandon flags)
+     - about 90
+     - below the four-bit rule
+   * - memory wrappers, synchronizers, the shift-clock ring and gates, the
+       clock muxes and ``tdo``
+     - 31
+     - kept as in the stripe. The wrappers' flops are outside the chains,
+       the synchronizers must see every edge, and ``tdo`` loads on the
+       falling edge every TCK cycle
+   * - weight unit
+     - 0 gated
+     - it holds no load-enabled register of four bits or more. Its write
+       stage and capture register load every cycle, and the set state is
+       three single flops
+
+The flop counts are the RTL's. Synthesis removes the constant upper bits
+of the gathered pixels and may merge others, so its counts come out a little
+lower.
+
+Place in the tree
+~~~~~~~~~~~~~~~~~
+
+The gates sit at the leaves of group 0's tree. Group 0's mux output is the
+root, the tree builder drives every gate's clock pin and every ungated flop
+from it, and puts its own buffers behind each gate for the gate's flops. A
+gate drives at most 71 flops (a residual queue entry), so each gated branch
+is one or two buffer levels deep. The TAP's three gates sit behind the
+TAP's own mux in the same way. The placer puts each gate with its
+registers, so the 16 gates of one queue or FIFO stand together in their
+unit's part of the band.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate latches its enable while its clock is low and must have it before
+the clock rises at the gate, which is earlier than at the flops by the
+branch below the gate (gate and buffers, about 0.4 to 0.6 ns at the slow
+corner). An enable therefore has less time than the same flops' data had
+through a multiplexer. The per-entry enables are decoded from a four-bit
+pointer and one valid bit (``q_tail`` with ``q_push``, ``wr_ptr`` with
+``r1_valid``), two levels of logic from registers. Note that the offset
+unit's per-column residual sums are not registers. They are held in the
+offset SRAM, one word per column, and updated by read-modify-write, so no
+enable is decoded from a column index. The longest enables are
+``q_push``, which starts at stripe 0's registered ``res_valid`` and crosses
+from the stripe's south edge to the offset unit, and the sequencer's
+in-flight enable, which includes the FIFO count's credit compare across
+the band. Both were more than 3 ns short of the period before gating.
+Sign-off times each enable against its gate's clock at both corners in
+every mode, as a clock-gating check.
+
+Shift separation and insertion spread
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift every gate is open, so group 0's flops see ``shift_clk0`` through
+the gate and its branch. The gated branches add the gate's delay to those
+flops' insertion, and the tree builder balances them against group 0's
+ungated flops as it does in the stripe. The 16 ns separation at the flops
+is checked flop to flop, gated branches included, at each corner, against
+the 4 ns that the 20 ns slots leave for spread (Separation at the flops).
+Group 0 had 18.76 ns to group 1 and 19.24 ns from group 4 in release 1.2,
+so the gates can take up to about 2.7 ns of extra spread before the rule
+binds. In capture and func the gates follow their enables and group 0's
+skew is judged by setup and hold.
+
+TAP and BIST clocks
+~~~~~~~~~~~~~~~~~~~
+
+The TAP's gates use ``tap_clk``, the output of the TAP's own mux: TCK in
+func and bist, group 0's test clock in shift and capture. Their enables
+come from the TAP state machine on the same clock. ``trst_n`` still clears
+the gated registers directly. The memory test runs on CLK. The BIST
+controller's march registers stop when it is idle, which is all of
+functional operation. The macros' ``A_CLK`` and ``A_BIST_CLK`` stay on the
+ungated group clock, and so do the memory wrappers, which must see every
+edge around an ``A_BIST_EN`` change.
+
 Separation at the flops
 -----------------------
 
