@@ -7,6 +7,7 @@
 module tnr_bist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start_tck,
   input  logic [5:0]  last_tck,
   output logic        request,
@@ -115,18 +116,12 @@ module tnr_bist_ctrl (
     if (!rst_n) begin
       state <= IDLE;
       drained_q <= 1'b0;
-      last_q <= 6'd0;
-      count <= 9'd0;
-      element <= 3'd0;
-      second <= 1'b0;
-      bg <= 6'd0;
       request <= 1'b0;
       bist_en <= 1'b0;
       bist_clear <= 1'b0;
       run_end <= 1'b0;
       done <= 1'b0;
       busy <= 1'b0;
-      fail_map <= 18'd0;
     end else begin
       drained_q <= drained;
       bist_clear <= 1'b0;
@@ -136,8 +131,6 @@ module tnr_bist_ctrl (
         IDLE: begin
           if (accept) begin
             state <= DRAIN;
-            last_q <= last_tck;
-            count <= 9'd0;
             request <= 1'b1;
             done <= 1'b0;
             busy <= 1'b1;
@@ -147,20 +140,94 @@ module tnr_bist_ctrl (
         // The datapath gets a few cycles to see the request before its
         // drained flag is believed.
         DRAIN: begin
-          if (count != DRAIN_MIN) begin
-            count <= count + 9'd1;
-          end else if (drained_q) begin
+          if ((count == DRAIN_MIN) && drained_q) begin
             state <= ENTER;
-            count <= 9'd0;
             bist_en <= 1'b1;
             bist_clear <= 1'b1;
           end
         end
 
         ENTER: begin
-          count <= count + 9'd1;
           if (count == ENTER_WAIT) begin
             state <= MARCH;
+          end
+        end
+
+        MARCH: begin
+          if (run_done) begin
+            state <= TAIL;
+          end
+        end
+
+        // late compares settle into the fail bits
+        TAIL: begin
+          if (count == TAIL_WAIT) begin
+            state <= EXIT;
+            bist_en <= 1'b0;
+          end
+        end
+
+        EXIT: begin
+          if (count == EXIT_WAIT) begin
+            state <= CLEAR;
+            request <= 1'b0;
+            run_end <= 1'b1;
+          end
+        end
+
+        // the datapath's clear pass (320 cycles) ends before done
+        CLEAR: begin
+          if (count == CLEAR_WAIT) begin
+            state <= IDLE;
+            done <= 1'b1;
+            busy <= 1'b0;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // March position, on a clock that stops while the controller is idle
+  logic run_clk;
+
+  tnr_clock_gate u_run_gate (
+    .clk(clk),
+    .enable((state != IDLE) || accept || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_q <= 6'd0;
+      count <= 9'd0;
+      element <= 3'd0;
+      second <= 1'b0;
+      bg <= 6'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (accept) begin
+            last_q <= last_tck;
+            count <= 9'd0;
+          end
+        end
+
+        DRAIN: begin
+          if (count != DRAIN_MIN) begin
+            count <= count + 9'd1;
+          end else if (drained_q) begin
+            count <= 9'd0;
+          end
+        end
+
+        ENTER: begin
+          count <= count + 9'd1;
+          if (count == ENTER_WAIT) begin
             count <= 9'd0;
             element <= 3'd0;
             second <= 1'b0;
@@ -180,47 +247,39 @@ module tnr_bist_ctrl (
             bg <= bg + 6'd1;
           end
           if (run_done) begin
-            state <= TAIL;
             count <= 9'd0;
           end
         end
 
-        // late compares settle into the fail bits
-        TAIL: begin
+        TAIL, EXIT, CLEAR: begin
           count <= count + 9'd1;
-          if (count == TAIL_WAIT) begin
-            state <= EXIT;
+          if (((state == TAIL) && (count == TAIL_WAIT)) || ((state == EXIT) && (count == EXIT_WAIT))
+              || ((state == CLEAR) && (count == CLEAR_WAIT))) begin
             count <= 9'd0;
-            bist_en <= 1'b0;
-            fail_map <= fail_in;
-          end
-        end
-
-        EXIT: begin
-          count <= count + 9'd1;
-          if (count == EXIT_WAIT) begin
-            state <= CLEAR;
-            count <= 9'd0;
-            request <= 1'b0;
-            run_end <= 1'b1;
-          end
-        end
-
-        // the datapath's clear pass (320 cycles) ends before done
-        CLEAR: begin
-          count <= count + 9'd1;
-          if (count == CLEAR_WAIT) begin
-            state <= IDLE;
-            count <= 9'd0;
-            done <= 1'b1;
-            busy <= 1'b0;
           end
         end
 
         default: begin
-          state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // fail map, taken once the tail wait is over
+  logic map_clk;
+
+  tnr_clock_gate u_map_gate (
+    .clk(clk),
+    .enable(((state == TAIL) && (count == TAIL_WAIT)) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(map_clk)
+  );
+
+  always_ff @(posedge map_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_map <= 18'd0;
+    end else begin
+      fail_map <= fail_in;
     end
   end
 

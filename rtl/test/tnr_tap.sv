@@ -6,6 +6,7 @@
 module tnr_tap (
   input  logic        tap_clk,
   input  logic        trst_n,
+  input  logic        scan_en,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -81,8 +82,16 @@ module tnr_tap (
   // instruction register
   logic [3:0] ir_shift;
   logic [3:0] ir;
+  logic       ir_clk;
 
-  always_ff @(posedge tap_clk or negedge trst_n) begin
+  tnr_clock_gate u_ir_gate (
+    .clk(tap_clk),
+    .enable(reset_state || capture_ir || shift_ir || update_ir || !trst_n),
+    .test_enable(scan_en),
+    .gated_clk(ir_clk)
+  );
+
+  always_ff @(posedge ir_clk or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= IR_CAPTURE;
       ir <= IR_IDCODE;
@@ -120,7 +129,17 @@ module tnr_tap (
     endcase
   end
 
-  always_ff @(posedge tap_clk or negedge trst_n) begin
+  logic dr_clk;
+  logic control_clk;
+
+  tnr_clock_gate u_dr_gate (
+    .clk(tap_clk),
+    .enable(capture_dr || shift_dr || !trst_n),
+    .test_enable(scan_en),
+    .gated_clk(dr_clk)
+  );
+
+  always_ff @(posedge dr_clk or negedge trst_n) begin
     if (!trst_n) begin
       dr_shift <= 32'd0;
     end else if (capture_dr) begin
@@ -136,7 +155,14 @@ module tnr_tap (
     end
   end
 
-  always_ff @(posedge tap_clk or negedge trst_n) begin
+  tnr_clock_gate u_control_gate (
+    .clk(tap_clk),
+    .enable(reset_state || (update_dr && (ir == IR_BIST_CTRL)) || !trst_n),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge trst_n) begin
     if (!trst_n) begin
       bist_ctrl <= BIST_CTRL_RESET;
     end else if (reset_state) begin

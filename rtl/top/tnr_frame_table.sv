@@ -5,6 +5,7 @@
 module tnr_frame_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        fs_valid,
   input  logic [1:0]  fs_id,
@@ -54,41 +55,94 @@ module tnr_frame_table (
     if (!rst_n) begin
       in_id <= 2'd0;
       for (int n = 0; n < 4; n++) begin
-        base[n] <= 3'd0;
-        height8[n] <= 5'd30;
-        black[n] <= 14'd0;
-        shift[n] <= 3'd6;
-        rate[n] <= 4'd8;
-        learn[n] <= 1'b1;
-        early[n] <= 1'b0;
-        swap[n] <= 1'b0;
         abandon[n] <= 1'b0;
-        lines[n] <= 8'd0;
       end
     end else begin
-      // progress of older frames
       if (ab_valid) begin
         abandon[ab_id] <= 1'b1;
       end
-      if (line_valid && (lines[line_id] != 8'hff)) begin
-        lines[line_id] <= lines[line_id] + 8'd1;
-      end
-
-      // new record
       if (fs_valid) begin
         in_id <= fs_id;
-        base[fs_id] <= fs_base;
-        height8[fs_id] <= fs_height8;
-        black[fs_id] <= fs_black;
-        shift[fs_id] <= fs_shift;
-        rate[fs_id] <= fs_rate;
-        learn[fs_id] <= fs_learn;
-        early[fs_id] <= fs_early;
-        swap[fs_id] <= fs_swap;
         abandon[fs_id] <= fs_abandon;
-        lines[fs_id] <= 8'd0;
       end
     end
+  end
+
+  // Each record loads on a clock gated by its frame start, and its line
+  // count on one gated by a frame start or a line of that record.
+  for (genvar n = 0; n < 4; n++) begin : g_record
+    logic        open_clk;
+    logic        count_clk;
+    logic        opened;
+    logic        counted;
+    logic [2:0]  rec_base;
+    logic [4:0]  rec_height8;
+    logic [13:0] rec_black;
+    logic [2:0]  rec_shift;
+    logic [3:0]  rec_rate;
+    logic        rec_learn;
+    logic        rec_early;
+    logic        rec_swap;
+    logic [7:0]  rec_lines;
+
+    assign opened = fs_valid && (fs_id == 2'(n));
+    assign counted = line_valid && (line_id == 2'(n)) && (rec_lines != 8'hff);
+
+    tnr_clock_gate u_open_gate (
+      .clk(clk),
+      .enable(opened || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(open_clk)
+    );
+
+    always_ff @(posedge open_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rec_base <= 3'd0;
+        rec_height8 <= 5'd30;
+        rec_black <= 14'd0;
+        rec_shift <= 3'd6;
+        rec_rate <= 4'd8;
+        rec_learn <= 1'b1;
+        rec_early <= 1'b0;
+        rec_swap <= 1'b0;
+      end else begin
+        rec_base <= fs_base;
+        rec_height8 <= fs_height8;
+        rec_black <= fs_black;
+        rec_shift <= fs_shift;
+        rec_rate <= fs_rate;
+        rec_learn <= fs_learn;
+        rec_early <= fs_early;
+        rec_swap <= fs_swap;
+      end
+    end
+
+    tnr_clock_gate u_count_gate (
+      .clk(clk),
+      .enable(opened || counted || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rec_lines <= 8'd0;
+      end else if (opened) begin
+        rec_lines <= 8'd0;
+      end else begin
+        rec_lines <= rec_lines + 8'd1;
+      end
+    end
+
+    assign base[n] = rec_base;
+    assign height8[n] = rec_height8;
+    assign black[n] = rec_black;
+    assign shift[n] = rec_shift;
+    assign rate[n] = rec_rate;
+    assign learn[n] = rec_learn;
+    assign early[n] = rec_early;
+    assign swap[n] = rec_swap;
+    assign lines[n] = rec_lines;
   end
 
   assign rd_base = base[read_id];

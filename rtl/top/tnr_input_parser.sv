@@ -7,6 +7,7 @@
 module tnr_input_parser (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [15:0] in_data,
@@ -190,72 +191,41 @@ module tnr_input_parser (
     end
   end
 
+  // enables of the gated registers
+  logic block_rise;
+  logic line_take;
+  logic pixel_take;
+  logic ww_take;
+  logic stage_take;
+  logic act_take;
+
+  assign block_rise = block && !block_q;
+  assign line_take = accept || block_rise;
+  assign pixel_take = start_line || (is_plain && in_line);
+  assign ww_take = cfg_word && (pk_state == PK_DATA) && (pk_byte == 3'd7) && !pk_type && !pk_bad && !byte_bad;
+  assign stage_take = cfg_word && (pk_state == PK_CHECKSUM) && pk_type && !pk_bad && !byte_bad && (sum_next == 8'd0);
+  assign act_take = is_frame && reg_pending;
+
+  // events, flags and the packet state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      synced <= 1'b0;
-      complete <= 1'b0;
-      lines_seen <= 8'd0;
-      column <= 9'd0;
-      abandoned <= 1'b0;
-      line_write <= 1'b0;
-      line_slot <= 3'd0;
-      slot_next <= 3'd0;
-      frame_id <= 2'd0;
       block_q <= 1'b0;
       busy <= 6'd0;
-      for (int n = 0; n < 6; n++) begin
-        owner[n] <= 2'd0;
-      end
-      stage_black <= 14'd0;
-      stage_shift <= 3'd6;
-      stage_rate <= 4'd8;
-      stage_learn <= 1'b1;
-      stage_height8 <= 5'd30;
       reg_pending <= 1'b0;
-      act_black <= 14'd0;
-      act_shift <= 3'd6;
-      act_rate <= 4'd8;
-      act_learn <= 1'b1;
-      act_height8 <= 5'd30;
       pk_state <= PK_HEADER;
-      pk_type <= 1'b0;
-      pk_count <= 8'd0;
-      pk_left <= 8'd0;
-      pk_addr <= 8'd0;
-      pk_byte <= 3'd0;
-      pk_sum <= 8'd0;
-      pk_bad <= 1'b0;
-      pk_word <= 56'd0;
       pix_valid <= 1'b0;
-      pix_col <= 9'd0;
-      pix_data <= 14'd0;
-      pix_slot <= 3'd0;
       pix_last <= 1'b0;
-      pix_id <= 2'd0;
       conv_load <= 1'b0;
       fs_valid <= 1'b0;
-      fs_id <= 2'd0;
-      fs_base <= 3'd0;
-      fs_height8 <= 5'd30;
-      fs_black <= 14'd0;
-      fs_shift <= 3'd6;
-      fs_rate <= 4'd8;
-      fs_learn <= 1'b1;
-      fs_early <= 1'b0;
-      fs_swap <= 1'b0;
-      fs_abandon <= 1'b0;
       ab_valid <= 1'b0;
       ab_id <= 2'd0;
       ww_valid <= 1'b0;
-      ww_addr <= 7'd0;
-      ww_data <= 64'd0;
       wp_pass <= 1'b0;
       wp_drop <= 1'b0;
       overflow_set <= 1'b0;
       format_set <= 1'b0;
       cfg_set <= 1'b0;
       early_set <= 1'b0;
-      extra_left <= 9'd0;
     end else begin
       pix_valid <= 1'b0;
       pix_last <= 1'b0;
@@ -275,17 +245,11 @@ module tnr_input_parser (
       busy <= busy & ~release_mask;
 
       // memory test request, the frame is abandoned and we wait for a new frame start
-      if (block && !block_q) begin
+      if (block_rise) begin
         if (synced && !abandoned) begin
           ab_valid <= 1'b1;
           ab_id <= frame_id;
         end
-        synced <= 1'b0;
-        complete <= 1'b0;
-        lines_seen <= 8'd0;
-        column <= 9'd0;
-        abandoned <= 1'b1;
-        line_write <= 1'b0;
         if (packet_busy && !pk_type) begin
           wp_drop <= 1'b1;
         end
@@ -299,57 +263,18 @@ module tnr_input_parser (
       if ((cut_line || (is_frame && synced && !complete)) && !abandoned) begin
         ab_valid <= 1'b1;
         ab_id <= frame_id;
-        abandoned <= 1'b1;
-        line_write <= 1'b0;
-      end
-      // the pixels of an extra line are skipped, not taken as configuration
-      if (is_plain && (extra_left != 9'd0)) begin
-        extra_left <= extra_left - 9'd1;
-      end
-      if (is_frame) begin
-        extra_left <= 9'd0;
       end
       if (extra_line) begin
-        extra_left <= 9'd319;
         format_set <= 1'b1;
-        if (in_line) begin
-          complete <= 1'b1;
-        end
       end
 
       // frame start, a weight packet that ended on the word before counts too
       if (is_frame) begin
-        synced <= 1'b1;
-        complete <= 1'b0;
-        lines_seen <= 8'd1;
-        frame_id <= frame_id + 2'd1;
-        abandoned <= !slot_free;
         conv_load <= 1'b1;
         fs_valid <= 1'b1;
-        fs_id <= frame_id + 2'd1;
-        fs_base <= slot_next;
-        fs_early <= early_start;
-        fs_swap <= (weight_pending || wp_pass) && !wp_drop;
-        fs_abandon <= !slot_free;
         early_set <= early_start;
         if (reg_pending) begin
           reg_pending <= 1'b0;
-          act_black <= stage_black;
-          act_shift <= stage_shift;
-          act_rate <= stage_rate;
-          act_learn <= stage_learn;
-          act_height8 <= stage_height8;
-          fs_black <= stage_black;
-          fs_shift <= stage_shift;
-          fs_rate <= stage_rate;
-          fs_learn <= stage_learn;
-          fs_height8 <= stage_height8;
-        end else begin
-          fs_black <= act_black;
-          fs_shift <= act_shift;
-          fs_rate <= act_rate;
-          fs_learn <= act_learn;
-          fs_height8 <= act_height8;
         end
         if (packet_busy) begin
           cfg_set <= 1'b1;
@@ -358,48 +283,27 @@ module tnr_input_parser (
           end
           pk_state <= PK_HEADER;
         end
-      end else if (start_line) begin
-        lines_seen <= lines_seen + 8'd1;
       end
 
-      // Slot of a new line. A slot released in this same cycle still counts as
-      // busy, which can only drop a line that breaks the input contract anyway.
+      // a new line's slot
       if (start_line) begin
-        column <= 9'd1;
-        line_write <= new_write;
-        line_slot <= slot_next;
         if (!slot_free && (is_frame || (!abandoned && !cut_line))) begin
           overflow_set <= 1'b1;
           if (!is_frame) begin
             ab_valid <= 1'b1;
             ab_id <= frame_id;
-            abandoned <= 1'b1;
           end
         end
         if (new_write) begin
           busy[slot_next] <= 1'b1;
-          owner[slot_next] <= is_frame ? frame_id + 2'd1 : frame_id;
-          slot_next <= (slot_next == 3'd5) ? 3'd0 : slot_next + 3'd1;
         end
         pix_valid <= new_write;
-        pix_col <= 9'd0;
-        pix_data <= word[13:0];
-        pix_slot <= slot_next;
-        pix_id <= is_frame ? frame_id + 2'd1 : frame_id;
       end
 
       // pixel within a line
       if (is_plain && in_line) begin
-        column <= column + 9'd1;
-        if ((column == 9'd319) && (lines_seen == height)) begin
-          complete <= 1'b1;
-        end
         pix_valid <= line_write;
-        pix_col <= column;
-        pix_data <= word[13:0];
-        pix_slot <= line_slot;
         pix_last <= (column == 9'd319);
-        pix_id <= frame_id;
       end
 
       // stray word between lines
@@ -413,52 +317,19 @@ module tnr_input_parser (
           PK_HEADER: begin
             if (header_ok) begin
               pk_state <= PK_ADDRESS;
-              pk_type <= word[8];
-              pk_count <= word[7:0];
             end else begin
               cfg_set <= 1'b1;
             end
           end
           PK_ADDRESS: begin
             pk_state <= PK_DATA;
-            pk_addr <= word[7:0];
-            pk_left <= pk_count;
-            pk_byte <= 3'd0;
-            pk_sum <= word[7:0];
-            if (pk_type) begin
-              pk_bad <= byte_bad || (word[7:0] != 8'd0) || (pk_count != 8'd1);
-            end else begin
-              pk_bad <= byte_bad || (addr_end > 9'd127);
-            end
           end
           PK_DATA: begin
-            pk_sum <= sum_next;
-            pk_byte <= pk_byte + 3'd1;
-            if (byte_bad) begin
-              pk_bad <= 1'b1;
+            if ((pk_byte == 3'd7) && (pk_left == 8'd1)) begin
+              pk_state <= PK_CHECKSUM;
             end
-            if (pk_byte == 3'd7) begin
-              pk_addr <= pk_addr + 8'd1;
-              pk_left <= pk_left - 8'd1;
-              if (pk_left == 8'd1) begin
-                pk_state <= PK_CHECKSUM;
-              end
-              if (!pk_type && !pk_bad && !byte_bad) begin
-                ww_valid <= 1'b1;
-                ww_addr <= pk_addr[6:0];
-                ww_data <= reg_word;
-              end
-            end else begin
-              // Constant byte positions: one synthesis front end read a
-              // part-select indexed by pk_byte in this process wrongly.
-              for (int k = 0; k < 7; k++) begin
-                if (pk_byte == 3'(k)) begin
-                  pk_word[8*k +: 8] <= word[7:0];
-                end
-              end
-            end
-            if ((pk_byte == 3'd7) && pk_type && !height_ok) begin
-              pk_bad <= 1'b1;
+            if (ww_take) begin
+              ww_valid <= 1'b1;
             end
           end
           default: begin
@@ -472,15 +343,326 @@ module tnr_input_parser (
               wp_pass <= 1'b1;
             end else begin
               reg_pending <= 1'b1;
-              stage_black <= pk_word[13:0];
-              stage_shift <= pk_word[18:16];
-              stage_rate <= pk_word[23:20];
-              stage_learn <= pk_word[24];
-              stage_height8 <= pk_word[39:35];
             end
           end
         endcase
       end
+    end
+  end
+
+  // Line and frame state. It changes only on an accepted word or when the
+  // memory test block rises, so its clock is gated by those.
+  logic line_clk;
+
+  tnr_clock_gate u_line_gate (
+    .clk(clk),
+    .enable(line_take || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      synced <= 1'b0;
+      complete <= 1'b0;
+      lines_seen <= 8'd0;
+      column <= 9'd0;
+      abandoned <= 1'b0;
+      line_write <= 1'b0;
+      line_slot <= 3'd0;
+      slot_next <= 3'd0;
+      frame_id <= 2'd0;
+      extra_left <= 9'd0;
+      for (int n = 0; n < 6; n++) begin
+        owner[n] <= 2'd0;
+      end
+    end else begin
+      if (block_rise) begin
+        synced <= 1'b0;
+        complete <= 1'b0;
+        lines_seen <= 8'd0;
+        column <= 9'd0;
+        abandoned <= 1'b1;
+        line_write <= 1'b0;
+      end
+
+      if ((cut_line || (is_frame && synced && !complete)) && !abandoned) begin
+        abandoned <= 1'b1;
+        line_write <= 1'b0;
+      end
+      // the pixels of an extra line are skipped, not taken as configuration
+      if (is_plain && (extra_left != 9'd0)) begin
+        extra_left <= extra_left - 9'd1;
+      end
+      if (is_frame) begin
+        extra_left <= 9'd0;
+      end
+      if (extra_line) begin
+        extra_left <= 9'd319;
+        if (in_line) begin
+          complete <= 1'b1;
+        end
+      end
+
+      if (is_frame) begin
+        synced <= 1'b1;
+        complete <= 1'b0;
+        lines_seen <= 8'd1;
+        frame_id <= frame_id + 2'd1;
+        abandoned <= !slot_free;
+      end else if (start_line) begin
+        lines_seen <= lines_seen + 8'd1;
+      end
+
+      // Slot of a new line. A slot released in this same cycle still counts as
+      // busy, which can only drop a line that breaks the input contract anyway.
+      if (start_line) begin
+        column <= 9'd1;
+        line_write <= new_write;
+        line_slot <= slot_next;
+        if (!slot_free && !is_frame && !abandoned && !cut_line) begin
+          abandoned <= 1'b1;
+        end
+        if (new_write) begin
+          owner[slot_next] <= is_frame ? frame_id + 2'd1 : frame_id;
+          slot_next <= (slot_next == 3'd5) ? 3'd0 : slot_next + 3'd1;
+        end
+      end
+
+      if (is_plain && in_line) begin
+        column <= column + 9'd1;
+        if ((column == 9'd319) && (lines_seen == height)) begin
+          complete <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // packet state, only configuration words change it
+  logic packet_clk;
+
+  tnr_clock_gate u_packet_gate (
+    .clk(clk),
+    .enable(cfg_word || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pk_type <= 1'b0;
+      pk_count <= 8'd0;
+      pk_left <= 8'd0;
+      pk_addr <= 8'd0;
+      pk_byte <= 3'd0;
+      pk_sum <= 8'd0;
+      pk_bad <= 1'b0;
+    end else begin
+      case (pk_state)
+        PK_HEADER: begin
+          if (header_ok) begin
+            pk_type <= word[8];
+            pk_count <= word[7:0];
+          end
+        end
+        PK_ADDRESS: begin
+          pk_addr <= word[7:0];
+          pk_left <= pk_count;
+          pk_byte <= 3'd0;
+          pk_sum <= word[7:0];
+          if (pk_type) begin
+            pk_bad <= byte_bad || (word[7:0] != 8'd0) || (pk_count != 8'd1);
+          end else begin
+            pk_bad <= byte_bad || (addr_end > 9'd127);
+          end
+        end
+        PK_DATA: begin
+          pk_sum <= sum_next;
+          pk_byte <= pk_byte + 3'd1;
+          if (byte_bad) begin
+            pk_bad <= 1'b1;
+          end
+          if (pk_byte == 3'd7) begin
+            pk_addr <= pk_addr + 8'd1;
+            pk_left <= pk_left - 8'd1;
+          end
+          if ((pk_byte == 3'd7) && pk_type && !height_ok) begin
+            pk_bad <= 1'b1;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Packet bytes 0 to 6, each on a clock gated by its byte position. The
+  // byte positions are constant: one synthesis front end read a part-select
+  // indexed by pk_byte wrongly.
+  for (genvar k = 0; k < 7; k++) begin : g_byte
+    logic       byte_clk;
+    logic [7:0] value;
+
+    tnr_clock_gate u_gate (
+      .clk(clk),
+      .enable((cfg_word && (pk_state == PK_DATA) && (pk_byte == 3'(k))) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(byte_clk)
+    );
+
+    always_ff @(posedge byte_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= 8'd0;
+      end else begin
+        value <= word[7:0];
+      end
+    end
+
+    assign pk_word[8*k +: 8] = value;
+  end
+
+  // weight word to the weight unit
+  logic ww_clk;
+
+  tnr_clock_gate u_ww_gate (
+    .clk(clk),
+    .enable(ww_take || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(ww_clk)
+  );
+
+  always_ff @(posedge ww_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ww_addr <= 7'd0;
+      ww_data <= 64'd0;
+    end else begin
+      ww_addr <= pk_addr[6:0];
+      ww_data <= reg_word;
+    end
+  end
+
+  // staged registers of a good register packet
+  logic stage_clk;
+
+  tnr_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(stage_take || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_black <= 14'd0;
+      stage_shift <= 3'd6;
+      stage_rate <= 4'd8;
+      stage_learn <= 1'b1;
+      stage_height8 <= 5'd30;
+    end else begin
+      stage_black <= pk_word[13:0];
+      stage_shift <= pk_word[18:16];
+      stage_rate <= pk_word[23:20];
+      stage_learn <= pk_word[24];
+      stage_height8 <= pk_word[39:35];
+    end
+  end
+
+  // active registers, taken at the frame start after a staged packet
+  logic act_clk;
+
+  tnr_clock_gate u_act_gate (
+    .clk(clk),
+    .enable(act_take || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(act_clk)
+  );
+
+  always_ff @(posedge act_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      act_black <= 14'd0;
+      act_shift <= 3'd6;
+      act_rate <= 4'd8;
+      act_learn <= 1'b1;
+      act_height8 <= 5'd30;
+    end else begin
+      act_black <= stage_black;
+      act_shift <= stage_shift;
+      act_rate <= stage_rate;
+      act_learn <= stage_learn;
+      act_height8 <= stage_height8;
+    end
+  end
+
+  // frame record
+  logic record_clk;
+
+  tnr_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(is_frame || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fs_id <= 2'd0;
+      fs_base <= 3'd0;
+      fs_height8 <= 5'd30;
+      fs_black <= 14'd0;
+      fs_shift <= 3'd6;
+      fs_rate <= 4'd8;
+      fs_learn <= 1'b1;
+      fs_early <= 1'b0;
+      fs_swap <= 1'b0;
+      fs_abandon <= 1'b0;
+    end else begin
+      fs_id <= frame_id + 2'd1;
+      fs_base <= slot_next;
+      fs_early <= early_start;
+      fs_swap <= (weight_pending || wp_pass) && !wp_drop;
+      fs_abandon <= !slot_free;
+      if (reg_pending) begin
+        fs_black <= stage_black;
+        fs_shift <= stage_shift;
+        fs_rate <= stage_rate;
+        fs_learn <= stage_learn;
+        fs_height8 <= stage_height8;
+      end else begin
+        fs_black <= act_black;
+        fs_shift <= act_shift;
+        fs_rate <= act_rate;
+        fs_learn <= act_learn;
+        fs_height8 <= act_height8;
+      end
+    end
+  end
+
+  // pixel event fields
+  logic pixel_clk;
+
+  tnr_clock_gate u_pixel_gate (
+    .clk(clk),
+    .enable(pixel_take || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pix_col <= 9'd0;
+      pix_data <= 14'd0;
+      pix_slot <= 3'd0;
+      pix_id <= 2'd0;
+    end else if (is_plain && in_line) begin
+      pix_col <= column;
+      pix_data <= word[13:0];
+      pix_slot <= line_slot;
+      pix_id <= frame_id;
+    end else begin
+      pix_col <= 9'd0;
+      pix_data <= word[13:0];
+      pix_slot <= slot_next;
+      pix_id <= is_frame ? frame_id + 2'd1 : frame_id;
     end
   end
 

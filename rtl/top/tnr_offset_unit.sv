@@ -9,6 +9,7 @@ module tnr_offset_unit (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // pixel read
   input  logic        pix_valid,
@@ -97,11 +98,26 @@ module tnr_offset_unit (
 
   assign q_push = res_valid && (q_count != 5'd16);
 
-  always_ff @(posedge clk) begin
-    if (q_push) begin
-      q_col[q_tail] <= res_col;
-      q_res[q_tail] <= res_residual;
+  // Each queue entry loads on a clock gated by its push.
+  for (genvar n = 0; n < 16; n++) begin : g_queue
+    logic        entry_clk;
+    logic [6:0]  entry_col;
+    logic [63:0] entry_res;
+
+    tnr_clock_gate u_gate (
+      .clk(clk),
+      .enable(q_push && (q_tail == 4'(n))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_col <= res_col;
+      entry_res <= res_residual;
     end
+
+    assign q_col[n] = entry_col;
+    assign q_res[n] = entry_res;
   end
 
   // engine state
@@ -159,6 +175,15 @@ module tnr_offset_unit (
   assign residual_open = (phase == P_IDLE) || ((phase == P_WAIT) && (marker != 5'd0));
   assign work_load = !w_valid && (q_count != 5'd0) && residual_open && !clear_active;
   assign q_pop = work_load;
+
+  // enables of the gated engine registers
+  logic work_step;
+  logic pass_start;
+  logic update_take;
+
+  assign work_step = !work_load && grant_read && (phase != P_READ);
+  assign pass_start = (phase == P_WAIT) && (marker == 5'd0) && !w_valid && pipe_empty;
+  assign update_take = (phase == P_IDLE) && fe_valid;
 
   // memory inputs
   logic [8:0] read_addr;
@@ -238,23 +263,11 @@ module tnr_offset_unit (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      q_head <= 4'd0;
-      q_tail <= 4'd0;
       q_count <= 5'd0;
       clear_active <= 1'b1;
-      clear_addr <= 9'd0;
       phase <= P_IDLE;
-      marker <= 5'd0;
-      pass_addr <= 9'd0;
-      pass_apply <= 1'b0;
-      pass_rate <= 4'd0;
-      pass_mean <= 24'sd0;
-      frame_total <= 33'sd0;
       owed <= 2'd0;
       w_valid <= 1'b0;
-      w_k <= 2'd0;
-      w_addr <= 9'd0;
-      w_res <= 64'd0;
       r1_valid <= 1'b0;
       r1_update <= 1'b0;
       r1_addr <= 9'd0;
@@ -266,23 +279,12 @@ module tnr_offset_unit (
       wq_head <= 2'd0;
       wq_tail <= 2'd0;
       wq_count <= 3'd0;
-      for (int n = 0; n < 4; n++) begin
-        wq_addr[n] <= 9'd0;
-        wq_data[n] <= 48'd0;
-        wq_full[n] <= 1'b0;
-      end
       qovf_frame <= 1'b0;
       qovf_set <= 1'b0;
     end else begin
       qovf_set <= 1'b0;
 
       // queue
-      if (q_push) begin
-        q_tail <= q_tail + 4'd1;
-      end
-      if (q_pop) begin
-        q_head <= q_head + 4'd1;
-      end
       q_count <= q_count_next;
       if (res_valid && (q_count == 5'd16)) begin
         qovf_set <= 1'b1;
@@ -292,19 +294,8 @@ module tnr_offset_unit (
       // residual work entry
       if (work_load) begin
         w_valid <= 1'b1;
-        w_k <= 2'd0;
-        w_addr <= {2'b00, q_col[q_head]} - 9'd2;
-        w_res <= q_res[q_head];
-        if (phase == P_WAIT) begin
-          marker <= marker - 5'd1;
-        end
-      end else if (grant_read && (phase != P_READ)) begin
-        w_k <= w_k + 2'd1;
-        w_addr <= w_addr + 9'd80;
-        w_res <= {16'd0, w_res[63:16]};
-        if (w_k == 2'd3) begin
-          w_valid <= 1'b0;
-        end
+      end else if (work_step && (w_k == 2'd3)) begin
+        w_valid <= 1'b0;
       end
 
       // read pipeline
@@ -319,9 +310,6 @@ module tnr_offset_unit (
 
       // write queue
       if (r2_valid) begin
-        wq_addr[wq_tail] <= r2_addr;
-        wq_data[wq_tail] <= computed;
-        wq_full[wq_tail] <= r2_update;
         wq_tail <= wq_tail + 2'd1;
       end
       if (grant_write) begin
@@ -334,22 +322,16 @@ module tnr_offset_unit (
         P_IDLE: begin
           if (fe_valid) begin
             phase <= P_WAIT;
-            marker <= q_count_next;
-            pass_apply <= fe_apply && !qovf_frame;
-            pass_rate <= fe_rate;
             qovf_frame <= 1'b0;
           end
         end
         P_WAIT: begin
-          if ((marker == 5'd0) && !w_valid && pipe_empty) begin
+          if (pass_start) begin
             phase <= P_READ;
-            pass_addr <= 9'd0;
-            pass_mean <= 24'(mean_wide);
           end
         end
         P_READ: begin
           if (grant_read) begin
-            pass_addr <= pass_addr + 9'd1;
             if (pass_addr == 9'd319) begin
               phase <= P_DRAIN;
             end
@@ -362,13 +344,6 @@ module tnr_offset_unit (
         end
       endcase
 
-      // the frame's residual total, restarted by each update pass
-      if ((phase == P_WAIT) && (marker == 5'd0) && !w_valid && pipe_empty) begin
-        frame_total <= 33'sd0;
-      end else if (r2_valid && !r2_update) begin
-        frame_total <= frame_total + 33'(signed'(r2_res));
-      end
-
       // frames whose update is still owed
       if (frame_begin && !((phase == P_DRAIN) && pipe_empty)) begin
         owed <= owed + 2'd1;
@@ -378,7 +353,6 @@ module tnr_offset_unit (
 
       // clear pass
       if (grant_clear) begin
-        clear_addr <= clear_addr + 9'd1;
         if (clear_addr == 9'd319) begin
           clear_active <= 1'b0;
           owed <= 2'd0;
@@ -386,16 +360,215 @@ module tnr_offset_unit (
       end
       if (clear_start) begin
         clear_active <= 1'b1;
-        clear_addr <= 9'd0;
         phase <= P_IDLE;
-        q_head <= 4'd0;
-        q_tail <= 4'd0;
         q_count <= 5'd0;
         w_valid <= 1'b0;
         owed <= 2'd0;
         qovf_frame <= 1'b0;
-        frame_total <= 33'sd0;
       end
+    end
+  end
+
+  // gated registers of the engine
+  logic head_clk;
+  logic tail_clk;
+  logic work_clk;
+  logic total_clk;
+  logic mean_clk;
+  logic pass_clk;
+  logic setup_clk;
+  logic marker_clk;
+  logic clear_clk;
+
+  tnr_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(q_pop || clear_start || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_head <= 4'd0;
+    end else if (clear_start) begin
+      q_head <= 4'd0;
+    end else begin
+      q_head <= q_head + 4'd1;
+    end
+  end
+
+  tnr_clock_gate u_tail_gate (
+    .clk(clk),
+    .enable(q_push || clear_start || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_tail <= 4'd0;
+    end else if (clear_start) begin
+      q_tail <= 4'd0;
+    end else begin
+      q_tail <= q_tail + 4'd1;
+    end
+  end
+
+  // work entry, loaded from the queue head and stepped by its reads
+  tnr_clock_gate u_work_gate (
+    .clk(clk),
+    .enable(work_load || work_step || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(work_clk)
+  );
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_k <= 2'd0;
+      w_addr <= 9'd0;
+      w_res <= 64'd0;
+    end else if (work_load) begin
+      w_k <= 2'd0;
+      w_addr <= {2'b00, q_col[q_head]} - 9'd2;
+      w_res <= q_res[q_head];
+    end else begin
+      w_k <= w_k + 2'd1;
+      w_addr <= w_addr + 9'd80;
+      w_res <= {16'd0, w_res[63:16]};
+    end
+  end
+
+  // write queue entries
+  for (genvar n = 0; n < 4; n++) begin : g_write_queue
+    logic        entry_clk;
+    logic [8:0]  entry_addr;
+    logic [47:0] entry_data;
+    logic        entry_full;
+
+    tnr_clock_gate u_gate (
+      .clk(clk),
+      .enable((r2_valid && (wq_tail == 2'(n))) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_addr <= 9'd0;
+        entry_data <= 48'd0;
+        entry_full <= 1'b0;
+      end else begin
+        entry_addr <= r2_addr;
+        entry_data <= computed;
+        entry_full <= r2_update;
+      end
+    end
+
+    assign wq_addr[n] = entry_addr;
+    assign wq_data[n] = entry_data;
+    assign wq_full[n] = entry_full;
+  end
+
+  // the frame's residual total, restarted by each update pass
+  tnr_clock_gate u_total_gate (
+    .clk(clk),
+    .enable(pass_start || (r2_valid && !r2_update) || clear_start || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(total_clk)
+  );
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_total <= 33'sd0;
+    end else if (pass_start || clear_start) begin
+      frame_total <= 33'sd0;
+    end else begin
+      frame_total <= frame_total + 33'(signed'(r2_res));
+    end
+  end
+
+  // update pass
+  tnr_clock_gate u_mean_gate (
+    .clk(clk),
+    .enable(pass_start || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(mean_clk)
+  );
+
+  always_ff @(posedge mean_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_mean <= 24'sd0;
+    end else begin
+      pass_mean <= 24'(mean_wide);
+    end
+  end
+
+  tnr_clock_gate u_pass_gate (
+    .clk(clk),
+    .enable(pass_start || ((phase == P_READ) && grant_read) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_addr <= 9'd0;
+    end else if (phase == P_READ) begin
+      pass_addr <= pass_addr + 9'd1;
+    end else begin
+      pass_addr <= 9'd0;
+    end
+  end
+
+  tnr_clock_gate u_setup_gate (
+    .clk(clk),
+    .enable(update_take || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(setup_clk)
+  );
+
+  always_ff @(posedge setup_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_apply <= 1'b0;
+      pass_rate <= 4'd0;
+    end else begin
+      pass_apply <= fe_apply && !qovf_frame;
+      pass_rate <= fe_rate;
+    end
+  end
+
+  tnr_clock_gate u_marker_gate (
+    .clk(clk),
+    .enable(update_take || (work_load && (phase == P_WAIT)) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(marker_clk)
+  );
+
+  always_ff @(posedge marker_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker <= 5'd0;
+    end else if (phase == P_IDLE) begin
+      marker <= q_count_next;
+    end else begin
+      marker <= marker - 5'd1;
+    end
+  end
+
+  // clear pass address
+  tnr_clock_gate u_clear_gate (
+    .clk(clk),
+    .enable(grant_clear || clear_start || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_addr <= 9'd0;
+    end else if (clear_start) begin
+      clear_addr <= 9'd0;
+    end else begin
+      clear_addr <= clear_addr + 9'd1;
     end
   end
 

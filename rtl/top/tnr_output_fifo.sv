@@ -6,6 +6,7 @@
 module tnr_output_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        res_valid,
   input  logic [6:0]  res_col,
@@ -109,31 +110,91 @@ module tnr_output_fifo (
   assign {out_prev_bad, out_sof, out_data} = stage_word[offer_sel];
   assign pop = out_valid && out_ready;
 
-  always_ff @(posedge clk) begin
-    if (r1_valid) begin
-      store[wr_ptr] <= word_in;
+  // Each store entry and each stage word loads on a clock gated by its write.
+  for (genvar n = 0; n < 16; n++) begin : g_store
+    logic        entry_clk;
+    logic [65:0] entry;
+
+    tnr_clock_gate u_gate (
+      .clk(clk),
+      .enable(r1_valid && (wr_ptr == 4'(n))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= word_in;
+    end
+
+    assign store[n] = entry;
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_stage
+    logic        word_clk;
+    logic [65:0] word;
+
+    tnr_clock_gate u_gate (
+      .clk(clk),
+      .enable((fill && (fill_sel == 1'(k))) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= 66'd0;
+      end else begin
+        word <= store[rd_ptr];
+      end
+    end
+
+    assign stage_word[k] = word;
+  end
+
+  // pointers
+  logic write_clk;
+  logic read_clk;
+
+  tnr_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(r1_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  tnr_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(fill || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_ptr <= 4'd0;
+    end else begin
+      wr_ptr <= wr_ptr + 4'd1;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_ptr <= 4'd0;
+    end else begin
+      rd_ptr <= rd_ptr + 4'd1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_ptr <= 4'd0;
-      wr_ptr <= 4'd0;
       store_count <= 5'd0;
-      stage_word[0] <= 66'd0;
-      stage_word[1] <= 66'd0;
       stage_valid <= 2'b00;
       offer_sel <= 1'b0;
       fill_sel <= 1'b0;
     end else begin
-      if (r1_valid) begin
-        wr_ptr <= wr_ptr + 4'd1;
-      end
       if (fill) begin
-        stage_word[fill_sel] <= store[rd_ptr];
         stage_valid[fill_sel] <= 1'b1;
         fill_sel <= !fill_sel;
-        rd_ptr <= rd_ptr + 4'd1;
       end
       if (pop) begin
         stage_valid[offer_sel] <= 1'b0;

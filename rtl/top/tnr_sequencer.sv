@@ -6,6 +6,7 @@
 module tnr_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // frame records
   input  logic [1:0]  in_id,
@@ -188,39 +189,20 @@ module tnr_sequencer (
     if (!rst_n) begin
       st <= ST_IDLE;
       done_id <= 2'd0;
-      f_base <= 3'd0;
-      f_last_row <= 8'd239;
-      f_black <= 14'd0;
-      f_shift <= 3'd6;
-      f_rate <= 4'd8;
-      f_learn <= 1'b1;
-      f_early <= 1'b0;
-      f_state_valid <= 1'b0;
-      f_prev_bad <= 1'b0;
       f_abandon <= 1'b0;
       f_bist <= 1'b0;
-      row <= 8'd0;
-      row_slot <= 3'd0;
-      feat <= 2'd0;
       col <= 7'd0;
       step <= 7'd0;
       group <= 2'd0;
       drain <= 6'd0;
-      last_height8 <= 5'd0;
       state_ok <= 1'b0;
       prev_bad <= 1'b0;
-      prev_last_br <= 6'd0;
-      inflight <= 5'd0;
-      free_count <= 5'd0;
-      free_pending <= 6'd0;
       free_mask <= 6'd0;
       free_tag_valid <= 1'b0;
       free_tag <= 2'd0;
       swap <= 1'b0;
       frame_begin <= 1'b0;
       fe_valid <= 1'b0;
-      fe_apply <= 1'b0;
-      fe_rate <= 4'd0;
       tag_push <= 1'b0;
       tag_sof <= 1'b0;
       tag_prev_bad <= 1'b0;
@@ -230,19 +212,6 @@ module tnr_sequencer (
       s0_step <= 7'd0;
       s0_col <= 7'd0;
       s0_param6 <= 1'b0;
-      ctx_slot0 <= 3'd0;
-      ctx_slot1 <= 3'd0;
-      ctx_slot2 <= 3'd0;
-      ctx_pad0 <= 1'b0;
-      ctx_pad2 <= 1'b0;
-      ctx_c1_pad <= 1'b0;
-      ctx_feat <= 2'd0;
-      ctx_feat_pad0 <= 1'b0;
-      ctx_br <= 6'd0;
-      ctx_phase <= 2'd0;
-      ctx_wb_en <= 1'b0;
-      ctx_wb_br <= 6'd0;
-      ctx_state_valid <= 1'b0;
     end else begin
       s0_valid <= 1'b0;
       s0_param6 <= 1'b0;
@@ -254,17 +223,8 @@ module tnr_sequencer (
       free_mask <= 6'd0;
 
       // delayed release of finished rows
-      if (free_count != 5'd0) begin
-        free_count <= free_count - 5'd1;
-      end
       if (free_count == 5'd1) begin
         free_mask <= free_pending;
-        free_pending <= 6'd0;
-      end
-
-      // pixels in flight
-      if (res_push && (inflight != 5'd0)) begin
-        inflight <= inflight - 5'd1;
       end
 
       // abandon seen during the frame
@@ -286,17 +246,6 @@ module tnr_sequencer (
             end else if (can_start) begin
               swap <= rec_swap && weights_pending;
               frame_begin <= 1'b1;
-              f_base <= rec_base;
-              f_last_row <= {rec_height8 - 5'd1, 3'b111};
-              f_black <= rec_black;
-              f_shift <= rec_shift;
-              f_rate <= rec_rate;
-              f_learn <= rec_learn;
-              f_early <= rec_early;
-              // a frame of another height would read block rows never written
-              f_state_valid <= state_ok && (rec_height8 == last_height8);
-              last_height8 <= rec_height8;
-              f_prev_bad <= prev_bad;
               prev_bad <= 1'b0;
               f_abandon <= 1'b0;
               f_bist <= 1'b0;
@@ -341,19 +290,6 @@ module tnr_sequencer (
             drain <= DRAIN_DELAY;
             st <= ST_DRAIN;
           end else if (rec_lines >= 8'd2) begin
-            ctx_slot0 <= f_base;
-            ctx_slot1 <= f_base;
-            ctx_slot2 <= next_slot(f_base);
-            ctx_pad0 <= 1'b1;
-            ctx_pad2 <= 1'b0;
-            ctx_c1_pad <= 1'b0;
-            ctx_feat <= 2'd0;
-            ctx_feat_pad0 <= 1'b1;
-            ctx_br <= 6'd0;
-            ctx_phase <= 2'd0;
-            ctx_wb_en <= 1'b0;
-            ctx_wb_br <= 6'd0;
-            ctx_state_valid <= f_state_valid;
             col <= 7'd1;
             step <= 7'd0;
             pass_gap <= 1'b0;
@@ -382,9 +318,6 @@ module tnr_sequencer (
                 step <= 7'd0;
                 col <= col + 7'd1;
                 if (col == 7'd82) begin
-                  row <= 8'd0;
-                  row_slot <= f_base;
-                  feat <= 2'd1;
                   st <= ST_WAITR;
                 end
               end else begin
@@ -403,19 +336,6 @@ module tnr_sequencer (
             drain <= DRAIN_DELAY;
             st <= ST_DRAIN;
           end else if (rec_lines > need_line) begin
-            ctx_slot0 <= row_slot;
-            ctx_slot1 <= next_slot(row_slot);
-            ctx_slot2 <= next_slot(next_slot(row_slot));
-            ctx_pad0 <= 1'b0;
-            ctx_pad2 <= (row_plus2 > f_last_row);
-            ctx_c1_pad <= (row == f_last_row);
-            ctx_feat <= feat;
-            ctx_feat_pad0 <= (row == 8'd0);
-            ctx_br <= row[7:2];
-            ctx_phase <= row[1:0];
-            ctx_wb_en <= (row[1:0] == 2'd0) && ((row != 8'd0) || f_state_valid);
-            ctx_wb_br <= (row == 8'd0) ? prev_last_br : row[7:2] - 6'd1;
-            ctx_state_valid <= f_state_valid;
             col <= 7'd1;
             step <= 7'd0;
             st <= ST_PRIME;
@@ -459,7 +379,6 @@ module tnr_sequencer (
               s0_step <= step;
               s0_col <= col;
               if (step == 7'd0) begin
-                inflight <= inflight + 5'd1 - {4'd0, res_push && (inflight != 5'd0)};
                 if (col == 7'd2) begin
                   tag_push <= 1'b1;
                   tag_sof <= (row == 8'd0);
@@ -497,15 +416,10 @@ module tnr_sequencer (
                 step <= 7'd81;
                 group <= group + 2'd1;
                 if (group == 2'd2) begin
-                  free_pending <= free_pending | (6'd1 << row_slot);
-                  free_count <= FREE_DELAY;
                   if (row == f_last_row) begin
                     drain <= DRAIN_DELAY;
                     st <= ST_DRAIN;
                   end else begin
-                    row <= row + 8'd1;
-                    row_slot <= next_slot(row_slot);
-                    feat <= (feat == 2'd2) ? 2'd0 : feat + 2'd1;
                     st <= ST_WAITR;
                   end
                 end
@@ -527,11 +441,8 @@ module tnr_sequencer (
               state_ok <= 1'b0;
             end else begin
               fe_valid <= 1'b1;
-              fe_apply <= f_learn && !f_abandon && !abandon_now && !f_early;
-              fe_rate <= f_rate;
               state_ok <= !(f_abandon || abandon_now || f_early || qovf_frame);
               prev_bad <= f_abandon || abandon_now || f_early || qovf_frame;
-              prev_last_br <= f_last_row[7:2];
             end
           end
         end
@@ -545,8 +456,218 @@ module tnr_sequencer (
       if (run_end) begin
         state_ok <= 1'b0;
         prev_bad <= 1'b0;
-        inflight <= 5'd0;
       end
+    end
+  end
+
+  // enables of the gated registers
+  logic frame_take;
+  logic row_start;
+  logic pass_end;
+  logic tail_row_end;
+  logic row_next;
+  logic pixel_first;
+  logic frame_done;
+
+  assign frame_take = (st == ST_IDLE) && new_frame && !abandon_now && can_start;
+  assign row_start = !bist_request && !abandon_now
+                     && (((st == ST_WAIT0) && (rec_lines >= 8'd2)) || ((st == ST_WAITR) && (rec_lines > need_line)));
+  assign pass_end = (st == ST_PASS0) && !ww_stall && !pass_gap && (step == 7'd8) && (col == 7'd82);
+  assign tail_row_end = (st == ST_TAIL) && !ww_stall && !((step == 7'd81) && bist_request) && (step == 7'd83)
+                        && (group == 2'd2);
+  assign row_next = tail_row_end && (row != f_last_row);
+  // the credit compare stays out of the gate's enable, it reaches only the count
+  assign pixel_first = (st == ST_PIXEL) && !ww_stall && (step == 7'd0) && !bist_request;
+  assign frame_done = (st == ST_DRAIN) && (drain == 6'd0) && !f_bist;
+
+  // frame registers, loaded when a frame is taken
+  logic frame_clk;
+
+  tnr_clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(frame_take || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f_base <= 3'd0;
+      f_last_row <= 8'd239;
+      f_black <= 14'd0;
+      f_shift <= 3'd6;
+      f_rate <= 4'd8;
+      f_learn <= 1'b1;
+      f_early <= 1'b0;
+      f_state_valid <= 1'b0;
+      f_prev_bad <= 1'b0;
+      last_height8 <= 5'd0;
+    end else begin
+      f_base <= rec_base;
+      f_last_row <= {rec_height8 - 5'd1, 3'b111};
+      f_black <= rec_black;
+      f_shift <= rec_shift;
+      f_rate <= rec_rate;
+      f_learn <= rec_learn;
+      f_early <= rec_early;
+      // a frame of another height would read block rows never written
+      f_state_valid <= state_ok && (rec_height8 == last_height8);
+      f_prev_bad <= prev_bad;
+      last_height8 <= rec_height8;
+    end
+  end
+
+  // row context, loaded at the conv1 pass and at each row start
+  logic context_clk;
+
+  tnr_clock_gate u_context_gate (
+    .clk(clk),
+    .enable(row_start || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_slot0 <= 3'd0;
+      ctx_slot1 <= 3'd0;
+      ctx_slot2 <= 3'd0;
+      ctx_pad0 <= 1'b0;
+      ctx_pad2 <= 1'b0;
+      ctx_c1_pad <= 1'b0;
+      ctx_feat <= 2'd0;
+      ctx_feat_pad0 <= 1'b0;
+      ctx_br <= 6'd0;
+      ctx_phase <= 2'd0;
+      ctx_wb_en <= 1'b0;
+      ctx_wb_br <= 6'd0;
+      ctx_state_valid <= 1'b0;
+    end else if (st == ST_WAIT0) begin
+      ctx_slot0 <= f_base;
+      ctx_slot1 <= f_base;
+      ctx_slot2 <= next_slot(f_base);
+      ctx_pad0 <= 1'b1;
+      ctx_pad2 <= 1'b0;
+      ctx_c1_pad <= 1'b0;
+      ctx_feat <= 2'd0;
+      ctx_feat_pad0 <= 1'b1;
+      ctx_br <= 6'd0;
+      ctx_phase <= 2'd0;
+      ctx_wb_en <= 1'b0;
+      ctx_wb_br <= 6'd0;
+      ctx_state_valid <= f_state_valid;
+    end else begin
+      ctx_slot0 <= row_slot;
+      ctx_slot1 <= next_slot(row_slot);
+      ctx_slot2 <= next_slot(next_slot(row_slot));
+      ctx_pad0 <= 1'b0;
+      ctx_pad2 <= (row_plus2 > f_last_row);
+      ctx_c1_pad <= (row == f_last_row);
+      ctx_feat <= feat;
+      ctx_feat_pad0 <= (row == 8'd0);
+      ctx_br <= row[7:2];
+      ctx_phase <= row[1:0];
+      ctx_wb_en <= (row[1:0] == 2'd0) && ((row != 8'd0) || f_state_valid);
+      ctx_wb_br <= (row == 8'd0) ? prev_last_br : row[7:2] - 6'd1;
+      ctx_state_valid <= f_state_valid;
+    end
+  end
+
+  // row position, set by the end of the conv1 pass and stepped by each row end
+  logic row_clk;
+
+  tnr_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(pass_end || row_next || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row <= 8'd0;
+      row_slot <= 3'd0;
+      feat <= 2'd0;
+    end else if (pass_end) begin
+      row <= 8'd0;
+      row_slot <= f_base;
+      feat <= 2'd1;
+    end else begin
+      row <= row + 8'd1;
+      row_slot <= next_slot(row_slot);
+      feat <= (feat == 2'd2) ? 2'd0 : feat + 2'd1;
+    end
+  end
+
+  // frame end, for the offset update and the next frame
+  logic done_clk;
+
+  tnr_clock_gate u_done_gate (
+    .clk(clk),
+    .enable(frame_done || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(done_clk)
+  );
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fe_apply <= 1'b0;
+      fe_rate <= 4'd0;
+      prev_last_br <= 6'd0;
+    end else begin
+      fe_apply <= f_learn && !f_abandon && !abandon_now && !f_early;
+      fe_rate <= f_rate;
+      prev_last_br <= f_last_row[7:2];
+    end
+  end
+
+  // delayed release of finished rows
+  logic release_clk;
+
+  tnr_clock_gate u_release_gate (
+    .clk(clk),
+    .enable((free_count != 5'd0) || tail_row_end || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(release_clk)
+  );
+
+  always_ff @(posedge release_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_count <= 5'd0;
+      free_pending <= 6'd0;
+    end else begin
+      if (free_count != 5'd0) begin
+        free_count <= free_count - 5'd1;
+      end
+      if (free_count == 5'd1) begin
+        free_pending <= 6'd0;
+      end
+      if (tail_row_end) begin
+        free_pending <= free_pending | (6'd1 << row_slot);
+        free_count <= FREE_DELAY;
+      end
+    end
+  end
+
+  // pixels in flight
+  logic flight_clk;
+
+  tnr_clock_gate u_flight_gate (
+    .clk(clk),
+    .enable(res_push || pixel_first || run_end || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(flight_clk)
+  );
+
+  always_ff @(posedge flight_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inflight <= 5'd0;
+    end else if (run_end) begin
+      inflight <= 5'd0;
+    end else if (pixel_first && credit) begin
+      inflight <= inflight + 5'd1 - {4'd0, res_push && (inflight != 5'd0)};
+    end else if (res_push && (inflight != 5'd0)) begin
+      inflight <= inflight - 5'd1;
     end
   end
 

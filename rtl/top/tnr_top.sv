@@ -96,6 +96,7 @@ module tnr_top (
   tnr_tap u_tap (
     .tap_clk(tap_clk),
     .trst_n(trst_n),
+    .scan_en(scan_en),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
@@ -110,6 +111,7 @@ module tnr_top (
   tnr_bist_ctrl u_bist_ctrl (
     .clk(core_clk),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .start_tck(tap_bist_start),
     .last_tck(tap_bist_last),
     .request(bist_request),
@@ -216,6 +218,7 @@ module tnr_top (
   tnr_input_parser u_parser (
     .clk(core_clk),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .in_valid(in_valid),
     .in_data(in_data),
     .clear_busy(clear_busy),
@@ -279,6 +282,7 @@ module tnr_top (
   tnr_frame_table u_frame_table (
     .clk(core_clk),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .fs_valid(fs_valid),
     .fs_id(fs_id),
     .fs_base(fs_base),
@@ -325,6 +329,7 @@ module tnr_top (
   tnr_offset_unit u_offset (
     .clk(core_clk),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .pix_valid(pix_valid),
     .pix_col(pix_col),
@@ -364,6 +369,7 @@ module tnr_top (
   tnr_write_pipe u_write_pipe (
     .clk(core_clk),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .pix_valid(pix_valid),
     .pix_col(pix_col),
     .pix_data(pix_data),
@@ -449,6 +455,7 @@ module tnr_top (
   tnr_sequencer u_sequencer (
     .clk(core_clk),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .in_id(in_id),
     .read_id(read_id),
     .rec_base(rec_base),
@@ -703,6 +710,7 @@ module tnr_top (
   tnr_output_fifo u_output (
     .clk(core_clk),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .res_valid(res_valid[0]),
     .res_col(res_col[0]),
     .res_pixel(res_pixel),

@@ -6,6 +6,7 @@
 module tnr_write_pipe (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        pix_valid,
   input  logic [8:0]  pix_col,
@@ -109,17 +110,30 @@ module tnr_write_pipe (
   logic [2:0]  conv_shift;
   logic        s2_load;
 
+  logic        conv_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_load <= 1'b0;
+    end else begin
+      s2_load <= s1_load;
+    end
+  end
+
+  tnr_clock_gate u_conv_gate (
+    .clk(clk),
+    .enable(s2_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(conv_clk)
+  );
+
+  always_ff @(posedge conv_clk or negedge rst_n) begin
+    if (!rst_n) begin
       conv_black <= 14'd0;
       conv_shift <= 3'd6;
     end else begin
-      s2_load <= s1_load;
-      if (s2_load) begin
-        conv_black <= act_black;
-        conv_shift <= act_shift;
-      end
+      conv_black <= act_black;
+      conv_shift <= act_shift;
     end
   end
 
@@ -193,20 +207,32 @@ module tnr_write_pipe (
 
   // line margin
   logic [4:0] margin;
+  logic       margin_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      margin <= 5'd0;
-      line_id <= 2'd0;
       line_valid <= 1'b0;
     end else begin
       line_valid <= (margin == 5'd1);
-      if (pw_last) begin
-        margin <= 5'd16;
-        line_id <= pw_id;
-      end else if (margin != 5'd0) begin
-        margin <= margin - 5'd1;
-      end
+    end
+  end
+
+  tnr_clock_gate u_margin_gate (
+    .clk(clk),
+    .enable(pw_last || (margin != 5'd0) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(margin_clk)
+  );
+
+  always_ff @(posedge margin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      margin <= 5'd0;
+      line_id <= 2'd0;
+    end else if (pw_last) begin
+      margin <= 5'd16;
+      line_id <= pw_id;
+    end else begin
+      margin <= margin - 5'd1;
     end
   end
 
