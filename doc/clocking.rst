@@ -248,6 +248,14 @@ has inner conditions (the sequencer's frame registers, the parser's packet
 state), those stay as multiplexers behind the gate, and the gate only stops
 the clock in the cycles where nothing in the set can change.
 
+A gate whose registers have a reset value is also open while that reset
+(``rst_n`` inside the top, ``trst_n`` in the TAP) is asserted. The reset is
+asynchronous and needs no clock edge in silicon, but a two-state simulation
+applies an asynchronous reset only on its falling edge or on a clock edge,
+and at power-up the reset can start low with no falling edge. Without the
+term, the RTL bench saw those registers at zero instead of their reset
+values (review row T10).
+
 .. list-table::
    :header-rows: 1
 
@@ -277,11 +285,25 @@ the clock in the cycles where nothing in the set can change.
      - 1
      - 33
    * - offset unit
-     - update pass: mean column sum, pass address, rate and apply flag,
-       marker
-     - pass start, pass read, frame end taken, queue pop while waiting
-     - 4
-     - 43
+     - mean column sum
+     - the start of an update pass
+     - 1
+     - 24
+   * - offset unit
+     - pass address
+     - the start of an update pass, or a read of the pass
+     - 1
+     - 9
+   * - offset unit
+     - rate and apply flag of the pass
+     - a frame end taken in idle
+     - 1
+     - 5
+   * - offset unit
+     - marker (residuals still owed to the ending frame)
+     - a frame end taken in idle, or a queue pop while waiting
+     - 1
+     - 5
    * - offset unit
      - clear address, queue head, queue tail
      - a clear write or clear start, a pop or clear start, a push or clear
@@ -360,15 +382,20 @@ the clock in the cycles where nothing in the set can change.
      - frame end (apply flag, rate, last block row), row release,
        pixels in flight
      - the end of a frame's drain, a row end or a running release count,
-       a result or a pixel's first step or the end of a memory test
+       a result, a pixel's first step (without the credit, which only the
+       count's data sees) or the end of a memory test
      - 3
      - 27
    * - BIST controller
-     - march position (address count, element, background, last background),
-       fail map
-     - the controller is out of idle, the end of the tail wait
-     - 2
-     - 43
+     - march position (address count, element, background, last background)
+     - the controller is out of idle, or a start is accepted in idle
+     - 1
+     - 25
+   * - BIST controller
+     - fail map
+     - the end of the tail wait
+     - 1
+     - 18
    * - TAP
      - data shift register, instruction registers, BIST control
      - capture or shift of a data register, an instruction register step
@@ -376,7 +403,7 @@ the clock in the cycles where nothing in the set can change.
      - 3
      - 47
 
-That is 84 gates over 3,467 of the 4,644 flops. These keep their
+That is 84 gates over 3,449 of the 4,644 flops. These keep their
 multiplexers, or have none:
 
 .. list-table::
@@ -394,27 +421,29 @@ multiplexers, or have none:
      - no load enable, since they take a new value on every edge. The
        capture registers also keep nothing in front of them, because the
        SRAM read path is the slowest path of the top
-   * - counts written every cycle (queue counts, FIFO count, slot busy
-       bits, sticky status)
+   * - counts and flags written in every cycle (queue counts, write queue
+       count, FIFO count, slot busy bits, sticky status)
      - 30
-     - their next value is computed in every cycle from push, pop and
-       release terms, and a gate would need the OR of those terms
-   * - the sequencer's step, column, tail group and drain count, and its
-       issue stage (``s0_op``, ``s0_step``, ``s0_col``)
-     - 39
+     - each is written in every cycle from push, pop, release or set
+       terms that are true in most cycles of a frame, so a gate would
+       seldom close. The in-flight count, the release count and the line
+       margin count are gated because they stay idle for most of a row
+   * - the sequencer's state (``st``), step, column, tail group and drain
+       count, and its issue stage (``s0_op``, ``s0_step``, ``s0_col``)
+     - 42
      - step and the issue stage load in almost every cycle of a row. The
-       others load from five arms of the state machine, and a separate
-       enable would repeat its decode for 15 flops
+       state, column, group and drain load from five arms of the state
+       machine, and a separate enable would repeat its decode for 19 flops
    * - registers of one to three bits (state, flags, two-bit pointers, tag
        queue, record abandon flags)
      - about 90
      - below the four-bit rule
    * - memory wrappers, synchronizers, the shift-clock ring and gates, the
        clock muxes and ``tdo``
-     - 31
-     - kept as in the stripe. The wrappers' flops are outside the chains,
-       the synchronizers must see every edge, and ``tdo`` loads on the
-       falling edge every TCK cycle
+     - 39
+     - kept as in the stripe. The wrappers must see every edge around an
+       ``A_BIST_EN`` change, the synchronizers must see every edge, and
+       ``tdo`` loads on the falling edge of every TCK cycle
    * - weight unit
      - 0 gated
      - it holds no load-enabled register of four bits or more. Its write
@@ -431,7 +460,7 @@ Place in the tree
 The gates sit at the leaves of group 0's tree. Group 0's mux output is the
 root, the tree builder drives every gate's clock pin and every ungated flop
 from it, and puts its own buffers behind each gate for the gate's flops. A
-gate drives at most 71 flops (a residual queue entry), so each gated branch
+gate drives at most 75 flops (the offset unit's work entry), so each gated branch
 is one or two buffer levels deep. The TAP's three gates sit behind the
 TAP's own mux in the same way. The placer puts each gate with its
 registers, so the 16 gates of one queue or FIFO stand together in their
@@ -449,12 +478,12 @@ pointer and one valid bit (``q_tail`` with ``q_push``, ``wr_ptr`` with
 ``r1_valid``), two levels of logic from registers. Note that the offset
 unit's per-column residual sums are not registers. They are held in the
 offset SRAM, one word per column, and updated by read-modify-write, so no
-enable is decoded from a column index. The longest enables are
-``q_push``, which starts at stripe 0's registered ``res_valid`` and crosses
-from the stripe's south edge to the offset unit, and the sequencer's
-in-flight enable, which includes the FIFO count's credit compare across
-the band. Both were more than 3 ns short of the period before gating.
-Sign-off times each enable against its gate's clock at both corners in
+enable is decoded from a column index. The longest enable is
+``q_push``. It starts at the FIFO's gather register ``r1_valid`` at the
+east end of the band and runs to the residual queue under stripe 0 at the
+west end, about 3.5 mm. The in-flight count's gate leaves out the credit
+compare, which also crosses the band, so only the count's data waits for
+it. Sign-off times each enable against its gate's clock at both corners in
 every mode, as a clock-gating check.
 
 Shift separation and insertion spread
@@ -466,9 +495,9 @@ flops' insertion, and the tree builder balances them against group 0's
 ungated flops as it does in the stripe. The 16 ns separation at the flops
 is checked flop to flop, gated branches included, at each corner, against
 the 4 ns that the 20 ns slots leave for spread (Separation at the flops).
-Group 0 had 18.76 ns to group 1 and 19.24 ns from group 4 in release 1.2,
-so the gates can take up to about 2.7 ns of extra spread before the rule
-binds. In capture and func the gates follow their enables and group 0's
+In release 1.2 the least separation of any adjacent pair was 18.76 ns at
+the slow corner and 19.24 ns at the typical one, so the gates can take up to
+about 2.7 ns of extra spread before the rule binds. In capture and func the gates follow their enables and group 0's
 skew is judged by setup and hold.
 
 TAP and BIST clocks

@@ -10,7 +10,10 @@ rows S1 to S6 from the review of the revised specification. Rows S3.1 to
 S3.14 come from two reviews of the change for S3, each working cases through
 the changed specification with only the requirements beside it. Rows G1 to
 G3 come from one review of the stripe's clock gates (release 1.1), done the
-same way on :doc:`clocking`. Tests are
+same way on :doc:`clocking`. Rows T1 to T9 come from one review of the
+plan for the top's clock gates (release 1.3, :doc:`clocking`, Clock gates in
+the top), read beside the requirements and the specification with the
+ungated RTL, and row T10 from the first bench run of the gated RTL. Tests are
 runs of the testbench ``tb/tnr_tb.sv``, named by their plusarg. Every bench
 run named here passes on the RTL of the sign-off runs in the runs folder.
 Where an entry says "none", no run covers it.
@@ -344,6 +347,90 @@ Where an entry says "none", no run covers it.
      - The rule is stated flop to flop, gated branches included, at each
        corner.
      - ``make check-shift-clocks`` on the final netlists and parasitics
+   * - T1
+     - The plan gave the BIST controller's march gate the enable "out of
+       idle", but ``last_q`` loads in idle, on the cycle that accepts a
+       start. It would keep its reset value 0, and every run would march one
+       background (about 5,700 cycles instead of 328,000).
+     - high
+     - The gate's enable is ``state != IDLE`` or the accepted start.
+     - ``+test=bist`` (its second run asks for two backgrounds) and
+       ``make check-bist-netlist``
+   * - T2
+     - The plan's row for the update pass gave one enable list for four
+       gates. Read as one gate each, the pass address would miss its clear
+       at pass start (later passes would run from 320 through 511 and wrap)
+       and the marker would miss its load at frame end (residuals of a cut
+       frame would land in the next frame's sums).
+     - medium
+     - Each register has its own row and full enable (pass start or pass
+       read for the address, frame end taken or a pop while waiting for the
+       marker).
+     - the proof of the gated top against release 1.2's top (Equivalence
+       with release 1.2), and the offset unit's random comparison with its
+       release 1.2 version (300,000 cycles, no difference)
+   * - T3
+     - The table's flops add up to 3,449, not the 3,467 stated.
+     - low
+     - Stated as 3,449.
+     - none needed
+   * - T4
+     - Two counts of the keep list were wrong (sequencer control 38, not
+       39; wrappers, synchronizers and ring 39, not 31).
+     - low
+     - Corrected, with ``st`` added to the sequencer row (42).
+     - none needed
+   * - T5
+     - The keep list left the 4-bit ``st`` to the one-to-three-bit row, gave
+       a reason for the counts that the gated in-flight, release and margin
+       counts contradict, and kept the wrappers for a reason that is not one.
+       The in-flight gate's enable also carried the credit compare across
+       the band.
+     - low
+     - ``st`` is named with the sequencer's control. The counts' reason is
+       that their terms are true in most cycles. The wrappers must see
+       every edge around an ``A_BIST_EN`` change. The in-flight gate opens
+       on a pixel's first step without the credit, which only the count's
+       data reads.
+     - sign-off's clock-gating checks at both corners
+   * - T6
+     - The largest gate fan-out is 75 flops (the work entry), not 71.
+     - low
+     - Corrected.
+     - none needed
+   * - T7
+     - ``q_push`` was said to start at stripe 0's ``res_valid``. It starts at
+       the FIFO's gather register ``r1_valid`` at the east end of the band
+       and runs to the residual queue at the west end.
+     - low
+     - The path is named as it is.
+     - sign-off's clock-gating setup checks at the slow corner
+   * - T8
+     - 18.76 ns and 19.24 ns were quoted as the separations of pairs 0-1
+       and 4-0. They are the least of all pairs at the slow and the typical
+       corner.
+     - low
+     - Quoted as per-corner minima.
+     - ``make check-shift-clocks``
+   * - T9
+     - The output FIFO's 20 gates were reported as present in release 1.2.
+       They are not. The FIFO's gates had been written in the working copy
+       while the review read it.
+     - none
+     - None needed. The count of 84 new gates stands.
+     - none needed
+   * - T10
+     - Found by the first bench run of the gated RTL, not by the review.
+       Registers with a non-zero reset value (frame records, staged and
+       active registers, the sequencer's frame registers) behind a closed
+       gate came out of reset at zero, because two-state simulation applies
+       an asynchronous reset only on its falling edge or a clock edge, and
+       the bench starts with the reset low. Every bench run but two
+       failed.
+     - high
+     - A gate whose registers have a reset value is also open while that
+       reset is asserted.
+     - every bench run, which passes with release 1.2's figures
 
 The review of the clock gates also worked through, and found sound, loads
 on exactly the enabled edges, the test enable in shift and capture, the
@@ -352,6 +439,16 @@ power in capture and shift, and BIST. It left to the runs: setup on enables
 decoded from the stripe's inputs, hold in shift across gated and ungated
 flops, balancing of the branches behind the gates, the four-state reset,
 the gate-level BIST run and the scan shift simulation.
+
+The review of the top's gates found sound every other enable against the
+loads of the ungated RTL, including those from ``clear_start``, ``flush``,
+``block``, ``run_end`` and ``reset_state``, the resets and the reset bypass
+in ``test_mode``, the gates' enables after reset, shift and capture, the
+FIFO's stall, credit and empty cases, hold on the enables, and the reasons
+kept for the weight unit and the capture registers. It left to the runs:
+setup of the longest enables at the slow corner, the delay behind the gates
+and the spread of group 0 and the TAP in shift, hold between gated and
+ungated flops, the drop in func and shift, and the synthesis flop count.
 
 The first review also found these sound: the lockup flop on the later
 group's falling edge (about 10 ns of hold margin), glitch-free shift clocks
