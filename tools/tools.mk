@@ -336,6 +336,29 @@ tools-equiv-top-units-bad: $(BUILD)/tnr_top_units/synth.v
 	cat $(UNITS_DIR)/bad/result.txt
 	grep -q '^tnr_offset_unit: Verdict: NOT-EQUIVALENT (exit 1)' $(UNITS_DIR)/bad/result.txt
 
+# The top's RTL against release 1.2's (commit 58a817d), every clock gate
+# read as the load enable of the flops behind it and the stripes as boxes
+# (tools/eqcheck_gating.sh). Its bad input opens the gate of every output
+# FIFO entry on any write.
+GATING_RELEASE := 58a817d
+GATING_DIR = $(realpath $(BUILD))/tnr_top_gating
+gating_release = rm -rf $(GATING_DIR)/release && mkdir -p $(GATING_DIR)/release && \
+  git -C $(PROJECT) archive $(GATING_RELEASE) rtl designs | tar -x -C $(GATING_DIR)/release
+eqcheck_gating = EQ_THREADS=$(THREADS) TMPDIR=/tmp $(PROJECT)/tools/eqcheck_gating.sh $(1) $(GATING_DIR)/release $(2) "$(TOP_SLOW_LIBS)"
+
+.PHONY: tools-equiv-top-gating tools-equiv-top-gating-bad
+tools-equiv-top-gating:
+	$(gating_release)
+	$(call eqcheck_gating,$(GATING_DIR)/proof,$(PROJECT))
+
+tools-equiv-top-gating-bad:
+	$(gating_release)
+	rm -rf $(GATING_DIR)/bad_rtl && mkdir -p $(GATING_DIR)/bad_rtl
+	cp -r $(PROJECT)/rtl $(PROJECT)/designs $(GATING_DIR)/bad_rtl
+	patch -s -p1 -d $(GATING_DIR)/bad_rtl < $(PROJECT)/tests/cases/output_store_gate_open.patch
+	! $(call eqcheck_gating,$(GATING_DIR)/bad,$(GATING_DIR)/bad_rtl)
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(GATING_DIR)/bad/eqcheck.log
+
 # CI: the stripe through global placement, held to its constraints in every
 # mode, its supplies, a legal placement and the floorplan targets
 STRIPE_MODES = $(patsubst $(PROJECT)/constraints/tnr_stripe_%.sdc,%,$(wildcard $(PROJECT)/constraints/tnr_stripe_*.sdc))
