@@ -5,7 +5,7 @@ include tools/checks.mk
 # Own checks on the final netlists, each with its bad-input target
 include tools/flat_timing.mk tools/scan_sim.mk tools/bist_sim.mk tools/shift_ir.mk tools/throughput.mk
 
-.PHONY: handoff check-views check-views-bad handoff-manifest-bad synth-stripe place-stripe route-stripe stripe-views final-stripe eco-stripe eco-top stripe-final-views synth-top place-top route-top final-top check-floorplan check-floorplan-bad ci-checks-bad ci-flow equiv-stripe equiv-stripe-final equiv-stripe-capture equiv-top-final equiv-top-capture equiv-top-units equiv-stripe-capture-bad equiv-top-final-bad equiv-top-capture-bad equiv-top-units-bad signoff-early signoff
+.PHONY: handoff check-views check-views-bad handoff-manifest-bad synth-stripe place-stripe route-stripe stripe-views final-stripe eco-stripe eco-top stripe-final-views synth-top place-top route-top final-top check-floorplan check-floorplan-bad ci-checks-bad ci-flow equiv-stripe equiv-stripe-final equiv-stripe-capture equiv-top-final equiv-top-capture equiv-top-units equiv-stripe-capture-bad equiv-top-final-bad equiv-top-capture-bad equiv-top-units-bad equiv-top-gating equiv-top-gating-bad signoff-early signoff
 
 synth-stripe: tools-synth-stripe
 place-stripe: tools-place-stripe
@@ -33,6 +33,8 @@ equiv-stripe-capture-bad: tools-equiv-stripe-capture-bad
 equiv-top-final-bad: tools-equiv-top-final-bad
 equiv-top-capture-bad: tools-equiv-top-capture-bad
 equiv-top-units-bad: tools-equiv-top-units-bad
+equiv-top-gating: tools-equiv-top-gating
+equiv-top-gating-bad: tools-equiv-top-gating-bad
 signoff-early: tools-signoff-early
 handoff: tools-handoff
 check-views: tools-check-views
