@@ -366,9 +366,9 @@ Where an entry says "none", no run covers it.
      - Each register has its own row and full enable (pass start or pass
        read for the address, frame end taken or a pop while waiting for the
        marker).
-     - the proof of the gated top against release 1.2's top (Equivalence
-       with release 1.2), and the offset unit's random comparison with its
-       release 1.2 version (300,000 cycles, no difference)
+     - ``make equiv-top-gating``, the proof of the gated top against
+       release 1.2's top in functional mode with the gates read as load
+       enables
    * - T3
      - The table's flops add up to 3,449, not the 3,467 stated.
      - low
