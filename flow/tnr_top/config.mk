@@ -32,6 +32,10 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/tnr_top/wire_rc.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
 export SCAN_EXCLUDE = *u_scan_clocks.* *bist_en_q*
 export SCAN_NOT_LAST = *.stage1*
+# The BIST controller's state heads its chain. The tester can then start a
+# memory test from the TAP in capture after a partial load with scan_in low,
+# without a reset, because the load leaves the controller idle.
+export SCAN_FIRST = *u_bist_ctrl.state*
 
 # Macros: stripes in a row from west to east, the SRAMs at the band's south
 # side facing north
