@@ -20,32 +20,42 @@ Levels and data flow
      - module
      - instances
      - first estimate (cells)
-     - measured at synthesis (cells)
+     - at RTL freeze (cells)
+     - with clock gates (cells)
    * - top
      - ``tnr_top``
      - 1
      - 13,000 of its own logic
      - 18,637 of its own logic
+     - 12,629 of its own logic
    * - partition
      - ``tnr_stripe``
      - ``u_stripe0`` to ``u_stripe3``
      - 18,000 each
      - 17,685 each
+     - 15,429 each
 
-The measured counts (synthesis with every register kept, before scan) are
-the corrected estimates. The top's own logic came out 43% above its first
-estimate, mostly in registers (4,575): the 16-entry residual queue of four
-16-bit residuals, the 16-word output FIFO, the frame table and the
-pipelines to the four stripes. Nothing was padded or cut to reach a size.
+The counts are synthesis counts with every register kept, before scan. The
+last column is the corrected estimate. At the RTL freeze the top's own
+logic came out 43% above its first estimate, mostly in registers (4,575):
+the 16-entry residual queue of four 16-bit residuals, the 16-word output
+FIFO, the frame table and the pipelines to the four stripes. Those
+registers then each had an enable multiplexer, because the kit's flops
+have no load enable. With clock gates in their place (the stripe in
+release 1.1, the top in release 1.3, :doc:`clocking`) the top's own logic
+is 3% under its first estimate, with the same 4,644 registers, and the
+stripe 14% under its own. Nothing was padded or cut to reach a size.
 
 The RTL is frozen, and the outlines are fixed from the signed-off stripe's
 final cell area (run S5) at 56% stripe utilization. The arithmetic is in
 :doc:`floorplan` (RTL freeze outline). After the freeze an RTL change needs
-a reason from a report, a review or a failing test. One such change has been
-made, for review case S3 in :doc:`design_review`: the stripe keeps the
-corrected 14-bit pixel and forms the output and the residual from it. It
-adds one 14-bit input port to the stripe and no memory, and the outlines
-stay as they are.
+a reason from a report, a review or a failing test. Three such changes have
+been made. For review case S3 in :doc:`design_review` the stripe keeps the
+corrected 14-bit pixel and forms the output and the residual from it, which
+adds one 14-bit input port to the stripe and no memory. For the clock-gating
+requirement the stripe's load-enabled registers took clock gates in release
+1.1 and the top's in release 1.3 (:doc:`clocking`, Clock gates in the
+stripe and Clock gates in the top). The outlines stay as they are.
 
 .. list-table::
    :header-rows: 1
