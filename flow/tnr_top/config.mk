@@ -32,10 +32,11 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/tnr_top/wire_rc.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
 export SCAN_EXCLUDE = *u_scan_clocks.* *bist_en_q*
 export SCAN_NOT_LAST = *.stage1*
-# The BIST controller's state heads its chain. The tester can then start a
-# memory test from the TAP in capture after a partial load with scan_in low,
-# without a reset, because the load leaves the controller idle.
-export SCAN_FIRST = *u_bist_ctrl.state*
+# The BIST controller's state, its arming flag and its start synchronizer
+# head their chains. The tester can then start a memory test from the TAP in
+# capture after a partial load with scan_in low, without a reset, because the
+# load leaves the controller idle and unarmed, with no start in flight.
+export SCAN_FIRST = *u_bist_ctrl.state* *u_bist_ctrl.armed* *u_bist_ctrl.u_sync_start.*
 
 # Macros: stripes in a row from west to east, the SRAMs at the band's south
 # side facing north
@@ -80,6 +81,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.1
+# Setup repair aims 0.3 ns above the clock, as in the stripe. The stripes'
+# scan outputs, idle in func but held to its port budget, carry hold delay
+# sized at the fast corner that takes up to 2.5 ns at the slow one, and
+# repaired to zero margin they ended at -0.003 ns in flat timing.
+export SETUP_SLACK_MARGIN = 0.3
 # Repair resizes and buffers but keeps the synthesized logic. With the
 # fitted wire values the global-route repair rebuilt 1,159 logic cones, and
 # the routed top's equivalence proof then found no register correspondence.
