@@ -19,3 +19,10 @@ set_clock_groups -logically_exclusive -group sclk -group {clk tck}
 unset_path_exceptions -hold -from [get_ports {rst_n trst_n}]
 set tester [at_mean_arrival sclk]
 set_input_delay {*}$tester -min 0.0 [get_ports {rst_n trst_n}]
+
+# capture ports
+# The other inputs and the outputs change and are read against SCLK's mean
+# arrival in capture, and the functional constraints give their holds
+# against CLK's. Both are repaired here, since the two means differ.
+set_input_delay {*}$tester -min 0.0 -add_delay [get_ports {in_valid in_data[*] out_ready scan_in[*] tms tdi}]
+set_output_delay {*}$tester -min 0.0 -add_delay [get_ports {out_valid out_data[*] out_sof out_prev_bad scan_out[*] scan_phase tdo}]
