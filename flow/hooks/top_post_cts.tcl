@@ -1,9 +1,14 @@
 # Top after the tree: SRAM clock pins onto the register tree, then repair
-# Each SRAM joins the leaf net of its own capture flops that has the fewest
-# sinks, which must stay under the fanout limit of 8.
+# Each SRAM joins a leaf net of its own capture flops that has room under
+# the fanout limit of 8, the one whose buffer stands nearest its clock pin.
+# The pin's load on a far leaf slowed that leaf's edge past the clock slew
+# limit (202 ps against 150 at the capture flops, one layout of release 1.3).
 set max_fanout 8
 foreach clock_pin $::sram_clock_pins {
   set sram [$clock_pin getInst]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   foreach iterm [$sram getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
@@ -16,8 +21,18 @@ foreach clock_pin $::sram_clock_pins {
       }
       set leaf [$flop_clock getNet]
       set load_count [expr {[llength [$leaf getITerms]] - 1}]
-      if {$load_count < $max_fanout && ($best eq "" || $load_count < [lindex $best 1])} {
-        set best [list $leaf $load_count]
+      if {$load_count >= $max_fanout} {
+        continue
+      }
+      set distance ""
+      foreach leaf_iterm [$leaf getITerms] {
+        if {[$leaf_iterm isOutputSignal]} {
+          lassign [[$leaf_iterm getInst] getLocation] x y
+          set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        }
+      }
+      if {$distance ne "" && ($best eq "" || $distance < [lindex $best 2])} {
+        set best [list $leaf $load_count $distance]
       }
     }
   }
@@ -25,7 +40,8 @@ foreach clock_pin $::sram_clock_pins {
     error "sram clock: no leaf net of [$sram getName]'s capture flops has room"
   }
   $clock_pin connect [lindex $best 0]
-  puts "sram clock: [$sram getName] on [[lindex $best 0] getName], [expr {[lindex $best 1] + 1}] sinks"
+  puts [format "sram clock: %s on %s, %d sinks, buffer %.1f um from the pin" [$sram getName] [[lindex $best 0] getName] \
+    [expr {[lindex $best 1] + 1}] [expr {[lindex $best 2] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }
 
 # Delay cells behind the TAP inputs and the top's scan inputs
