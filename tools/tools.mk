@@ -302,7 +302,7 @@ tools-equiv-stripe-capture-bad:
 	$(call eqcheck_bad,$(call eqcheck_job,tnr_stripe,final,$(realpath $(BUILD))/tnr_stripe/eqcheck_capture_bad,$(STRIPE_SLOW_LIBS),$(STRIPE_RTL),clk,capture,port0 test_mode),$(realpath $(BUILD))/tnr_stripe/eqcheck_capture_bad)
 
 tools-equiv-top-final-bad:
-	$(call eqcheck_bad,$(call eqcheck_job,tnr_top,final,$(TOP_EQ_DIR)/eqcheck_final_bad,$(TOP_SLOW_LIBS),$(TOP_RTL),clk tck sclk,func,invert 'u_offset.clear_addr[3]$$_DFFE_PP0P_' D),$(TOP_EQ_DIR)/eqcheck_final_bad)
+	$(call eqcheck_bad,$(call eqcheck_job,tnr_top,final,$(TOP_EQ_DIR)/eqcheck_final_bad,$(TOP_SLOW_LIBS),$(TOP_RTL),clk tck sclk,func,invert 'u_offset.clear_addr[3]$$_DFF_PP0_' D),$(TOP_EQ_DIR)/eqcheck_final_bad)
 
 tools-equiv-top-capture-bad:
 	$(call eqcheck_bad,$(call eqcheck_job,tnr_top,final,$(TOP_EQ_DIR)/eqcheck_capture_bad,$(TOP_SLOW_LIBS),$(TOP_RTL),clk tck sclk,capture,tie0 u_scan_clocks.u_mux_func0.u_cell S),$(TOP_EQ_DIR)/eqcheck_capture_bad)
@@ -331,7 +331,7 @@ tools-equiv-top-units: $(BUILD)/tnr_top_units/synth.v
 
 tools-equiv-top-units-bad: $(BUILD)/tnr_top_units/synth.v
 	rm -rf $(UNITS_DIR)/bad && mkdir -p $(UNITS_DIR)/bad
-	python3 $(PROJECT)/tests/cases/netlist_fault.py $(UNITS_DIR)/synth.v $(UNITS_DIR)/bad/synth.v invert 'pass_mean[5]$$_DFFE_PN0P_' D
+	python3 $(PROJECT)/tests/cases/netlist_fault.py $(UNITS_DIR)/synth.v $(UNITS_DIR)/bad/synth.v invert 'pass_mean[5]$$_DFF_PN0_' D
 	! $(call eqcheck_units,$(UNITS_DIR)/bad/eqcheck,$(UNITS_DIR)/bad/synth.v) > $(UNITS_DIR)/bad/result.txt
 	cat $(UNITS_DIR)/bad/result.txt
 	grep -q '^tnr_offset_unit: Verdict: NOT-EQUIVALENT (exit 1)' $(UNITS_DIR)/bad/result.txt
