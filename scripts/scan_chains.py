@@ -53,12 +53,18 @@ def main():
                 found += next_flops(pins['Y'], 1 - inverted)
         return found
 
-    def reaches(net, port):
+    # The last flop's output may reach its port through buffers and through
+    # inverter pairs that repair shares with the logic, so the parity counts.
+    def reaches(net, port, inverted=0, depth=0):
         if net == port:
-            return True
+            return inverted == 0
+        if depth > 16:
+            return False
         for name, _ in loads.get(net, []):
             kind, pins = cells[name]
-            if BUFFERS.match(kind) and reaches(pins['X'], port):
+            if BUFFERS.match(kind) and reaches(pins['X'], port, inverted, depth + 1):
+                return True
+            if INVERTERS.match(kind) and reaches(pins['Y'], port, 1 - inverted, depth + 1):
                 return True
         return False
 
