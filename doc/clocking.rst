@@ -598,10 +598,14 @@ with its 20 ns period.
 
 A load of chains of length ``n`` takes ``5n`` SCLK cycles, because each
 group shifts once every five cycles. The chains are stitched by location
-after placement, so their lengths and order follow the layout. In the final
-netlists of runs S6, T12 and T13 the scan shift simulation
-(``make check-scan-shift``) measured these, and the layout's
-``scan_chains.txt`` lists the order:
+after placement, so their lengths and order follow the layout. The BIST
+controller's state, its arming flag and both stages of its start
+synchronizer head their chain, so that a load with ``scan_in`` low leaves
+the controller idle, unarmed and with no start in flight, and a memory test
+can then be started from the TAP in capture without a reset. In the final
+netlists of runs S20 and T48 the scan shift simulation (``make
+check-scan-shift``) measured these, and the layout's ``scan_chains.txt``
+lists the order:
 
 .. list-table::
    :header-rows: 1
@@ -610,14 +614,14 @@ netlists of runs S6, T12 and T13 the scan shift simulation
      - scan flops
      - shift cycles
    * - 0 to 3 (top)
-     - 1,141, 1,141, 1,141, 1,142
-     - 1,141, 1,140, 1,141, 1,142
+     - 1,159 each
+     - 1,158, 1,159, 1,159, 1,159
    * - 4 to 19 (stripes, four each)
-     - 843, 843, 843, 844 in every stripe
+     - 900, 900, 900, 901 in every stripe
      - the same
 
-Chain 1 is one cycle shorter than its flop count because it holds
+Chain 0 is one cycle shorter than its flop count because it holds
 ``u_tap.tdo``, a falling-edge flop. It takes the bit of the flop before it
 at the falling edge of the same period, so a pattern for that chain must be
-1,140 bits long, not 1,141. Which chain holds the flop depends on the
-stitching (it was chain 0 in run T8).
+1,158 bits long, not 1,159. Which chain holds the flop depends on the
+stitching (it was chain 1 in the layouts of release 1.2).

@@ -581,6 +581,96 @@ macros. The records beside this file give the paths and the fixes.
      - as S16 and T36
      - 0
      - as S16 and T36
+   * - T39
+     - top
+     - ``adc7a12``
+     - release 1.3's clock-gated RTL, routed, no ECO round
+     - +0.405 (sign-off)
+     - 0
+     - -0.109 (sign-off, capture, ``rst_n`` removal)
+     - not recorded
+     - not run
+     - not recorded
+   * - T40
+     - top
+     - not committed
+     - T39 with the ``rst_n`` removal timed in the layout against CLK, routed
+     - +0.766 (sign-off)
+     - 0
+     - +0.030 (sign-off, capture, ``trst_n`` removal)
+     - not recorded
+     - not run
+     - not recorded
+   * - T41
+     - top
+     - ``9820609``
+     - both reset ports timed against SCLK, routed
+     - +0.767 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - 2 at global route
+     - not run
+     - 468,387
+   * - T42
+     - top
+     - ``442678a``
+     - BIST controller's state at the head of its chain, routed
+     - +0.330 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     - 1 at global route
+     - not run
+     - not recorded
+   * - S19, T43
+     - both
+     - ``476bb4b``
+     - one uninterrupted ``make signoff`` from a clean clone: stripe SIGNOFF PASS; top SIGNOFF OPEN (gate-level bist run from seed2), flat setup -0.003 ns, three bad-input targets failed on renamed registers; layouts as S18 and T42
+     - stripe +0.358, top +0.330 (sign-off, final)
+     - 0
+     - stripe +0.098, top +0.069 (sign-off, final)
+     - as S18 and T42
+     - 0
+     - stripe 386,112; top 450,697 (sign-off)
+   * - T44
+     - top
+     - not committed
+     - T42 with setup repair to 0.3 ns, routed
+     - +0.655 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - not recorded
+     - not run
+     - not recorded
+   * - T45
+     - top
+     - not committed
+     - T44 with the controller's arming flag and start synchronizer at the head of the chain, routed
+     - +0.459 (sign-off)
+     - 0
+     - +0.047 (sign-off, capture, ``in_data[11]``)
+     - not recorded
+     - not run
+     - not recorded
+   * - T46
+     - top
+     - not committed
+     - T45 with capture's port holds timed in the layout, routed
+     - +0.490 (sign-off)
+     - 0
+     - +0.075 (sign-off); clock slew 202 ps at the offset SRAM's capture flops
+     - not recorded
+     - not run
+     - not recorded
+   * - T47
+     - top
+     - ``f3cef5f``
+     - T46 with each SRAM's clock pin on the nearest leaf of its capture flops, routed
+     - +0.490 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 1 at global route
+     - not run
+     - 466,237
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 :doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
@@ -598,8 +688,10 @@ fix (the rebuilt T17, T21 to T33), :doc:`equivalence_1_2` the
 equivalence runs of both routed levels and of the top's units, and
 :doc:`top_repair_logic` why the routed top of T34 did not prove and the
 repair setting that followed (T35), and :doc:`release_1_2` the release runs
-of 1.2 (S15 to S18, T34 and T36 to T38) and their bars.
+of 1.2 (S15 to S18, T34 and T36 to T38) and their bars. :doc:`clock_gates_top`
+gives release 1.3's clock gates in the top, their layouts (T39 to T47) and
+the figures before and after, and :doc:`release_1_3` its release runs.
 Pictures: ``tnr_stripe_final.png``
-(routed, S14 to S18, the same layout), ``tnr_top_final.png`` (routed, T36 to T38, the same layout), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
+(routed, S14 to S18, the same layout), ``tnr_top_final.png`` (routed, T47 and T48, the same layout), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
 ``tnr_stripe_global_route.png`` (S9) and ``tnr_top_global_route.png`` (T15), the last two as guide use per
 gcell with the overloaded gcells in red.
