@@ -671,6 +671,16 @@ macros. The records beside this file give the paths and the fixes.
      - 1 at global route
      - not run
      - 466,237
+   * - S20, T48
+     - both
+     - ``07959ff``
+     - one uninterrupted ``make signoff`` from a clean clone (103 minutes): stripe SIGNOFF PASS; top SIGNOFF OPEN (gate-level bist run from seed2); ``check-scan-shift`` failed on its chain trace, passed when rerun with ``8958ef4``; every other step passed; the top's layout as T47
+     - stripe +0.358, top +0.490 (sign-off, final)
+     - 0
+     - stripe +0.098, top +0.081 (sign-off, final)
+     - as S18 and T47
+     - 0
+     - stripe 386,112; top 466,237
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 :doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
