@@ -15,57 +15,60 @@ The stripe as routed in run S18 (the same layout as S14): bank 0, bank 1 and the
 column on the west, the raw buffer in the north-east corner, the main logic
 below and the passage east of the column.
 
-**Release 1.2, commit `58a817d`: both levels are signed off, and every
-own check passes.** The stripe and the top give SIGNOFF PASS, `signoff run
---release` passes at both levels, and `signoff/pending` is empty. One
-uninterrupted `make signoff` from a clean clone of `58a817d` (runs S18 and
-T38, 118 minutes, runs/release_1_2.rst) ended in `PASS  every level and
-every own check`, and `signoff run --release` passed on the same layouts in
-a second clone of that commit (S17 and T37). The figures below come from
-S18 and T38. Later commits change only documents, run records, the
-tools' notes and one bad-input case of the bench (`tests/cases`, run by
-hand, not by make).
+**Release 1.2, commit `58a817d`, stays the signed-off release: both levels
+give SIGNOFF PASS there and every own check passes (runs S18 and T38,
+`runs/release_1_2.rst`). Release 1.3 clock-gates the top's own logic and
+is not signed off: the top gives SIGNOFF OPEN, with one gate-level run
+listed in `signoff/pending`. Its candidate is commit `8958ef4`, which is
+`07959ff` with the scan shift check's chain trace fixed.**
 
-The first release run of 1.2 (S15 and T34, commit `5ccf4a4`) passed every
-step but the routed top's functional equivalence proof, which ended
-without an answer. The cause was the timing repair at the top's global
-route, which rebuilt 1,159 logic cones once the wire estimates had been
-fitted. The top's repair now sizes and buffers only (runs/top_repair_logic.rst),
-and the proof ends in 6 s. The bist run now holds a stuck cell in 15 of the
-18 memories, so every memory but stripe 0's three clean ones must be seen
-to fail, which catches one more control mutant at the top. Release 1.1 is
-rebuilt from commit `434b594`, and release 1.0 from commit `a3a0a37`.
+Release 1.3 puts 84 clock gates on 3,449 of the top's 4,644 flops
+(`doc/clocking.rst`, Clock gates in the top; review rows T1 to T10). The
+RTL change was made after the freeze for the specification's clock-gating
+requirement, at the same outlines, macros, stripe and grid. On the locked
+bench every run gives the same output, workload window and throughput as
+release 1.2, the top's own power falls from 41.1 to 20.7 mW and its
+routed cell area from 503,231 to 466,237 um2, and the gated RTL is proved
+equal to release 1.2's in functional mode with the gates read as load
+enables (`make equiv-top-gating`). The figures below come from one
+uninterrupted `make signoff` from a clean clone of `07959ff` (runs S20 and
+T48, `runs/release_1_3.rst`), against S18 and T38 for release 1.2, and the
+causes and fixes are in `runs/clock_gates_top.rst`.
 
-Release 1.2 gives the bench checks of test mode and of a failing BIST,
-which catch three more drawn mutants (`tests/cases/README.rst`, Mutants that
-survive), cuts the bench's run time (runs/bench_time.rst), brings back the
-top's setup margin by fitting the slow corner's wire estimates to sign-off's
-extraction (runs/top_setup_margin.rst), and adds proofs of both routed levels
-in functional and capture mode and of the top's units
-(runs/equivalence_1_2.rst). The RTL, the outlines and the grid are those of
-release 1.1.
+The open item is the top's gate-level bist run from the random start seed2,
+on the synthesized and the final netlist. The stripes are simulated there
+as their RTL, whose asynchronous resets act only on an edge, so from that
+start stripe 3's wrappers make a BIST access before their reset has acted,
+and our SRAM model, which is part of the bench held unchanged this release,
+counts it as the first BIST run and drops its stuck cells. Release 1.2's
+netlist fails the same way from seed 40, which sign-off does not use. The
+design is not at fault, and the BIST run on the flat final netlist (`make
+check-bist-netlist`) passes. `signoff run --release` cannot pass on the
+top while the item stands, and was not run there. On the stripe it was started in the clone of S20 and T48 and had passed the 27 checks that it had reached, with no failure, when this landed; its mutants check had not ended. Release 1.1 is rebuilt from commit
+`434b594`, release 1.0 from `a3a0a37`, and release 1.2 from `58a817d`.
 
-| figure | release 1.1 (S14, T20) | release 1.2 (S18, T38) |
+| figure | release 1.2 (S18, T38) | release 1.3 (S20, T48) |
 |---|---|---|
-| stripe mutants caught (all, control) | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| top mutants caught (all, control) | 25 of 30, 17 of 20 | 26 of 30, 18 of 20 |
-| stripe coverage, lines and branches | 99.7%, 99.5% | 99.7%, 99.5% |
-| top coverage, lines and branches | 96.9%, 93.7% | 96.9%, 93.7% |
-| bench, twelve runs, one thread, sign-off's binaries back to back | 69.9 s | 39.6 s (first release run's bench) |
-| bench, sign-off's figure in the release run, stripe and top | 75.7 s, 75.7 s | 38.5 s, 42.7 s |
-| top setup before any ECO round, worst mode and corner | +0.188 ns | +0.672 ns (func, slow) |
-| top hold before any ECO round, worst mode and corner | +0.068 ns | +0.061 ns (capture, fast) |
-| top setup and hold, sign-off, after the ECO rounds | +0.296 ns, +0.073 ns | no round needed |
-| stripe setup and hold, sign-off | +0.358 ns, +0.098 ns | +0.358 ns, +0.098 ns |
-| flat timing, worst setup and hold | +0.295 ns, +0.061 ns | +0.356 ns (func, slow), +0.048 ns (capture, fast) |
-| stripe power, steady frame | 22.4 mW | 22.4 mW |
-| top power with the four stripes, steady frame | 130.4 mW | 130.7 mW |
-| top static drop, VDD and VSS | 0.54%, 0.47% | 0.54%, 0.47% |
-| stripe static drop, VDD and VSS | 0.055%, 0.052% | 0.055%, 0.052% |
-| stripe standard-cell area, routed | 386,112 um2 (56.26%) | 386,112 um2 (56.26%) |
-| top standard-cell area, own logic, routed | 495,162 um2 | 503,231 um2 |
-| top cells, synthesis and routed | 20,004 and 27,353 | 20,004 and 28,031 |
-| equivalence with the RTL | routed stripe, functional mode | routed stripe and routed top, functional and capture mode; top unit by unit |
+| top's own power, steady frame: clock tree, registers, logic, its two SRAMs | 11.0, 21.3, 2.3, 6.4 mW | 5.5, 6.5, 2.2, 6.4 mW |
+| top's own power, total | 41.1 mW | 20.7 mW (aim 30 mW) |
+| top power with the four stripes (stripes 89.6 mW) | 130.7 mW | 110.4 mW |
+| top cells and area of its own logic, synthesis | 20,004, 365,318 um2 | 12,629, 305,470 um2 |
+| top cells and standard-cell area, routed | 28,031, 503,231 um2 | 22,354, 466,237 um2 |
+| clock gates in the top | 5 (shift clocks) | 89 (84 new) |
+| top clock-tree cells, routed | 1,682 (20,018 um2) | 2,682 (34,105 um2) |
+| top hold buffers, routed, and share of cell area at global route | 900 (11,369 um2), 2.09% | 1,582 (17,522 um2), 3.49% |
+| group 0 insertion delay and skew, slow corner (sign-off, func) | 4.86 ns, 0.24 ns | 5.12 ns, 0.36 ns |
+| group 0 arrivals in shift, slow, typical and fast (flop to flop) | 4.53 to 5.27, 2.82 to 3.27, 1.89 to 2.18 ns | 4.62 to 5.39, 2.87 to 3.36, 1.91 to 2.24 ns |
+| top setup and hold before any ECO round, worst mode and corner | +0.672 ns, +0.061 ns | +0.490 ns, +0.081 ns |
+| top setup and hold after ECO rounds | no round needed | no round needed |
+| flat timing, worst setup and hold | +0.356 ns, +0.048 ns (capture, `rst_n` removal) | +0.356 ns (func, slow, inside a stripe), +0.081 ns (fast) |
+| top static drop, VDD and VSS | 0.54%, 0.47% | 0.52%, 0.45% |
+| shift IR, worst slot | stripe 0.097%, top 0.307% | stripe 0.097%, top 0.307% (slot 4; slot 0, the top's own group, 0.205%) |
+| adjacent shift clocks, least separation, slow, typical, fast | 18.76, 19.24, 19.48 ns | 18.70, 19.17, 19.43 ns |
+| top mutants caught (all, control) | 26 of 30, 18 of 20 | 27 of 30, 18 of 20 |
+| stripe mutants caught (all, control) | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| top coverage, lines and branches | 96.9%, 93.7% | 97.0%, 94.3% |
+| sign-off verdict, stripe and top | PASS, PASS | PASS, OPEN (gate-level bist run from seed2) |
 
 ## Targets and results
 
@@ -73,91 +76,101 @@ Slow corner 1.08 V, 125 C with 5% OCV and the specification's uncertainty;
 hold at the fast corner too. Runs are in [runs/](runs/README.rst). Since
 release 1.1 the project also holds every level, mode and corner to setup
 slack of at least +0.25 ns (3% of the period) and hold of at least
-+0.05 ns.
++0.05 ns. The measured column is release 1.3's run S20 and T48 (commit
+`07959ff`); release 1.2's own figures are in the table above and in
+`runs/release_1_2.rst`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| stripe sign-off, all modes and corners | SIGNOFF PASS | PASS, 29 checks; setup +0.358 ns, hold +0.098 ns | run S18 |
-| top sign-off, all modes and corners | SIGNOFF PASS | PASS, 30 checks; setup +0.672 ns, hold +0.061 ns, no ECO round | run T38 |
-| release bars | SIGNOFF PASS with nothing open | stripe PASS (30 checks), top PASS (31 checks) | `signoff run --release` on S17 and T37 (layouts of S18 and T38) |
-| flat timing across the hierarchy, every mode, slow and fast | met | setup +0.356 ns (func, slow), hold +0.048 ns (capture, fast) | `make check-flat-timing`, S18 and T38 |
-| throughput, frames of 16 lines | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s at the minimum blanking | bench `+test=workload`, S18 |
-| throughput, full 320x240 frames | at least 4.608 Mpix/s | 5.594 Mpix/s, frame period 1,647,519 cycles (13.73 ms) | `make check-throughput`, run of S18 and T38 |
+| stripe sign-off, all modes and corners | SIGNOFF PASS | PASS, 29 checks; setup +0.358 ns, hold +0.098 ns | run S20 |
+| top sign-off, all modes and corners | SIGNOFF PASS | OPEN: 29 checks pass, gate-level bist run from seed2 open (`signoff/pending`); setup +0.490 ns, hold +0.081 ns, no ECO round | run T48 |
+| release bars | SIGNOFF PASS with nothing open | stripe PASS; top not met (the open item) | `signoff run --release` on S20 and T48 |
+| flat timing across the hierarchy, every mode, slow and fast | met | setup +0.356 ns (func, slow, inside a stripe), hold +0.081 ns (fast) | `make check-flat-timing`, S20 and T48 |
+| throughput, frames of 16 lines | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s at the minimum blanking | bench `+test=workload`, S20 |
+| throughput, full 320x240 frames | at least 4.608 Mpix/s | 5.594 Mpix/s, frame period 1,647,519 cycles (13.73 ms) | `make check-throughput`, run of S20 and T48 |
 | output precision | pass-through weights give the corrected pixel | exact at shifts 0 to 7 on every column, saturated INT8 values included; flat rows 20 counts apart stay 20 apart at shift 6 | bench `+test=paced` |
-| offset learning at shift 6 under 24 counts of noise | a 20-count column learned | 31 off columns: excess 21.96, 7.56, then 5.31 counts in the run; 0.20 counts after 60 frames of the model | bench `+test=paced` (S18), case generator |
-| stripe static IR drop, func, steady frame | 0.6% at the workload's power | VDD 0.055%, VSS 0.052% at 22.4 mW | run S18 |
-| top static IR drop, func, steady frame | 1.0% at the workload's power; 0.85% since release 1.1 | VDD 0.54%, VSS 0.47% at 130.7 mW | run T38 |
-| shift IR per slot, group drawn within 20 ns | 0.6% stripe, 1.0% top, at 1 times | stripe 0.097%, top 0.307% (slot 4) | `make check-shift-ir`, S18 and T38 |
-| adjacent shift clocks at their flops, every corner | at least 16 ns apart | 18.76 ns (slow), 19.24 ns (typical), 19.48 ns (fast) | `make check-shift-clocks`, S18 and T38 |
-| stripe utilization | 56%; below 56.5% since release 1.1 | 56.26% routed (check window at placement 54 to below 56.5) | run S18, `make check-floorplan` |
-| channels between stripes | at most 40 um | 30.24, 29.76 and 30.24 um | `make check-channels`, T38 |
-| hold buffers | under 10% of cell area | stripe 0.65%, top 2.09% at global route | `make check-hold-area`, S18 and T38 |
-| memory BIST from the TAP on the final netlist | all 18 memories pass | 64 backgrounds in 328,360 CLK cycles, fail map 0, all 18 memories reached | `make check-bist-netlist`, S18 and T38 |
-| scan shift through every chain at the staggered clocks | every chain | all 20 chains and the stripe's 4, untimed and with delays at the slow and fast corners | `make check-scan-shift`, S18 and T38 |
-| four-state reset | no control output unknown after reset | 0 of 20,085 samples unknown (RTL, and the stripe's netlist) | `make check-reset-x`, S18 |
-| coverage | 90% of lines and branches | stripe 99.7% and 99.5%; top 96.9% and 93.7%, by the main bench alone | runs S18, T38 |
-| mutants | 26 of 30 and 14 of 20 caught | stripe 29 and 17; top 26 and 18, by the main bench alone | runs S18, T38 |
-| stripe cells (plan 18,000) | within the locked ceiling | 15,429 at synthesis, 20,161 routed | run S18 |
-| top cells, own logic (plan 13,000) | within the locked ceiling | 20,004 at synthesis, 28,031 routed | run T38 |
+| offset learning at shift 6 under 24 counts of noise | a 20-count column learned | 31 off columns: excess 21.96, 7.56, then 5.31 counts in the run; 0.20 counts after 60 frames of the model | bench `+test=paced` (S20), case generator |
+| stripe static IR drop, func, steady frame | 0.6% at the workload's power | VDD 0.055%, VSS 0.052% at 22.4 mW | run S20 |
+| top static IR drop, func, steady frame | 1.0% at the workload's power; 0.85% since release 1.1 | VDD 0.52%, VSS 0.45% at 110.4 mW | run T48 |
+| shift IR per slot, group drawn within 20 ns | 0.6% stripe, 1.0% top, at 1 times | stripe 0.097%, top 0.307% (slot 4; slot 0, the top's own group, 0.205%) | `make check-shift-ir`, S20 and T48 |
+| adjacent shift clocks at their flops, every corner | at least 16 ns apart | 18.70 ns (slow), 19.17 ns (typical), 19.43 ns (fast) | `make check-shift-clocks`, S20 and T48 |
+| stripe utilization | 56%; below 56.5% since release 1.1 | 56.26% routed (check window at placement 54 to below 56.5) | run S20, `make check-floorplan` |
+| channels between stripes | at most 40 um | 30.24, 29.76 and 30.24 um | `make check-channels`, T48 |
+| hold buffers | under 10% of cell area | stripe 0.65%, top 3.49% at global route | `make check-hold-area`, S20 and T48 |
+| memory BIST from the TAP on the final netlist | all 18 memories pass | 64 backgrounds in 328,360 CLK cycles, fail map 0, all 18 memories reached | `make check-bist-netlist`, S20 and T48 |
+| scan shift through every chain at the staggered clocks | every chain | all 20 chains and the stripe's 4, untimed and with delays at the slow and fast corners | `make check-scan-shift`, S20 and T48, rerun after the chain trace's fix |
+| four-state reset | no control output unknown after reset | 0 of 20,085 samples unknown (RTL, and the stripe's netlist) | `make check-reset-x`, S20 |
+| coverage | 90% of lines and branches | stripe 99.7% and 99.5%; top 97.0% and 94.3%, by the main bench alone | runs S20, T48 |
+| mutants | 26 of 30 and 14 of 20 caught | stripe 29 and 17; top 27 and 18, by the main bench alone | runs S20, T48 |
+| stripe cells (plan 18,000) | within the locked ceiling | 15,429 at synthesis, 20,161 routed | run S20 |
+| top cells, own logic (plan 13,000) | within the locked ceiling | 12,629 at synthesis, 22,354 routed | run T48 |
 
 ## RTL freeze and outlines
 
 The RTL was frozen at run S5 and the outlines fixed from it
 (`doc/floorplan.rst`, RTL freeze outline): the stripe is 1,100.16 x
-1,318.32 um (347 rows) and the top 4,600 x 1,696 um. Two changes have been
-made since, at the same outlines and with the same macros: the
+1,318.32 um (347 rows) and the top 4,600 x 1,696 um. Three changes have
+been made since, at the same outlines and with the same macros: the
 full-precision output for review case S3 (`doc/spec.rst`, Levels and data
-flow), and in release 1.1 the stripe's clock gates (`doc/clocking.rst`,
-Clock gates in the stripe; review rows G1 to G3).
+flow), in release 1.1 the stripe's clock gates (`doc/clocking.rst`, Clock
+gates in the stripe; review rows G1 to G3), and in release 1.3 the top's
+clock gates (`doc/clocking.rst`, Clock gates in the top; review rows T1 to
+T10).
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
-  clocking, floorplan, integration notes (`doc/integration.rst`) and the
-  review table, with the reviews of the S3 change (rows S3.1 to S3.14) and
-  of the clock gates (rows G1 to G3). Capture mode is now specified at the
-  ports (`doc/clocking.rst`, Modes): each SCLK edge is one functional cycle
-  of every group and of the TAP, with the memories idle.
+- The specification (`doc/spec.rst`, with its size estimates corrected by
+  the gated synthesis), the interface (`doc/interface.rst`), clocking,
+  floorplan, integration notes (`doc/integration.rst`) and the review
+  table, with the reviews of the S3 change (rows S3.1 to S3.14), of the
+  stripe's clock gates (G1 to G3) and of the top's (T1 to T10).
 - The bit-exact reference model (`model/`), with its own self-test.
-- The RTL of both levels (`rtl/`), unchanged since release 1.1, and the
-  testbench (`tb/tnr_tb.sv`), whose twelve runs all pass on the RTL and the
-  netlists. It now checks a row's last words in capture, a BIST run in
-  capture, and a BIST run that must fail in exactly the 15 memories that
-  hold a stuck cell, on the project's own SRAM model (`tb/tnr_sram_model.sv`), which
-  `make check-sram-model` compares with the kit's behavioural model. Benches
-  of the top cover test-mode clocking, four-state reset, scan shift, BIST
-  on the netlist and full-frame throughput.
-- Both levels to GDS at their frozen outlines with SIGNOFF PASS and a
-  passing `--release` verdict, the stripe at 56.26% utilization and the top
-  with its static drop at 0.54% (VDD) and 0.47% (VSS) against 0.85%.
-- The top's setup margin at its cause: the slow corner's wire estimates in
-  the top's flow now match sign-off's extraction, so repair sizes the long
-  command nets into stripe 3. With the repair held to sizing and buffering,
-  setup is +0.672 ns and hold +0.061 ns before any ECO round, and the top
-  needs no round.
-- Setup at least +0.25 ns and hold at least +0.05 ns at every level, mode
-  and corner in sign-off, and setup at least +0.25 ns in flat timing.
+- The RTL of both levels (`rtl/`): the stripe unchanged since release 1.1,
+  the top clock-gated in release 1.3. The testbench (`tb/tnr_tb.sv`) is
+  held unchanged in release 1.3, and its twelve runs all pass on the RTL
+  and on the netlists but one gate-level run (below). Benches of the top
+  cover test-mode clocking, four-state reset, scan shift, BIST on the
+  netlist and full-frame throughput.
+- The top's clock gates: 84 gates on 3,449 flops, the top's own power at
+  20.7 mW against an aim of 30 mW (41.1 mW in release 1.2), its routed cell
+  area 7% lower, the same bench output, workload window and throughput, and
+  the gated RTL proved equal to release 1.2's in functional mode with the
+  gates read as load enables (`make equiv-top-gating`,
+  `runs/clock_gates_top.rst`). The top's mutants rose to 27 of 30, its
+  aim, and coverage rose too.
+- Margins at their cause: setup +0.490 ns and hold +0.081 ns at the top in
+  sign-off before any ECO round, flat timing +0.356 ns and +0.081 ns. The
+  layout now repairs the capture-mode holds of the reset ports and of every
+  other port against SCLK's mean arrival, as capture times them, which
+  closed release 1.2's `rst_n` removal at +0.048 ns in flat timing, and
+  repairs setup to a 0.3 ns margin as the stripe's flow does.
+- Both levels to GDS at their frozen outlines, the stripe at 56.26%
+  utilization with SIGNOFF PASS, and the top with its static drop at 0.52%
+  (VDD) and 0.45% (VSS) against 0.85%.
 - Equivalence with the RTL: the routed stripe and the routed top in
   functional and in capture mode, and the top's 13 units and glue one by
-  one on a synthesis that keeps them, each target with a planted fault that
-  it must find (runs/equivalence_1_2.rst). The routed top of the first
-  release run (T34) did not prove, because its repair had rebuilt 1,159
-  logic cones (runs/top_repair_logic.rst).
+  one, each target with a planted fault that it must find
+  (runs/equivalence_1_2.rst).
 - The hand-off views with their manifest (`make handoff`).
-- `make signoff`: both levels from a clean checkout, with ECO rounds until
-  the margins hold, whole sign-off with `--record`, the hand-off views, the
-  equivalence runs, and the own checks on their real and planted bad
-  inputs. Runs S18 and T38 passed every step in 118 minutes.
 
 Open:
 
-- The top catches 26 of 30 drawn mutants, exactly its bar, so one more
-  survivor from the next change to the RTL would reopen it. Its four
-  survivors of the whole draw are argued, not proved, and the aim of 27 was
-  not reached. The stuck cells that now stand in 15 memories caught one
-  more control mutant (18 of 20), not one of the whole draw.
+- The top is not signed off. Its gate-level bist run from the random start
+  seed2 fails on the synthesized and the final netlist, because our SRAM
+  model counts a BIST access that stripe 3 makes from random state before
+  its reset has acted (the stripes run as RTL in those runs, with resets
+  that act on an edge only). The model is part of the bench, which is held
+  unchanged in release 1.3, so the item stands in `signoff/pending` and the
+  top gives SIGNOFF OPEN. Release 1.2's netlist fails the same way from
+  seed 40. Release 1.2 therefore stays the signed-off release.
+- `make signoff` on `07959ff` ended in FAIL for two steps: the top's
+  sign-off (OPEN, above) and `check-scan-shift`, whose chain trace did not
+  follow an inverter pair in front of `scan_out[2]`. The trace is fixed in
+  `8958ef4`, and `check-scan-shift` and its bad input pass when rerun in
+  the same clone (`runs/release_1_3.rst`). No whole run has been made of
+  `8958ef4`.
 
 What follows are limits and weaknesses that stay with the release.
 
@@ -177,9 +190,10 @@ learning):
 Weaknesses found and listed, not mended:
 
 - Sign-off's RTL comparison holds `scan_en` and `test_mode` at 0, and some
-  of its compare points rest on 20,000 random cycles, not a proof: 96 of
-  11,790 in the stripe (the MAC lanes' `product` bits) and 15 of 15,291 at
-  the top (`u_offset.pass_mean`), in runs S18 and T38. The project's own
+  of its compare points rest on 64 random runs of 20,000 cycles, not a
+  proof: the next states of 96 of 3,602 registers in the stripe (the MAC
+  lanes' `product` bits) and of 7 of 4,664 at the top, in runs S20 and
+  T48. The project's own
   equivalence runs prove the routed stripe and the routed top in
   functional and capture mode, so these bits are covered through
   everything that they drive. The routed top is
@@ -196,26 +210,30 @@ Weaknesses found and listed, not mended:
 - Mutant survivors, each argued in `tests/cases/README.rst` (Mutants that
   survive), none by a machine proof, and for none was an equivalence run of
   the mutant under the input contract tried: at the top, a stripe's state
-  read decoded without its `pixel` term, a frame record's swap bit and
-  shift enable, stripe 0's second reset stage, a stripe's parameter commit
-  counter and the raw queue's `blocked` term;
+  read decoded without its `pixel` term, stripe 0's second reset stage, a
+  stripe's parameter commit counter, the raw queue's `blocked` term and the
+  top bit of frame record 2's line count, which no run with the bench held
+  unchanged can reach (only the first frame after reset has more than 127
+  lines);
   in the stripe, one tail context gate's clock, the parameter commit's
   count term, the wrappers' test-mode block and bank 1's schedule term. A
   check of the first cycles after a reset of minimum length was tried for
   stripe 0's reset stage and cannot see it, since the stage never moves the
   release edge.
-- The twelve bench runs took 39.6 s on one thread after the first release
-  run (69.9 s for release 1.1's bench, back to back, with one equivalence
-  run beside them), and 36.8 s at low load in runs/bench_time.rst, so they
-  sit just under sign-off's 40 s. The final bench, whose stuck pass holds
-  15 cells in place of one, took 45.0 s against 43.7 s for the first
-  release run's bench, timed back to back on one core beside a sign-off
-  run. Sign-off's own figure depends on the machine's load: 38.5 s
-  (stripe) and 42.7 s (top) in the release run S18 and T38, 46.1 s in the
-  top's release bars. About 27% of the 3.25 million simulated cycles are
-  the 240-line first frame that every configured run must send, and the
-  design itself costs about 76,000 instructions a CLK cycle in the
-  simulator (runs/bench_time.rst).
+- Sign-off gives the twelve bench runs 42 s (stripe) and 43 s (top) in
+  run S20 and T48, just over its 40 s mark, beyond which it notes that
+  gate-level runs and mutants are slow; release 1.2's release run gave
+  38.5 s and 42.7 s. About 27% of the 3.25 million simulated cycles are the
+  240-line first frame that every configured run must send
+  (runs/bench_time.rst).
+- The bench's tap run loads the chains part way without a reset and then
+  starts a memory test from the TAP in capture. Which flops take the load's
+  zeros depends on the chain order, which every layout changes. The BIST
+  controller's state, arming flag and start synchronizer now head their
+  chain, so that those six flops are idle after a load of any order. The
+  other units that the controller waits on to drain keep whatever the load
+  leaves; in the layouts of release 1.3 only those six were seen to stop
+  the run (`runs/clock_gates_top.rst`).
 - The capture BIST check allows up to 2,000 SCLK cycles after the march,
   because from two of four random starts of the final top netlist `done`
   came about 300 cycles later than on the RTL (6,047 against 5,722). The
@@ -227,21 +245,19 @@ Weaknesses found and listed, not mended:
   run's stuck pass leaves stripe 0's raw buffer and state banks clean, so
   those three memories are seen to fail only in the final-netlist BIST
   check's planted inputs (state bank 1), not in the bench.
-- The top's hold is +0.061 ns in sign-off (capture, fast corner), 0.011 ns
-  above the project's margin, with no ECO round, so a small change of the
-  layout may bring back a round. Flat timing, with its own port reference,
-  gives +0.048 ns on the same `rst_n` removal check, 0.002 ns short of that
-  margin (the specification's hold target, with its 50 ps uncertainty, is
-  met). The ECO rounds read sign-off's figures only. The removal check of
-  `rst_n` in capture is not timed by the flow and missed in some trial
-  layouts (runs/top_setup_margin.rst); it passes in T38. The fitted wire
-  values cover the slow corner only, from one layout checked against
-  another, and the flow's own stage reports still use the platform's
-  values.
-- The top's own logic is 20,004 cells at synthesis against the plan's
-  13,000, two thirds of its flops in the offset unit and the output FIFO
-  (runs/area_recovery.rst). It has no utilization target and was not
-  changed.
+- The top's wire estimates are fitted for the slow corner only, from one
+  layout checked against another, and the flow's own stage reports still
+  use the platform's values. The stripes' scan outputs, idle in func but
+  held to their port budget, need up to 2.5 ns of hold delay at the slow
+  corner, because the top's registers clock 2.5 ns later than the stripes'
+  clock pins; they keep +1.27 ns of setup in T48's sign-off and ended at
+  -0.003 ns in flat timing when the top's flow repaired setup to zero
+  margin (T43).
+- The clock gates nearly doubled the top's clock tree (2,682 cells
+  against 1,682, since every gate has its own branches) and raised its
+  hold buffers from 900 to 1,582 cells. Group 0's spread in shift grew
+  from 0.73 to 0.77 ns at the slow corner, well inside the 4 ns that the
+  separation rule leaves.
 - The scan-phase checks stand in both the main bench's tap run and the
   extra bench (`tb/tnr_scan_tb.sv`), which also reads IDCODE in shift on
   the RTL. A release counts only the main bench.
@@ -272,7 +288,7 @@ their settings are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included until setup keeps 0.25 ns and hold 0.05 ns, `signoff run` on each level with `--record`, the hand-off views, the equivalence runs of both routed levels and of the top's units, and every own check on its real and its planted bad input; one uninterrupted run from a clean clone took 118 minutes with `SIGNOFF_JOBS=4` (runs S18 and T38) |
+| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included until setup keeps 0.25 ns and hold 0.05 ns, `signoff run` on each level with `--record`, the hand-off views, the equivalence runs of both routed levels and of the top's units, and every own check on its real and its planted bad input; one uninterrupted run from a clean clone took 103 minutes with `SIGNOFF_JOBS=4` (runs S20 and T48) |
 | `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, cases, bench, coverage and mutants at both levels, the four-state reset check, the stripe through global placement with its constraint and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
 | `make place-stripe`, `make route-stripe`, `make final-stripe` | the stripe to placement, global route, GDS |
 | `make eco-stripe`, `make eco-top` | an ECO round on a routed level, on the parasitics of the last sign-off run (`SIGNOFF_PARASITICS`, `TOP_SIGNOFF_PARASITICS`), in the constraints of one mode (`ECO_SDC`) |
@@ -285,6 +301,7 @@ their settings are described in [tools/README.rst](tools/README.rst).
 | `make check-floorplan` | the floorplan and scan targets of the placed stripe |
 | `make equiv-stripe`, `make equiv-stripe-final`, `make equiv-stripe-capture` | equivalence of the placed and of the routed stripe with its RTL, in functional mode, and of the routed stripe in capture mode |
 | `make equiv-top-final`, `make equiv-top-capture`, `make equiv-top-units` | equivalence of the routed top with its RTL in functional and capture mode, and of the top's units one by one; each has a `-bad` target |
+| `make equiv-top-gating` | the top's RTL against release 1.2's (`58a817d`, taken from the repository's history) in functional mode, each clock gate read as the load enable of its flops; has a `-bad` target |
 | `make check-sram-model` | the project's SRAM model against the kit's behavioural model; has a `-bad` target |
 | `make area-table` | standard-cell area and cells of both levels by RTL module and by kind of cell at each saved stage, for the run records |
 | `make check-throughput` | the RTL over four full 320x240 frames at the contract's fastest input; has a `-bad` target |
