@@ -1,5 +1,9 @@
 # Layout additions to the functional constraints of the top
 
+# The capture port lists come from constraints/tnr_top_capture_ports.tcl,
+# which the build puts ahead of this file, so that both files hold the
+# same ports.
+
 # clock muxes
 # The layout leaves test_mode free, so the clock muxes pass SCLK wherever
 # CLK and TCK go. A mux passes one clock at a time, so no path between SCLK
@@ -16,13 +20,13 @@ set_clock_groups -logically_exclusive -group sclk -group {clk tck}
 # synchronizers or with TCK stopped, so the layout would repair no hold on
 # them. We put them back here against SCLK's mean arrival, as capture has
 # them. SCLK reaches every flop here because test_mode is left free.
-unset_path_exceptions -hold -from [get_ports {rst_n trst_n}]
+unset_path_exceptions -hold -from [get_ports $capture_reset_ports]
 set tester [at_mean_arrival sclk]
-set_input_delay {*}$tester -min 0.0 [get_ports {rst_n trst_n}]
+set_input_delay {*}$tester -min 0.0 [get_ports $capture_reset_ports]
 
 # capture ports
 # The other inputs and the outputs change and are read against SCLK's mean
 # arrival in capture, and the functional constraints give their holds
 # against CLK's. Both are repaired here, since the two means differ.
-set_input_delay {*}$tester -min 0.0 -add_delay [get_ports {in_valid in_data[*] out_ready scan_in[*] tms tdi}]
-set_output_delay {*}$tester -min 0.0 -add_delay [get_ports {out_valid out_data[*] out_sof out_prev_bad scan_out[*] scan_phase tdo}]
+set_input_delay {*}$tester -min 0.0 -add_delay [get_ports $capture_input_ports]
+set_output_delay {*}$tester -min 0.0 -add_delay [get_ports $capture_output_ports]
