@@ -79,27 +79,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "scan: chain $chain has no flop that may end it"
   }
 
-  # Flops named in SCAN_FIRST head their chain, in the same order. A load
-  # shorter than the chain then fills them from scan_in alone.
-  if {[info exists ::env(SCAN_FIRST)]} {
-    set head {}
-    set rest {}
-    foreach inst $insts {
-      set first 0
-      foreach pattern $::env(SCAN_FIRST) {
-        if {[string match $pattern [$inst getName]]} {
-          set first 1
-        }
-      }
-      if {$first} {
-        lappend head $inst
-      } else {
-        lappend rest $inst
-      }
-    }
-    set insts [concat $head $rest]
-  }
-
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach inst $insts {
     [$inst findITerm SCD] connect $previous

@@ -32,11 +32,6 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/tnr_top/wire_rc.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
 export SCAN_EXCLUDE = *u_scan_clocks.* *bist_en_q*
 export SCAN_NOT_LAST = *.stage1*
-# The BIST controller's state, its arming flag and its start synchronizer
-# head their chains. The tester can then start a memory test from the TAP in
-# capture after a partial load with scan_in low, without a reset, because the
-# load leaves the controller idle and unarmed, with no start in flight.
-export SCAN_FIRST = *u_bist_ctrl.state* *u_bist_ctrl.armed* *u_bist_ctrl.u_sync_start.*
 
 # Macros: stripes in a row from west to east, the SRAMs at the band's south
 # side facing north
