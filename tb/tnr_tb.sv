@@ -57,7 +57,12 @@ module tnr_tb;
   localparam bit IDCODE_WALK [4] = '{1'b0, 1'b1, 1'b0, 1'b0};
   localparam int BACKGROUND_CYCLES = 5120;
   localparam int BIST_OVERHEAD_MAX = 900;
-  localparam int CAPTURE_BIST_LIMIT = 2000;
+  // A BIST run in capture starts after the clear pass that the reset begins.
+  // Its done then rises 595 SCLK cycles after the march's 5,120 (synchronizer
+  // 2, acceptance 1, drain 16, entry 16, tail 32, exit 16, clear wait 512),
+  // and a poll every 25 cycles sees it within 25 more.
+  localparam int CLEAR_PASS_CYCLES = 320;
+  localparam int CAPTURE_BIST_LIMIT = 625;
   // capture at a row's end: the three tail groups' words, and the SCLK cycles allowed for them
   localparam int CAPTURE_WORDS = 3;
   localparam int CAPTURE_PULSES = 40;
@@ -1321,6 +1326,7 @@ module tnr_tb;
     int length;
     sclk_ir(IR_BIST_CTRL);
     sclk_dr(7, 32'h00, value);
+    sclk_idle(CLEAR_PASS_CYCLES);
     sclk_dr(7, 32'h01, value);
     start = sclk_update;
     sclk_ir(IR_BIST_STATUS);
@@ -1341,9 +1347,8 @@ module tnr_tb;
     $display("BIST of 1 background in capture done after %0d SCLK cycles, fail map %h", length, value[19:2]);
     if (value[1]) fail("BIST_STATUS busy together with done in capture");
     if (value[19:2] != 0) fail($sformatf("BIST fail map %h in capture, expected 0", value[19:2]));
-    // From two of the four random starts of the final top netlist, done came
-    // about 300 SCLK cycles later than on the RTL (6,047 against 5,722), so
-    // the run is held only to the poll's own limit after the march.
+    // A controller held in its drain, as by a clear pass that a load left
+    // running, shows here.
     if (length < BACKGROUND_CYCLES || length > BACKGROUND_CYCLES + CAPTURE_BIST_LIMIT)
       fail($sformatf("BIST run in capture took %0d SCLK cycles, expected %0d plus at most %0d", length,
                      BACKGROUND_CYCLES, CAPTURE_BIST_LIMIT));
@@ -1406,10 +1411,14 @@ module tnr_tb;
     scan_phase_load(2, 5);
     scan_phase_load(3, 11);
 
-    // trst_n reaches the TAP directly in test mode
+    // Both resets after the partial load. In test mode they reach every flop
+    // directly, so the design leaves the load in its reset state whatever the
+    // chain order. SCLK stays low across the release.
     tms = 1'b1;
+    rst_n = 1'b0;
     trst_n = 1'b0;
     #(4 * SCLK_HALF);
+    rst_n = 1'b1;
     trst_n = 1'b1;
     #(4 * SCLK_HALF);
     scan_en = 1'b0;
