@@ -116,6 +116,22 @@ access reaches a memory. A read is compared only while ``A_BIST_EN`` is
 high, so the run ends with ``done`` and a fail map of 0, which says nothing
 about the memories. BIST is meant for func.
 
+A scan load leaves every flop in the chains with whatever was shifted into
+it, and the controller waits in its drain until the input parser, the write
+pipeline, the sequencer, the offset unit and the weight unit are idle. After
+a load, the tester therefore pulses ``rst_n`` and ``trst_n`` with SCLK
+stopped before it starts a run. In test mode both reach their flops
+directly, so this works for any chain order. The reset starts the offset
+unit's clear pass of 320 cycles, and a run started after the pass raises
+``done`` 5,715 SCLK cycles after the edge that sets the start bit. A run
+started during the pass waits out the rest of it in the drain.
+
+A full load would serve as well only with a pattern made for each layout's
+chain order. A load of zeros is not the reset state, because the netlist
+keeps flops that reset to 1 (the offset unit's ``clear_active``, for
+example) inverted in a resetting flop, so a zero there starts the clear
+pass. It would also take 5,795 SCLK cycles against the reset's few.
+
 Shift clock generation
 ----------------------
 
@@ -598,11 +614,10 @@ with its 20 ns period.
 
 A load of chains of length ``n`` takes ``5n`` SCLK cycles, because each
 group shifts once every five cycles. The chains are stitched by location
-after placement, so their lengths and order follow the layout. The BIST
-controller's state, its arming flag and both stages of its start
-synchronizer head their chain, so that a load with ``scan_in`` low leaves
-the controller idle, unarmed and with no start in flight, and a memory test
-can then be started from the TAP in capture without a reset. In the final
+after placement, so their lengths and order follow the layout. In run T48
+the BIST controller's state, its arming flag and both stages of its start
+synchronizer head chain 0. Nothing depends on that order, because a memory
+test after a load starts from the reset described above. In the final
 netlists of runs S20 and T48 the scan shift simulation (``make
 check-scan-shift``) measured these, and the layout's ``scan_chains.txt``
 lists the order:
