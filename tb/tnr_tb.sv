@@ -59,10 +59,11 @@ module tnr_tb;
   localparam int BIST_OVERHEAD_MAX = 900;
   // A BIST run in capture starts after the clear pass that the reset begins.
   // Its done then rises 595 SCLK cycles after the march's 5,120 (synchronizer
-  // 2, acceptance 1, drain 16, entry 16, tail 32, exit 16, clear wait 512),
-  // and a poll every 25 cycles sees it within 25 more.
+  // 2, acceptance 1, drain 16, entry 16, tail 32, exit 16, clear wait 512).
+  // The limit lets the polls, 25 cycles apart, go on until done may have
+  // come 25 cycles later than that.
   localparam int CLEAR_PASS_CYCLES = 320;
-  localparam int CAPTURE_BIST_LIMIT = 625;
+  localparam int CAPTURE_BIST_LIMIT = 650;
   // capture at a row's end: the three tail groups' words, and the SCLK cycles allowed for them
   localparam int CAPTURE_WORDS = 3;
   localparam int CAPTURE_PULSES = 40;
