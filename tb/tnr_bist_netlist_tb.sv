@@ -422,8 +422,7 @@ module tnr_bist_netlist_tb;
     wait (limit_cycles > 0);
     wait (cycle >= limit_cycles);
     fail($sformatf("time-out at CLK cycle %0d", cycle));
-    $error("BIST of the netlist timed out");
-    $finish;
+    $fatal(1, "BIST of the netlist timed out");
   end
 
   initial begin
@@ -461,8 +460,7 @@ module tnr_bist_netlist_tb;
     if (!$value$plusargs("last=%d", last)) last = 63;
     if (last < 0 || last > 63) begin
       fail($sformatf("+last=%0d out of range", last));
-      $error("bad plusarg");
-      $finish;
+      $fatal(1, "bad plusarg");
     end
     march = longint'(BACKGROUND_CYCLES) * longint'(last + 1);
     limit_cycles = SETTLE_CYCLES + march + TIMEOUT_MARGIN + 5000;
@@ -544,11 +542,11 @@ module tnr_bist_netlist_tb;
     if (fails == 0) begin
       $display("PASS  bist-netlist %s %0d backgrounds, done after %0d CLK cycles (march %0d at the pins), fail map %05h, %0d memories reached",
                label, last + 1, length, march_span, status[19:2], memories_good);
+      $finish;
     end else begin
       $display("BIST_STATUS %h after %0d CLK cycles", status, length);
-      $error("BIST of the netlist failed");
+      $fatal(1, "BIST of the netlist failed");
     end
-    $finish;
   end
 
 endmodule

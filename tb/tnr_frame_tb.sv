@@ -336,14 +336,14 @@ module tnr_frame_tb;
     if (!$value$plusargs("label=%s", label)) label = "run";
     if (!$value$plusargs("case=%s", case_path)) begin
       fail("no +case=PATH given");
-      $finish;
+      $fatal(1, "no case");
     end
     $readmemh({case_path, ".stim"}, stim_mem);
     $readmemh({case_path, ".pix"}, pixel_mem);
     $readmemh({case_path, ".exp"}, expect_mem);
     if (stim_mem[0][39:36] != OP_INFO) begin
       fail({"no case files at ", case_path});
-      $finish;
+      $fatal(1, "no case files");
     end
     budget = longint'(stim_mem[0][35:0]);
     read_expected();
@@ -378,8 +378,12 @@ module tnr_frame_tb;
     $display("%0d output words, %0d of %0d frames whole, %0d CLK cycles", words_taken, frames_done,
              expected_frames, cycle);
     report();
-    if (errors != 0) $display("BENCH FAIL: %0d errors", errors);
-    $finish;
+    if (errors == 0) begin
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "%0d errors", errors);
+    end
   end
 
 endmodule

@@ -135,12 +135,12 @@ module tnr_reset_x_tb;
     if (total == 0) begin
       $display("PASS  reset-x  0 of %0d samples unknown, CLK cycles %0d to %0d, rst_n released at %0d",
                samples * OUTPUTS, window_start, cycle, release_cycle);
+      $finish;
     end else begin
       $display("FAIL  reset-x  %0d of %0d samples unknown, CLK cycles %0d to %0d, rst_n released at %0d",
                total, samples * OUTPUTS, window_start, cycle, release_cycle);
-      $error("control outputs unknown after reset");
+      $fatal(1, "control outputs unknown after reset");
     end
-    $finish;
   end
 
 endmodule

@@ -363,11 +363,11 @@ module tnr_scan_shift_tb #(
 
     if (errors == 0) begin
       report(1'b1, $sformatf("all %0d chains", CHAINS));
+      $finish;
     end else begin
       report(1'b0, $sformatf("%0d errors", errors));
-      $error("scan shift failed");
+      $fatal(1, "scan shift failed");
     end
-    $finish;
   end
 
 endmodule

@@ -108,7 +108,7 @@ module tnr_scan_tb;
   initial begin
     #5ms;
     $display("BENCH FAIL: watchdog");
-    $finish;
+    $fatal(1, "watchdog");
   end
 
   initial begin
@@ -152,10 +152,11 @@ module tnr_scan_tb;
 
     if (errors == 0) begin
       $display("BENCH PASS");
+      $finish;
     end else begin
       $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "%0d errors", errors);
     end
-    $finish;
   end
 
 endmodule

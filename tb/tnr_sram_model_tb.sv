@@ -138,9 +138,13 @@ module tnr_sram_model_tb;
   initial begin
     wait (accesses[0] >= CYCLES && accesses[1] >= CYCLES && accesses[2] >= CYCLES);
     foreach (mismatches[i]) $display("pair %0d: %0d cycles, %0d samples differ", i, accesses[i], mismatches[i]);
-    if (mismatches[0] + mismatches[1] + mismatches[2] == 0) $display("PASS  sram-model");
-    else $display("FAIL  sram-model A_DOUT differs from the kit's model");
-    $finish;
+    if (mismatches[0] + mismatches[1] + mismatches[2] == 0) begin
+      $display("PASS  sram-model");
+      $finish;
+    end else begin
+      $display("FAIL  sram-model A_DOUT differs from the kit's model");
+      $fatal(1, "A_DOUT differs");
+    end
   end
 
 endmodule

@@ -1487,14 +1487,14 @@ module tnr_tb;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL: no +test=NAME given");
-      $finish;
+      $fatal(1, "no test");
     end
     $readmemh({"tests/cases/", test_name, ".stim"}, stim_mem);
     $readmemh({"tests/cases/", test_name, ".pix"}, pixel_mem);
     $readmemh({"tests/cases/", test_name, ".exp"}, expect_mem);
     if (stim_mem[0][39:36] != OP_INFO) begin
       $display("BENCH FAIL: no case files for test %s", test_name);
-      $finish;
+      $fatal(1, "no case files");
     end
     while (expect_mem[expect_pc][71:68] == KIND_PROBE) begin
       probe_columns.push_back(int'(expect_mem[expect_pc][8:0]));
@@ -1548,12 +1548,18 @@ module tnr_tb;
       endcase
   endtask
 
+  // Both simulators exit 0 after $finish whatever its argument, so a failing
+  // run ends in $fatal, which gives a non-zero exit status.
   task automatic finish_run();
     $display("%0d output words in %0d frames checked, %0d CLK cycles", words_taken, frames_checked, cycle);
     $display("FIGURE cycles %0d", cycle);
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", errors);
-    $finish;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "%0d errors", errors);
+    end
   endtask
 
   // watchdog
