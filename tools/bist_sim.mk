@@ -35,14 +35,15 @@ bist_sdf_args = -sdf $(BIST_SCOPE)=tnr_top_unit.sdf $(foreach stripe,0 1 2 3,-sd
 # $(3), under the label $(4), for backgrounds 0 to $(5), with the models $(6)
 # in place of sim_models if given and the plusargs $(7). A pass needs a zero
 # exit, the bench's PASS line, all five SDF annotations complete and no
-# timing check violation.
-bist_sim = mkdir -p $(1) && rm -f $(1)/sim.log $(1)/result.txt $(1)/timing_checks.txt && \
+# timing check violation. The simulator's exit goes to exit_status, which
+# the bad-input target reads.
+bist_sim = mkdir -p $(1) && rm -f $(1)/sim.log $(1)/result.txt $(1)/timing_checks.txt $(1)/exit_status && \
   $(call unit_sdf,$(2),tnr_top,$(1)/tnr_top_unit.sdf) && $(call unit_sdf,$(3),tnr_stripe,$(1)/tnr_stripe_unit.sdf) && \
   printf '%s\n' $(filter-out -nospecify,$(or $(6),$(sim_models))) $(2) $(3) $(BIST_BENCH) > $(1)/files.f && \
   start=$$(date +%s) && \
   ( cd $(1) && poppy sim -f files.f --top tnr_bist_netlist_tb --seed 1 --threads $(BIST_SIM_THREADS) \
     --build-threads $(BIST_SIM_THREADS) $(bist_sdf_args) -tchk_report timing_checks.txt \
-    +last=$(5) +label=$(4) $(7) > sim.log 2>&1 ); status=$$?; \
+    +last=$(5) +label=$(4) $(7) > sim.log 2>&1 ); status=$$?; echo $$status > $(1)/exit_status; \
   echo "simulation of $(4): $$(( $$(date +%s) - start )) s, exit $$status"; \
   grep -E '^(  u_|BIST of|BENCH)' $(1)/sim.log | head -60; \
   sdf=$$(grep -cE '^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\).*parse errors 0' $(1)/sim.log); \
@@ -82,9 +83,11 @@ check-bist-netlist-bad:
 	rm -rf $(BIST_BAD) && mkdir -p $(BIST_BAD)
 	python3 $(PROJECT)/tests/cases/bist_netlist_stuck_dout.py $(STRIPE_SIGNOFF)/layout/final.v $(BIST_BAD)/tnr_stripe_stuck.v
 	@! ( $(call bist_sim,$(BIST_BAD)/sim,$(TOP_SIGNOFF)/layout/final.v,$(BIST_BAD)/tnr_stripe_stuck.v,dout-stuck,1) )
+	test "$$(cat $(BIST_BAD)/sim/exit_status)" -ne 0
 	grep -qxF '$(BIST_BAD_LINE)' $(BIST_BAD)/sim/result.txt
 	test $$(grep -c . $(BIST_BAD)/sim/result.txt) -eq 1
 	@! ( $(call bist_sim,$(BIST_CELL),$(TOP_SIGNOFF)/layout/final.v,$(STRIPE_SIGNOFF)/layout/final.v,cell-stuck,0,$(own_sram_models),+stuck=u_stripe0.u_feature:17:45:0) )
+	test "$$(cat $(BIST_CELL)/exit_status)" -ne 0
 	grep -qxF '$(BIST_CELL_LINE)' $(BIST_CELL)/result.txt
 	grep -qxF '$(BIST_CELL_PINS)' $(BIST_CELL)/sim.log
 	grep -q '^BENCH ERROR u_stripe0.u_feature .*read of word 17 gave ffffdfffffffffff' $(BIST_CELL)/sim.log

@@ -15,10 +15,12 @@ sim_models = +define+FUNCTIONAL -nospecify $(CELL_MODELS)/sg13g2_stdcell.v $(CEL
   $(foreach macro,$(STRIPE_MACROS),$(SRAM_MODELS)/$(macro).v) $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # Run the bench in folder $(1) on the design files $(2), under the label $(3).
-# Only a zero exit with the bench's PASS line passes.
-reset_x = mkdir -p $(1) && printf '%s\n' $(sim_models) $(2) $(RESET_X_BENCH) > $(1)/files.f && \
+# Only a zero exit with the bench's PASS line passes. The exit goes to
+# exit_status, which the bad-input target reads.
+reset_x = mkdir -p $(1) && rm -f $(1)/exit_status && printf '%s\n' $(sim_models) $(2) $(RESET_X_BENCH) > $(1)/files.f && \
   ( cd $(1) && poppy sim -f files.f --top tnr_reset_x_tb --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
-    +cycles=$(RESET_X_CYCLES) > sim.log 2>&1 ); status=$$?; \
+    +cycles=$(RESET_X_CYCLES) > sim.log 2>&1 ); status=$$?; echo $$status > $(1)/exit_status; \
+  echo "simulator exit $$status"; \
   grep -E ' is [xz01]+ at |unknown samples$$' $(1)/sim.log; \
   if test $$status -eq 0 && grep -q '^PASS  reset-x' $(1)/sim.log; then \
     sed -n 's/^PASS  reset-x /PASS  reset-x $(3) /p' $(1)/sim.log; \
@@ -46,5 +48,6 @@ tools-check-reset-x-bad:
 	cp -r $(PROJECT)/rtl $(RESET_X_BAD)/rtl
 	patch -s -p1 -d $(RESET_X_BAD) < $(PROJECT)/tests/cases/reset_x_stage_valid.patch
 	@! ( $(call reset_x,$(RESET_X_BAD)/sim,$(patsubst $(PROJECT)/%,$(RESET_X_BAD)/%,$(TOP_RTL)),stage-valid) )
+	test "$$(cat $(RESET_X_BAD)/sim/exit_status)" -ne 0
 	grep -q '^FAIL  reset-x' $(RESET_X_BAD)/sim/sim.log
 	grep -q '^out_valid is x' $(RESET_X_BAD)/sim/sim.log

@@ -78,7 +78,8 @@ scan_chains = python3 $(SCAN_SHIFT_CHAINS) $(2) $(3) 4 > $(1)/$(3)_chains.f 2> $
 # alone) and the stripe netlist $(3) under the label $(4), untimed or at
 # corner $(5), with the SDF changed by the script $(6) if given. Only a
 # zero exit with the bench's final PASS line, the whole SDF applied and no
-# timing check violation passes.
+# timing check violation passes. The simulator's exit goes to exit_status,
+# which the bad-input target reads.
 scan_shift = rm -rf $(1) && mkdir -p $(1) && \
   for netlist in $(2) $(3); do \
     test -f $$netlist || { echo "FAIL  scan-shift $(4) no $$netlist"; exit 1; }; \
@@ -92,7 +93,7 @@ scan_shift = rm -rf $(1) && mkdir -p $(1) && \
   start=$$(date +%s) && \
   ( cd $(1) && poppy sim -f files.f $(scan_models_$(if $(5),timed,untimed)) --top tnr_scan_shift_tb \
     -G STRIPE_ONLY=$(if $(2),0,1) --seed 1 --threads $(SCAN_SHIFT_THREADS) --build-threads $(SCAN_SHIFT_THREADS) \
-    > sim.log 2>&1 ); status=$$?; \
+    > sim.log 2>&1 ); status=$$?; echo $$status > $(1)/exit_status; \
   echo "$(4): simulator exit $$status after $$(( $$(date +%s) - start )) s, log $(1)/sim.log"; \
   if test $$status -eq 0 && grep -q '^PASS  scan-shift .*all [0-9]* chains$$' $(1)/sim.log; then \
     grep -E '^(PASS|FAIL)  scan-shift' $(1)/sim.log | sed 's/^\(....\)  scan-shift /\1  scan-shift $(4) /'; \
@@ -126,11 +127,14 @@ check-scan-shift-bad:
 	python3 $(PROJECT)/tests/cases/scan_shift_skip_flop.py $(TOP_SIGNOFF)/layout/final.v $(SCAN_SHIFT_BAD)/skip_flop.v
 	python3 $(PROJECT)/tests/cases/scan_shift_clock_select.py $(TOP_SIGNOFF)/layout/final.v $(SCAN_SHIFT_BAD)/clock_select.v
 	@! ( $(call scan_shift,$(SCAN_SHIFT_BAD)/skip_flop,$(SCAN_SHIFT_BAD)/skip_flop.v,$(STRIPE_SIGNOFF)/layout/final.v,skip-flop,) )
+	test "$$(cat $(SCAN_SHIFT_BAD)/skip_flop/exit_status)" -ne 0
 	flops=$$(sed -n 's/^+top_flops=//p' $(SCAN_SHIFT_BAD)/skip_flop/top_chains.f) && \
 	  grep -q "^FAIL  scan-shift top flops $$((flops - 1)) in chains, netlist has $$flops$$" $(SCAN_SHIFT_BAD)/skip_flop/sim.log
 	@! ( $(call scan_shift,$(SCAN_SHIFT_BAD)/clock_select,$(SCAN_SHIFT_BAD)/clock_select.v,$(STRIPE_SIGNOFF)/layout/final.v,clock-select,) )
+	test "$$(cat $(SCAN_SHIFT_BAD)/clock_select/exit_status)" -ne 0
 	grep -q "^FAIL  scan-shift chain 4 scan_out changed [0-9]* times outside group 1's slot" $(SCAN_SHIFT_BAD)/clock_select/sim.log
 	grep -Eq '^FAIL  scan-shift chain 4 (no length found|length [0-9]+, netlist gives [0-9]+ shifts)' $(SCAN_SHIFT_BAD)/clock_select/sim.log
 	@! ( $(call scan_shift,$(SCAN_SHIFT_BAD)/late_clock,$(TOP_SIGNOFF)/layout/final.v,$(STRIPE_SIGNOFF)/layout/final.v,late-clock,fast,$(PROJECT)/tests/cases/scan_shift_late_clock.py) )
+	test "$$(cat $(SCAN_SHIFT_BAD)/late_clock/exit_status)" -ne 0
 	flops=$$(sed -n 's/^+top_flops=//p' $(SCAN_SHIFT_BAD)/late_clock/top_chains.f) && \
 	  grep -q "^FAIL  scan-shift top flops $$((flops - 1)) in chains, netlist has $$flops$$" $(SCAN_SHIFT_BAD)/late_clock/sim.log

@@ -12,7 +12,8 @@ THROUGHPUT_TIMEOUT := 1800
 # Run the bench in folder $(1) on case $(2) under the label $(3). A pass
 # needs a zero exit within the time limit, no FAIL line, the bench's PASS
 # line, and the rate, frame period and at least three steady frames among
-# the FIGURE lines. The verdict lines go to result.txt.
+# the FIGURE lines. The verdict lines go to result.txt, and the simulator's
+# exit to exit_status, which the bad-input target reads.
 throughput_sim = rm -rf $(1) && mkdir -p $(1) && \
   for file in $(THROUGHPUT_CASES)/$(2).stim $(THROUGHPUT_CASES)/$(2).pix $(THROUGHPUT_CASES)/$(2).exp; do \
     test -f $$file || { echo "FAIL  throughput $(3) no $$file" | tee $(1)/result.txt; exit 1; }; \
@@ -21,7 +22,7 @@ throughput_sim = rm -rf $(1) && mkdir -p $(1) && \
   start=$$(date +%s) && \
   ( cd $(1) && timeout $(THROUGHPUT_TIMEOUT) poppy sim -f files.f --top tnr_frame_tb --seed 1 \
     --threads $(THROUGHPUT_THREADS) --build-threads $(THROUGHPUT_THREADS) \
-    +case=$(THROUGHPUT_CASES)/$(2) +label=$(3) > sim.log 2>&1 ); status=$$?; \
+    +case=$(THROUGHPUT_CASES)/$(2) +label=$(3) > sim.log 2>&1 ); status=$$?; echo $$status > $(1)/exit_status; \
   echo "simulation of $(3): $$(( $$(date +%s) - start )) s wall, exit $$status, log $(1)/sim.log"; \
   grep -E '^(frame|input frame|STATUS|FIGURE) ' $(1)/sim.log; \
   steady=$$(sed -n 's/^FIGURE steady_frames \([0-9]*\)$$/\1/p' $(1)/sim.log); \
@@ -48,6 +49,7 @@ check-throughput:
 THROUGHPUT_BAD_LINE := FAIL  throughput slow-lines 4.540 Mpix/s is below 4.608
 check-throughput-bad:
 	@! ( $(call throughput_sim,$(THROUGHPUT_OUT)/slow_lines,full_frames_slow,slow-lines) )
+	test "$$(cat $(THROUGHPUT_OUT)/slow_lines/exit_status)" -ne 0
 	grep -qxF '$(THROUGHPUT_BAD_LINE)' $(THROUGHPUT_OUT)/slow_lines/result.txt
 	test $$(grep -c . $(THROUGHPUT_OUT)/slow_lines/result.txt) -eq 1
 	grep -q '^STATUS 0.100000$$' $(THROUGHPUT_OUT)/slow_lines/sim.log
