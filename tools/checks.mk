@@ -51,3 +51,22 @@ tools-check-reset-x-bad:
 	test "$$(cat $(RESET_X_BAD)/sim/exit_status)" -ne 0
 	grep -q '^FAIL  reset-x' $(RESET_X_BAD)/sim/sim.log
 	grep -q '^out_valid is x' $(RESET_X_BAD)/sim/sim.log
+
+# The testbench's exit status alone must tell its verdict. The config case
+# must end with exit 0, and its copy with one expected word changed
+# (tests/cases) with a non-zero exit, and no line of either log is read. The
+# bench reads its case from tests/cases under the folder it runs in.
+BENCH_STATUS_OUT := $(CHECKS_OUT)/bench_status
+BENCH_STATUS_CASE := config
+bench_status = printf '%s\n' $(sim_models) $(TOP_RTL) $(PROJECT)/tb/tnr_tb.sv > $(1)/files.f && \
+  ( cd $(1) && poppy sim -f files.f --top tnr_tb --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+    +test=$(BENCH_STATUS_CASE) +period_ns=8.333 > sim.log 2>&1 ); status=$$?; \
+  echo "$(2): simulator exit $$status, log $(1)/sim.log"; test $$status $(3) 0
+
+.PHONY: tools-check-bench-status-bad
+tools-check-bench-status-bad:
+	rm -rf $(BENCH_STATUS_OUT) && mkdir -p $(BENCH_STATUS_OUT)/good/tests/cases
+	cp $(addprefix $(PROJECT)/tests/cases/$(BENCH_STATUS_CASE).,stim pix exp) $(BENCH_STATUS_OUT)/good/tests/cases/
+	python3 $(PROJECT)/tests/cases/bench_word_changed.py $(PROJECT)/tests/cases $(BENCH_STATUS_CASE) $(BENCH_STATUS_OUT)/word_changed
+	@$(call bench_status,$(BENCH_STATUS_OUT)/good,$(BENCH_STATUS_CASE),-eq)
+	@$(call bench_status,$(BENCH_STATUS_OUT)/word_changed,word-changed,-ne)
