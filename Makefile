@@ -54,10 +54,11 @@ handoff-manifest-bad:
 # access at all three sizes. The bad run compares a copy of the model with
 # its BIST port clocked from A_CLK alone (tests/cases).
 SRAM_MODEL_OUT = $(CHECKS_OUT)/sram_model
-sram_model_compare = mkdir -p $(1) && \
+sram_model_compare = mkdir -p $(1) && rm -f $(1)/sim.log $(1)/exit_status && \
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(1)/obj --top-module tnr_sram_model_tb -o bench \
     $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(2) $(PROJECT)/tb/tnr_sram_model_tb.sv > $(1)/build.log 2>&1 && \
   $(1)/obj/bench > $(1)/sim.log 2>&1; status=$$?; \
+  test -f $(1)/sim.log && { echo $$status > $(1)/exit_status; echo "bench exit $$status"; }; \
   grep -E '^(pair|PASS|FAIL)|A_DOUT' $(1)/sim.log | head -20; \
   test $$status -eq 0 && grep -q '^PASS  sram-model' $(1)/sim.log
 
@@ -70,15 +71,17 @@ check-sram-model-bad:
 	cp $(PROJECT)/tb/tnr_sram_model.sv $(SRAM_MODEL_OUT)/one_clock/tb/
 	patch -s -p1 -d $(SRAM_MODEL_OUT)/one_clock < $(PROJECT)/tests/cases/sram_model_one_clock.patch
 	@! ( $(call sram_model_compare,$(SRAM_MODEL_OUT)/one_clock/sim,$(SRAM_MODEL_OUT)/one_clock/tb/tnr_sram_model.sv) )
+	test "$$(cat $(SRAM_MODEL_OUT)/one_clock/sim/exit_status)" -ne 0
 	grep -q '^FAIL  sram-model' $(SRAM_MODEL_OUT)/one_clock/sim/sim.log
 
 # Own checks beside sign-off, each with a run on a bad input
-.PHONY: checks check-reset-x check-reset-x-netlist check-reset-x-bad check-hold-area check-hold-area-bad check-channels check-channels-bad check-throughput check-throughput-bad
-checks: check-reset-x check-reset-x-netlist check-reset-x-bad check-hold-area check-hold-area-bad check-channels check-channels-bad
+.PHONY: checks check-reset-x check-reset-x-netlist check-reset-x-bad check-bench-status-bad check-hold-area check-hold-area-bad check-channels check-channels-bad check-throughput check-throughput-bad
+checks: check-reset-x check-reset-x-netlist check-reset-x-bad check-bench-status-bad check-hold-area check-hold-area-bad check-channels check-channels-bad
 
 check-reset-x: tools-check-reset-x
 check-reset-x-netlist: tools-check-reset-x-netlist
 check-reset-x-bad: tools-check-reset-x-bad
+check-bench-status-bad: tools-check-bench-status-bad
 
 # Hold repair ends at global route, so that stage is read at both levels.
 HOLD_STAGE ?= global_routed
