@@ -296,7 +296,7 @@ their settings are described in [tools/README.rst](tools/README.rst).
 | `make synth-top place-top route-top` | the top to placement and global route |
 | `make final-top STRIPE_VIEWS=$PWD/build/tnr_stripe` | the top to GDS on the stripe's final views |
 | `make handoff STRIPE_VIEWS=$PWD/build/tnr_stripe` | GDS, LEF, timing models, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make checks` | four-state reset, hold buffer area and channel width, each with its planted bad input |
+| `make checks` | four-state reset, hold buffer area and channel width, each with its planted bad input, and the testbench's exit status on a case with one expected word changed (`check-bench-status-bad`) |
 | `make check-flat-timing`, `check-shift-clocks`, `check-scan-shift`, `check-bist-netlist`, `check-shift-ir` | the own checks on the final netlists and sign-off's parasitics (`TOP_SIGNOFF`, `STRIPE_SIGNOFF` name the sign-off folders); each has a `-bad` target |
 | `make check-floorplan` | the floorplan and scan targets of the placed stripe |
 | `make equiv-stripe`, `make equiv-stripe-final`, `make equiv-stripe-capture` | equivalence of the placed and of the routed stripe with its RTL, in functional mode, and of the routed stripe in capture mode |
