@@ -614,10 +614,9 @@ with its 20 ns period.
 
 A load of chains of length ``n`` takes ``5n`` SCLK cycles, because each
 group shifts once every five cycles. The chains are stitched by location
-after placement, so their lengths and order follow the layout. In run T48
-the BIST controller's state, its arming flag and both stages of its start
-synchronizer head chain 0. Nothing depends on that order, because a memory
-test after a load starts from the reset described above. In the final
+after placement, so their lengths and order follow the layout. Nothing
+depends on that order, because a memory test after a load starts from the
+reset described above. In the final
 netlists of runs S20 and T48 the scan shift simulation (``make
 check-scan-shift``) measured these, and the layout's ``scan_chains.txt``
 lists the order:
