@@ -68,7 +68,7 @@ class Stream:
         self.since_pixel = 1
 
 
-def write_case(name, spacing, parameters, rows):
+def write_case(name, spacing, parameters, rows, height=HEIGHT, frames=FRAMES):
     stream = Stream()
     stream.idle(RESET_WAIT)
 
@@ -77,18 +77,18 @@ def write_case(name, spacing, parameters, rows):
         stream.line(number % DISTINCT_ROWS, FRAME_START if number == 0 else LINE_START)
         stream.idle(SYNC_LINE_PERIOD - WIDTH)
     stream.idle_until(200)
-    stream.words(make_register_packet(BLACK, SHIFT, RATE, 1, HEIGHT))
+    stream.words(make_register_packet(BLACK, SHIFT, RATE, 1, height))
     stream.idle(20)
     stream.words(make_weight_packet(0, pack_weights(parameters)))
     stream.idle_until(SYNC_BLANKING)
 
     # computed frames
-    for frame in range(FRAMES):
+    for frame in range(frames):
         if frame:
             stream.idle_until(BLANKING)
-        for number in range(HEIGHT):
+        for number in range(height):
             stream.line((number + 5 * frame) % DISTINCT_ROWS, FRAME_START if number == 0 else LINE_START)
-            if number != HEIGHT - 1:
+            if number != height - 1:
                 stream.idle(spacing - WIDTH)
     stream.op(OP_END)
     budget = stream.cycles + DRAIN_CYCLES
@@ -102,15 +102,15 @@ def write_case(name, spacing, parameters, rows):
 
     # frame entries only: [43:32] frame number, [20] measured, [15:0] words
     entries = []
-    for frame in range(FRAMES):
+    for frame in range(frames):
         steady = 1 if frame else 0
-        entries.append((KIND_FRAME << 68) | ((frame + 1) << 32) | (steady << 20) | (HEIGHT * WORDS_PER_ROW))
+        entries.append((KIND_FRAME << 68) | ((frame + 1) << 32) | (steady << 20) | (height * WORDS_PER_ROW))
     entries.append(KIND_END << 68)
     (CASES / (name + ".exp")).write_text(header + "\n".join("%018X" % e for e in entries) + "\n")
 
-    period = (HEIGHT - 1) * spacing + WIDTH - 1 + BLANKING
+    period = (height - 1) * spacing + WIDTH - 1 + BLANKING
     print("%-16s %5d stimulus entries %d frames, frame period %d cycles (%.3f Mpix/s), %d cycles"
-          % (name, len(stream.entries), FRAMES, period, WIDTH * HEIGHT * 120.0 / period, budget))
+          % (name, len(stream.entries), frames, period, WIDTH * height * 120.0 / period, budget))
 
 
 def main():
@@ -120,6 +120,9 @@ def main():
 
     # Bad input: lines 70 us apart keep the contract and lose no word, but give 4.540 Mpix/s.
     write_case("full_frames_slow", SLOW_SPACING, parameters, rows)
+
+    # One computed frame of 128 lines, on frame record 2, so that its line count passes 127.
+    write_case("long_frame", LINE_SPACING, parameters, rows, height=128, frames=1)
 
 
 if __name__ == "__main__":
