@@ -144,6 +144,13 @@ top = "tnr_scan_tb"
 files = ["tb/tnr_scan_tb.sv"]
 plusargs = ["+test=scan_phase"]
 
+# A frame on record 2 with over 127 lines. Its million cycles stay out of
+# the twelve runs of the bench, whose time they would raise by a quarter.
+[[extra_bench]]
+top = "tnr_frame_tb"
+files = ["tb/tnr_frame_tb.sv"]
+plusargs = ["+case=tests/cases/long_frame +label=long-frame"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
