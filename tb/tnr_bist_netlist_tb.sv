@@ -436,13 +436,13 @@ module tnr_bist_netlist_tb;
     longint      deadline;
     bit          done;
 
-    rst_n = 1'b0;
-    trst_n = 1'b0;
+    rst_n = 1'b1;
+    trst_n = 1'b1;
     sclk = 1'b0;
     in_valid = 1'b0;
     in_data = '0;
     out_ready = 1'b1;
-    test_mode = 1'b0;
+    test_mode = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
     tms = 1'b1;
@@ -467,6 +467,15 @@ module tnr_bist_netlist_tb;
     march = longint'(BACKGROUND_CYCLES) * longint'(last + 1);
     limit_cycles = SETTLE_CYCLES + march + TIMEOUT_MARGIN + 5000;
     check_backgrounds();
+
+    // Both resets fall from high in test mode, where rst_n passes the
+    // synchronizers unchanged, so every flop sees a falling edge before the
+    // first clock edge. test_mode falls with the resets held.
+    #1;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    #1;
+    test_mode = 1'b0;
 
     // Both resets for their shortest legal length: rst_n for 8 CLK cycles,
     // trst_n for 2 TCK cycles with TMS high, both released on falling edges.

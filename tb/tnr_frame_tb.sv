@@ -33,6 +33,7 @@ module tnr_frame_tb;
   logic [63:0] out_data;
   logic        out_sof;
   logic        out_prev_bad;
+  logic        test_mode;
   logic [19:0] scan_out;
   logic        scan_phase;
   logic        tck;
@@ -46,7 +47,7 @@ module tnr_frame_tb;
     .in_valid(in_valid), .in_data(in_data),
     .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data),
     .out_sof(out_sof), .out_prev_bad(out_prev_bad),
-    .test_mode(1'b0), .scan_en(1'b0), .scan_in(20'd0), .scan_out(scan_out),
+    .test_mode(test_mode), .scan_en(1'b0), .scan_in(20'd0), .scan_out(scan_out),
     .scan_phase(scan_phase),
     .tck(tck), .tms(tms), .tdi(tdi), .tdo(tdo), .trst_n(trst_n)
   );
@@ -313,8 +314,9 @@ module tnr_frame_tb;
   // top
   initial begin
     logic [7:0] status;
-    rst_n = 1'b0;
-    trst_n = 1'b0;
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    test_mode = 1'b1;
     tms = 1'b1;
     tdi = 1'b0;
     run_tck = 1'b0;
@@ -348,6 +350,14 @@ module tnr_frame_tb;
     budget = longint'(stim_mem[0][35:0]);
     read_expected();
 
+    // Both resets fall in test mode, where the reset synchronizers pass
+    // rst_n straight through, so every flop sees the edge before the first
+    // clock edge. test_mode falls with the resets held.
+    #1;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    #1;
+    test_mode = 1'b0;
     repeat (10) @(negedge clk);
     rst_n = 1'b1;
 

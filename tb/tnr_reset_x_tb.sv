@@ -92,12 +92,12 @@ module tnr_reset_x_tb;
   int total;
 
   initial begin
-    rst_n = 1'b0;
-    trst_n = 1'b0;
+    rst_n = 1'b1;
+    trst_n = 1'b1;
     in_valid = 1'b0;
     in_data = '0;
     out_ready = 1'b1;
-    test_mode = 1'b0;
+    test_mode = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
     tms = 1'b1;
@@ -107,6 +107,16 @@ module tnr_reset_x_tb;
     checking = 1'b0;
     for (int n = 0; n < OUTPUTS; n++) unknown[n] = 0;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 4000;
+
+    // Both resets fall from high in test mode, where rst_n passes the
+    // synchronizers unchanged, so every flop sees a falling edge before the
+    // first clock edge and none rests on how the simulator orders time
+    // zero. test_mode falls with the resets held.
+    #1;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    #1;
+    test_mode = 1'b0;
 
     // The window opens once rst_n has been low for its shortest legal
     // length. Both resets clear their flops asynchronously, and SCLK has

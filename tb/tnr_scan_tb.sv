@@ -118,8 +118,8 @@ module tnr_scan_tb;
     tck = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
-    trst_n = 1'b0;
-    rst_n = 1'b0;
+    trst_n = 1'b1;
+    rst_n = 1'b1;
     in_valid = 1'b0;
     in_data = 16'd0;
     out_ready = 1'b1;
@@ -128,7 +128,13 @@ module tnr_scan_tb;
     // test_mode and scan_en change with every clock stopped
     test_mode = 1'b1;
     scan_en = 1'b0;
-    #100;
+
+    // Both resets fall after time zero, so every flop sees the edge. In
+    // test mode rst_n reaches them through the synchronizers unchanged.
+    #1;
+    trst_n = 1'b0;
+    rst_n = 1'b0;
+    #99;
 
     // the first capture loads slot 0; loads of every length mod 5, each after one capture
     capture(1);

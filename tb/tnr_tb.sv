@@ -1427,12 +1427,12 @@ module tnr_tb;
 
   // top
   initial begin
-    rst_n = 1'b0;
-    trst_n = 1'b0;
+    rst_n = 1'b1;
+    trst_n = 1'b1;
     in_valid = 1'b0;
     in_data = '0;
     out_ready = 1'b1;
-    test_mode = 1'b0;
+    test_mode = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
     tms = 1'b1;
@@ -1503,6 +1503,18 @@ module tnr_tb;
     update_done();
 
     // power-up reset
+    // The simulator acts on an asynchronous reset only at its falling edge,
+    // so a block whose reset starts low would keep its random start until
+    // its first clock edge. The reset synchronizers pass rst_n straight
+    // through in test mode, so both resets fall there and reach every flop
+    // at once, the stripes' RTL in the top's gate-level runs included.
+    // test_mode then falls with the resets held, all before the first
+    // clock edge.
+    #1;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    #1;
+    test_mode = 1'b0;
     repeat (10) @(negedge clk);
     fork
       begin
