@@ -63,7 +63,7 @@
       "+test=reset_clk",
       "+test=reset_tap",
       "+test=reset_both",
-      "+test=bist +stuck=u_stripe0.u_feature:17:45:0,u_offset:300:7:1,u_weight:201:62:0,u_stripe1.u_raw:5:3:1,u_stripe1.u_feature:128:0:1,u_stripe1.u_state.g_bank[0]:511:33:0,u_stripe1.u_state.g_bank[1]:0:12:1,u_stripe2.u_raw:255:15:0,u_stripe2.u_feature:64:21:0,u_stripe2.u_state.g_bank[0]:77:50:1,u_stripe2.u_state.g_bank[1]:390:8:0,u_stripe3.u_raw:99:9:1,u_stripe3.u_feature:240:63:1,u_stripe3.u_state.g_bank[0]:256:27:0,u_stripe3.u_state.g_bank[1]:3:40:1",
+      "+test=bist +stuck=u_stripe0.u_feature:250:45:0,u_offset:460:7:1,u_weight:229:62:0,u_stripe0.u_raw:254:6:0,u_stripe0.u_state.g_bank[0]:445:18:1,u_stripe0.u_state.g_bank[1]:333:59:0,u_stripe1.u_raw:253:3:1,u_stripe1.u_feature:247:0:1,u_stripe1.u_state.g_bank[0]:511:33:0,u_stripe1.u_state.g_bank[1]:320:12:1,u_stripe2.u_raw:255:15:0,u_stripe2.u_feature:252:21:0,u_stripe2.u_state.g_bank[0]:477:50:1,u_stripe2.u_state.g_bank[1]:390:8:0,u_stripe3.u_raw:252:9:1,u_stripe3.u_feature:255:63:1,u_stripe3.u_state.g_bank[0]:440:27:0,u_stripe3.u_state.g_bank[1]:500:40:1",
       "+test=bist_frames",
       "+test=overflow",
       "+test=config",

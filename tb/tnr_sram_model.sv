@@ -2,9 +2,9 @@
 // A_BIST_EN selects the BIST pins or the functional pins, clock included. A
 // rising edge of the selected clock writes DIN under the bit mask, reads, or
 // does both, when DOUT returns the new word. DOUT holds otherwise, and A_DLY
-// has no effect. +stuck=INSTANCE:WORD:BIT:VALUE[,...] holds one cell at
-// VALUE in the first BIST run, for testing the BIST itself. Each macro takes
-// the first entry whose INSTANCE its path contains.
+// has no effect. +stuck=INSTANCE:WORD:BIT:VALUE[,...] plants a stuck cell,
+// for testing the BIST itself. Each macro takes the first entry whose
+// INSTANCE its path contains.
 module tnr_sram_model #(
   parameter int WORDS = 256,
   parameter int BITS = 64,
@@ -34,14 +34,16 @@ module tnr_sram_model #(
 
   assign A_DOUT = read_word;
 
-  // Only BIST accesses see the stuck cell, in every macro whose path
-  // contains the entry's INSTANCE, until A_BIST_EN falls after the first of
-  // them.
+  // A planted cell is a defect of the array. It holds its value from time
+  // zero in every access on either port, and nothing ends it, so neither a
+  // random start nor the order in which resets act can move it. The entries
+  // must therefore name words that the function never reads, and a
+  // functional read of one is an error.
   bit        stuck_armed = 1'b0;
-  bit        stuck_used = 1'b0;
   int        stuck_address;
   int        stuck_bit;
   bit        stuck_value;
+  int        stuck_reads = 0;
 
   // Netlists escape flattened names (\u_feature.u_sram...), and sign-off's
   // gate-level runs put u_ before every instance that they keep
@@ -98,20 +100,13 @@ module tnr_sram_model #(
           break;
         end
         stuck_armed = 1'b1;
-        $display("%s: bit %0d of word %0d stuck at %0d in the first BIST run", here, stuck_bit, stuck_address,
-                 stuck_value);
+        $display("%s: bit %0d of word %0d stuck at %0d", here, stuck_bit, stuck_address, stuck_value);
       end
     end
   end
 
-  // Random starts in gate-level runs can toggle A_BIST_EN around reset, so
-  // only a fall after a real BIST access ends the fault.
-  always @(negedge A_BIST_EN) begin
-    if (stuck_used) stuck_armed = 1'b0;
-  end
-
   function automatic logic [BITS-1:0] cell_view(input int address, input logic [BITS-1:0] word);
-    if (stuck_armed && A_BIST_EN && address == stuck_address) word[stuck_bit] = stuck_value;
+    if (stuck_armed && address == stuck_address) word[stuck_bit] = stuck_value;
     return word;
   endfunction
 
@@ -135,7 +130,11 @@ module tnr_sram_model #(
       {address, data, mask} = {A_ADDR, A_DIN, A_BM};
     end
 
-    if (stuck_armed && A_BIST_EN && enable) stuck_used = 1'b1;
+    if (stuck_armed && !A_BIST_EN && enable && read && int'(address) == stuck_address) begin
+      stuck_reads++;
+      if (stuck_reads <= 3)
+        $error("%m: functional read of word %0d, whose bit %0d is stuck", stuck_address, stuck_bit);
+    end
 
     if (enable && write) begin
       word = cell_view(int'(address), (array[address] & ~mask) | (data & mask));

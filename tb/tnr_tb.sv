@@ -724,7 +724,8 @@ module tnr_tb;
   endtask
 
   // waits for done after a start whose Update-DR was at `start_cycle`, and checks the run
-  task automatic bist_finish(input int last, input longint start_cycle, input bit trst_in_run);
+  task automatic bist_finish(input int last, input longint start_cycle, input bit trst_in_run,
+                             input logic [17:0] fail_map = '0);
     logic [19:0] value;
     longint expected;
     longint length;
@@ -764,10 +765,10 @@ module tnr_tb;
       fail($sformatf("BIST of %0d backgrounds not done after %0d cycles", last + 1, length));
       return;
     end
-    $display("BIST of %0d backgrounds done after %0d cycles (%0d for the march, overhead %0d)",
-             last + 1, length, expected, length - expected);
+    $display("BIST of %0d backgrounds done after %0d cycles (%0d for the march, overhead %0d), fail map %h",
+             last + 1, length, expected, length - expected, value[19:2]);
     if (value[1]) fail("BIST_STATUS busy together with done");
-    if (value[19:2] != 0) fail($sformatf("BIST fail map %h", value[19:2]));
+    if (value[19:2] != fail_map) fail($sformatf("BIST fail map %h, expected %h", value[19:2], fail_map));
     if (length < expected || length > expected + longint'(BIST_OVERHEAD_MAX))
       fail($sformatf("BIST run took %0d cycles, expected %0d plus at most %0d", length, expected,
                      BIST_OVERHEAD_MAX));
@@ -1116,10 +1117,10 @@ module tnr_tb;
   endtask
 
   // R5: BIST started in mid-burst of a frame
-  // With +stuck the memory models hold one cell stuck in each listed memory
-  // in the first run, so that run takes one background and must fail in
-  // those memories alone. The run with the case's backgrounds follows at
-  // once and must pass.
+  // With +stuck the memory models hold a cell stuck in each listed memory
+  // for the whole run. A one-background run comes first and must fail in
+  // those memories alone, and the run with the case's backgrounds follows
+  // at once with the same fail map.
   task automatic scenario_bist();
     longint start_cycle;
     int last;
@@ -1149,7 +1150,7 @@ module tnr_tb;
       start_cycle = update_cycle;
       tap_release();
     end
-    bist_finish(last, start_cycle, 1'b0);
+    bist_finish(last, start_cycle, 1'b0, stuck ? 18'(fail_map) : '0);
     wait (hold_hit[2]);
     release_hold(2);
   endtask
