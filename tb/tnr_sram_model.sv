@@ -133,7 +133,7 @@ module tnr_sram_model #(
     if (stuck_armed && !A_BIST_EN && enable && read && int'(address) == stuck_address) begin
       stuck_reads++;
       if (stuck_reads <= 3)
-        $error("%m: functional read of word %0d, whose bit %0d is stuck", stuck_address, stuck_bit);
+        $error("functional read of word %0d, whose bit %0d is stuck", stuck_address, stuck_bit);
     end
 
     if (enable && write) begin
