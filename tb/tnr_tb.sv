@@ -730,7 +730,8 @@ module tnr_tb;
   endtask
 
   // waits for done after a start whose Update-DR was at `start_cycle`, and checks the run
-  task automatic bist_finish(input int last, input longint start_cycle, input bit trst_in_run);
+  task automatic bist_finish(input int last, input longint start_cycle, input bit trst_in_run,
+                             input logic [17:0] fail_map = '0);
     logic [19:0] value;
     longint expected;
     longint length;
@@ -770,10 +771,10 @@ module tnr_tb;
       fail($sformatf("BIST of %0d backgrounds not done after %0d cycles", last + 1, length));
       return;
     end
-    $display("BIST of %0d backgrounds done after %0d cycles (%0d for the march, overhead %0d)",
-             last + 1, length, expected, length - expected);
+    $display("BIST of %0d backgrounds done after %0d cycles (%0d for the march, overhead %0d), fail map %h",
+             last + 1, length, expected, length - expected, value[19:2]);
     if (value[1]) fail("BIST_STATUS busy together with done");
-    if (value[19:2] != 0) fail($sformatf("BIST fail map %h", value[19:2]));
+    if (value[19:2] != fail_map) fail($sformatf("BIST fail map %h, expected %h", value[19:2], fail_map));
     if (length < expected || length > expected + longint'(BIST_OVERHEAD_MAX))
       fail($sformatf("BIST run took %0d cycles, expected %0d plus at most %0d", length, expected,
                      BIST_OVERHEAD_MAX));
@@ -1122,10 +1123,10 @@ module tnr_tb;
   endtask
 
   // R5: BIST started in mid-burst of a frame
-  // With +stuck the memory models hold one cell stuck in each listed memory
-  // in the first run, so that run takes one background and must fail in
-  // those memories alone. The run with the case's backgrounds follows at
-  // once and must pass.
+  // With +stuck the memory models hold a cell stuck in each listed memory
+  // for the whole run. A one-background run comes first and must fail in
+  // those memories alone, and the run with the case's backgrounds follows
+  // at once with the same fail map.
   task automatic scenario_bist();
     longint start_cycle;
     int last;
@@ -1155,7 +1156,7 @@ module tnr_tb;
       start_cycle = update_cycle;
       tap_release();
     end
-    bist_finish(last, start_cycle, 1'b0);
+    bist_finish(last, start_cycle, 1'b0, stuck ? 18'(fail_map) : '0);
     wait (hold_hit[2]);
     release_hold(2);
   endtask
@@ -1437,12 +1438,12 @@ module tnr_tb;
 
   // top
   initial begin
-    rst_n = 1'b0;
-    trst_n = 1'b0;
+    rst_n = 1'b1;
+    trst_n = 1'b1;
     in_valid = 1'b0;
     in_data = '0;
     out_ready = 1'b1;
-    test_mode = 1'b0;
+    test_mode = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
     tms = 1'b1;
@@ -1513,6 +1514,18 @@ module tnr_tb;
     update_done();
 
     // power-up reset
+    // The simulator acts on an asynchronous reset only at its falling edge,
+    // so a block whose reset starts low would keep its random start until
+    // its first clock edge. The reset synchronizers pass rst_n straight
+    // through in test mode, so both resets fall there and reach every flop
+    // at once, the stripes' RTL in the top's gate-level runs included.
+    // test_mode then falls with the resets held, all before the first
+    // clock edge.
+    #1;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    #1;
+    test_mode = 1'b0;
     repeat (10) @(negedge clk);
     fork
       begin
