@@ -211,10 +211,10 @@ Weaknesses found and listed, not mended:
   survive), none by a machine proof, and for none was an equivalence run of
   the mutant under the input contract tried: at the top, a stripe's state
   read decoded without its `pixel` term, stripe 0's second reset stage, a
-  stripe's parameter commit counter, the raw queue's `blocked` term and the
-  top bit of frame record 2's line count, which no run with the bench held
-  unchanged can reach (only the first frame after reset has more than 127
-  lines);
+  stripe's parameter commit counter, the raw queue's `blocked` term and,
+  at a release only, the top bit of frame record 2's line count (its run of
+  968,000 cycles is the top's second extra bench, which a release does not
+  count);
   in the stripe, one tail context gate's clock, the parameter commit's
   count term, the wrappers' test-mode block and bank 1's schedule term. A
   check of the first cycles after a reset of minimum length was tried for
@@ -226,25 +226,15 @@ Weaknesses found and listed, not mended:
   38.5 s and 42.7 s. About 27% of the 3.25 million simulated cycles are the
   240-line first frame that every configured run must send
   (runs/bench_time.rst).
-- The bench's tap run loads the chains part way without a reset and then
-  starts a memory test from the TAP in capture. Which flops take the load's
-  zeros depends on the chain order, which every layout changes. The BIST
-  controller's state, arming flag and start synchronizer now head their
-  chain, so that those six flops are idle after a load of any order. The
-  other units that the controller waits on to drain keep whatever the load
-  leaves; in the layouts of release 1.3 only those six were seen to stop
-  the run (`runs/clock_gates_top.rst`).
-- The capture BIST check allows up to 2,000 SCLK cycles after the march,
-  because from two of four random starts of the final top netlist `done`
-  came about 300 cycles later than on the RTL (6,047 against 5,722). The
-  cause was not traced.
+- The bench's tap run resets the design after its partial load, so
+  nothing tests what a partial load leaves behind. A memory test after a
+  scan load must start from that reset (doc/clocking.rst, Scan).
 - The project's SRAM model, which sign-off's benches now use, was compared
   with the kit's behavioural model in a two-state simulator only, so its
   handling of unknown values is not compared, and neither model has the
-  datasheet's rule on accesses next to an `A_BIST_EN` change. The bist
-  run's stuck pass leaves stripe 0's raw buffer and state banks clean, so
-  those three memories are seen to fail only in the final-netlist BIST
-  check's planted inputs (state bank 1), not in the bench.
+  datasheet's rule on accesses next to an `A_BIST_EN` change. Its planted
+  cells lie in words that the function never reads, so they test the BIST
+  and the fail map, not the datapath's handling of a bad word.
 - The top's wire estimates are fitted for the slow corner only, from one
   layout checked against another, and the flow's own stage reports still
   use the platform's values. The stripes' scan outputs, idle in func but
