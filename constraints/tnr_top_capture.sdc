@@ -27,8 +27,11 @@ source /opt/signoff/sdc.tcl
 
 # Inputs change in the first 4 ns after SCLK rises, clear of the edge that
 # the falling-edge TDO flop takes at 10 ns. Outputs are read 4 ns before
-# the next rising edge.
-source [file join [file dirname [info script]] tnr_top_capture_ports.tcl]
+# the next rising edge. The layout's constraints take these port lists
+# from here, so each set line must stay on one line.
+set capture_reset_ports {rst_n trst_n}
+set capture_input_ports {in_valid in_data[*] out_ready scan_in[*] tms tdi}
+set capture_output_ports {out_valid out_data[*] out_sof out_prev_bad scan_out[*] scan_phase tdo}
 set tester [at_mean_arrival sclk]
 set inputs [get_ports [concat $capture_input_ports $capture_reset_ports]]
 set outputs [get_ports $capture_output_ports]

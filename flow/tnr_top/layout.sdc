@@ -1,8 +1,7 @@
 # Layout additions to the functional constraints of the top
 
-# The capture port lists come from constraints/tnr_top_capture_ports.tcl,
-# which the build puts ahead of this file, so that both files hold the
-# same ports.
+# The capture port lists are the capture constraints' own: the build puts
+# their set lines from constraints/tnr_top_capture.sdc ahead of this file.
 
 # clock muxes
 # The layout leaves test_mode free, so the clock muxes pass SCLK wherever
