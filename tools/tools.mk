@@ -84,12 +84,16 @@ orfs_seed = cd $(PROJECT) && sha256sum $(patsubst $(PROJECT)/%,%,$(call orfs_inp
 # The layout's SDC leaves scan_en and test_mode free: hold repair then sees
 # the shift paths, and repair buffers both nets, which it leaves alone under
 # case analysis. The modes' own files hold them.
-# A design's flow/NAME/layout.sdc is added at the end, after the capture
-# port lists that it shares with the capture constraints.
+# A design's flow/NAME/layout.sdc is added at the end, after the port list
+# lines (set capture_*_ports) of its capture constraints, which it shares;
+# all three lists must be there.
 $(BUILD)/%/flow.sdc: $(BUILD)/%/synth.v
 	grep -v 'set_case_analysis.*\(scan_en\|test_mode\)' $(BUILD)/$*/synth.sdc > $@
-	if test -f $(PROJECT)/flow/$*/layout.sdc; then cat $(PROJECT)/constraints/$*_capture_ports.tcl $(PROJECT)/flow/$*/layout.sdc >> $@; fi
-$(BUILD)/tnr_top/flow.sdc: $(PROJECT)/flow/tnr_top/layout.sdc $(PROJECT)/constraints/tnr_top_capture_ports.tcl
+	if test -f $(PROJECT)/flow/$*/layout.sdc; then \
+	  grep '^set capture_[a-z]*_ports ' $(PROJECT)/constraints/$*_capture.sdc >> $@ && \
+	  test $$(grep -c '^set capture_[a-z]*_ports ' $@) -eq 3 && \
+	  cat $(PROJECT)/flow/$*/layout.sdc >> $@; fi
+$(BUILD)/tnr_top/flow.sdc: $(PROJECT)/flow/tnr_top/layout.sdc $(PROJECT)/constraints/tnr_top_capture.sdc
 
 # The final database, DEF, GDS and SPEF of a results folder, as
 # build/NAME/final.* or under the name given third
