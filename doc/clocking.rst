@@ -617,7 +617,7 @@ group shifts once every five cycles. The chains are stitched by location
 after placement, so their lengths and order follow the layout. Nothing
 depends on that order, because a memory test after a load starts from the
 reset described above. In the final
-netlists of runs S20 and T48 the scan shift simulation (``make
+netlists of runs S22 and T50 the scan shift simulation (``make
 check-scan-shift``) measured these, and the layout's ``scan_chains.txt``
 lists the order:
 

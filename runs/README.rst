@@ -681,6 +681,36 @@ macros. The records beside this file give the paths and the fixes.
      - as S18 and T47
      - 0
      - stripe 386,112; top 466,237
+   * - T49
+     - top
+     - ``48dfa3e``
+     - T48 with the chains in placement order (no flop heads a chain) and the capture port lists in one place, routed
+     - +0.558 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - not recorded
+     - not run
+     - 462,126
+   * - S21, T49
+     - both
+     - ``51e087a``
+     - one uninterrupted ``make signoff`` from a clean clone with the new bench: stripe and top SIGNOFF PASS; ``make handoff`` failed (the capture constraints sourced a file that their copies could not find); every other step passed; stripe ``--release`` PASS; the top's layout as T49
+     - stripe +0.358, top +0.558 (sign-off, final)
+     - 0
+     - stripe +0.098, top +0.080 (sign-off, final)
+     - as S18 and T49
+     - 0
+     - stripe 386,112; top 462,126
+   * - S22, T50
+     - both
+     - ``2b69b43``
+     - one uninterrupted ``make signoff`` from a clean clone (108 minutes): stripe and top SIGNOFF PASS; every step passed; ``signoff run --release`` PASS on both levels; the top's layout as T49 (equal DEF)
+     - stripe +0.358, top +0.558 (sign-off, final)
+     - 0
+     - stripe +0.098, top +0.080 (sign-off, final)
+     - as S18 and T49
+     - 0
+     - stripe 386,112; top 462,126
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 :doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
@@ -700,8 +730,9 @@ equivalence runs of both routed levels and of the top's units, and
 repair setting that followed (T35), and :doc:`release_1_2` the release runs
 of 1.2 (S15 to S18, T34 and T36 to T38) and their bars. :doc:`clock_gates_top`
 gives release 1.3's clock gates in the top, their layouts (T39 to T47) and
-the figures before and after, and :doc:`release_1_3` its release runs.
+the figures before and after, :doc:`bench_1_3` the bench changes that let
+it sign off, and :doc:`release_1_3` its release runs.
 Pictures: ``tnr_stripe_final.png``
-(routed, S14 to S18, the same layout), ``tnr_top_final.png`` (routed, T47 and T48, the same layout), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
+(routed, S14 to S18, the same layout), ``tnr_top_final.png`` (routed, T50), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
 ``tnr_stripe_global_route.png`` (S9) and ``tnr_top_global_route.png`` (T15), the last two as guide use per
 gcell with the overloaded gcells in red.

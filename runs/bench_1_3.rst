@@ -188,12 +188,30 @@ No other argued survivor can be reached by a run, and their arguments stay.
 Bench time
 ----------
 
-Sign-off's sum of the twelve runs' times moved with the machine's load by
-more than any change made here: 41 to 56 s at the top and 42 to 48 s in the
-stripe, against 43 to 47 s and 42 to 48 s for the unchanged bench under the
-same loads. Every run simulates the same number of cycles as before except
-the tap run, which waits out the reset's clear pass (20,075 to 20,824 CLK
-cycles).
+Sign-off's sum of the twelve runs' times follows the machine's load. Every
+run simulates the same number of cycles as before except the tap run, which
+waits out the reset's clear pass (20,075 to 20,824 CLK cycles). Sign-off's
+bench check on release 1.3's first bench (``54816eb``) and on the new one
+(``2b69b43``), run in turn with ``-j 4`` from separate checkouts while run
+S22 was under way (load average 5 to 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first bench
+     - new bench
+   * - top
+     - 47 s, 44 s
+     - 43 s, 44 s
+   * - stripe
+     - 50 s, 45 s
+     - 43 s, 43 s
+
+So the new bench is not slower. In the release runs, where the bench runs
+beside the other checks, sign-off gave 45 s (stripe) and 44 s (top) in S22 and
+T50, and 41 s (stripe) and 48 s (top) in the release runs (release 1.3's
+first run gave 42 s and 43 s).
 
 Not checked
 -----------

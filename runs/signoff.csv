@@ -35,16 +35,16 @@ tnr_top,bench_learning_excess_7,5.5
 tnr_top,bench_mpix_per_s,4.942
 tnr_top,bench_steady_end_ns,2.72966e+06
 tnr_top,bench_steady_start_ns,1.69371e+06
-tnr_top,cell_area_um2,466237
+tnr_top,cell_area_um2,462126
 tnr_top,core_area_um2,7.65315e+06
 tnr_top,die_area_um2,7.8016e+06
 tnr_top,excepted_endpoints,532
 tnr_top,exceptions,14
-tnr_top,hold_slack_ns,0.080732
+tnr_top,hold_slack_ns,0.079859
 tnr_top,max_delays_ns,8
 tnr_top,period_ns,8.333
-tnr_top,power_mw,110.386
-tnr_top,setup_slack_ns,0.490426
+tnr_top,power_mw,110.92
+tnr_top,setup_slack_ns,0.558119
 tnr_top,synth_cells,12629
 tnr_top,timed_endpoints,48014
-tnr_top,wire_length_um,2.20874e+06
+tnr_top,wire_length_um,2.18973e+06

@@ -15,60 +15,69 @@ The stripe as routed in run S18 (the same layout as S14): bank 0, bank 1 and the
 column on the west, the raw buffer in the north-east corner, the main logic
 below and the passage east of the column.
 
-**Release 1.2, commit `58a817d`, stays the signed-off release: both levels
-give SIGNOFF PASS there and every own check passes (runs S18 and T38,
-`runs/release_1_2.rst`). Release 1.3 clock-gates the top's own logic and
-is not signed off: the top gives SIGNOFF OPEN, with one gate-level run
-listed in `signoff/pending`. Its candidate is commit `8958ef4`, which is
-`07959ff` with the scan shift check's chain trace fixed.**
+**Release 1.3, commit `2b69b43`, is signed off: both levels give SIGNOFF
+PASS, `signoff run --release` passes on both, and every own check passes,
+in one uninterrupted `make signoff` from a clean clone of that commit (runs
+S22 and T50, `runs/release_1_3.rst`).** Release 1.2 (`58a817d`) was the
+signed-off release before it.
 
 Release 1.3 puts 84 clock gates on 3,449 of the top's 4,644 flops
 (`doc/clocking.rst`, Clock gates in the top; review rows T1 to T10). The
 RTL change was made after the freeze for the specification's clock-gating
-requirement, at the same outlines, macros, stripe and grid. On the locked
-bench every run gives the same output, workload window and throughput as
-release 1.2, the top's own power falls from 41.1 to 20.7 mW and its
-routed cell area from 503,231 to 466,237 um2, and the gated RTL is proved
-equal to release 1.2's in functional mode with the gates read as load
-enables (`make equiv-top-gating`). The figures below come from one
-uninterrupted `make signoff` from a clean clone of `07959ff` (runs S20 and
-T48, `runs/release_1_3.rst`), against S18 and T38 for release 1.2, and the
-causes and fixes are in `runs/clock_gates_top.rst`.
+requirement, at the same outlines, macros, stripe and grid. Every bench run
+gives the same output, workload window and throughput as release 1.2, the
+top's own power falls from 41.1 to 21.3 mW and its routed cell area from
+503,231 to 462,126 um2, and the gated RTL is proved equal to release 1.2's
+in functional mode with the gates read as load enables (`make
+equiv-top-gating`). The causes and fixes of the gates' layouts are in
+`runs/clock_gates_top.rst`.
 
-The open item is the top's gate-level bist run from the random start seed2,
-on the synthesized and the final netlist. The stripes are simulated there
-as their RTL, whose asynchronous resets act only on an edge, so from that
-start stripe 3's wrappers make a BIST access before their reset has acted,
-and our SRAM model, which is part of the bench held unchanged this release,
-counts it as the first BIST run and drops its stuck cells. Release 1.2's
-netlist fails the same way from seed 40, which sign-off does not use. The
-design is not at fault, and the BIST run on the flat final netlist (`make
-check-bist-netlist`) passes. `signoff run --release` cannot pass on the
-top while the item stands, and was not run there. On the stripe it was started in the clone of S20 and T48 and had passed the 27 checks that it had reached, with no failure, when this landed; its mutants check had not ended. Release 1.1 is rebuilt from commit
-`434b594`, release 1.0 from `a3a0a37`, and release 1.2 from `58a817d`.
+Its first whole run (S20 and T48) left the top at SIGNOFF OPEN on one
+gate-level run, a fault of the bench, which then changed
+(`runs/bench_1_3.rst`):
 
-| figure | release 1.2 (S18, T38) | release 1.3 (S20, T48) |
+- Planted SRAM cells are defects of the array from time zero, in words
+  that the function never reads, and the bist run plants one in each of
+  the 18 memories, which all fail in their own bits of the map.
+- Every bench drops its resets in test mode before the first clock edge, so
+  that each asynchronous reset acts at once, the stripes' RTL in the top's
+  gate-level runs included. The bist run passes from every start tried.
+- The tap run resets the design after its partial scan load, so it no
+  longer rests on the chain order, and the BIST controller's flops no
+  longer head their chain. The capture BIST window is set from its traced
+  cause (a clear pass that the load left running).
+- Every bench exits non-zero when it fails, and every make target reads
+  that status.
+- Top mutant 96 is caught by a second extra bench, a computed 128-line
+  frame on frame record 2.
+
+The capture port lists are now held once, in the capture constraints,
+and the layout takes them from there. Release 1.2 is rebuilt from commit
+`58a817d`, release 1.1 from `434b594` and release 1.0 from `a3a0a37`.
+
+| figure | release 1.2 (S18, T38) | release 1.3 (S22, T50) |
 |---|---|---|
-| top's own power, steady frame: clock tree, registers, logic, its two SRAMs | 11.0, 21.3, 2.3, 6.4 mW | 5.5, 6.5, 2.2, 6.4 mW |
-| top's own power, total | 41.1 mW | 20.7 mW (aim 30 mW) |
-| top power with the four stripes (stripes 89.6 mW) | 130.7 mW | 110.4 mW |
+| top's own power, steady frame: clock tree, registers, logic, its two SRAMs | 11.0, 21.3, 2.3, 6.4 mW | 6.1, 6.5, 2.3, 6.4 mW |
+| top's own power, total | 41.1 mW | 21.3 mW (aim 30 mW) |
+| top power with the four stripes (stripes 89.6 mW) | 130.7 mW | 110.9 mW |
 | top cells and area of its own logic, synthesis | 20,004, 365,318 um2 | 12,629, 305,470 um2 |
-| top cells and standard-cell area, routed | 28,031, 503,231 um2 | 22,354, 466,237 um2 |
+| top cells and standard-cell area, routed | 28,031, 503,231 um2 | 22,090, 462,126 um2 |
 | clock gates in the top | 5 (shift clocks) | 89 (84 new) |
-| top clock-tree cells, routed | 1,682 (20,018 um2) | 2,682 (34,105 um2) |
-| top hold buffers, routed, and share of cell area at global route | 900 (11,369 um2), 2.09% | 1,582 (17,522 um2), 3.49% |
-| group 0 insertion delay and skew, slow corner (sign-off, func) | 4.86 ns, 0.24 ns | 5.12 ns, 0.36 ns |
-| group 0 arrivals in shift, slow, typical and fast (flop to flop) | 4.53 to 5.27, 2.82 to 3.27, 1.89 to 2.18 ns | 4.62 to 5.39, 2.87 to 3.36, 1.91 to 2.24 ns |
-| top setup and hold before any ECO round, worst mode and corner | +0.672 ns, +0.061 ns | +0.490 ns, +0.081 ns |
+| top clock-tree cells, routed | 1,682 (20,018 um2) | 2,537 (32,296 um2) |
+| top hold buffers, routed, and share of cell area at global route | 900 (11,369 um2), 2.09% | 950 (12,000 um2), 2.37% |
+| group 0 insertion delay and skew, slow corner (sign-off, func) | 4.86 ns, 0.24 ns | 4.92 ns, 0.21 ns |
+| group 0 arrivals in shift, slow, typical and fast (flop to flop) | 4.53 to 5.27, 2.82 to 3.27, 1.89 to 2.18 ns | 4.55 to 5.25, 2.83 to 3.28, 1.86 to 2.22 ns |
+| top setup and hold before any ECO round, worst mode and corner | +0.672 ns, +0.061 ns | +0.558 ns, +0.080 ns |
 | top setup and hold after ECO rounds | no round needed | no round needed |
-| flat timing, worst setup and hold | +0.356 ns, +0.048 ns (capture, `rst_n` removal) | +0.356 ns (func, slow, inside a stripe), +0.081 ns (fast) |
+| flat timing, worst setup and hold | +0.356 ns, +0.048 ns (capture, `rst_n` removal) | +0.356 ns (func, slow, inside a stripe), +0.073 ns (capture, fast, `in_data[10]`) |
 | top static drop, VDD and VSS | 0.54%, 0.47% | 0.52%, 0.45% |
-| shift IR, worst slot | stripe 0.097%, top 0.307% | stripe 0.097%, top 0.307% (slot 4; slot 0, the top's own group, 0.205%) |
-| adjacent shift clocks, least separation, slow, typical, fast | 18.76, 19.24, 19.48 ns | 18.70, 19.17, 19.43 ns |
-| top mutants caught (all, control) | 26 of 30, 18 of 20 | 27 of 30, 18 of 20 |
+| shift IR, worst slot | stripe 0.097%, top 0.307% | stripe 0.097%, top 0.307% (slot 4; slot 0, the top's own group, 0.225%) |
+| adjacent shift clocks, least separation, slow, typical, fast | 18.76, 19.24, 19.48 ns | 18.59, 19.19, 19.42 ns |
+| top mutants caught (all, control) | 26 of 30, 18 of 20 | 27 of 30, 19 of 20 (18 of 20 at a release, without the extra benches) |
 | stripe mutants caught (all, control) | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
 | top coverage, lines and branches | 96.9%, 93.7% | 97.0%, 94.3% |
-| sign-off verdict, stripe and top | PASS, PASS | PASS, OPEN (gate-level bist run from seed2) |
+| BIST fail map bits seen set in the bench | 15 of 18 | 18 of 18 |
+| sign-off verdict, stripe and top | PASS, PASS | PASS, PASS |
 
 ## Targets and results
 
@@ -76,34 +85,34 @@ Slow corner 1.08 V, 125 C with 5% OCV and the specification's uncertainty;
 hold at the fast corner too. Runs are in [runs/](runs/README.rst). Since
 release 1.1 the project also holds every level, mode and corner to setup
 slack of at least +0.25 ns (3% of the period) and hold of at least
-+0.05 ns. The measured column is release 1.3's run S20 and T48 (commit
-`07959ff`); release 1.2's own figures are in the table above and in
++0.05 ns. The measured column is release 1.3's runs S22 and T50 (commit
+`2b69b43`); release 1.2's own figures are in the table above and in
 `runs/release_1_2.rst`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| stripe sign-off, all modes and corners | SIGNOFF PASS | PASS, 29 checks; setup +0.358 ns, hold +0.098 ns | run S20 |
-| top sign-off, all modes and corners | SIGNOFF PASS | OPEN: 29 checks pass, gate-level bist run from seed2 open (`signoff/pending`); setup +0.490 ns, hold +0.081 ns, no ECO round | run T48 |
-| release bars | SIGNOFF PASS with nothing open | stripe PASS; top not met (the open item) | `signoff run --release` on S20 and T48 |
-| flat timing across the hierarchy, every mode, slow and fast | met | setup +0.356 ns (func, slow, inside a stripe), hold +0.081 ns (fast) | `make check-flat-timing`, S20 and T48 |
-| throughput, frames of 16 lines | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s at the minimum blanking | bench `+test=workload`, S20 |
-| throughput, full 320x240 frames | at least 4.608 Mpix/s | 5.594 Mpix/s, frame period 1,647,519 cycles (13.73 ms) | `make check-throughput`, run of S20 and T48 |
+| stripe sign-off, all modes and corners | SIGNOFF PASS | PASS, 29 checks; setup +0.358 ns, hold +0.098 ns | run S22 |
+| top sign-off, all modes and corners | SIGNOFF PASS | PASS, 30 checks; setup +0.558 ns, hold +0.080 ns, no ECO round | run T50 |
+| release bars | SIGNOFF PASS with nothing open | stripe PASS (30 checks), top PASS (31 checks), nothing open | `signoff run --release` in the clone of S22 and T50 |
+| flat timing across the hierarchy, every mode, slow and fast | met | setup +0.356 ns (func, slow, inside a stripe), hold +0.073 ns (capture, fast) | `make check-flat-timing`, S22 and T50 |
+| throughput, frames of 16 lines | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s at the minimum blanking | bench `+test=workload`, S22 |
+| throughput, full 320x240 frames | at least 4.608 Mpix/s | 5.594 Mpix/s, frame period 1,647,519 cycles (13.73 ms) | `make check-throughput`, run of S22 and T50 |
 | output precision | pass-through weights give the corrected pixel | exact at shifts 0 to 7 on every column, saturated INT8 values included; flat rows 20 counts apart stay 20 apart at shift 6 | bench `+test=paced` |
-| offset learning at shift 6 under 24 counts of noise | a 20-count column learned | 31 off columns: excess 21.96, 7.56, then 5.31 counts in the run; 0.20 counts after 60 frames of the model | bench `+test=paced` (S20), case generator |
-| stripe static IR drop, func, steady frame | 0.6% at the workload's power | VDD 0.055%, VSS 0.052% at 22.4 mW | run S20 |
-| top static IR drop, func, steady frame | 1.0% at the workload's power; 0.85% since release 1.1 | VDD 0.52%, VSS 0.45% at 110.4 mW | run T48 |
-| shift IR per slot, group drawn within 20 ns | 0.6% stripe, 1.0% top, at 1 times | stripe 0.097%, top 0.307% (slot 4; slot 0, the top's own group, 0.205%) | `make check-shift-ir`, S20 and T48 |
-| adjacent shift clocks at their flops, every corner | at least 16 ns apart | 18.70 ns (slow), 19.17 ns (typical), 19.43 ns (fast) | `make check-shift-clocks`, S20 and T48 |
-| stripe utilization | 56%; below 56.5% since release 1.1 | 56.26% routed (check window at placement 54 to below 56.5) | run S20, `make check-floorplan` |
-| channels between stripes | at most 40 um | 30.24, 29.76 and 30.24 um | `make check-channels`, T48 |
-| hold buffers | under 10% of cell area | stripe 0.65%, top 3.49% at global route | `make check-hold-area`, S20 and T48 |
-| memory BIST from the TAP on the final netlist | all 18 memories pass | 64 backgrounds in 328,360 CLK cycles, fail map 0, all 18 memories reached | `make check-bist-netlist`, S20 and T48 |
-| scan shift through every chain at the staggered clocks | every chain | all 20 chains and the stripe's 4, untimed and with delays at the slow and fast corners | `make check-scan-shift`, S20 and T48, rerun after the chain trace's fix |
-| four-state reset | no control output unknown after reset | 0 of 20,085 samples unknown (RTL, and the stripe's netlist) | `make check-reset-x`, S20 |
-| coverage | 90% of lines and branches | stripe 99.7% and 99.5%; top 97.0% and 94.3%, by the main bench alone | runs S20, T48 |
-| mutants | 26 of 30 and 14 of 20 caught | stripe 29 and 17; top 27 and 18, by the main bench alone | runs S20, T48 |
-| stripe cells (plan 18,000) | within the locked ceiling | 15,429 at synthesis, 20,161 routed | run S20 |
-| top cells, own logic (plan 13,000) | within the locked ceiling | 12,629 at synthesis, 22,354 routed | run T48 |
+| offset learning at shift 6 under 24 counts of noise | a 20-count column learned | 31 off columns: excess 21.96, 7.56, then 5.31 counts in the run; 0.20 counts after 60 frames of the model | bench `+test=paced` (S22), case generator |
+| stripe static IR drop, func, steady frame | 0.6% at the workload's power | VDD 0.055%, VSS 0.052% at 22.4 mW | run S22 |
+| top static IR drop, func, steady frame | 1.0% at the workload's power; 0.85% since release 1.1 | VDD 0.52%, VSS 0.45% at 110.9 mW | run T50 |
+| shift IR per slot, group drawn within 20 ns | 0.6% stripe, 1.0% top, at 1 times | stripe 0.097%, top 0.307% (slot 4; slot 0, the top's own group, 0.225%) | `make check-shift-ir`, S22 and T50 |
+| adjacent shift clocks at their flops, every corner | at least 16 ns apart | 18.59 ns (slow), 19.19 ns (typical), 19.42 ns (fast) | `make check-shift-clocks`, S22 and T50 |
+| stripe utilization | 56%; below 56.5% since release 1.1 | 56.26% routed (check window at placement 54 to below 56.5) | run S22, `make check-floorplan` |
+| channels between stripes | at most 40 um | 30.24, 29.76 and 30.24 um | `make check-channels`, T50 |
+| hold buffers | under 10% of cell area | stripe 0.65%, top 2.37% at global route | `make check-hold-area`, S22 and T50 |
+| memory BIST from the TAP on the final netlist | all 18 memories pass | 64 backgrounds in 328,360 CLK cycles, fail map 0, all 18 memories reached | `make check-bist-netlist`, S22 and T50 |
+| scan shift through every chain at the staggered clocks | every chain | all 20 chains and the stripe's 4, untimed and with delays at the slow and fast corners | `make check-scan-shift`, S22 and T50 |
+| four-state reset | no control output unknown after reset | 0 of 20,085 samples unknown (RTL, and the stripe's netlist) | `make check-reset-x`, S22 |
+| coverage | 90% of lines and branches | stripe 99.7% and 99.5%; top 97.0% and 94.3% | runs S22, T50 |
+| mutants | 26 of 30 and 14 of 20 caught | stripe 29 and 17; top 27 and 19 with its extra benches, 27 and 18 at a release | runs S22, T50, release bars |
+| stripe cells (plan 18,000) | within the locked ceiling | 15,429 at synthesis, 20,161 routed | run S22 |
+| top cells, own logic (plan 13,000) | within the locked ceiling | 12,629 at synthesis, 22,090 routed | run T50 |
 
 ## RTL freeze and outlines
 
@@ -121,6 +130,14 @@ T10).
 
 Closed:
 
+- Release 1.3: both levels give SIGNOFF PASS and pass the release bars, and
+  every own check passes, in one uninterrupted `make signoff` of `2b69b43`
+  (runs S22 and T50, `runs/release_1_3.rst`).
+- The bench of release 1.3 (`runs/bench_1_3.rst`): planted SRAM cells as
+  array defects in all 18 memories, resets that act before the first clock
+  edge in every bench, the tap run from a reset after its scan load, the
+  capture BIST window set from its cause, and a non-zero exit from every
+  failing bench.
 - The specification (`doc/spec.rst`, with its size estimates corrected by
   the gated synthesis), the interface (`doc/interface.rst`), clocking,
   floorplan, integration notes (`doc/integration.rst`) and the review
@@ -128,20 +145,21 @@ Closed:
   stripe's clock gates (G1 to G3) and of the top's (T1 to T10).
 - The bit-exact reference model (`model/`), with its own self-test.
 - The RTL of both levels (`rtl/`): the stripe unchanged since release 1.1,
-  the top clock-gated in release 1.3. The testbench (`tb/tnr_tb.sv`) is
-  held unchanged in release 1.3, and its twelve runs all pass on the RTL
-  and on the netlists but one gate-level run (below). Benches of the top
-  cover test-mode clocking, four-state reset, scan shift, BIST on the
-  netlist and full-frame throughput.
+  the top clock-gated in release 1.3. The testbench (`tb/tnr_tb.sv`) and
+  its twelve runs pass on the RTL and on both netlists of each level from
+  every start that sign-off uses, and from ten more starts of the bist run
+  (`runs/bench_1_3.rst`). Benches of the top cover test-mode clocking,
+  four-state reset, scan shift, BIST on the netlist and full-frame
+  throughput, and every bench exits non-zero when it fails.
 - The top's clock gates: 84 gates on 3,449 flops, the top's own power at
-  20.7 mW against an aim of 30 mW (41.1 mW in release 1.2), its routed cell
-  area 7% lower, the same bench output, workload window and throughput, and
+  21.3 mW against an aim of 30 mW (41.1 mW in release 1.2), its routed cell
+  area 8% lower, the same bench output, workload window and throughput, and
   the gated RTL proved equal to release 1.2's in functional mode with the
   gates read as load enables (`make equiv-top-gating`,
   `runs/clock_gates_top.rst`). The top's mutants rose to 27 of 30, its
   aim, and coverage rose too.
-- Margins at their cause: setup +0.490 ns and hold +0.081 ns at the top in
-  sign-off before any ECO round, flat timing +0.356 ns and +0.081 ns. The
+- Margins at their cause: setup +0.558 ns and hold +0.080 ns at the top in
+  sign-off before any ECO round, flat timing +0.356 ns and +0.073 ns. The
   layout now repairs the capture-mode holds of the reset ports and of every
   other port against SCLK's mean arrival, as capture times them, which
   closed release 1.2's `rst_n` removal at +0.048 ns in flat timing, and
@@ -157,20 +175,13 @@ Closed:
 
 Open:
 
-- The top is not signed off. Its gate-level bist run from the random start
-  seed2 fails on the synthesized and the final netlist, because our SRAM
-  model counts a BIST access that stripe 3 makes from random state before
-  its reset has acted (the stripes run as RTL in those runs, with resets
-  that act on an edge only). The model is part of the bench, which is held
-  unchanged in release 1.3, so the item stands in `signoff/pending` and the
-  top gives SIGNOFF OPEN. Release 1.2's netlist fails the same way from
-  seed 40. Release 1.2 therefore stays the signed-off release.
-- `make signoff` on `07959ff` ended in FAIL for two steps: the top's
-  sign-off (OPEN, above) and `check-scan-shift`, whose chain trace did not
-  follow an inverter pair in front of `scan_out[2]`. The trace is fixed in
-  `8958ef4`, and `check-scan-shift` and its bad input pass when rerun in
-  the same clone (`runs/release_1_3.rst`). No whole run has been made of
-  `8958ef4`.
+- Nothing stands in `signoff/pending`.
+- Sign-off's sum of the twelve bench runs came out at 45 s (stripe) and
+  44 s (top) in S22 and T50, above the 42 s and 43 s of release 1.3's first
+  run. Run in turn under the same load, the new bench was not slower than
+  the first (below, and `runs/bench_1_3.rst`).
+- At a release the top's mutant 96 still survives, because only the top's
+  second extra bench reaches it (below).
 
 What follows are limits and weaknesses that stay with the release.
 
@@ -192,8 +203,8 @@ Weaknesses found and listed, not mended:
 - Sign-off's RTL comparison holds `scan_en` and `test_mode` at 0, and some
   of its compare points rest on 64 random runs of 20,000 cycles, not a
   proof: the next states of 96 of 3,602 registers in the stripe (the MAC
-  lanes' `product` bits) and of 7 of 4,664 at the top, in runs S20 and
-  T48. The project's own
+  lanes' `product` bits) and of 7 of 4,664 at the top, in runs S22 and
+  T50. The project's own
   equivalence runs prove the routed stripe and the routed top in
   functional and capture mode, so these bits are covered through
   everything that they drive. The routed top is
@@ -220,12 +231,14 @@ Weaknesses found and listed, not mended:
   check of the first cycles after a reset of minimum length was tried for
   stripe 0's reset stage and cannot see it, since the stage never moves the
   release edge.
-- Sign-off gives the twelve bench runs 42 s (stripe) and 43 s (top) in
-  run S20 and T48, just over its 40 s mark, beyond which it notes that
-  gate-level runs and mutants are slow; release 1.2's release run gave
-  38.5 s and 42.7 s. About 27% of the 3.25 million simulated cycles are the
-  240-line first frame that every configured run must send
-  (runs/bench_time.rst).
+- Sign-off gives the twelve bench runs 45 s (stripe) and 44 s (top) in runs S22 and T50,
+  over its 40 s mark, beyond which it notes that gate-level runs and
+  mutants are slow. The figure follows the machine's load: run in turn
+  under the same load, the new bench took 43 and 44 s at the top and 43 s
+  in the stripe, and release 1.3's first bench 44 to 50 s
+  (`runs/bench_1_3.rst`, Bench time). About 27% of the 3.25 million
+  simulated cycles are the 240-line first frame that every configured run
+  must send (runs/bench_time.rst).
 - The bench's tap run resets the design after its partial load, so
   nothing tests what a partial load leaves behind. A memory test after a
   scan load must start from that reset (doc/clocking.rst, Scan).
@@ -243,11 +256,11 @@ Weaknesses found and listed, not mended:
   clock pins; they keep +1.27 ns of setup in T48's sign-off and ended at
   -0.003 ns in flat timing when the top's flow repaired setup to zero
   margin (T43).
-- The clock gates nearly doubled the top's clock tree (2,682 cells
-  against 1,682, since every gate has its own branches) and raised its
-  hold buffers from 900 to 1,582 cells. Group 0's spread in shift grew
-  from 0.73 to 0.77 ns at the slow corner, well inside the 4 ns that the
-  separation rule leaves.
+- The clock gates grew the top's clock tree by half (2,537 cells against
+  1,682 in T50, since every gate has its own branches). Hold buffers are
+  950 cells against 900, and group 0's spread in shift is 0.70 ns at the
+  slow corner against 0.73 ns, well inside the 4 ns that the separation
+  rule leaves.
 - The scan-phase checks stand in both the main bench's tap run and the
   extra bench (`tb/tnr_scan_tb.sv`), which also reads IDCODE in shift on
   the RTL. A release counts only the main bench.
@@ -260,8 +273,9 @@ Weaknesses found and listed, not mended:
   synthesis keeps the declared indices (`tests/cases/README.rst`, Sign-off
   tool cases; the same with sign-off 1.6d). Nothing in the design meets it
   now, since the tail's pipelines are packed vectors.
-- Chain 1 shifts in one cycle fewer than its flop count, because the TAP's
-  falling-edge `tdo` flop sits in it (`doc/clocking.rst`).
+- Chain 0 shifts in one cycle fewer than its flop count, because the TAP's
+  falling-edge `tdo` flop sits in it (`doc/clocking.rst`). Which chain
+  holds it follows the stitching.
 - The residual queue's overflow flag is reached by no run. `make
   prove-queue` (`formal/README.rst`) proves in two parts, under the input
   contract's assumptions, that it cannot be set (36 minutes, PASS), and
@@ -278,7 +292,7 @@ their settings are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included until setup keeps 0.25 ns and hold 0.05 ns, `signoff run` on each level with `--record`, the hand-off views, the equivalence runs of both routed levels and of the top's units, and every own check on its real and its planted bad input; one uninterrupted run from a clean clone took 103 minutes with `SIGNOFF_JOBS=4` (runs S20 and T48) |
+| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included until setup keeps 0.25 ns and hold 0.05 ns, `signoff run` on each level with `--record`, the hand-off views, the equivalence runs of both routed levels and of the top's units, and every own check on its real and its planted bad input; one uninterrupted run from a clean clone took 108 minutes with `SIGNOFF_JOBS=4` (runs S22 and T50) |
 | `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, cases, bench, coverage and mutants at both levels, the four-state reset check, the stripe through global placement with its constraint and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
 | `make place-stripe`, `make route-stripe`, `make final-stripe` | the stripe to placement, global route, GDS |
 | `make eco-stripe`, `make eco-top` | an ECO round on a routed level, on the parasitics of the last sign-off run (`SIGNOFF_PARASITICS`, `TOP_SIGNOFF_PARASITICS`), in the constraints of one mode (`ECO_SDC`) |
