@@ -440,7 +440,7 @@ Input contract
   960 words long (three lines).
 * The vertical blanking (from the last pixel of line ``H-1`` to the next frame
   start) must be at least 22,000 cycles (183 us). Three output rows remain
-  after the last line (rows ``H-3`` to ``H-1``, 3 x 6,747 steps), then the
+  after the last line (rows ``H-3`` to ``H-1``, 3 x 6,748 cycles), then the
   output FIFO, the residual queue and the 320-column offset update. At 240
   lines that gives a frame time of 1,654,000 cycles, 13.8 ms of the 16.7 ms
   at 60 Hz.
@@ -532,7 +532,7 @@ is:
 * three tail groups of steps 81 to 83 that drain the gate, blend and output
   stages,
 
-6,747 steps in all. Each frame starts with a parameter load (7 cycles) and a
+6,747 steps and 6,748 cycles in all. Each frame starts with a parameter load (7 cycles) and a
 conv1-only pass over row 0 (82 computations of 9 steps) once line 1 is in,
 because the interleaved schedule computes conv1 one row ahead. The pass sends
 a step every second cycle (1,476 cycles), because back-to-back conv1-only
@@ -546,8 +546,8 @@ last pixel is written to the stripes, and a raw row is freed 16 cycles after
 the last command of its output row reaches the stripes. Both margins are
 part of the pipeline time that the input contract covers.
 
-Every cycle carries one step or a bubble. A bubble is sent when the weight
-SRAM is being written, when the next row's lines are not in, or when the
+Every cycle carries one step or a bubble. A bubble is sent in the first cycle
+of each row, when the weight SRAM is being written, when the next row's lines are not in, or when the
 FIFO has no room at a pixel boundary. Each stripe's pipelines run every
 cycle, so a bubble delays the following steps and breaks no dependency.
 
