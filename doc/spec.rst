@@ -739,8 +739,9 @@ Examples that the tests use:
      - ``6996966996696996``
 
 The march of a full run takes 64 x 5,120 = 327,680 cycles (2.7 ms).
-``BIST_STATUS.done`` rises 512 cycles after the march ends, and on an idle
-block a full run takes 328,299 cycles from the accepted start to ``done``.
+``BIST_STATUS.done`` rises 560 cycles after the march ends, and on an idle
+block a run takes 5,120 x (``last`` + 1) + 592 cycles from the accepted start
+to ``done``, 328,272 for a full run.
 ``BIST_CTRL.last``
 sets the last background index, 63 after reset, and a smaller value gives a
 shorter run.
