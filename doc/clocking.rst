@@ -123,7 +123,8 @@ a load, the tester therefore pulses ``rst_n`` and ``trst_n`` with SCLK
 stopped before it starts a run. In test mode both reach their flops
 directly, so this works for any chain order. The reset starts the offset
 unit's clear pass of 320 cycles, and a run started after the pass raises
-``done`` 5,715 SCLK cycles after the edge that sets the start bit. A run
+``done`` 5,120 x (``last`` + 1) + 595 SCLK cycles after the edge that sets
+the start bit (5,715 for ``last`` 0). A run
 started during the pass waits out the rest of it in the drain.
 
 A full load would serve as well only with a pattern made for each layout's
