@@ -44,7 +44,7 @@ add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch $band_pitch -starts_
 
 # TopMetal2: a VDD and a VSS strap every 100 um, the first VDD 20 um and the
 # first VSS 70 um from the south edge. The feed points are single points on
-# the straps nearest the edges, so the straps are 20 um wide: at 5 um the
+# the straps nearest the edges, so the straps are 28 um wide: at 5 um the
 # current spreading from each point along its strap made most of the drop
 # (1.4% at the workload's power, run T9).
 add_pdn_stripe -grid top -layer TopMetal2 -width 28.0 -pitch 100.0 -nets VDD -offset [expr {20.0 - $core_y0}]
