@@ -66,9 +66,11 @@ set_output_delay {*}$tap -max 8.0 [get_ports tdo]
 set_output_delay {*}$tap -min 0.0 [get_ports tdo]
 
 # asynchronous resets
-# rst_n and trst_n are asserted at any time and released through
-# synchronizer stages, so we bound only their delay to the first stage
-# (one CLK period less its setup uncertainty) and leave hold unchecked.
+# Both are asserted at any time. rst_n is released through synchronizer
+# stages, and trst_n reaches the TAP directly but is released with tms high,
+# so the TAP stays in Test-Logic-Reset whichever edge sees the release. We
+# bound only their delay (one CLK period less its setup uncertainty) and
+# leave hold unchecked.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
 
