@@ -364,11 +364,13 @@ Words with both flags low that arrive between lines of a frame (for example
 a 321st word after a line) are ignored and set the sticky ``format_error``
 flag, and the frame goes on. A line start after the ``H``-th line sets
 ``format_error`` too, and that word and the 319 words after it are ignored.
-A packet in progress continues after them.
+A packet in progress continues after them. A frame start among those words
+is taken.
 
 An abandoned frame (see Input contract) still counts its lines, so that its
 blanking is found and configuration in that blanking is taken. It counts as
-complete once its ``H``-th line has 320 pixels.
+complete once its ``H``-th line has 320 pixels. A line start that cuts the
+``H``-th line also completes the frame.
 
 A frame that starts while the weights are invalid is not computed. The input
 side counts its lines to find its end, and its raw rows are freed as they
@@ -407,7 +409,8 @@ header. Once a valid header has been taken, the packet is dropped and
 the address range is wrong, or a frame start arrives before its last word.
 After any error but a frame start, the words up to the packet's checksum (as
 its count gives them) are consumed before the packet is dropped, and they are
-never taken as a new header.
+never taken as a new header. ``cfg_error`` is set when the packet is dropped,
+at its checksum word or at the frame start that cuts it.
 
 The address range is checked at the address word. A weight packet needs
 ``address + N`` to be at most 128. A register packet passes only with index
@@ -433,7 +436,9 @@ Input contract
 
 * Within a line, pixels may come at any pace up to one per cycle.
 * The average line period must cover the row schedule plus the pipeline:
-  at least 6,800 cycles (56.7 us), measured from line start to line start.
+  at least 6,800 cycles (56.7 us), measured from line start to line start
+  and averaged over the lines of each frame, from the start of line 0 to the
+  start of line ``H-1``. It binds only frames that are computed.
 * At most three lines may be ahead of processing. The raw line buffer has six
   row slots. Processing output row ``r`` needs raw rows ``r`` to ``r+2``.
 * A gap-free burst (consecutive cycles with ``in_valid`` high) may be at most
