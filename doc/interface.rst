@@ -367,7 +367,7 @@ codes select ``BYPASS``.
      - ``BIST_CTRL``
      - 7
      - read, write
-     - ``[0]`` start, ``[6:1]`` last background (63 after ``trst_n``)
+     - ``[0]`` start, ``[6:1]`` last background. It holds 0x7E in Test-Logic-Reset, whether reached through ``trst_n`` or through TMS.
    * - ``0011``
      - ``BIST_STATUS``
      - 20
@@ -377,7 +377,7 @@ codes select ``BYPASS``.
      - ``STATUS``
      - 8
      - read
-     - ``[0]`` overflow, ``[1]`` format_error, ``[2]`` cfg_error, ``[3]`` queue_overflow, ``[4]`` early_frame, ``[5]`` weights valid, ``[6]`` state valid (the stored state is valid for the next frame), ``[7]`` 0
+     - ``[0]`` overflow, ``[1]`` format_error, ``[2]`` cfg_error, ``[3]`` queue_overflow, ``[4]`` early_frame, ``[5]`` weights valid, ``[6]`` state valid (set when the sequencer finishes a computed frame that was good, cleared when it finishes or skips any other frame, at the end of a BIST run and by ``rst_n``, and used by the next frame only at the same height), ``[7]`` 0
 
 Data registers shift least significant bit first. A write takes effect at
 Update-DR. ``BIST_STATUS`` and ``STATUS`` are captured at Capture-DR from

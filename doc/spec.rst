@@ -682,7 +682,8 @@ after a frame in whose blanking a weight packet arrived.
 
 A BIST start request is the rising edge of the TAP's ``BIST_CTRL.start``
 bit. After ``rst_n`` the CLK side waits to see that bit low before it takes
-a new rising edge, so a reset never restarts a run.
+a new rising edge, so a reset never restarts a run. A start edge during a run
+is ignored, and a start bit still high at ``done`` starts no second run.
 
 Memory BIST
 -----------
