@@ -22,7 +22,7 @@ export CORNERS = slow fast
 
 # Floorplan: the RTL freeze outline. The stripes are 1,318.32 um tall, the
 # band below them about 355 um (run T4 overflowed with 246 um). The height
-# lets the grid's north-most VSS strap (centre 1,670 um, 20 um wide) fit
+# lets the grid's north-most VSS strap (centre 1,670 um, 28 um wide) fit
 # under the core's north edge, so that it can carry the north VSS taps.
 export DIE_AREA = 0 0 4600 1696
 export CORE_AREA = 9.6 9.45 4590.4 1684.63
