@@ -4,8 +4,9 @@
 We feed it the input stream word by word, and it keeps the offsets, weight
 sets, registers and block state as the block does and collects every output
 word with its frame and row. Cycle timing is not modelled, so the testbench
-reports overflow, early frames and queue overflow through abandon_frame() and
-mark_frame_bad().
+reports overflow and queue overflow through abandon_frame() and
+mark_frame_bad(), and a frame that starts before the last learning update is
+written through late_update().
 """
 
 import random
@@ -236,7 +237,7 @@ def scaled_backgrounds(steps):
 class Frame:
     """One frame as the input sees it, with the rows and sums it builds up."""
 
-    def __init__(self, index, registers, parameters, weights_defined, state, state_valid, prev_bad):
+    def __init__(self, index, registers, parameters, weights_defined, state, state_valid, prev_bad, offsets):
         self.index = index
         self.registers = dict(registers)
         self.height = registers["height"]
@@ -245,6 +246,9 @@ class Frame:
         self.state = state
         self.state_valid = state_valid
         self.prev_bad = prev_bad
+        self.offsets = offsets
+        self.late = False
+        self.raw_rows = []
         self.rows = []
         self.line = []
         self.full_rows = []
@@ -307,6 +311,7 @@ class TnrModel:
 
     def _clear_pass(self):
         self.offsets = [0] * WIDTH
+        self.offsets_before_update = None
         self.state = None
         self.state_valid_next = False
         self.state_height = None
@@ -367,7 +372,7 @@ class TnrModel:
         height = self.registers["height"]
         state_valid = self.state_valid_next and self.state_height == height
         self.frame = Frame(self.frame_count, self.registers, parameters, weights_defined,
-                           self.state, state_valid, prev_bad)
+                           self.state, state_valid, prev_bad, self.offsets)
         self.frames.append(self.frame)
         self.frame_count += 1
         self._pixel(pixel)
@@ -408,7 +413,10 @@ class TnrModel:
         frame = self.frame
         registers = frame.registers
         column = len(frame.line)
-        corrected = corrected_pixel(pixel, self.offsets[column])
+        if column == 0:
+            frame.raw_rows.append([])
+        frame.raw_rows[-1].append(pixel)
+        corrected = corrected_pixel(pixel, frame.offsets[column])
         frame.line.append(int8_value(corrected, registers["black"], registers["shift"]))
         frame.full_line.append(corrected)
         if len(frame.line) < WIDTH:
@@ -506,9 +514,10 @@ class TnrModel:
         frame.closed = True
         good = frame.complete and not frame.abandoned and not frame.bad
         if good and frame.parameters is not None:
-            if frame.registers["learn"]:
+            if frame.registers["learn"] and not frame.late:
                 rate = frame.registers["rate"]
                 mean = mean_column_sum(frame.residual_sums)
+                self.offsets_before_update = self.offsets
                 self.offsets = [learned_offset(offset, total, mean, rate)
                                 for offset, total in zip(self.offsets, frame.residual_sums)]
             self.state = frame.new_state
@@ -518,6 +527,7 @@ class TnrModel:
             self.state_valid_next = False
         frame.rows = []
         frame.full_rows = []
+        frame.raw_rows = []
         frame.features = {}
 
     def finish_frame(self):
@@ -532,6 +542,32 @@ class TnrModel:
     def mark_frame_bad(self):
         frame = self._open_frame()
         frame.bad = True
+
+    def late_update(self):
+        """The open frame started while the last learning update was still owed.
+
+        It keeps the offsets from before that update all through, and its own
+        pass learns nothing. Call it before the frame's first output row.
+        """
+        frame = self._open_frame()
+        if self.offsets_before_update is None:
+            raise RuntimeError("no learning update since the last clear pass")
+        if frame.next_row != 0:
+            raise RuntimeError("frame %d has output rows already" % frame.index)
+        frame.late = True
+        frame.offsets = self.offsets_before_update
+        if frame.abandoned:
+            return
+        # the pixels so far again, corrected with the frame's offsets
+        raw = frame.raw_rows
+        frame.raw_rows = []
+        frame.rows = []
+        frame.full_rows = []
+        frame.line = []
+        frame.full_line = []
+        for line in raw:
+            for pixel in line:
+                self._pixel(pixel)
 
     def _open_frame(self):
         if self.frame is None or self.frame.closed:
@@ -655,7 +691,7 @@ class TnrModel:
         frame = self.frames[index]
         return {"index": frame.index, "height": frame.height, "registers": dict(frame.registers),
                 "weights_valid": frame.parameters is not None, "weights_defined": frame.weights_defined,
-                "state_valid": frame.state_valid, "prev_bad": frame.prev_bad,
+                "state_valid": frame.state_valid, "prev_bad": frame.prev_bad, "late": frame.late,
                 "outcome": frame.outcome(), "closed": frame.closed}
 
     def block_state(self, block_row, block_column):
@@ -737,6 +773,14 @@ def configured_model(parameters, black, shift, rate, learn, height):
     model.input_words(make_weight_packet(45, words[45:90]))
     model.input_words(make_register_packet(black, shift, rate, learn, height))
     return model
+
+
+def _raises(call):
+    try:
+        call()
+    except RuntimeError:
+        return True
+    return False
 
 
 def word_pixel(words, frame, row, column):
@@ -865,6 +909,35 @@ def selftest():
     model.input_words(make_frame_words(uniform_frame(16, 1000))[:500] + [0x4000])
     check.equal("short line sets format error", model.status()["format_error"], True)
     check.equal("short line abandons", model.frame_info(7)["outcome"], "abandoned")
+
+    # a frame that starts while the last learning update is owed
+    generator = random.Random(11)
+    first = [[generator.randint(900, 1400) for _ in range(WIDTH)] for _ in range(16)]
+    second = [[generator.randint(900, 1400) for _ in range(WIDTH)] for _ in range(16)]
+    late = configured_model(parameters, 1000, 2, 0, 1, 16)
+    check.equal("no update to hold back", _raises(late.late_update), True)
+    late.input_words(make_frame_words(first))
+    late.input_words(make_frame_words(second)[:2 * WIDTH])
+    late.late_update()
+    late.input_words(make_frame_words(second)[2 * WIDTH:])
+    learned = list(late.offsets)
+    check.equal("update of the frame before", learned != [0] * WIDTH, True)
+    late.input_words(make_frame_words(first))
+    check.equal("late frame learns nothing", late.offsets, learned)
+    check.equal("late frame is good", (late.frame_info(2)["outcome"], late.frame_info(2)["late"]), ("good", True))
+    check.equal("frame after late frame", (late.outputs()[-1280]["prev_bad"], late.status()["state_valid"]),
+                (False, True))
+    held = configured_model(parameters, 1000, 2, 0, 0, 16)
+    held.input_words(make_frame_words(first))
+    held.input_words(make_register_packet(1000, 2, 0, 1, 16))
+    held.input_words(make_frame_words(second))
+    check.equal("late frame keeps the old offsets", [w["data"] for w in late.outputs()[1280:2560]],
+                [w["data"] for w in held.outputs()[1280:2560]])
+    check.equal("next frame uses the update", late.frame_info(3)["late"], False)
+    prompt = configured_model(parameters, 1000, 2, 0, 1, 16)
+    prompt.input_words(make_frame_words(first) + make_frame_words(second))
+    check.equal("the update changes that frame", [w["data"] for w in prompt.outputs()[1280:2560]]
+                != [w["data"] for w in held.outputs()[1280:2560]], True)
 
     # abandon hook, extra line and BIST
     model = configured_model(parameters, 1000, 2, 8, 1, 16)
