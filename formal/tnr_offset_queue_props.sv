@@ -14,9 +14,10 @@ module tnr_offset_queue_props #(
   input  logic        res_valid,
   input  logic [6:0]  res_col,
   input  logic [63:0] res_residual,
-  input  logic        frame_begin,
+  input  logic        frame_start,
   input  logic        fe_valid,
   input  logic        fe_apply,
+  input  logic        fe_field,
   input  logic [3:0]  fe_rate,
   input  logic        clear_start,
   input  logic        test_mode,
@@ -43,7 +44,7 @@ module tnr_offset_queue_props #(
   logic        qovf_frame;
   logic        qovf_set;
   logic        clear_busy;
-  logic        update_owed;
+  logic        latest;
   logic        idle;
   logic [11:0] offset_whole;
   logic        bist_fail;
@@ -58,15 +59,16 @@ module tnr_offset_queue_props #(
     .res_valid(res_valid),
     .res_col(res_col),
     .res_residual(res_residual),
-    .frame_begin(frame_begin),
+    .frame_start(frame_start),
+    .latest(latest),
     .fe_valid(fe_valid),
     .fe_apply(fe_apply),
+    .fe_field(fe_field),
     .fe_rate(fe_rate),
     .clear_start(clear_start),
     .qovf_frame(qovf_frame),
     .qovf_set(qovf_set),
     .clear_busy(clear_busy),
-    .update_owed(update_owed),
     .idle(idle),
     .bist_en(bist_en),
     .bist_valid(bist_valid),
@@ -96,7 +98,7 @@ module tnr_offset_queue_props #(
 
   always_comb begin
     if (!started) begin
-      assume (!res_valid && !fe_valid && !clear_start && !frame_begin);
+      assume (!res_valid && !fe_valid && !clear_start && !frame_start);
     end else begin
       // Input contract: a frame starts only when no offset pass is owed, and
       // Configuration packets: after reset or a test run its weights come

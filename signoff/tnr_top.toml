@@ -151,6 +151,14 @@ top = "tnr_frame_tb"
 files = ["tb/tnr_frame_tb.sv"]
 plusargs = ["+case=tests/cases/long_frame +label=long-frame"]
 
+# Frames that start while the learning update before them is owed, in
+# streams within the input contract, and after a cut frame. Their 1.4
+# million cycles stay out of the twelve runs too.
+[[extra_bench]]
+top = "tnr_tb"
+files = ["tb/tnr_tb.sv"]
+plusargs = ["+test=late_lines", "+test=late_blanking"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

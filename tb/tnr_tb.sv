@@ -27,7 +27,6 @@ module tnr_tb;
   localparam int EXACT = 0;
   localparam int WHOLE_ROWS = 1;
   localparam int ANY_WORDS = 2;
-  localparam int FLAGS_ONLY = 3;
 
   // Offset learning in the paced run (H = 16, rate 0, shift 6, 24 counts of
   // noise, a 1-2-1 smoothing across columns so w = 1/2). An off column's
@@ -505,11 +504,7 @@ module tnr_tb;
         if (data[16 * s + 14 +: 2] != 2'b00)
           fail($sformatf("frame %0d.%0d word %0d: stripe %0d pixel %h has bits 15:14 set", frame_label >> 8,
                          frame_label & 255, frame_pos, s, data[16 * s +: 16]));
-      // An early frame must come whole, but its pixel values are not compared. Its pixels
-      // were corrected partly with the old offsets, and which ones depends on how far the
-      // offset pass had got (spec, Input contract: "the new frame is processed but marked
-      // bad (early_frame), since its pixels were corrected with old offsets").
-      if ((frame_policy != FLAGS_ONLY && entry[63:0] != data) || entry[64] != sof || entry[65] != prev_bad) begin
+      if (entry[63:0] != data || entry[64] != sof || entry[65] != prev_bad) begin
         fail($sformatf("frame %0d.%0d row %0d word %0d: got %h sof %0d prev_bad %0d, expected %h sof %0d prev_bad %0d",
                        frame_label >> 8, frame_label & 255, frame_pos / ROW_WORDS, frame_pos % ROW_WORDS,
                        data, sof, prev_bad, entry[63:0], entry[64], entry[65]));
@@ -1194,8 +1189,21 @@ module tnr_tb;
     ready_mode = READY_HIGH;
   endtask
 
-  // S1 and S2: overflow, cut frame, short line and early frame
+  // S1 and S2: overflow, cut frame, short line and a frame that starts before the update
   task automatic scenario_overflow();
+  endtask
+
+  // frames that start while the learning update is owed, after a slow line or line bursts
+  task automatic scenario_late_lines();
+  endtask
+
+  // the same after weight sets in the blanking, after an AGC stall and after a cut frame
+  task automatic scenario_late_blanking();
+    wait (mark_hit[2]);
+    ready_set = 1'b0;
+    ready_mode = READY_SET;
+    repeat (3000) @(negedge clk);
+    ready_mode = READY_HIGH;
   endtask
 
   // S5: broken packets, new registers, words between lines
@@ -1567,6 +1575,8 @@ module tnr_tb;
         "overflow": scenario_overflow();
         "config": scenario_config();
         "tap": scenario_tap();
+        "late_lines": scenario_late_lines();
+        "late_blanking": scenario_late_blanking();
         default: fail({"unknown test ", test_name});
       endcase
   endtask

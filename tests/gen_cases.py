@@ -39,14 +39,12 @@ KIND_END = 15
 EXACT = 0
 WHOLE_ROWS = 1
 ANY_WORDS = 2
-FLAGS_ONLY = 3
 
 # STATUS bits
 OVERFLOW = 1 << 0
 FORMAT_ERROR = 1 << 1
 CFG_ERROR = 1 << 2
 QUEUE_OVERFLOW = 1 << 3
-EARLY_FRAME = 1 << 4
 WEIGHTS_VALID = 1 << 5
 STATE_VALID = 1 << 6
 STATUS_MASK = 0xBF          # state valid is not compared
@@ -441,7 +439,7 @@ class Case:
                 continue
             words = record["words"]
             policy = self.policy.get(record["key"], EXACT)
-            if policy in (EXACT, FLAGS_ONLY):
+            if policy == EXACT:
                 rows = sorted({w["row"] for w in words})
                 if rows != list(range(len(rows))) or len(words) != WORDS_PER_ROW * len(rows):
                     raise RuntimeError("%s: frame %r is not whole" % (self.name, record["key"]))
@@ -726,19 +724,17 @@ def overflow(weights):
     case.mark(4, case.expect_status())
     case.idle(3000)
 
-    # frame 4 is good but its blanking is short, so frame 5 starts before its learning update ends
-    # and was corrected partly with the old offsets: only its markers are compared. A new set in
-    # that blanking makes frame 5's parameter words follow frame 4's last pixels closely, so the
-    # last outputs of frame 4 show whether the tail kept the old gate and output parameters.
+    # frame 4 is good but its blanking is short, so frame 5 starts before its learning update is
+    # written and keeps the offsets from before it. A new set in that blanking makes frame 5's
+    # parameter words follow frame 4's last pixels closely, so the last outputs of frame 4 show
+    # whether the tail kept the old gate and output parameters.
     case.lines(case.image(8))
     case.idle_until(200)
     case.burst(make_weight_packet(0, pack_weights(weights[1])))
     case.idle_until(4000)
     rows = case.image(8)
     case.lines(rows, 0, 1)
-    case.policy[case.current_frame()] = FLAGS_ONLY
-    case.model.mark_frame_bad()
-    case.flags |= EARLY_FRAME
+    case.model.late_update()
     case.idle(LINE_SPACING - WIDTH)
     case.lines(rows, 1, 5, frame_start=False)
     case.mark(5, case.expect_status())
@@ -748,6 +744,99 @@ def overflow(weights):
     # frame 6 recovers
     case.lines(case.image(8), 0, 3)
     case.mark(6, case.expect_status())
+    case.write()
+
+
+# Streams within the input contract whose last rows end after the next frame start, so that
+# frame starts while the learning update is still owed, and a frame started early and cut.
+LATE_RATE = 2
+LATE_HEIGHT = 16
+LATE_TALL = 24
+
+
+def late_frame(case, rows, marker):
+    """A normal frame that starts while the last frame's update is owed, with a STATUS check."""
+    case.line(rows[0], FRAME_START)
+    case.model.late_update()
+    case.idle(LINE_SPACING - WIDTH)
+    case.lines(rows, 1, 3, frame_start=False)
+    case.mark(marker, case.expect_status())
+    case.lines(rows, 3, frame_start=False)
+
+
+def late_lines(weights):
+    case = Case("late_lines", 23)
+    case.configure(weights[0], height=LATE_HEIGHT, rate=LATE_RATE)
+
+    # (a) line 12 at a pixel every 21 cycles, lines 13 to 15 at full rate
+    rows = case.image(LATE_HEIGHT)
+    case.lines(rows, 0, 12)
+    case.line(rows[12], LINE_START, pace=21)
+    case.idle(LINE_SPACING - WIDTH * 21)
+    case.lines(rows, 13)
+    case.idle_until(BLANKING)
+    late_frame(case, case.image(LATE_HEIGHT), 1)
+    case.retune(LATE_TALL, BLACK, SHIFT, LATE_RATE)
+
+    # (b) groups of three lines 20,400 cycles apart, the last group 642 cycles early, so that
+    # line 23 starts 23 x 6,800 cycles after line 0
+    rows = case.image(LATE_TALL)
+    start = case.cycles
+    for group in range(0, LATE_TALL, 3):
+        due = 23 * LINE_SPACING - 642 if group == 21 else group * LINE_SPACING
+        case.idle(start + due - case.cycles)
+        for number in range(group, group + 3):
+            case.line(rows[number], FRAME_START if number == 0 else LINE_START)
+            if number != LATE_TALL - 1:
+                case.idle(1)
+    case.idle_until(BLANKING)
+    late_frame(case, case.image(LATE_TALL), 2)
+    case.idle_until(BLANKING)
+
+    # the frame after takes the held frame's state
+    case.lines(case.image(LATE_TALL), 0, 4)
+    case.mark(3, case.expect_status())
+    case.write()
+
+
+def late_blanking(weights):
+    case = Case("late_blanking", 24)
+    case.configure(weights[0], height=LATE_HEIGHT, rate=LATE_RATE)
+
+    # (c) 28 weight sets from the first cycle of the blanking
+    case.lines(case.image(LATE_HEIGHT))
+    case.burst(make_weight_packet(0, pack_weights(weights[1])) * 28, limit=960)
+    case.idle_until(BLANKING)
+    late_frame(case, case.image(LATE_HEIGHT), 1)
+    case.idle_until(BLANKING)
+
+    # (d) out_ready low for 3,000 cycles from line 10's last pixel
+    rows = case.image(LATE_HEIGHT)
+    case.lines(rows, 0, 10)
+    case.line(rows[10], LINE_START)
+    case.mark(2)
+    case.idle(LINE_SPACING - WIDTH)
+    case.lines(rows, 11)
+    case.idle_until(BLANKING)
+    late_frame(case, case.image(LATE_HEIGHT), 3)
+    case.retune(8, BLACK, SHIFT, 1)
+
+    # A, then B 1,500 cycles after A's last pixel with two lines, then C at a line boundary
+    # 3,000 cycles later, while A's update is owed: B is cut, and C keeps the offsets from
+    # before A's update
+    case.lines(case.image(8))
+    case.idle_until(1500)
+    rows = case.image(8)
+    case.line(rows[0], FRAME_START)
+    case.idle(700 - WIDTH)
+    case.line(rows[1], LINE_START)
+    case.idle_until(3000)
+    late_frame(case, case.image(8), 4)
+    case.idle_until(BLANKING)
+
+    # D
+    case.lines(case.image(8), 0, 4)
+    case.mark(5, case.expect_status())
     case.write()
 
 
@@ -854,6 +943,8 @@ def main():
     overflow(weights)
     config(weights)
     tap()
+    late_lines(weights)
+    late_blanking(weights)
     learning_settle()
 
 

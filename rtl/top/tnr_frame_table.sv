@@ -1,7 +1,8 @@
 // Frame records. The parser opens a record at every frame start and the
 // sequencer reads the record of the frame it works on, so a frame keeps its
-// own registers, raw slot base and progress even after the input has moved
-// on to the next frame. Records are indexed by a two-bit frame number.
+// own registers, raw slot base, offset field and progress even after the
+// input has moved on to the next frame. Records are indexed by a two-bit
+// frame number.
 module tnr_frame_table (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,7 +16,7 @@ module tnr_frame_table (
   input  logic [2:0]  fs_shift,
   input  logic [3:0]  fs_rate,
   input  logic        fs_learn,
-  input  logic        fs_early,
+  input  logic        fs_field,
   input  logic        fs_swap,
   input  logic        fs_abandon,
 
@@ -34,7 +35,7 @@ module tnr_frame_table (
   output logic [2:0]  rd_shift,
   output logic [3:0]  rd_rate,
   output logic        rd_learn,
-  output logic        rd_early,
+  output logic        rd_field,
   output logic        rd_swap,
   output logic        rd_abandon,
   output logic [7:0]  rd_lines
@@ -46,7 +47,7 @@ module tnr_frame_table (
   logic [2:0]  shift [4];
   logic [3:0]  rate [4];
   logic        learn [4];
-  logic        early [4];
+  logic        field [4];
   logic        swap [4];
   logic        abandon [4];
   logic [7:0]  lines [4];
@@ -81,7 +82,7 @@ module tnr_frame_table (
     logic [2:0]  rec_shift;
     logic [3:0]  rec_rate;
     logic        rec_learn;
-    logic        rec_early;
+    logic        rec_field;
     logic        rec_swap;
     logic [7:0]  rec_lines;
 
@@ -103,7 +104,7 @@ module tnr_frame_table (
         rec_shift <= 3'd6;
         rec_rate <= 4'd8;
         rec_learn <= 1'b1;
-        rec_early <= 1'b0;
+        rec_field <= 1'b0;
         rec_swap <= 1'b0;
       end else begin
         rec_base <= fs_base;
@@ -112,7 +113,7 @@ module tnr_frame_table (
         rec_shift <= fs_shift;
         rec_rate <= fs_rate;
         rec_learn <= fs_learn;
-        rec_early <= fs_early;
+        rec_field <= fs_field;
         rec_swap <= fs_swap;
       end
     end
@@ -140,7 +141,7 @@ module tnr_frame_table (
     assign shift[n] = rec_shift;
     assign rate[n] = rec_rate;
     assign learn[n] = rec_learn;
-    assign early[n] = rec_early;
+    assign field[n] = rec_field;
     assign swap[n] = rec_swap;
     assign lines[n] = rec_lines;
   end
@@ -151,7 +152,7 @@ module tnr_frame_table (
   assign rd_shift = shift[read_id];
   assign rd_rate = rate[read_id];
   assign rd_learn = learn[read_id];
-  assign rd_early = early[read_id];
+  assign rd_field = field[read_id];
   assign rd_swap = swap[read_id];
   assign rd_abandon = abandon[read_id];
   assign rd_lines = lines[read_id];

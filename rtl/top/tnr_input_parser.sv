@@ -14,7 +14,6 @@ module tnr_input_parser (
 
   input  logic        clear_busy,
   input  logic        block,
-  input  logic        update_owed,
   input  logic        weight_pending,
 
   // slot release from the sequencer
@@ -42,7 +41,6 @@ module tnr_input_parser (
   output logic [2:0]  fs_shift,
   output logic [3:0]  fs_rate,
   output logic        fs_learn,
-  output logic        fs_early,
   output logic        fs_swap,
   output logic        fs_abandon,
   output logic        ab_valid,
@@ -60,7 +58,6 @@ module tnr_input_parser (
   output logic        overflow_set,
   output logic        format_set,
   output logic        cfg_set,
-  output logic        early_set,
   output logic        idle
 );
 
@@ -166,13 +163,6 @@ module tnr_input_parser (
 
   assign packet_busy = (pk_state != PK_HEADER);
 
-  // Only a learning update changes offsets, so only that one makes a frame
-  // early. The pass of a cut, abandoned or non-learning frame just clears
-  // the sums, before any residual of the new frame arrives.
-  logic early_start;
-
-  assign early_start = update_owed && complete && !abandoned && act_learn;
-
   // new line decision
   logic start_line;
   logic cut_line;
@@ -225,7 +215,6 @@ module tnr_input_parser (
       overflow_set <= 1'b0;
       format_set <= 1'b0;
       cfg_set <= 1'b0;
-      early_set <= 1'b0;
     end else begin
       pix_valid <= 1'b0;
       pix_last <= 1'b0;
@@ -238,7 +227,6 @@ module tnr_input_parser (
       overflow_set <= 1'b0;
       format_set <= 1'b0;
       cfg_set <= 1'b0;
-      early_set <= 1'b0;
       block_q <= block;
 
       // slot release, a new line's claim wins
@@ -272,7 +260,6 @@ module tnr_input_parser (
       if (is_frame) begin
         conv_load <= 1'b1;
         fs_valid <= 1'b1;
-        early_set <= early_start;
         if (reg_pending) begin
           reg_pending <= 1'b0;
         end
@@ -612,13 +599,11 @@ module tnr_input_parser (
       fs_shift <= 3'd6;
       fs_rate <= 4'd8;
       fs_learn <= 1'b1;
-      fs_early <= 1'b0;
       fs_swap <= 1'b0;
       fs_abandon <= 1'b0;
     end else begin
       fs_id <= frame_id + 2'd1;
       fs_base <= slot_next;
-      fs_early <= early_start;
       fs_swap <= (weight_pending || wp_pass) && !wp_drop;
       fs_abandon <= !slot_free;
       if (reg_pending) begin

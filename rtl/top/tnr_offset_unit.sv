@@ -4,7 +4,9 @@
 // read-modify-write and the frame-end update, so a write is never starved by
 // new reads. Residuals that arrive after a frame end wait behind the update.
 // The update moves each column by its sum less the frame's mean column sum,
-// so learning never shifts the whole image.
+// so learning never shifts the whole image. Each word holds two offset
+// fields, and a learning update writes the new offsets into the field that
+// input frames do not read, so a frame keeps the offsets it started with.
 module tnr_offset_unit (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,15 +24,16 @@ module tnr_offset_unit (
   input  logic [63:0] res_residual,
 
   // frame control
-  input  logic        frame_begin,
+  input  logic        frame_start,
+  output logic        latest,
   input  logic        fe_valid,
   input  logic        fe_apply,
+  input  logic        fe_field,
   input  logic [3:0]  fe_rate,
   input  logic        clear_start,
   output logic        qovf_frame,
   output logic        qovf_set,
   output logic        clear_busy,
-  output logic        update_owed,
   output logic        idle,
 
   // memory test
@@ -85,7 +88,22 @@ module tnr_offset_unit (
     rdata_q <= mem_rdata;
   end
 
-  assign offset_whole = rdata_q[15:4];
+  // Offset fields. `latest` names the field of the last learning update and
+  // `select` the field of the frame at the input, taken at its frame start.
+  // The frame start comes with the first pixel's read, so `read_field`
+  // follows `select` one cycle later, together with rdata_q.
+  logic select;
+  logic read_field;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_field <= 1'b0;
+    end else begin
+      read_field <= select;
+    end
+  end
+
+  assign offset_whole = read_field ? rdata_q[63:52] : rdata_q[15:4];
 
   // residual queue
   logic [6:0]  q_col [16];
@@ -130,7 +148,6 @@ module tnr_offset_unit (
   logic [3:0]  pass_rate;
   logic signed [23:0] pass_mean;
   logic signed [32:0] frame_total;
-  logic [1:0]  owed;
 
   logic        w_valid;
   logic [1:0]  w_k;
@@ -149,7 +166,8 @@ module tnr_offset_unit (
   // write queue
   logic [8:0]  wq_addr [4];
   logic [47:0] wq_data [4];
-  logic        wq_full [4];
+  logic        wq_low [4];
+  logic        wq_high [4];
   logic [1:0]  wq_head;
   logic [1:0]  wq_tail;
   logic [2:0]  wq_count;
@@ -208,8 +226,8 @@ module tnr_offset_unit (
       mem_req = 1'b1;
       mem_we = 1'b1;
       mem_addr = wq_addr[wq_head];
-      mem_wdata = {16'd0, wq_data[wq_head]};
-      mem_wmask = wq_full[wq_head] ? {64{1'b1}} : {16'd0, {32{1'b1}}, 16'd0};
+      mem_wdata = {wq_data[wq_head][15:0], wq_data[wq_head]};
+      mem_wmask = {{16{wq_high[wq_head]}}, {32{1'b1}}, {16{wq_low[wq_head]}}};
     end else if (grant_read) begin
       mem_req = 1'b1;
     end
@@ -223,9 +241,11 @@ module tnr_offset_unit (
   logic signed [32:0] total;
   logic [15:0]        offset_new;
   logic [47:0]        computed;
+  logic               write_low;
+  logic               write_high;
 
   assign sum_old = $signed(rdata_q[47:16]);
-  assign offset_old = $signed(rdata_q[15:0]);
+  assign offset_old = latest ? $signed(rdata_q[63:48]) : $signed(rdata_q[15:0]);
   assign sum_new = sum_old + 32'(signed'(r2_res));
   // to the nearest step, so an unbiased column does not creep
   logic signed [32:0] rounding;
@@ -235,9 +255,7 @@ module tnr_offset_unit (
   assign total = 33'(offset_old) + 33'(delta);
 
   always_comb begin
-    if (!pass_apply) begin
-      offset_new = rdata_q[15:0];
-    end else if (total > 33'sd32767) begin
+    if (total > 33'sd32767) begin
       offset_new = 16'h7fff;
     end else if (total < -33'sd32768) begin
       offset_new = 16'h8000;
@@ -246,7 +264,10 @@ module tnr_offset_unit (
     end
   end
 
+  // an update clears the sum and writes the new offsets into the other field
   assign computed = r2_update ? {32'd0, offset_new} : {sum_new, 16'd0};
+  assign write_low = r2_update && pass_apply && latest;
+  assign write_high = r2_update && pass_apply && !latest;
 
   // Mean column sum, the frame's total times 205 / 2^16 (1 / 319.7)
   logic signed [40:0] total_scaled;
@@ -266,7 +287,8 @@ module tnr_offset_unit (
       q_count <= 5'd0;
       clear_active <= 1'b1;
       phase <= P_IDLE;
-      owed <= 2'd0;
+      latest <= 1'b0;
+      select <= 1'b0;
       w_valid <= 1'b0;
       r1_valid <= 1'b0;
       r1_update <= 1'b0;
@@ -340,22 +362,22 @@ module tnr_offset_unit (
         default: begin
           if (pipe_empty) begin
             phase <= P_IDLE;
+            if (pass_apply) begin
+              latest <= !latest;
+            end
           end
         end
       endcase
 
-      // frames whose update is still owed
-      if (frame_begin && !((phase == P_DRAIN) && pipe_empty)) begin
-        owed <= owed + 2'd1;
-      end else if (!frame_begin && (phase == P_DRAIN) && pipe_empty && (owed != 2'd0)) begin
-        owed <= owed - 2'd1;
+      // a frame reads the field of the last update written before its start
+      if (frame_start) begin
+        select <= latest;
       end
 
       // clear pass
       if (grant_clear) begin
         if (clear_addr == 9'd319) begin
           clear_active <= 1'b0;
-          owed <= 2'd0;
         end
       end
       if (clear_start) begin
@@ -363,8 +385,9 @@ module tnr_offset_unit (
         phase <= P_IDLE;
         q_count <= 5'd0;
         w_valid <= 1'b0;
-        owed <= 2'd0;
         qovf_frame <= 1'b0;
+        latest <= 1'b0;
+        select <= 1'b0;
       end
     end
   end
@@ -443,7 +466,8 @@ module tnr_offset_unit (
     logic        entry_clk;
     logic [8:0]  entry_addr;
     logic [47:0] entry_data;
-    logic        entry_full;
+    logic        entry_low;
+    logic        entry_high;
 
     tnr_clock_gate u_gate (
       .clk(clk),
@@ -456,17 +480,20 @@ module tnr_offset_unit (
       if (!rst_n) begin
         entry_addr <= 9'd0;
         entry_data <= 48'd0;
-        entry_full <= 1'b0;
+        entry_low <= 1'b0;
+        entry_high <= 1'b0;
       end else begin
         entry_addr <= r2_addr;
         entry_data <= computed;
-        entry_full <= r2_update;
+        entry_low <= write_low;
+        entry_high <= write_high;
       end
     end
 
     assign wq_addr[n] = entry_addr;
     assign wq_data[n] = entry_data;
-    assign wq_full[n] = entry_full;
+    assign wq_low[n] = entry_low;
+    assign wq_high[n] = entry_high;
   end
 
   // the frame's residual total, restarted by each update pass
@@ -527,12 +554,18 @@ module tnr_offset_unit (
     .gated_clk(setup_clk)
   );
 
+  // A frame whose field is no longer the latest started while the update
+  // before it was owed, so its residuals only clear the sums. One bit is
+  // exact because a frame's seventh line waits for its own row 0 to free a
+  // raw row, over 8,000 cycles after the frame before it ended, and that
+  // frame's pass is over long before. So at most one update falls between a
+  // frame's start and its own pass.
   always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_apply <= 1'b0;
       pass_rate <= 4'd0;
     end else begin
-      pass_apply <= fe_apply && !qovf_frame;
+      pass_apply <= fe_apply && !qovf_frame && (fe_field == latest);
       pass_rate <= fe_rate;
     end
   end
@@ -573,7 +606,6 @@ module tnr_offset_unit (
   end
 
   assign clear_busy = clear_active;
-  assign update_owed = (owed != 2'd0);
   assign idle = !clear_active && (q_count == 5'd0) && !w_valid && pipe_empty && (phase == P_IDLE);
 
   // memory test compare

@@ -17,7 +17,7 @@ module tnr_sequencer (
   input  logic [2:0]  rec_shift,
   input  logic [3:0]  rec_rate,
   input  logic        rec_learn,
-  input  logic        rec_early,
+  input  logic        rec_field,
   input  logic        rec_swap,
   input  logic        rec_abandon,
   input  logic [7:0]  rec_lines,
@@ -40,9 +40,9 @@ module tnr_sequencer (
   output logic        tag_prev_bad,
 
   // offset learning
-  output logic        frame_begin,
   output logic        fe_valid,
   output logic        fe_apply,
+  output logic        fe_field,
   output logic [3:0]  fe_rate,
   input  logic        qovf_frame,
 
@@ -110,7 +110,7 @@ module tnr_sequencer (
   logic [2:0]  f_shift;
   logic [3:0]  f_rate;
   logic        f_learn;
-  logic        f_early;
+  logic        f_field;
   logic        f_state_valid;
   logic        f_prev_bad;
   logic        f_abandon;
@@ -201,7 +201,6 @@ module tnr_sequencer (
       free_tag_valid <= 1'b0;
       free_tag <= 2'd0;
       swap <= 1'b0;
-      frame_begin <= 1'b0;
       fe_valid <= 1'b0;
       tag_push <= 1'b0;
       tag_sof <= 1'b0;
@@ -216,7 +215,6 @@ module tnr_sequencer (
       s0_valid <= 1'b0;
       s0_param6 <= 1'b0;
       swap <= 1'b0;
-      frame_begin <= 1'b0;
       fe_valid <= 1'b0;
       tag_push <= 1'b0;
       free_tag_valid <= 1'b0;
@@ -245,7 +243,6 @@ module tnr_sequencer (
               end
             end else if (can_start) begin
               swap <= rec_swap && weights_pending;
-              frame_begin <= 1'b1;
               prev_bad <= 1'b0;
               f_abandon <= 1'b0;
               f_bist <= 1'b0;
@@ -441,8 +438,8 @@ module tnr_sequencer (
               state_ok <= 1'b0;
             end else begin
               fe_valid <= 1'b1;
-              state_ok <= !(f_abandon || abandon_now || f_early || qovf_frame);
-              prev_bad <= f_abandon || abandon_now || f_early || qovf_frame;
+              state_ok <= !(f_abandon || abandon_now || qovf_frame);
+              prev_bad <= f_abandon || abandon_now || qovf_frame;
             end
           end
         end
@@ -498,7 +495,7 @@ module tnr_sequencer (
       f_shift <= 3'd6;
       f_rate <= 4'd8;
       f_learn <= 1'b1;
-      f_early <= 1'b0;
+      f_field <= 1'b0;
       f_state_valid <= 1'b0;
       f_prev_bad <= 1'b0;
       last_height8 <= 5'd0;
@@ -509,7 +506,7 @@ module tnr_sequencer (
       f_shift <= rec_shift;
       f_rate <= rec_rate;
       f_learn <= rec_learn;
-      f_early <= rec_early;
+      f_field <= rec_field;
       // a frame of another height would read block rows never written
       f_state_valid <= state_ok && (rec_height8 == last_height8);
       f_prev_bad <= prev_bad;
@@ -612,10 +609,12 @@ module tnr_sequencer (
   always_ff @(posedge done_clk or negedge rst_n) begin
     if (!rst_n) begin
       fe_apply <= 1'b0;
+      fe_field <= 1'b0;
       fe_rate <= 4'd0;
       prev_last_br <= 6'd0;
     end else begin
-      fe_apply <= f_learn && !f_abandon && !abandon_now && !f_early;
+      fe_apply <= f_learn && !f_abandon && !abandon_now;
+      fe_field <= f_field;
       fe_rate <= f_rate;
       prev_last_br <= f_last_row[7:2];
     end

@@ -6,7 +6,6 @@ module tnr_status (
   input  logic       format_set,
   input  logic       cfg_set,
   input  logic       qovf_set,
-  input  logic       early_set,
   input  logic       weights_valid,
   input  logic       state_valid,
   output logic [7:0] status
@@ -20,7 +19,7 @@ module tnr_status (
       status[1] <= status[1] | format_set;
       status[2] <= status[2] | cfg_set;
       status[3] <= status[3] | qovf_set;
-      status[4] <= status[4] | early_set;
+      status[4] <= 1'b0;
       status[5] <= weights_valid;
       status[6] <= state_valid;
       status[7] <= 1'b0;

@@ -175,7 +175,6 @@ module tnr_top (
 
   // input parser
   logic        clear_busy;
-  logic        update_owed;
   logic        weights_pending;
   logic        weights_valid;
   logic [5:0]  free_mask;
@@ -198,7 +197,6 @@ module tnr_top (
   logic [2:0]  fs_shift;
   logic [3:0]  fs_rate;
   logic        fs_learn;
-  logic        fs_early;
   logic        fs_swap;
   logic        fs_abandon;
   logic        ab_valid;
@@ -212,7 +210,6 @@ module tnr_top (
   logic        overflow_set;
   logic        format_set;
   logic        cfg_set;
-  logic        early_set;
   logic        parser_idle;
 
   tnr_input_parser u_parser (
@@ -223,7 +220,6 @@ module tnr_top (
     .in_data(in_data),
     .clear_busy(clear_busy),
     .block(bist_request),
-    .update_owed(update_owed),
     .weight_pending(weights_pending),
     .free_mask(free_mask),
     .free_tag_valid(free_tag_valid),
@@ -245,7 +241,6 @@ module tnr_top (
     .fs_shift(fs_shift),
     .fs_rate(fs_rate),
     .fs_learn(fs_learn),
-    .fs_early(fs_early),
     .fs_swap(fs_swap),
     .fs_abandon(fs_abandon),
     .ab_valid(ab_valid),
@@ -259,11 +254,11 @@ module tnr_top (
     .overflow_set(overflow_set),
     .format_set(format_set),
     .cfg_set(cfg_set),
-    .early_set(early_set),
     .idle(parser_idle)
   );
 
   // frame records
+  logic        offset_field;
   logic        line_valid;
   logic [1:0]  line_id;
   logic [1:0]  in_id;
@@ -274,7 +269,7 @@ module tnr_top (
   logic [2:0]  rec_shift;
   logic [3:0]  rec_rate;
   logic        rec_learn;
-  logic        rec_early;
+  logic        rec_field;
   logic        rec_swap;
   logic        rec_abandon;
   logic [7:0]  rec_lines;
@@ -291,7 +286,7 @@ module tnr_top (
     .fs_shift(fs_shift),
     .fs_rate(fs_rate),
     .fs_learn(fs_learn),
-    .fs_early(fs_early),
+    .fs_field(offset_field),
     .fs_swap(fs_swap),
     .fs_abandon(fs_abandon),
     .ab_valid(ab_valid),
@@ -306,7 +301,7 @@ module tnr_top (
     .rd_shift(rec_shift),
     .rd_rate(rec_rate),
     .rd_learn(rec_learn),
-    .rd_early(rec_early),
+    .rd_field(rec_field),
     .rd_swap(rec_swap),
     .rd_abandon(rec_abandon),
     .rd_lines(rec_lines)
@@ -317,9 +312,9 @@ module tnr_top (
   logic        r1_valid;
   logic [6:0]  r1_col;
   logic [63:0] r1_residual;
-  logic        frame_begin;
   logic        fe_valid;
   logic        fe_apply;
+  logic        fe_field;
   logic [3:0]  fe_rate;
   logic        qovf_frame;
   logic        qovf_set;
@@ -337,15 +332,16 @@ module tnr_top (
     .res_valid(r1_valid),
     .res_col(r1_col),
     .res_residual(r1_residual),
-    .frame_begin(frame_begin),
+    .frame_start(fs_valid),
+    .latest(offset_field),
     .fe_valid(fe_valid),
     .fe_apply(fe_apply),
+    .fe_field(fe_field),
     .fe_rate(fe_rate),
     .clear_start(run_end),
     .qovf_frame(qovf_frame),
     .qovf_set(qovf_set),
     .clear_busy(clear_busy),
-    .update_owed(update_owed),
     .idle(offset_idle),
     .bist_en(top_bist_en),
     .bist_valid(top_bist_valid),
@@ -464,7 +460,7 @@ module tnr_top (
     .rec_shift(rec_shift),
     .rec_rate(rec_rate),
     .rec_learn(rec_learn),
-    .rec_early(rec_early),
+    .rec_field(rec_field),
     .rec_swap(rec_swap),
     .rec_abandon(rec_abandon),
     .rec_lines(rec_lines),
@@ -481,9 +477,9 @@ module tnr_top (
     .tag_push(tag_push),
     .tag_sof(tag_sof),
     .tag_prev_bad(tag_prev_bad),
-    .frame_begin(frame_begin),
     .fe_valid(fe_valid),
     .fe_apply(fe_apply),
+    .fe_field(fe_field),
     .fe_rate(fe_rate),
     .qovf_frame(qovf_frame),
     .free_mask(free_mask),
@@ -747,7 +743,6 @@ module tnr_top (
     .format_set(format_set),
     .cfg_set(cfg_set),
     .qovf_set(qovf_set),
-    .early_set(early_set),
     .weights_valid(weights_valid),
     .state_valid(state_valid),
     .status(status)
