@@ -170,7 +170,8 @@ Where an entry says "none", no run covers it.
      - The minimum blanking of 22,000 cycles is derived from three rows and
        the offset update. The weight set swaps only when the sequencer starts
        the next frame, after it has finished the old one. A frame that starts
-       before the offset update has ended is marked bad (``early_frame``).
+       before the offset update is written keeps the offsets from before it,
+       and its own pass only clears the sums.
      - ``+test=blank_packet`` at the minimum blanking, and ``+test=overflow`` for a frame
        start during the offset update
    * - S3

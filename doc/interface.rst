@@ -377,7 +377,7 @@ codes select ``BYPASS``.
      - ``STATUS``
      - 8
      - read
-     - ``[0]`` overflow, ``[1]`` format_error, ``[2]`` cfg_error, ``[3]`` queue_overflow, ``[4]`` early_frame, ``[5]`` weights valid, ``[6]`` state valid (the stored state is valid for the next frame), ``[7]`` 0
+     - ``[0]`` overflow, ``[1]`` format_error, ``[2]`` cfg_error, ``[3]`` queue_overflow, ``[4]`` 0 (reserved), ``[5]`` weights valid, ``[6]`` state valid (the stored state is valid for the next frame), ``[7]`` 0
 
 Data registers shift least significant bit first. A write takes effect at
 Update-DR. ``BIST_STATUS`` and ``STATUS`` are captured at Capture-DR from
@@ -402,7 +402,7 @@ Requests that meet
      - The write wins, and the sequencer sends a bubble in that cycle. Writes go only to the inactive set, so no read sees a half-written set.
    * - offset SRAM
      - input pixel read, residual read-modify-write, frame-end update, clear pass
-     - The pixel read wins. Residual updates wait in the queue. The frame-end update and the clear pass take cycles with no pixel read. A pixel that arrives during the update belongs to an early frame (marked bad).
+     - The pixel read wins. Residual updates wait in the queue. The frame-end update and the clear pass take cycles with no pixel read. A learning update writes the offset field that no frame at the input reads (:doc:`spec`, Offset SRAM).
    * - offset word
      - residual write and pixel read of the same column
      - The residual write changes only the sum field (byte mask), so the order is free.

@@ -214,8 +214,9 @@ the next frame has another height.
 
 Offset learning. Over a frame, each column's residuals are summed in a
 32-bit signed sum, and all of them in the frame's 33-bit total ``T``. When
-every residual of a frame has arrived, and if the frame is good and its own
-``learn`` bit is set, each column's offset becomes::
+every residual of a frame has arrived, and if the frame is good, its own
+``learn`` bit is set and no learning update was written after its frame
+start, each column's offset becomes::
 
     m      = (T * 205) >>> 16                 (T / 319.7, a 41-bit product)
     offset = sat(offset + ((sum - m + (2^rate >> 1)) >>> rate), -32768, 32767)
@@ -229,6 +230,15 @@ That term is rounded away while it stays under half a step of ``2^rate``.
 Every sum and ``T`` are then cleared, whatever the frame's outcome, so an
 abandoned frame still gets a pass that only clears them. The clear pass after
 reset and after BIST clears ``T`` too.
+
+Every frame is corrected, all through, with the offsets of the last learning
+update written before its frame start. The last rows of a frame run in its
+blanking, so the next frame can start while that frame's update is still
+owed. The update is then written for the frames after it and leaves the
+started frame's offsets alone. That frame's residuals were measured against
+the older offsets, and applying them on top of the update would correct the
+same error twice, so its own pass only clears the sums. In every other way
+the frame is good: it sets no flag and its state is used by the next frame.
 
 Learning needs a network that smooths (``w < 1`` below). With weights that
 pass the pixel through, the residual is the pixel's place within its step,
@@ -445,6 +455,11 @@ Input contract
   lines that gives a frame time of 1,654,000 cycles, 13.8 ms of the 16.7 ms
   at 60 Hz.
 
+A stream within the contract can still push the last rows past the next
+frame start, for example with a slow last line, lines in bursts, weight
+packets in the blanking or an AGC stall. The next frame then keeps the
+offsets from before the update (see Offset learning), and no frame is lost.
+
 With lines at the minimum spacing the block delivers
 320 x 120 MHz / 6,800 = 5.65 Mpix/s against 4.61 Mpix/s for 60 Hz.
 
@@ -461,8 +476,6 @@ What breaks the contract, and what happens:
      - the frame is abandoned (``format_error``), and a frame start also begins the new frame
    * - a frame start at a line boundary before ``H`` lines
      - the old frame is abandoned without ``format_error`` and the new frame begins
-   * - a frame start while the offset pass of a frame that the sequencer started is still owed, including the pass that only clears an abandoned frame's sums
-     - the new frame is processed but marked bad (``early_frame``), since its pixels were corrected with old offsets
    * - the residual queue is full when residuals arrive
      - sticky ``queue_overflow``, the frame that ends next is marked bad and its offset update is skipped
 
@@ -630,15 +643,25 @@ bank never fall in consecutive cycles and a pair is complete at most every
 second cycle, so one waiting write is enough. An assertion in the stripe
 checks that a new pair never finds the last one still waiting.
 
-Offset SRAM (512x64). Word ``c`` (0 to 319) holds column ``c``'s offset in
-bits 15:0 and its residual sum in bits 47:16. Bits 63:48 and words 320 to
-511 are unused. Each input pixel reads its column's word, and this read has
+Offset SRAM (512x64). Word ``c`` (0 to 319) holds column ``c``'s residual
+sum in bits 47:16 and two offset fields, in bits 15:0 and 63:48. Words 320
+to 511 are unused. A bit ``latest`` names the field of the last learning
+update, and each input frame reads the field that ``latest`` named at its
+frame start. Each input pixel reads its column's word, and this read has
 priority. Residuals wait in a queue of 16 entries, plus the entry being
 added (one entry per pixel period, the four stripes' residuals together),
 and are added by read-modify-write of the sum field, with the byte mask
-keeping the offset, in cycles with no input. So a pixel read between the
-read and the write of a residual update sees the right offset. The frame-end
-update rewrites all 320 words once.
+keeping the offsets, in cycles with no input. So a pixel read between the
+read and the write of a residual update sees the right offset.
+
+The frame-end pass rewrites all 320 words once. A learning update reads the
+field ``latest``, writes the new offset into the other field and clears the
+sum, and ``latest`` changes when the pass ends, so a frame at the input
+keeps reading its own field. Any other pass only clears the sums. A frame's
+pass learns only if its field is still ``latest``. One bit is enough,
+because a complete frame's seventh line must wait for its own row 0 to free
+a raw row, long after the pass of the frame before it has ended, so at most
+one learning update falls between a frame's start and its own pass.
 
 Resets and start-up
 -------------------
