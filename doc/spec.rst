@@ -664,9 +664,9 @@ field ``latest``, writes the new offset into the other field and clears the
 sum, and ``latest`` changes when the pass ends, so a frame at the input
 keeps reading its own field. Any other pass only clears the sums. A frame's
 pass learns only if its field is still ``latest``. One bit is enough,
-because a complete frame's seventh line must wait for its own row 0 to free
-a raw row, long after the pass of the frame before it has ended, so at most
-one learning update falls between a frame's start and its own pass.
+because passes run in frame order. If two updates were written between a
+frame's start and its own pass, the second would belong to a frame that
+started before the first was written, and that frame's pass cannot learn.
 
 Resets and start-up
 -------------------

@@ -555,11 +555,10 @@ module tnr_offset_unit (
   );
 
   // A frame whose field is no longer the latest started while the update
-  // before it was owed, so its residuals only clear the sums. One bit is
-  // exact because a frame's seventh line waits for its own row 0 to free a
-  // raw row, over 8,000 cycles after the frame before it ended, and that
-  // frame's pass is over long before. So at most one update falls between a
-  // frame's start and its own pass.
+  // before it was owed, so its pass only clears the sums. One bit is exact
+  // because passes run in frame order: a second update between a frame's
+  // start and its pass would come from a frame that started before the first
+  // update was written, and that frame's pass does not learn.
   always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_apply <= 1'b0;
