@@ -176,10 +176,12 @@ glitch. This gives five 10 MHz clocks rising 20 ns apart:
      - 80 ns
      - ``scan_in[19:16]``
 
-While ``scan_en`` is low the ring is loaded with slot 0 at every SCLK edge.
-The tester gives at least one SCLK edge with ``scan_en`` low before each
-load (the capture cycle does this), so the first SCLK rising edge after
-``scan_en`` rises always clocks group 0, and each load starts with group 0. The ``scan_phase`` output is
+While ``scan_en`` is low the ring is held at slot 0 and ``scan_phase`` low
+through an asynchronous reset, because SCLK is stopped in func and bist and
+the first load after power-up comes with no SCLK edge before it. The first
+SCLK rising edge after ``scan_en`` rises therefore clocks group 0 alone, and
+each load starts with group 0. ``scan_en`` changes only with SCLK stopped
+low (Modes), so the release meets no SCLK edge. The ``scan_phase`` output is
 high during the SCLK cycle of slot 0, which starts at the rising edge that
 clocks group 0. A tester that loses count can find the phase again from it.
 

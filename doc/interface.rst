@@ -89,7 +89,7 @@ Ports of ``tnr_top``
      - out
      - 1
      - sclk
-     - high during the SCLK cycle of shift slot 0
+     - high during the SCLK cycle of shift slot 0, low while ``scan_en`` is low
    * - ``tck``
      - in
      - 1

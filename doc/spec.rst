@@ -772,9 +772,10 @@ Test clocks and scan
 See :doc:`clocking`. Scan is full. In shift mode the top derives five 10 MHz
 clocks from SCLK. Group 0 (the top's own logic and the TAP) shifts at slot 0
 and groups 1 to 4 (stripes 0 to 3) at slots 1 to 4, 20 ns apart. The ring
-that makes them is held at slot 0 while ``scan_en`` is low, so every load
-starts with group 0, and the ``scan_phase`` output is high during the SCLK
-cycle of slot 0. The scan inputs of group ``g`` are sampled by that group's
+that makes them is held at slot 0 while ``scan_en`` is low, with no SCLK
+edge needed, so every load starts with group 0, the first one after
+power-up included. The ``scan_phase`` output is high during the SCLK cycle
+of slot 0 and low while ``scan_en`` is low. The scan inputs of group ``g`` are sampled by that group's
 rising edge, so the tester changes them at the falling edge of the group's
 shift clock, 10 ns after it rises, and reads the group's ``scan_out`` before
 its next rising edge. In capture every group and the TAP take one

@@ -138,7 +138,7 @@ from = ["u_bist_ctrl.fail_map*"]
 reason = "The fail map is stable while done is high and is captured only when the synchronized done is high."
 
 # scan insertion
-# shift-slot phase after captures, in test mode
+# shift-slot phase from power-up with SCLK stopped, and after captures
 [[extra_bench]]
 top = "tnr_scan_tb"
 files = ["tb/tnr_scan_tb.sv"]

@@ -4,7 +4,6 @@
 module tnr_reset_x_tb;
 
   localparam realtime CLK_HALF = 4.1665;
-  localparam realtime SCLK_HALF = 10.0;
   localparam realtime TCK_HALF = 20.0;
   localparam int RESET_CYCLES = 24;
   localparam int RESET_LEAST = 8;
@@ -41,15 +40,10 @@ module tnr_reset_x_tb;
     .tck(tck), .tms(tms), .tdi(tdi), .tdo(tdo), .trst_n(trst_n)
   );
 
-  // clocks, all running through the reset
+  // CLK and TCK run through the reset, and SCLK stays low as in func
   initial begin
     clk = 1'b0;
     forever #(CLK_HALF) clk = ~clk;
-  end
-
-  initial begin
-    sclk = 1'b0;
-    forever #(SCLK_HALF) sclk = ~sclk;
   end
 
   initial begin
@@ -97,8 +91,9 @@ module tnr_reset_x_tb;
     in_valid = 1'b0;
     in_data = '0;
     out_ready = 1'b1;
+    sclk = 1'b0;
     test_mode = 1'b1;
-    scan_en = 1'b0;
+    scan_en = 1'b1;
     scan_in = '0;
     tms = 1'b1;
     tdi = 1'b0;
@@ -108,20 +103,21 @@ module tnr_reset_x_tb;
     for (int n = 0; n < OUTPUTS; n++) unknown[n] = 0;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 4000;
 
-    // Both resets fall from high in test mode, where rst_n passes the
-    // synchronizers unchanged, so every flop sees a falling edge before the
-    // first clock edge and none rests on how the simulator orders time
-    // zero. test_mode falls with the resets held.
+    // Both resets and scan_en fall from high in test mode, where rst_n
+    // passes the synchronizers unchanged, so every flop sees a falling edge
+    // before the first clock edge and none rests on how the simulator orders
+    // time zero. test_mode falls with the resets held.
     #1;
     rst_n = 1'b0;
     trst_n = 1'b0;
+    scan_en = 1'b0;
     #1;
     test_mode = 1'b0;
 
     // The window opens once rst_n has been low for its shortest legal
-    // length. Both resets clear their flops asynchronously, and SCLK has
-    // loaded scan_phase with scan_en low by then, so every later sample
-    // must be known, the clear pass included.
+    // length. Both resets clear their flops asynchronously and scan_en low
+    // holds the shift ring, with no SCLK edge, so every later sample must be
+    // known, the clear pass included.
     repeat (RESET_LEAST) @(posedge clk);
     checking = 1'b1;
     window_start = RESET_LEAST;

@@ -1,11 +1,16 @@
-// Test-mode clocking at the ports: the shift slot's phase after every capture,
-// and the TAP on group 0's test clock in capture and shift
+// Test-mode clocking at the ports: the shift slot's phase from power-up and
+// after every capture, and the TAP on TCK and on group 0's test clock
 `timescale 1ns/1ps
 
 module tnr_scan_tb;
 
   localparam realtime SCLK_HALF = 10.0;
+  localparam realtime CLK_HALF = 4.1665;
+  localparam realtime TCK_HALF = 20.0;
   localparam int SLOTS = 5;
+  localparam int ON_TCK = 0;
+  localparam int ON_CAPTURE = 1;
+  localparam int ON_SHIFT = 2;
 
   logic        clk;
   logic        rst_n;
@@ -45,6 +50,18 @@ module tnr_scan_tb;
     $display("BENCH ERROR at %0t: %s", $time, text);
   endtask
 
+  // CLK in functional operation, stopped low otherwise
+  bit clk_run;
+
+  initial begin
+    clk = 1'b0;
+    forever begin
+      wait (clk_run);
+      #(CLK_HALF) clk = 1'b1;
+      #(CLK_HALF) clk = 1'b0;
+    end
+  end
+
   // one SCLK period, scan_phase read just before the next rising edge
   task automatic sclk_cycle(output logic phase);
     #(SCLK_HALF) sclk = 1'b1;
@@ -73,35 +90,38 @@ module tnr_scan_tb;
     end
   endtask
 
-  // One TAP clock: in capture every SCLK cycle clocks group 0, in shift one
-  // cycle in five (slot 0 first). TDO is read once the clock has fallen.
-  task automatic tap_clock(input bit in_shift, input bit tms_value, output logic tdo_value);
+  // One TAP clock: TCK in func, every SCLK cycle in capture, one SCLK cycle
+  // in five in shift (slot 0 first). TDO is read once the clock has fallen.
+  task automatic tap_clock(input int mode, input bit tms_value, output logic tdo_value);
     logic unused;
     tms = tms_value;
-    if (in_shift) begin
-      for (int n = 0; n < SLOTS; n++) sclk_cycle(unused);
-    end else begin
-      sclk_cycle(unused);
-    end
+    case (mode)
+      ON_TCK: begin
+        #(TCK_HALF) tck = 1'b1;
+        #(TCK_HALF) tck = 1'b0;
+      end
+      ON_SHIFT: for (int n = 0; n < SLOTS; n++) sclk_cycle(unused);
+      default: sclk_cycle(unused);
+    endcase
     #1 tdo_value = tdo;
   endtask
 
   // IDCODE read from Test-Logic-Reset, back to Test-Logic-Reset at the end
-  task automatic read_idcode(input bit in_shift, input string where);
+  task automatic read_idcode(input int mode, input string where);
     logic [31:0] value;
     logic bit_out;
-    tap_clock(in_shift, 1'b0, bit_out);
-    tap_clock(in_shift, 1'b1, bit_out);
-    tap_clock(in_shift, 1'b0, bit_out);
-    tap_clock(in_shift, 1'b0, bit_out);
+    tap_clock(mode, 1'b0, bit_out);
+    tap_clock(mode, 1'b1, bit_out);
+    tap_clock(mode, 1'b0, bit_out);
+    tap_clock(mode, 1'b0, bit_out);
     value[0] = bit_out;
     for (int n = 1; n < 32; n++) begin
-      tap_clock(in_shift, 1'b0, bit_out);
+      tap_clock(mode, 1'b0, bit_out);
       value[n] = bit_out;
     end
-    repeat (6) tap_clock(in_shift, 1'b1, bit_out);
+    repeat (6) tap_clock(mode, 1'b1, bit_out);
     if (value !== 32'h1A317001)
-      fail($sformatf("IDCODE on group 0's test clock in %s: %h, expected 1a317001", where, value));
+      fail($sformatf("IDCODE in %s: %h, expected 1a317001", where, value));
   endtask
 
   // watchdog
@@ -113,7 +133,7 @@ module tnr_scan_tb;
 
   initial begin
     errors = 0;
-    clk = 1'b0;
+    clk_run = 1'b0;
     sclk = 1'b0;
     tck = 1'b0;
     tms = 1'b1;
@@ -127,18 +147,48 @@ module tnr_scan_tb;
 
     // test_mode and scan_en change with every clock stopped
     test_mode = 1'b1;
-    scan_en = 1'b0;
+    scan_en = 1'b1;
 
-    // Both resets fall after time zero, so every flop sees the edge. In
-    // test mode rst_n reaches them through the synchronizers unchanged.
+    // Power-up with SCLK stopped low, as in func. Both resets and scan_en
+    // fall after time zero, so every flop sees the edge, and test_mode falls
+    // with the resets held. SCLK gives no edge before the first load.
     #1;
     trst_n = 1'b0;
     rst_n = 1'b0;
-    #99;
+    scan_en = 1'b0;
+    #1;
+    test_mode = 1'b0;
 
-    // the first capture loads slot 0; loads of every length mod 5, each after one capture
-    capture(1);
+    // functional operation on CLK and TCK, through the clear pass
+    clk_run = 1'b1;
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    begin
+      logic unused;
+      repeat (5) tap_clock(ON_TCK, 1'b1, unused);
+    end
+    read_idcode(ON_TCK, "func");
+    repeat (400) begin
+      @(negedge clk);
+      if (scan_phase !== 1'b0) begin
+        fail($sformatf("scan_phase %b in func with SCLK stopped, expected 0", scan_phase));
+        break;
+      end
+    end
+    @(negedge clk);
+    clk_run = 1'b0;
+    #(4 * SCLK_HALF);
+
+    // Scan test as the integration notes give it: test_mode and scan_en rise
+    // with every clock stopped, and the first load follows with no capture
+    // before it. Its first five scan_phase values read back every bit of the
+    // ring, so 1 0 0 0 0 means that its first edge clocks group 0 alone.
+    test_mode = 1'b1;
+    #(4 * SCLK_HALF);
     shift_load(7);
+
+    // loads of every length mod 5, each after one capture or more
     capture(1);
     shift_load(12);
     capture(2);
@@ -149,12 +199,11 @@ module tnr_scan_tb;
     shift_load(11);
 
     // the TAP follows group 0's test clock, SCLK in capture and slot 0 in shift
-    trst_n = 1'b1;
     scan_en = 1'b0;
-    read_idcode(1'b0, "capture");
+    read_idcode(ON_CAPTURE, "capture");
     capture(1);
     scan_en = 1'b1;
-    read_idcode(1'b1, "shift");
+    read_idcode(ON_SHIFT, "shift");
 
     if (errors == 0) begin
       $display("BENCH PASS");

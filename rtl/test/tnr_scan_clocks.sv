@@ -10,21 +10,21 @@ module tnr_scan_clocks (
   output logic       scan_phase
 );
 
-  // shift slot ring
+  // Shift slot ring and slot marker. scan_en low holds them at slot 0
+  // asynchronously, because SCLK is stopped in func and bist and the first
+  // load may follow with no SCLK edge before it. The gate passes the SCLK
+  // edge that follows the cycle in which its ring bit is set, so slot 0 is
+  // also the cycle that scan_phase marks.
   logic [4:0] ring;
 
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge sclk or negedge scan_en) begin
     if (!scan_en) begin
       ring <= 5'b00001;
+      scan_phase <= 1'b0;
     end else begin
       ring <= {ring[3:0], ring[4]};
+      scan_phase <= ring[0];
     end
-  end
-
-  // The gate passes the SCLK edge that follows the cycle in which its ring
-  // bit is set, so slot 0 is also the cycle that this flop marks.
-  always_ff @(posedge sclk) begin
-    scan_phase <= scan_en & ring[0];
   end
 
   // shift clock gates
