@@ -576,7 +576,10 @@ into CLK through a two-stage synchronizer (``tnr_sync``), and the CLK side
 takes ``BIST_CTRL.last`` only on the synchronized rising edge of ``start``,
 after it has been stable for at least two CLK cycles. ``BIST_STATUS`` and
 ``STATUS`` cross into TCK the same way. The fail map is stable before
-``done`` rises and stays stable until the next run.
+``done`` rises and stays stable until the next run. It is loaded at the end
+of a run's tail, while ``done`` is low, and ``rst_n`` leaves it alone. A
+``BIST_STATUS`` capture that still sees the synchronized ``done`` high after
+``rst_n`` has cleared ``done`` therefore reads the run's map with it.
 
 Scan port timing
 ----------------

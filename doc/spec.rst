@@ -653,7 +653,7 @@ Resets and start-up
    * - ``rst_n``
      - CLK, both levels
      - 8 CLK cycles
-     - Clears every CLK-domain register, aborts a BIST run, drops the current frame and any packet, and clears the sticky flags. TCK-domain registers and a TAP access in progress are unaffected.
+     - Clears every CLK-domain register but the BIST fail map, aborts a BIST run, drops the current frame and any packet, and clears the sticky flags. TCK-domain registers and a TAP access in progress are unaffected.
    * - ``trst_n``
      - TCK
      - 2 TCK cycles (or five TCK cycles with ``tms`` high)

@@ -135,7 +135,7 @@ reason = "BIST done and busy and the sticky status flags cross from CLK to TCK t
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist_ctrl.fail_map*"]
-reason = "The fail map is stable while done is high and is captured only when the synchronized done is high."
+reason = "The fail map is loaded only at the end of a run's tail, while done is low, and rst_n does not clear it, so it is stable whenever the synchronized done is high, and it is captured only then."
 
 # scan insertion
 # shift-slot phase from power-up with SCLK stopped, and after captures

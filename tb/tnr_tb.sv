@@ -1122,11 +1122,53 @@ module tnr_tb;
                      BIST_OVERHEAD_MAX));
   endtask
 
+  // rst_n falls a set time before the TCK rising edge that leaves Capture-DR
+  // of a BIST_STATUS read, each time after a one-background run with the
+  // stuck cells. TCK rises 100 ns after the falling edge at which the read
+  // starts from Run-Test/Idle. Below 80 ns the synchronized done is still
+  // high at that edge, and at 90 ns it is low. The read gives done with the
+  // whole fail map or nothing at all.
+  localparam int STATUS_RESET_NS [5] = '{1, 39, 41, 79, 90};
+
+  task automatic status_reset_sweep(input logic [17:0] fail_map);
+    logic [31:0] value;
+    longint start_cycle;
+    int done_reads;
+    done_reads = 0;
+    foreach (STATUS_RESET_NS[n]) begin
+      wait_cycle(reset_release_cycle + 600);
+      tap_acquire();
+      bist_write(0, 1'b0);
+      bist_write(0, 1'b1);
+      start_cycle = update_cycle;
+      tap_release();
+      bist_finish_stuck(0, start_cycle, fail_map);
+
+      tap_acquire();
+      fork
+        begin
+          wait_ps((100 - STATUS_RESET_NS[n]) * 1000);
+          pulse_rst_n(8, 1'b1);
+        end
+      join_none
+      tap_dr(20, 32'd0, value);
+      tap_release();
+      $display("rst_n %0d ns before the BIST_STATUS capture: %h", STATUS_RESET_NS[n], value[19:0]);
+      if (value[0]) done_reads++;
+      if (value[19:0] != {fail_map, 2'b01} && value[19:0] != 20'd0)
+        fail($sformatf("rst_n %0d ns before the BIST_STATUS capture: %h, expected %h or 0", STATUS_RESET_NS[n],
+                       value[19:0], {fail_map, 2'b01}));
+    end
+    if (done_reads == 0) fail("no BIST_STATUS read across rst_n saw done, so none was in the window");
+    wait_cycle(reset_release_cycle + 600);
+  endtask
+
   // R5: BIST started in mid-burst of a frame
   // With +stuck the memory models hold a cell stuck in each listed memory
-  // for the whole run. A one-background run comes first and must fail in
-  // those memories alone, and the run with the case's backgrounds follows
-  // at once with the same fail map.
+  // for the whole run. The rst_n sweep comes before any frame. Then a
+  // one-background run started in mid-burst must fail in those memories
+  // alone, and the run with the case's backgrounds follows at once with the
+  // same fail map.
   task automatic scenario_bist();
     longint start_cycle;
     int last;
@@ -1136,6 +1178,9 @@ module tnr_tb;
     stuck = $value$plusargs("stuck=%s", request);
     fail_map = stuck ? stuck_fail_map(request) : -1;
     if (stuck && fail_map < 0) fail({"+stuck=", request, " names no single memory"});
+    wait (hold_hit[1]);
+    if (stuck) status_reset_sweep(18'(fail_map));
+    release_hold(1);
     wait (mark_hit[9]);
     last = int'(mark_argument[9][7:0]);
     tap_acquire();

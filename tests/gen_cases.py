@@ -638,6 +638,8 @@ def reset_both(weights):
 
 def bist(weights, last):
     case = Case("bist", 18)
+    # one-background runs with rst_n across a BIST_STATUS read, before any frame
+    case.hold(1, 5 * bist_allowance(0))
     case.mark(9, argument=last)
     case.configure(weights[0], height=8)
     rows = case.image(8)

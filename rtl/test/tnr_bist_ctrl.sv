@@ -265,22 +265,21 @@ module tnr_bist_ctrl (
     end
   end
 
-  // fail map, taken once the tail wait is over
+  // Fail map, taken once the tail wait is over. It has no reset, so it
+  // changes only in a run's tail, while done is low. A reset that clears done
+  // leaves the map, and a TAP capture that still sees the synchronized done
+  // high reads the run's map with it, never a cleared one.
   logic map_clk;
 
   tnr_clock_gate u_map_gate (
     .clk(clk),
-    .enable(((state == TAIL) && (count == TAIL_WAIT)) || !rst_n),
+    .enable((state == TAIL) && (count == TAIL_WAIT)),
     .test_enable(scan_en),
     .gated_clk(map_clk)
   );
 
-  always_ff @(posedge map_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fail_map <= 18'd0;
-    end else begin
-      fail_map <= fail_in;
-    end
+  always_ff @(posedge map_clk) begin
+    fail_map <= fail_in;
   end
 
   // access outputs
