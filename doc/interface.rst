@@ -271,7 +271,7 @@ are on ``clk``.
    * - ``bist_clear``
      - in
      - 1
-     - clears the fail bits at the start of a run
+     - clears the fail bits and the tail context at the start of a run
    * - ``res_valid``
      - out
      - 1

@@ -753,8 +753,9 @@ Procedure from the TAP:
    packet in progress is dropped without ``cfg_error``), lets the sequencer
    finish its current pixel, drains the stripe write pipelines and the
    residual queue, and then raises ``A_BIST_EN`` in every wrapper. A row cut
-   this way stays partial on the output, because the pixels still in the
-   gate, blend and output stages never come out.
+   this way stays partial on the output. The stripes drop the pixels still
+   in the gate, blend and output stages as the enable rises, and none of
+   them comes out or enters the block sums later.
 3. The march runs. Each stripe builds the background locally, compares each
    registered read word and keeps a sticky fail bit per memory.
 4. ``A_BIST_EN`` falls, the clear pass runs, and ``BIST_STATUS.done`` rises

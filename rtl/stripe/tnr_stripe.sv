@@ -496,6 +496,7 @@ module tnr_stripe (
     .output_step(output_step),
     .column(c_col),
     .state_valid(c_state_valid),
+    .bist_clear(b_clear),
     .centre(raw_centre),
     .state(block_state),
     .full(full_pixel),

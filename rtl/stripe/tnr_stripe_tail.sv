@@ -21,6 +21,9 @@ module tnr_stripe_tail (
   input  logic [6:0]   column,
   input  logic         state_valid,
 
+  // start of a memory test run
+  input  logic         bist_clear,
+
   // stage 4 and 8 pixel data
   input  logic [7:0]   centre,
   input  logic [27:0]  state,
@@ -134,8 +137,14 @@ module tnr_stripe_tail (
   logic [7:0]  g_value;
   logic [27:0] b_value;
 
+  // A memory test run can cut a row before its tail groups have emptied the
+  // ring, so the run's start drops every entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int e = 0; e < 4; e++) begin
+        ctx_valid[e] <= 1'b0;
+      end
+    end else if (bist_clear) begin
       for (int e = 0; e < 4; e++) begin
         ctx_valid[e] <= 1'b0;
       end
