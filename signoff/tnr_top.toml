@@ -151,6 +151,13 @@ top = "tnr_frame_tb"
 files = ["tb/tnr_frame_tb.sv"]
 plusargs = ["+case=tests/cases/long_frame +label=long-frame"]
 
+# BIST starts as a row begins and during its last pixel, 336,000 cycles
+# that stay out of the twelve runs of the bench.
+[[extra_bench]]
+top = "tnr_tb"
+files = ["tb/tnr_tb.sv"]
+plusargs = ["+test=bist_rows"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

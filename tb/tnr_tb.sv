@@ -1161,6 +1161,26 @@ module tnr_tb;
     release_hold(2);
   endtask
 
+  // A one-background run at hold `ident`, which stops the input in a
+  // computed frame. The marker of the same number gives the words that the
+  // frame may have sent by then (low in [9:0], high - low in [15:10]). The
+  // frame is closed once the run is done, so every later word must belong
+  // to the frames after it.
+  task automatic bist_cut(input int ident);
+    int low;
+    int high;
+    wait (hold_hit[ident]);
+    low = int'(mark_argument[ident][9:0]);
+    high = low + int'(mark_argument[ident][15:10]);
+    bist_run(0, 1'b0);
+    if (frame_left == 0 || frame_pos < low || frame_pos > high)
+      fail($sformatf("BIST start at hold %0d: frame %0d.%0d sent %0d words, expected %0d to %0d", ident,
+                     frame_label >> 8, frame_label & 255, frame_pos, low, high));
+    if (frame_left != 0) end_frame(1'b0);
+    update_done();
+    release_hold(ident);
+  endtask
+
   // R5 and R8: BIST, then frames with no reset
   task automatic scenario_bist_frames();
     longint base;
@@ -1192,6 +1212,14 @@ module tnr_tb;
     if (burst < 13 || burst > 16)
       fail($sformatf("%0d words came back to back after a long stall, expected 13 to 16", burst));
     ready_mode = READY_HIGH;
+
+    bist_cut(4);
+  endtask
+
+  // BIST starts as a row begins and during its last pixel
+  task automatic scenario_bist_rows();
+    bist_cut(4);
+    bist_cut(5);
   endtask
 
   // S1 and S2: overflow, cut frame, short line and early frame
@@ -1564,6 +1592,7 @@ module tnr_tb;
         "reset_both": scenario_reset_both();
         "bist": scenario_bist();
         "bist_frames": scenario_bist_frames();
+        "bist_rows": scenario_bist_rows();
         "overflow": scenario_overflow();
         "config": scenario_config();
         "tap": scenario_tap();

@@ -467,6 +467,15 @@ def bist_allowance(last):
     return 5120 * (last + 1) + 12000
 
 
+# Delays from the end of line 4 to a BIST start, for the bench's two TAP
+# writes at TCK 40 ns. The start reaches the sequencer with about 35 words
+# of output row 2 out, as row 2's fourth pixel begins (no word of it out),
+# and in the middle of its last pixel.
+DELAY_MID_ROW = 3000
+DELAY_ROW_START = 30
+DELAY_ROW_END = 6500
+
+
 # runs
 
 def workload(weights):
@@ -663,6 +672,29 @@ def bist(weights, last):
     case.write()
 
 
+def bist_cut(case, rows, delay, low, high, ident):
+    """Line 4, then a one-background BIST run started `delay` cycles after it.
+
+    Output row 2 runs on line 4, and the run stops the input. The bench
+    checks that the frame had sent `low` to `high` words when the run ended.
+    """
+    case.line(rows[4], LINE_START)
+    case.idle(delay)
+    case.mark(ident, argument=low | ((high - low) << 10))
+    case.hold(ident, bist_allowance(0))
+    case.bist_run()
+    case.idle(100)
+
+
+def refill(case, parameters):
+    """An 8-line frame with no output and a weight set in its blanking."""
+    rows = case.image(8)
+    case.lines(rows, spacing=SYNC_LINE_PERIOD)
+    case.idle_until(200)
+    case.burst(make_weight_packet(0, pack_weights(parameters)))
+    case.idle_until(SYNC_BLANKING)
+
+
 def bist_frames(weights):
     case = Case("bist_frames", 19)
     case.configure(weights[0], height=8)
@@ -683,6 +715,34 @@ def bist_frames(weights):
     rows = case.image(8)
     case.lines(rows, 0, 4)
     case.mark(3, case.expect_status())
+
+    # a start in mid-row 2 of a frame with state, then frames from the other set
+    bist_cut(case, rows, DELAY_MID_ROW, 170, 220, 4)
+    refill(case, weights[0])
+    case.frame(case.image(8))
+    rows = case.image(8)
+    case.lines(rows, 0, 4)
+    case.mark(5, case.expect_status())
+    case.write()
+
+
+def bist_rows(weights):
+    """Starts as row 2 begins and during its last pixel, each followed by two computed frames."""
+    case = Case("bist_rows", 23)
+    case.configure(weights[0], height=8, learn=0)
+    rows = case.image(8)
+    case.lines(rows, 0, 4)
+    bist_cut(case, rows, DELAY_ROW_START, 160, 160, 4)
+    refill(case, weights[1])
+    case.frame(case.image(8))
+    rows = case.image(8)
+    case.lines(rows, 0, 4)
+    bist_cut(case, rows, DELAY_ROW_END, 237, 239, 5)
+    refill(case, weights[0])
+    case.frame(case.image(8))
+    rows = case.image(8)
+    case.lines(rows, 0, 4)
+    case.mark(6, case.expect_status())
     case.write()
 
 
@@ -851,6 +911,7 @@ def main():
     reset_both(weights)
     bist(weights, last=1)
     bist_frames(weights)
+    bist_rows(weights)
     overflow(weights)
     config(weights)
     tap()
