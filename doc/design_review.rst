@@ -13,7 +13,9 @@ G3 come from one review of the stripe's clock gates (release 1.1), done the
 same way on :doc:`clocking`. Rows T1 to T9 come from one review of the
 plan for the top's clock gates (release 1.3, :doc:`clocking`, Clock gates in
 the top), read beside the requirements and the specification with the
-ungated RTL, and row T10 from the first bench run of the gated RTL. Tests are
+ungated RTL, and row T10 from the first bench run of the gated RTL. Rows O1 to O8 come
+from one review of the offset fields of release 1.4 (:doc:`spec`, Offset
+learning), with only the requirements and the specification beside it. Tests are
 runs of the testbench ``tb/tnr_tb.sv``, named by their plusarg. Every bench
 run named here passes on the RTL of the sign-off runs in the runs folder.
 Where an entry says "none", no run covers it.
@@ -432,6 +434,70 @@ Where an entry says "none", no run covers it.
      - A gate whose registers have a reset value is also open while that
        reset is asserted.
      - every bench run, which passes with release 1.2's figures
+   * - O1
+     - An AGC stall during frame N's last rows makes frame N+1 overflow and
+       be abandoned before it gives any output. N is good and complete, yet
+       frame N+2's first word carries ``out_prev_bad``, which the integration
+       notes tell the AGC to read as "drop what came of the frame before".
+       A bad N followed by a good N+1 gives the same port sequence.
+     - medium
+     - None in release 1.4, which changes no marker rule. ``out_prev_bad``
+       stays defined against the frame before at the input, even one with no
+       output (:doc:`spec`, Output stream); listed as open.
+     - none
+   * - O2
+     - With ``queue_overflow`` the breach table marked bad "the frame that
+       ends next", which could be read as the next frame at the input.
+     - low
+     - The text names the frame whose residuals were lost, which is the next
+       to end in the sequencer.
+     - ``+test=overflow`` does not reach ``queue_overflow``; none
+   * - O3
+     - The documents did not say how a frame-end pass and the next frame's
+       residuals share the offset SRAM, nor how long the pass is.
+     - medium
+     - The pass needs at least 640 free port cycles, and the next frame's
+       residuals wait in the queue until it ends (:doc:`spec`, Offset SRAM).
+     - ``+test=late_lines``, ``+test=late_blanking`` (exact output of the
+       frames after a late update)
+   * - O4
+     - A blanking shorter than the contract's now leaves the next frame good,
+       with the older offsets and no learning, while the integration notes
+       said that every break of the contract drops or marks a frame. A
+       readout that sends every frame late gets learning from every second
+       frame, and nothing in ``STATUS`` shows it.
+     - low
+     - The breach table and the integration notes state the outcome, and the
+       specification states the halved learning. No flag was added.
+     - ``+test=overflow`` (frame 5, a short blanking)
+   * - O5
+     - A BIST start or ``rst_n`` while frame N's last rows and its update are
+       still owed and frame N+1 is at the input: the plan said what happens to
+       the current frame, not to N.
+     - low
+     - None in release 1.4. The clear pass zeroes both offset fields and the
+       sums, so no stale update survives.
+     - ``+test=bist_frames`` (a start in mid-row), ``+test=reset_clk``
+   * - O6
+     - During a long AGC stall several frames can start, overflow and wait
+       for their passes. The plan gives no depth for the frame records.
+     - low
+     - None in release 1.4, which adds one bit to each record and no record.
+     - none
+   * - O7
+     - A frame start in the cycle in which a learning update ends: the plan
+       did not say which field the frame takes.
+     - low
+     - It takes the older field, and its own pass then only clears the sums.
+       Either choice keeps the frame on one set of offsets.
+     - none
+   * - O8
+     - Outside the change: the documents do not say from which frame's
+       registers ``black`` is taken for a frame's last rows, which run after
+       the next frame's registers are active.
+     - low
+     - None in release 1.4; listed as open.
+     - none
 
 The review of the clock gates also worked through, and found sound, loads
 on exactly the enabled edges, the test enable in shift and capture, the
@@ -440,6 +506,13 @@ power in capture and shift, and BIST. It left to the runs: setup on enables
 decoded from the stripe's inputs, hold in shift across gated and ungated
 flops, balancing of the branches behind the gates, the four-state reset,
 the gate-level BIST run and the scan shift simulation.
+
+The review of the offset fields (release 1.4) found sound the one-bit field
+per frame, since passes run in frame order, that no frame reads a field
+while a pass writes it, that no learning update is lost or applied twice,
+two frames that start while one update is owed, the clear pass after reset
+and BIST, and the figures of the blanking, frame time, throughput and
+learning gain.
 
 The review of the top's gates found sound every other enable against the
 loads of the ungated RTL, including those from ``clear_start``, ``flush``,

@@ -461,9 +461,11 @@ Input contract
   at 60 Hz.
 
 A stream within the contract can still push the last rows past the next
-frame start, for example with a slow last line, lines in bursts, weight
-packets in the blanking or an AGC stall. The next frame then keeps the
-offsets from before the update (see Offset learning), and no frame is lost.
+frame start, for example with a slow line near the end of the frame, the
+last lines in bursts, weight packets in the blanking or an AGC stall. The
+next frame then keeps the offsets from before the update and learns nothing
+(see Offset learning), and no frame is lost. A readout that sends every
+frame this way gets a learning update from every second frame.
 
 With lines at the minimum spacing the block delivers
 320 x 120 MHz / 6,800 = 5.65 Mpix/s against 4.61 Mpix/s for 60 Hz.
@@ -481,16 +483,18 @@ What breaks the contract, and what happens:
      - the frame is abandoned (``format_error``), and a frame start also begins the new frame
    * - a frame start at a line boundary before ``H`` lines
      - the old frame is abandoned without ``format_error`` and the new frame begins
+   * - a frame start less than 22,000 cycles after the last pixel
+     - as above for a late update: the new frame keeps the older offsets and learns nothing, and no flag is set
    * - the residual queue is full when residuals arrive
-     - sticky ``queue_overflow``, the frame that ends next is marked bad and its offset update is skipped
+     - sticky ``queue_overflow``, the frame whose residuals were lost is marked bad and its offset update is skipped
 
 Within the input contract the residual queue never fills. A row keeps its
 three raw rows until it ends, so at most three lines of offset reads can hold
 the SRAM port while its residuals arrive, and the offset unit needs at most
 nine free port cycles for each entry. ``queue_overflow`` is a guard for
 streams that break the contract: when it is set, residuals were lost from
-the column sums, so the frame that ends next is marked bad and its offset
-update is skipped.
+the column sums, so the frame whose residuals were lost (the next to end in
+the sequencer) is marked bad and its offset update is skipped.
 
 An abandoned frame is marked bad. The sequencer finishes the row that it has
 started, skips the frame's other rows, frees its raw rows and skips its
@@ -659,10 +663,13 @@ and are added by read-modify-write of the sum field, with the byte mask
 keeping the offsets, in cycles with no input. So a pixel read between the
 read and the write of a residual update sees the right offset.
 
-The frame-end pass rewrites all 320 words once. A learning update reads the
+The frame-end pass rewrites all 320 words once, a read and a write each in
+cycles with no input, so it needs at least 640 free port cycles. The next
+frame's residuals wait in the queue until it has ended. A learning update reads the
 field ``latest``, writes the new offset into the other field and clears the
 sum, and ``latest`` changes when the pass ends, so a frame at the input
-keeps reading its own field. Any other pass only clears the sums. A frame's
+keeps reading its own field. A frame start in the cycle in which the update
+ends takes the older field. Any other pass only clears the sums. A frame's
 pass learns only if its field is still ``latest``. One bit is enough,
 because passes run in frame order. If two updates were written between a
 frame's start and its own pass, the second would belong to a frame that
