@@ -19,7 +19,15 @@ module tnr_reset_sync (
     end
   end
 
-  // scan controls the reset directly
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Scan controls the reset directly. The bypass is a kit mux, so that
+  // synthesis cannot fold it into the logic behind it: folded, the port's
+  // reset reached clock-gate enables past the synchronizer in structure,
+  // blocked there by stage2 instead of test_mode.
+  sg13g2_mux2_2 u_bypass (
+    .A0(stage2),
+    .A1(rst_n_in),
+    .S(test_mode),
+    .X(rst_n_out)
+  );
 
 endmodule
