@@ -53,6 +53,9 @@ module tnr_offset_queue_props #(
     .clk(clk),
     .rst_n(started),
     .test_mode(test_mode),
+    // Scan shift opens every clock gate and is no operating mode, so
+    // scan_en stays low as in func, bist and capture.
+    .scan_en(1'b0),
     .pix_valid(pix_valid),
     .pix_col(pix_col),
     .offset_whole(offset_whole),

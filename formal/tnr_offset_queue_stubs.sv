@@ -1,5 +1,5 @@
 // Free models of the offset unit's memory and its BIST compare, whose
-// outputs carry data or test status only
+// outputs carry data or test status only, and a model of the clock gate
 module tnr_sram #(
   parameter int WORDS = 256,
   parameter int BITS = 64,
@@ -49,5 +49,26 @@ module tnr_bist_compare #(
   (* anyseq *) logic any_fail;
 
   assign fail = any_fail;
+
+endmodule
+
+// Latch-based gate as in the kit cell, so the proof needs multiclock. The
+// enable is taken while clk is low and holds through the high phase.
+module tnr_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!clk) begin
+      enable_latched = enable || test_enable;
+    end
+  end
+
+  assign gated_clk = clk && enable_latched;
 
 endmodule
