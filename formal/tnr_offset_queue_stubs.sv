@@ -65,10 +65,10 @@ module tnr_clock_gate (
 
   always_latch begin
     if (!clk) begin
-      enable_latched = enable || test_enable;
+      enable_latched = enable | test_enable;
     end
   end
 
-  assign gated_clk = clk && enable_latched;
+  assign gated_clk = clk & enable_latched;
 
 endmodule
