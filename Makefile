@@ -139,6 +139,23 @@ prove-queue-bad:
 	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_OUT)/queue_bad.log
 	grep -q 'failed assertion .* at tnr_offset_queue_props.sv:$(QUEUE_ASSERT_LINE)\.' $(FORMAL_OUT)/queue_bad.log
 
+# The proof's clock gate model against a clock enable, and a gate whose latch
+# is open in the wrong phase, which must fail
+.PHONY: prove-gate-model prove-gate-model-bad
+
+prove-gate-model:
+	mkdir -p $(FORMAL_OUT)
+	cd $(PROJECT)/formal && sby -f -d $(FORMAL_OUT)/gate_model tnr_clock_gate_enable.sby > $(FORMAL_OUT)/gate_model.log 2>&1; \
+	  status=$$?; grep -E 'summary|DONE' $(FORMAL_OUT)/gate_model.log; test $$status -eq 0
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_OUT)/gate_model.log
+
+prove-gate-model-bad:
+	mkdir -p $(FORMAL_OUT)
+	cd $(PROJECT)/tests/cases && sby -f -d $(FORMAL_OUT)/gate_model_bad clock_gate_open_high.sby > $(FORMAL_OUT)/gate_model_bad.log 2>&1; \
+	  status=$$?; grep -E 'summary|DONE' $(FORMAL_OUT)/gate_model_bad.log; test $$status -eq 2
+	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_OUT)/gate_model_bad.log
+	grep -q 'failed assertion .* at tnr_clock_gate_enable.sv:' $(FORMAL_OUT)/gate_model_bad.log
+
 # Both levels from a clean checkout to sign-off, with the own checks
 signoff:
 	bash scripts/signoff.sh
