@@ -278,10 +278,13 @@ Weaknesses found and listed, not mended:
   holds it follows the stitching.
 - The residual queue's overflow flag is reached by no run. `make
   prove-queue` (`formal/README.rst`) proves in two parts, under the input
-  contract's assumptions, that it cannot be set (36 minutes, PASS), and
-  `prove-queue-bad` fails as it must with a looser bound. The join of the
-  two parts is argued, not proved, which breach of the contract sets the
-  flag is not known, and `make signoff` does not run the proof.
+  contract's assumptions, that it cannot be set while frames start with no
+  offset pass owed (27 minutes, PASS), and `prove-queue-bad` fails as it
+  must with a looser bound. For a frame that starts while a pass is owed,
+  which the contract allows, a bound of 11 of 16 entries is argued, not
+  proved. The join of the two parts is argued, not proved, which breach of
+  the contract sets the flag is not known, and `make signoff` does not run
+  the proof.
 
 ## Building
 
