@@ -56,6 +56,26 @@ proc output_net {block inst} {
   return $net
 }
 
+proc drives_port {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$sink getMaster] getName]]} {
+      set out [[$sink findITerm X] getNet]
+      if {$out ne "NULL" && [llength [$out getBTerms]] > 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set chains_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $chain_count}]
@@ -69,14 +89,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend insts [lindex $flop 0]
   }
 
-  # A synchronizer's first stage must not drive the scan output
+  # A synchronizer's first stage must not drive the scan output, nor a flop
+  # that already drives an output port, so that the scan output has a net
+  # of its own. The last flop that may end the chain moves to its end.
   set end [expr {[llength $insts] - 1}]
-  while {$end > 0 && [string match $::env(SCAN_NOT_LAST) [[lindex $insts $end] getName]]} {
-    set insts [lreplace $insts $end-1 $end [lindex $insts $end] [lindex $insts $end-1]]
-    incr end -1
+  set keep $end
+  while {$keep >= 0 && ([string match $::env(SCAN_NOT_LAST) [[lindex $insts $keep] getName]] ||
+                        [drives_port [lindex $insts $keep]])} {
+    incr keep -1
   }
-  if {$end == 0} {
+  if {$keep < 0} {
     error "scan: chain $chain has no flop that may end it"
+  }
+  if {$keep != $end} {
+    set last_flop [lindex $insts $keep]
+    set insts [lreplace $insts $keep $keep]
+    lappend insts $last_flop
   }
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
