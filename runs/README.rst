@@ -711,6 +711,56 @@ macros. The records beside this file give the paths and the fixes.
      - as S18 and T49
      - 0
      - stripe 386,112; top 462,126
+   * - S23, T51
+     - both
+     - ``bdfeedd``
+     - release 1.4's mended RTL, routed in the working tree; the top's crossing check failed on the reset bypass folded into three clock-gate enables
+     - stripe +0.638, top +0.698 (sign-off)
+     - 0
+     - stripe +0.062, top +0.065 (sign-off)
+     - not recorded
+     - not run
+     - not recorded
+   * - S24, T52
+     - both
+     - ``c8e9ba3``
+     - the reset bypass as a kit mux, routed; crossings pass at both levels
+     - stripe +0.502, top +0.701 (sign-off)
+     - 0
+     - stripe +0.062, top +0.077 (sign-off)
+     - not recorded
+     - not run
+     - stripe 383,361; top 450,557
+   * - S25
+     - stripe
+     - ``c8e9ba3``
+     - ``make signoff`` from a clean clone, stopped in the stripe's sign-off once CI found S24's placed chain 3 failing the floorplan check
+     - as S24
+     - 0
+     - as S24
+     - as S24
+     - not run
+     - as S24
+   * - S26, T53
+     - both
+     - ``608a269``
+     - scan chains that end on no flop driving an output port, routed; the stripe with one ECO round
+     - stripe +0.246 before and +0.367 after the ECO round, top +0.795 (sign-off)
+     - 0
+     - stripe +0.106, top +0.079 (sign-off)
+     - stripe 232 tracks on 223 gcell edges after repair
+     - not run
+     - stripe 386,594; top 465,922
+   * - S27, T54
+     - both
+     - ``608a269``
+     - release 1.4: one uninterrupted ``make signoff`` from a clean clone: stripe and top SIGNOFF PASS; every step passed; ``signoff run --release`` PASS on both levels; layouts as S26 and T53
+     - stripe +0.367, top +0.795 (sign-off, final)
+     - 0
+     - stripe +0.106, top +0.079 (sign-off, final)
+     - as S26
+     - 0
+     - stripe 386,594; top 465,922
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 :doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
@@ -731,8 +781,10 @@ repair setting that followed (T35), and :doc:`release_1_2` the release runs
 of 1.2 (S15 to S18, T34 and T36 to T38) and their bars. :doc:`clock_gates_top`
 gives release 1.3's clock gates in the top, their layouts (T39 to T47) and
 the figures before and after, :doc:`bench_1_3` the bench changes that let
-it sign off, and :doc:`release_1_3` its release runs.
+it sign off, and :doc:`release_1_3` its release runs. :doc:`bench_1_4` gives
+release 1.4's mends and the bench cases that show them, and
+:doc:`release_1_4` its runs (S23 to S27, T51 to T54).
 Pictures: ``tnr_stripe_final.png``
-(routed, S14 to S18, the same layout), ``tnr_top_final.png`` (routed, T50), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
+(routed, S27), ``tnr_top_final.png`` (routed, T54), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
 ``tnr_stripe_global_route.png`` (S9) and ``tnr_top_global_route.png`` (T15), the last two as guide use per
 gcell with the overloaded gcells in red.

@@ -11,72 +11,67 @@ one top level, `tnr_top`, and four copies of one hardened partition,
 
 <img src="runs/tnr_stripe_final.png" width="300" alt="Routed tnr_stripe: the SRAM column on the west, the raw buffer in the north-east corner, the logic in the south and the passage">
 
-The stripe as routed in run S18 (the same layout as S14): bank 0, bank 1 and the feature buffer in a
+The stripe as routed in run S27 (release 1.4): bank 0, bank 1 and the feature buffer in a
 column on the west, the raw buffer in the north-east corner, the main logic
 below and the passage east of the column.
 
-**Release 1.3, commit `2b69b43`, is signed off: both levels give SIGNOFF
+**Release 1.4, commit `608a269`, is signed off: both levels give SIGNOFF
 PASS, `signoff run --release` passes on both, and every own check passes,
 in one uninterrupted `make signoff` from a clean clone of that commit (runs
-S22 and T50, `runs/release_1_3.rst`).** Release 1.2 (`58a817d`) was the
+S27 and T54, `runs/release_1_4.rst`).** Release 1.3 (`2b69b43`) was the
 signed-off release before it.
 
-Release 1.3 puts 84 clock gates on 3,449 of the top's 4,644 flops
-(`doc/clocking.rst`, Clock gates in the top; review rows T1 to T10). The
-RTL change was made after the freeze for the specification's clock-gating
-requirement, at the same outlines, macros, stripe and grid. Every bench run
-gives the same output, workload window and throughput as release 1.2, the
-top's own power falls from 41.1 to 21.3 mW and its routed cell area from
-503,231 to 462,126 um2, and the gated RTL is proved equal to release 1.2's
-in functional mode with the gates read as load enables (`make
-equiv-top-gating`). The causes and fixes of the gates' layouts are in
-`runs/clock_gates_top.rst`.
+Release 1.4 mends five RTL defects that running the top against the
+specification found, each at its cause and each with a bench case that
+fails on release 1.3's RTL and passes now (`runs/bench_1_4.rst`):
 
-Its first whole run (S20 and T48) left the top at SIGNOFF OPEN on one
-gate-level run, a fault of the bench, which then changed
-(`runs/bench_1_3.rst`):
+- A BIST start that cut a row left up to three pixels in the stripes' tail,
+  which came out with the next computed frame and entered its block sums.
+  The stripes now drop them at the BIST clear.
+- A frame that started while the last frame's learning update was still
+  owed was marked bad (`early_frame`) and lost its state, although streams
+  inside the input contract do that, and the decision followed the frame
+  that had just ended rather than the update that was owed. Each offset
+  word now holds two offset fields. A frame reads, all through, the offsets
+  of the last update written before its start, and a frame that started
+  while an update was owed only clears the sums. `STATUS` bit 4 now reads 0.
+  The change was reviewed like the architecture (`doc/design_review.rst`,
+  rows O1 to O8).
+- `rst_n` no longer clears the BIST fail map, so a `BIST_STATUS` capture
+  across `rst_n` never reads done with a cleared map.
+- The shift-slot ring and `scan_phase` are held at slot 0 while `scan_en`
+  is low, so they are known after reset with SCLK stopped and the first
+  load starts with group 0 alone. The four-state reset check now keeps SCLK
+  stopped, as the block is used.
 
-- Planted SRAM cells are defects of the array from time zero, in words
-  that the function never reads, and the bist run plants one in each of
-  the 18 memories, which all fail in their own bits of the map.
-- Every bench drops its resets in test mode before the first clock edge, so
-  that each asynchronous reset acts at once, the stripes' RTL in the top's
-  gate-level runs included. The bist run passes from every start tried.
-- The tap run resets the design after its partial scan load, so it no
-  longer rests on the chain order, and the BIST controller's flops no
-  longer head their chain. The capture BIST window is set from its traced
-  cause (a clear pass that the load left running).
-- Every bench exits non-zero when it fails, and every make target reads
-  that status.
-- Top mutant 96 is caught by a second extra bench, a computed 128-line
-  frame on frame record 2.
+The first layouts of this RTL brought two more changes. The reset
+synchronizer's test bypass is a kit mux, because synthesis had folded it
+into three of the top's clock-gate enables in a form that the crossing
+check failed, and a scan chain no longer ends on a flop that already
+drives an output port, which the floorplan check's chain trace failed in
+the stripe. Both levels have a new layout. The stripe's flow made one ECO
+round, as `make signoff` does while a margin is short (setup +0.246 ns
+before it), and the top none. No ECO script or patch outside the flow was
+made for this release. The documents gained four corrections and nine
+clarifications of the specification, checked against the RTL.
 
-The capture port lists are now held once, in the capture constraints,
-and the layout takes them from there. Release 1.2 is rebuilt from commit
-`58a817d`, release 1.1 from `434b594` and release 1.0 from `a3a0a37`.
-
-| figure | release 1.2 (S18, T38) | release 1.3 (S22, T50) |
+| figure | release 1.3 (S22, T50) | release 1.4 (S27, T54) |
 |---|---|---|
-| top's own power, steady frame: clock tree, registers, logic, its two SRAMs | 11.0, 21.3, 2.3, 6.4 mW | 6.1, 6.5, 2.3, 6.4 mW |
-| top's own power, total | 41.1 mW | 21.3 mW (aim 30 mW) |
-| top power with the four stripes (stripes 89.6 mW) | 130.7 mW | 110.9 mW |
-| top cells and area of its own logic, synthesis | 20,004, 365,318 um2 | 12,629, 305,470 um2 |
-| top cells and standard-cell area, routed | 28,031, 503,231 um2 | 22,090, 462,126 um2 |
-| clock gates in the top | 5 (shift clocks) | 89 (84 new) |
-| top clock-tree cells, routed | 1,682 (20,018 um2) | 2,537 (32,296 um2) |
-| top hold buffers, routed, and share of cell area at global route | 900 (11,369 um2), 2.09% | 950 (12,000 um2), 2.37% |
-| group 0 insertion delay and skew, slow corner (sign-off, func) | 4.86 ns, 0.24 ns | 4.92 ns, 0.21 ns |
-| group 0 arrivals in shift, slow, typical and fast (flop to flop) | 4.53 to 5.27, 2.82 to 3.27, 1.89 to 2.18 ns | 4.55 to 5.25, 2.83 to 3.28, 1.86 to 2.22 ns |
-| top setup and hold before any ECO round, worst mode and corner | +0.672 ns, +0.061 ns | +0.558 ns, +0.080 ns |
-| top setup and hold after ECO rounds | no round needed | no round needed |
-| flat timing, worst setup and hold | +0.356 ns, +0.048 ns (capture, `rst_n` removal) | +0.356 ns (func, slow, inside a stripe), +0.073 ns (capture, fast, `in_data[10]`) |
-| top static drop, VDD and VSS | 0.54%, 0.47% | 0.52%, 0.45% |
-| shift IR, worst slot | stripe 0.097%, top 0.307% | stripe 0.097%, top 0.307% (slot 4; slot 0, the top's own group, 0.225%) |
-| adjacent shift clocks, least separation, slow, typical, fast | 18.76, 19.24, 19.48 ns | 18.59, 19.19, 19.42 ns |
-| top mutants caught (all, control) | 26 of 30, 18 of 20 | 27 of 30, 19 of 20 (18 of 20 at a release, without the extra benches) |
+| stripe setup and hold (sign-off) | +0.358 ns, +0.098 ns | +0.367 ns, +0.106 ns (after one ECO round) |
+| top setup and hold (sign-off), no ECO round | +0.558 ns, +0.080 ns | +0.795 ns, +0.079 ns |
+| flat timing, worst setup and hold | +0.356 ns, +0.073 ns | +0.367 ns (func, slow), +0.076 ns (func, fast) |
+| stripe power, workload | 22.4 mW | 23.3 mW |
+| top's own power: clock tree, registers, logic, its two SRAMs | 6.1, 6.5, 2.3, 6.4 mW (21.3 mW) | 5.5, 6.5, 2.2, 6.4 mW (20.7 mW) |
+| top power with the four stripes | 110.9 mW | 113.7 mW |
+| stripe cells and standard-cell area, routed | 20,161, 386,112 um2 | 20,010, 386,594 um2 |
+| top cells and standard-cell area, routed | 22,090, 462,126 um2 | 22,412, 465,922 um2 |
+| top clock-tree cells and hold buffers, routed | 2,537 and 950 | 2,723 and 1,484 |
+| top static drop, VDD and VSS | 0.52%, 0.45% | 0.54%, 0.46% |
+| shift IR, worst slot | stripe 0.097%, top 0.307% | stripe 0.099%, top 0.308% |
+| adjacent shift clocks, least separation, slow, typical, fast | 18.59, 19.19, 19.42 ns | 19.03, 19.39, 19.57 ns |
+| top mutants caught (all, control) | 27 of 30, 19 of 20 (18 at a release) | 27 of 30, 19 of 20 (18 at a release) |
 | stripe mutants caught (all, control) | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| top coverage, lines and branches | 96.9%, 93.7% | 97.0%, 94.3% |
-| BIST fail map bits seen set in the bench | 15 of 18 | 18 of 18 |
+| top coverage, lines and branches | 97.0%, 94.3% | 97.9%, 95.0% |
 | sign-off verdict, stripe and top | PASS, PASS | PASS, PASS |
 
 ## Targets and results
@@ -85,88 +80,81 @@ Slow corner 1.08 V, 125 C with 5% OCV and the specification's uncertainty;
 hold at the fast corner too. Runs are in [runs/](runs/README.rst). Since
 release 1.1 the project also holds every level, mode and corner to setup
 slack of at least +0.25 ns (3% of the period) and hold of at least
-+0.05 ns. The measured column is release 1.3's runs S22 and T50 (commit
-`2b69b43`); release 1.2's own figures are in the table above and in
-`runs/release_1_2.rst`.
++0.05 ns. The measured column is release 1.4's runs S27 and T54 (commit
+`608a269`); release 1.3's own figures are in the table above and in
+`runs/release_1_3.rst`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| stripe sign-off, all modes and corners | SIGNOFF PASS | PASS, 29 checks; setup +0.358 ns, hold +0.098 ns | run S22 |
-| top sign-off, all modes and corners | SIGNOFF PASS | PASS, 30 checks; setup +0.558 ns, hold +0.080 ns, no ECO round | run T50 |
-| release bars | SIGNOFF PASS with nothing open | stripe PASS (30 checks), top PASS (31 checks), nothing open | `signoff run --release` in the clone of S22 and T50 |
-| flat timing across the hierarchy, every mode, slow and fast | met | setup +0.356 ns (func, slow, inside a stripe), hold +0.073 ns (capture, fast) | `make check-flat-timing`, S22 and T50 |
-| throughput, frames of 16 lines | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s at the minimum blanking | bench `+test=workload`, S22 |
-| throughput, full 320x240 frames | at least 4.608 Mpix/s | 5.594 Mpix/s, frame period 1,647,519 cycles (13.73 ms) | `make check-throughput`, run of S22 and T50 |
+| stripe sign-off, all modes and corners | SIGNOFF PASS | PASS, 29 checks; setup +0.367 ns, hold +0.106 ns after one ECO round | run S27 |
+| top sign-off, all modes and corners | SIGNOFF PASS | PASS, 30 checks; setup +0.795 ns, hold +0.079 ns, no ECO round | run T54 |
+| release bars | SIGNOFF PASS with nothing open | stripe PASS (30 checks), top PASS (31 checks), nothing open | `signoff run --release` in the clone of S27 and T54 |
+| flat timing across the hierarchy, every mode, slow and fast | met | setup +0.367 ns (func, slow), hold +0.076 ns (func, fast) | `make check-flat-timing`, S27 and T54 |
+| throughput, frames of 16 lines | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s at the minimum blanking | bench `+test=workload`, S27 |
+| throughput, full 320x240 frames | at least 4.608 Mpix/s | 5.594 Mpix/s, frame period 1,647,519 cycles (13.73 ms) | `make check-throughput`, run of S27 and T54 |
 | output precision | pass-through weights give the corrected pixel | exact at shifts 0 to 7 on every column, saturated INT8 values included; flat rows 20 counts apart stay 20 apart at shift 6 | bench `+test=paced` |
-| offset learning at shift 6 under 24 counts of noise | a 20-count column learned | 31 off columns: excess 21.96, 7.56, then 5.31 counts in the run; 0.20 counts after 60 frames of the model | bench `+test=paced` (S22), case generator |
-| stripe static IR drop, func, steady frame | 0.6% at the workload's power | VDD 0.055%, VSS 0.052% at 22.4 mW | run S22 |
-| top static IR drop, func, steady frame | 1.0% at the workload's power; 0.85% since release 1.1 | VDD 0.52%, VSS 0.45% at 110.9 mW | run T50 |
-| shift IR per slot, group drawn within 20 ns | 0.6% stripe, 1.0% top, at 1 times | stripe 0.097%, top 0.307% (slot 4; slot 0, the top's own group, 0.225%) | `make check-shift-ir`, S22 and T50 |
-| adjacent shift clocks at their flops, every corner | at least 16 ns apart | 18.59 ns (slow), 19.19 ns (typical), 19.42 ns (fast) | `make check-shift-clocks`, S22 and T50 |
-| stripe utilization | 56%; below 56.5% since release 1.1 | 56.26% routed (check window at placement 54 to below 56.5) | run S22, `make check-floorplan` |
-| channels between stripes | at most 40 um | 30.24, 29.76 and 30.24 um | `make check-channels`, T50 |
-| hold buffers | under 10% of cell area | stripe 0.65%, top 2.37% at global route | `make check-hold-area`, S22 and T50 |
-| memory BIST from the TAP on the final netlist | all 18 memories pass | 64 backgrounds in 328,360 CLK cycles, fail map 0, all 18 memories reached | `make check-bist-netlist`, S22 and T50 |
-| scan shift through every chain at the staggered clocks | every chain | all 20 chains and the stripe's 4, untimed and with delays at the slow and fast corners | `make check-scan-shift`, S22 and T50 |
-| four-state reset | no control output unknown after reset | 0 of 20,085 samples unknown (RTL, and the stripe's netlist) | `make check-reset-x`, S22 |
-| coverage | 90% of lines and branches | stripe 99.7% and 99.5%; top 97.0% and 94.3% | runs S22, T50 |
-| mutants | 26 of 30 and 14 of 20 caught | stripe 29 and 17; top 27 and 19 with its extra benches, 27 and 18 at a release | runs S22, T50, release bars |
-| stripe cells (plan 18,000) | within the locked ceiling | 15,429 at synthesis, 20,161 routed | run S22 |
-| top cells, own logic (plan 13,000) | within the locked ceiling | 12,629 at synthesis, 22,090 routed | run T50 |
+| offset learning at shift 6 under 24 counts of noise | a 20-count column learned | 31 off columns: excess 21.96, 7.56, then 5.31 counts in the run; 0.20 counts after 60 frames of the model | bench `+test=paced` (S27), case generator |
+| stripe static IR drop, func, steady frame | 0.6% at the workload's power | VDD 0.051%, VSS 0.058% at 23.3 mW | run S27 |
+| top static IR drop, func, steady frame | 1.0% at the workload's power; 0.85% since release 1.1 | VDD 0.54%, VSS 0.46% at 113.7 mW | run T54 |
+| shift IR per slot, group drawn within 20 ns | 0.6% stripe, 1.0% top, at 1 times | stripe 0.099%, top 0.308% (slot 4; slot 0, the top's own group, 0.304%) | `make check-shift-ir`, S27 and T54 |
+| adjacent shift clocks at their flops, every corner | at least 16 ns apart | 19.03 ns (slow), 19.39 ns (typical), 19.57 ns (fast) | `make check-shift-clocks`, S27 and T54 |
+| stripe utilization | 56%; below 56.5% since release 1.1 | 56.30% routed (check window at placement 54 to below 56.5) | run S27, `make check-floorplan` |
+| channels between stripes | at most 40 um | 30.24, 29.76 and 30.24 um | `make check-channels`, T54 |
+| hold buffers | under 10% of cell area | stripe 0.65%, top 3.36% at global route | `make check-hold-area`, S27 and T54 |
+| memory BIST from the TAP on the final netlist | all 18 memories pass | 64 backgrounds in 328,360 CLK cycles, fail map 0, all 18 memories reached | `make check-bist-netlist`, S27 and T54 |
+| scan shift through every chain at the staggered clocks | every chain | all 20 chains and the stripe's 4, untimed and with delays at the slow and fast corners | `make check-scan-shift`, S27 and T54 |
+| four-state reset, SCLK stopped | no control output unknown after reset | 0 of 20,085 samples unknown (RTL, and the stripe's netlist) | `make check-reset-x`, S27 |
+| coverage | 90% of lines and branches | stripe 99.7% and 99.5%; top 97.9% and 95.0% with its extra benches, 97.4% and 94.7% at a release | runs S27, T54, release bars |
+| mutants | 26 of 30 and 14 of 20 caught | stripe 29 and 17; top 27 and 19 with its extra benches, 27 and 18 at a release | runs S27, T54, release bars |
+| stripe cells (plan 18,000) | within the locked ceiling | 15,380 at synthesis, 20,010 routed | run S27 |
+| top cells, own logic (plan 13,000) | within the locked ceiling | 12,419 at synthesis, 22,412 routed | run T54 |
 
 ## RTL freeze and outlines
 
 The RTL was frozen at run S5 and the outlines fixed from it
 (`doc/floorplan.rst`, RTL freeze outline): the stripe is 1,100.16 x
-1,318.32 um (347 rows) and the top 4,600 x 1,696 um. Three changes have
+1,318.32 um (347 rows) and the top 4,600 x 1,696 um. Four changes have
 been made since, at the same outlines and with the same macros: the
 full-precision output for review case S3 (`doc/spec.rst`, Levels and data
 flow), in release 1.1 the stripe's clock gates (`doc/clocking.rst`, Clock
-gates in the stripe; review rows G1 to G3), and in release 1.3 the top's
+gates in the stripe; review rows G1 to G3), in release 1.3 the top's
 clock gates (`doc/clocking.rst`, Clock gates in the top; review rows T1 to
-T10).
+T10), and in release 1.4 the mends of five defects, among them the second
+offset field (`doc/spec.rst`, Offset learning; review rows O1 to O8).
 
 ## What is closed and what is open
 
 Closed:
 
-- Release 1.3: both levels give SIGNOFF PASS and pass the release bars, and
-  every own check passes, in one uninterrupted `make signoff` of `2b69b43`
-  (runs S22 and T50, `runs/release_1_3.rst`).
-- The bench of release 1.3 (`runs/bench_1_3.rst`): planted SRAM cells as
-  array defects in all 18 memories, resets that act before the first clock
-  edge in every bench, the tap run from a reset after its scan load, the
-  capture BIST window set from its cause, and a non-zero exit from every
-  failing bench.
-- The specification (`doc/spec.rst`, with its size estimates corrected by
-  the gated synthesis), the interface (`doc/interface.rst`), clocking,
-  floorplan, integration notes (`doc/integration.rst`) and the review
-  table, with the reviews of the S3 change (rows S3.1 to S3.14), of the
-  stripe's clock gates (G1 to G3) and of the top's (T1 to T10).
-- The bit-exact reference model (`model/`), with its own self-test.
-- The RTL of both levels (`rtl/`): the stripe unchanged since release 1.1,
-  the top clock-gated in release 1.3. The testbench (`tb/tnr_tb.sv`) and
-  its twelve runs pass on the RTL and on both netlists of each level from
-  every start that sign-off uses, and from ten more starts of the bist run
-  (`runs/bench_1_3.rst`). Benches of the top cover test-mode clocking,
+- Release 1.4: both levels give SIGNOFF PASS and pass the release bars, and
+  every own check passes, in one uninterrupted `make signoff` of `608a269`
+  (runs S27 and T54, `runs/release_1_4.rst`).
+- The five RTL defects of release 1.4, each mended at its cause with a
+  bench case that fails on release 1.3's RTL (`runs/bench_1_4.rst`): BIST
+  starts that cut a row (`+test=bist_frames`, and `+test=bist_rows` in an
+  extra bench), frames that start while a learning update is owed
+  (`+test=late_lines` and `+test=late_blanking` in the same extra bench,
+  `+test=overflow`), `BIST_STATUS` across `rst_n` (`+test=bist`), and the
+  shift-slot ring from power-up (`tnr_scan_tb`, `make check-reset-x` with
+  SCLK stopped).
+- The specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
+  clocking, floorplan, integration notes (`doc/integration.rst`) and the
+  review table, with the reviews of the S3 change (rows S3.1 to S3.14), of
+  the stripe's clock gates (G1 to G3), of the top's (T1 to T10) and of the
+  offset fields (O1 to O8).
+- The bit-exact reference model (`model/`), with its own self-test and a
+  call for a frame that keeps the offsets from before a late update.
+- The RTL of both levels (`rtl/`). The testbench (`tb/tnr_tb.sv`) and its
+  twelve runs pass on the RTL and on both netlists of each level from every
+  start that sign-off uses. Benches of the top cover test-mode clocking,
   four-state reset, scan shift, BIST on the netlist and full-frame
   throughput, and every bench exits non-zero when it fails.
-- The top's clock gates: 84 gates on 3,449 flops, the top's own power at
-  21.3 mW against an aim of 30 mW (41.1 mW in release 1.2), its routed cell
-  area 8% lower, the same bench output, workload window and throughput, and
-  the gated RTL proved equal to release 1.2's in functional mode with the
-  gates read as load enables (`make equiv-top-gating`,
-  `runs/clock_gates_top.rst`). The top's mutants rose to 27 of 30, its
-  aim, and coverage rose too.
-- Margins at their cause: setup +0.558 ns and hold +0.080 ns at the top in
-  sign-off before any ECO round, flat timing +0.356 ns and +0.073 ns. The
-  layout now repairs the capture-mode holds of the reset ports and of every
-  other port against SCLK's mean arrival, as capture times them, which
-  closed release 1.2's `rst_n` removal at +0.048 ns in flat timing, and
-  repairs setup to a 0.3 ns margin as the stripe's flow does.
-- Both levels to GDS at their frozen outlines, the stripe at 56.26%
-  utilization with SIGNOFF PASS, and the top with its static drop at 0.52%
-  (VDD) and 0.45% (VSS) against 0.85%.
+- Margins at their cause: setup +0.795 ns and hold +0.079 ns at the top in
+  sign-off with no ECO round, the stripe +0.367 ns and +0.106 ns after the
+  flow's one ECO round, flat timing +0.367 ns and +0.076 ns.
+- Both levels to GDS at their frozen outlines, the stripe at 56.30%
+  utilization, and the top with its static drop at 0.54% (VDD) and 0.46%
+  (VSS) against 0.85%.
 - Equivalence with the RTL: the routed stripe and the routed top in
   functional and in capture mode, and the top's 13 units and glue one by
   one, each target with a planted fault that it must find
@@ -176,12 +164,19 @@ Closed:
 Open:
 
 - Nothing stands in `signoff/pending`.
-- Sign-off's sum of the twelve bench runs came out at 45 s (stripe) and
-  44 s (top) in S22 and T50, above the 42 s and 43 s of release 1.3's first
-  run. Run in turn under the same load, the new bench was not slower than
-  the first (below, and `runs/bench_1_3.rst`).
+- Sign-off's sum of the twelve bench runs came out at 61 s (stripe) and
+  70 s (top) in S27 and T54, against 45 s and 44 s in S22 and T50, well
+  above its 40 s mark. BENCHTIME
 - At a release the top's mutant 96 still survives, because only the top's
   second extra bench reaches it (below).
+- Review rows O1, O5, O6 and O8 (`doc/design_review.rst`) name rules that
+  release 1.4 left as they were: `out_prev_bad` after a frame that gave no
+  output, what a BIST start or `rst_n` does to the frame whose last rows are
+  still owed, the depth of the frame records under a long stall, and from
+  which frame's registers `black` is taken for a frame's last rows.
+- A readout that starts every frame while the update before it is still
+  owed gets a learning update from every second frame, and nothing in
+  `STATUS` shows it (review row O4).
 
 What follows are limits and weaknesses that stay with the release.
 
@@ -202,9 +197,9 @@ Weaknesses found and listed, not mended:
 
 - Sign-off's RTL comparison holds `scan_en` and `test_mode` at 0, and some
   of its compare points rest on 64 random runs of 20,000 cycles, not a
-  proof: the next states of 96 of 3,602 registers in the stripe (the MAC
-  lanes' `product` bits) and of 7 of 4,664 at the top, in runs S22 and
-  T50. The project's own
+  proof: 96 of 11,790 compare points in the stripe (the MAC lanes'
+  `product` bits) and 7 of 15,336 at the top (the offset unit's
+  `pass_mean`), in runs S27 and T54. The project's own
   equivalence runs prove the routed stripe and the routed top in
   functional and capture mode, so these bits are covered through
   everything that they drive. The routed top is
@@ -231,14 +226,14 @@ Weaknesses found and listed, not mended:
   check of the first cycles after a reset of minimum length was tried for
   stripe 0's reset stage and cannot see it, since the stage never moves the
   release edge.
-- Sign-off gives the twelve bench runs 45 s (stripe) and 44 s (top) in runs S22 and T50,
-  over its 40 s mark, beyond which it notes that gate-level runs and
-  mutants are slow. The figure follows the machine's load: run in turn
-  under the same load, the new bench took 43 and 44 s at the top and 43 s
-  in the stripe, and release 1.3's first bench 44 to 50 s
-  (`runs/bench_1_3.rst`, Bench time). About 27% of the 3.25 million
-  simulated cycles are the 240-line first frame that every configured run
-  must send (runs/bench_time.rst).
+- Sign-off gives the twelve bench runs 61 s (stripe) and 70 s (top) in
+  runs S27 and T54, over its 40 s mark, beyond which it notes that
+  gate-level runs and mutants are slow. The figure follows the machine's
+  load (BENCHAB). Release 1.4 added about 146,000 cycles to the twelve
+  runs, and about 1.8 million in the top's extra bench. About 27% of the
+  3.25 million simulated cycles of release 1.3's twelve runs are the
+  240-line first frame that every configured run must send
+  (runs/bench_time.rst).
 - The bench's tap run resets the design after its partial load, so
   nothing tests what a partial load leaves behind. A memory test after a
   scan load must start from that reset (doc/clocking.rst, Scan).
@@ -256,11 +251,12 @@ Weaknesses found and listed, not mended:
   clock pins; they keep +1.27 ns of setup in T48's sign-off and ended at
   -0.003 ns in flat timing when the top's flow repaired setup to zero
   margin (T43).
-- The clock gates grew the top's clock tree by half (2,537 cells against
-  1,682 in T50, since every gate has its own branches). Hold buffers are
-  950 cells against 900, and group 0's spread in shift is 0.70 ns at the
-  slow corner against 0.73 ns, well inside the 4 ns that the separation
-  rule leaves.
+- The clock gates of release 1.3 grew the top's clock tree by half (2,723
+  cells in T54 against 1,682 in release 1.2's T38, since every gate has its
+  own branches). Group 0's spread in shift is 0.66 ns at the slow corner
+  (4.18 to 4.84 ns), well inside the 4 ns that the separation rule leaves.
+  The top's hold buffers rose from 950 in T50 to 1,484 in T54, and where
+  they were added was not looked into.
 - The scan-phase checks stand in both the main bench's tap run and the
   extra bench (`tb/tnr_scan_tb.sv`), which also reads IDCODE in shift on
   the RTL. A release counts only the main bench.
@@ -295,7 +291,7 @@ their settings are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included until setup keeps 0.25 ns and hold 0.05 ns, `signoff run` on each level with `--record`, the hand-off views, the equivalence runs of both routed levels and of the top's units, and every own check on its real and its planted bad input; one uninterrupted run from a clean clone took 108 minutes with `SIGNOFF_JOBS=4` (runs S22 and T50) |
+| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included until setup keeps 0.25 ns and hold 0.05 ns, `signoff run` on each level with `--record`, the hand-off views, the equivalence runs of both routed levels and of the top's units, and every own check on its real and its planted bad input; one uninterrupted run from a clean clone took RUNMIN minutes with `SIGNOFF_JOBS=4` (runs S27 and T54) |
 | `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, cases, bench, coverage and mutants at both levels, the four-state reset check, the stripe through global placement with its constraint and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
 | `make place-stripe`, `make route-stripe`, `make final-stripe` | the stripe to placement, global route, GDS |
 | `make eco-stripe`, `make eco-top` | an ECO round on a routed level, on the parasitics of the last sign-off run (`SIGNOFF_PARASITICS`, `TOP_SIGNOFF_PARASITICS`), in the constraints of one mode (`ECO_SDC`) |
