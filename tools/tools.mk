@@ -307,7 +307,7 @@ tools-equiv-stripe-capture-bad:
 	$(call eqcheck_bad,$(call eqcheck_job,tnr_stripe,final,$(realpath $(BUILD))/tnr_stripe/eqcheck_capture_bad,$(STRIPE_SLOW_LIBS),$(STRIPE_RTL),clk,capture,port0 test_mode),$(realpath $(BUILD))/tnr_stripe/eqcheck_capture_bad)
 
 tools-equiv-top-final-bad:
-	$(call eqcheck_bad,$(call eqcheck_job,tnr_top,final,$(TOP_EQ_DIR)/eqcheck_final_bad,$(TOP_SLOW_LIBS),$(TOP_RTL),clk tck sclk,func,invert 'u_offset.clear_addr[3]$$_DFF_PP0_' D),$(TOP_EQ_DIR)/eqcheck_final_bad)
+	$(call eqcheck_bad,$(call eqcheck_job,tnr_top,final,$(TOP_EQ_DIR)/eqcheck_final_bad,$(TOP_SLOW_LIBS),$(TOP_RTL),clk tck sclk,func,invert 'u_offset.clear_addr[3]$$_DFF_PN0_' D),$(TOP_EQ_DIR)/eqcheck_final_bad)
 
 tools-equiv-top-capture-bad:
 	$(call eqcheck_bad,$(call eqcheck_job,tnr_top,final,$(TOP_EQ_DIR)/eqcheck_capture_bad,$(TOP_SLOW_LIBS),$(TOP_RTL),clk tck sclk,capture,tie0 u_scan_clocks.u_mux_func0.u_cell S),$(TOP_EQ_DIR)/eqcheck_capture_bad)
