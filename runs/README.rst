@@ -754,7 +754,7 @@ macros. The records beside this file give the paths and the fixes.
    * - S27, T54
      - both
      - ``608a269``
-     - release 1.4: one uninterrupted ``make signoff`` from a clean clone: stripe and top SIGNOFF PASS; every step passed; ``signoff run --release`` PASS on both levels; layouts as S26 and T53
+     - release 1.4: one uninterrupted ``make signoff`` from a clean clone (142 minutes): stripe and top SIGNOFF PASS; every step passed but ``equiv-top-final-bad`` (its planted register renamed, mended in ``6c599d8``); ``signoff run --release`` PASS on both levels; layouts as S26 and T53 (equal DEFs)
      - stripe +0.367, top +0.795 (sign-off, final)
      - 0
      - stripe +0.106, top +0.079 (sign-off, final)

@@ -115,3 +115,14 @@ Bench time
 
 The main bench grew by about 146,000 cycles (the bist run's five short runs
 and the cut in ``bist_frames``); the other new cases are extra benches.
+Sign-off counted 61 s (stripe) and 70 s (top) for the twelve runs in S27
+and T54, against 45 s and 44 s in S22 and T50. The top's runs of release
+1.3 (``d156ad9``) and of release 1.4 (``608a269``) were run in turn with
+``signoff run --only design,bench -j 4`` while the machine ran the other
+release run (S28 below)::
+
+    release 1.3   runs took 56 s      release 1.4   runs took 57 s
+    release 1.3   runs took 53 s      release 1.4   runs took 57 s
+
+The new bench costs about 5% more, as its cycles do. The rest of the rise
+against S22 and T50 follows the machine's load.

@@ -2,11 +2,12 @@ Release 1.4 (S23 to S27, T51 to T54)
 ====================================
 
 Release 1.4 mends five RTL defects (:doc:`bench_1_4`) and gives both
-levels a new layout. It is signed off at commit ``608a269``: in runs S27
-and T54, one uninterrupted ``make signoff`` from a clean clone of that
-commit, both levels give SIGNOFF PASS and every own check passes, and
-``signoff run --release`` passes on both levels in the same clone. The
-outlines, macros, floorplan and grid are those of release 1.3.
+levels a new layout. In runs S27 and T54, one uninterrupted ``make
+signoff`` from a clean clone of ``608a269``, both levels give SIGNOFF PASS,
+``signoff run --release`` passes on both levels in the same clone, and
+every own check passes but the planted-fault target ``equiv-top-final-bad``
+(below), which was mended in ``6c599d8`` and then passed on the same build.
+The outlines, macros, floorplan and grid are those of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +36,10 @@ outlines, macros, floorplan and grid are those of release 1.3.
        own checks of shift clocks and scan shift passed on them
    * - S27, T54
      - ``608a269``
-     - one uninterrupted ``make signoff`` from a clean clone
-       (RUNTIME): both levels SIGNOFF PASS, every step passed;
-       ``signoff run --release`` PASS on both levels
+     - one uninterrupted ``make signoff`` from a clean clone (142
+       minutes): both levels SIGNOFF PASS; every step passed but
+       ``equiv-top-final-bad``; ``signoff run --release`` PASS on both
+       levels
 
 The crossing check of T51
 -------------------------
@@ -81,12 +83,26 @@ log), after which the stripe kept +0.367 ns and +0.106 ns.
 The release run (S27, T54)
 --------------------------
 
-S27 and T54 ran from 11:43 to FINISH in a clean clone of ``608a269`` with
-``SIGNOFF_JOBS=4``::
+S27 and T54 ran from 11:43 to 14:05 in a clean clone of ``608a269`` with
+``SIGNOFF_JOBS=4``, beside working runs and the bars::
 
     SIGNOFF PASS tnr_stripe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS tnr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
-    PASS  every level and every own check
+    FAIL  equiv-top-final-bad
+
+Every other step passed: the layouts, the ECO check of each level, both
+sign-offs, the hand-off views, the five equivalence runs, every own check
+and every other planted-fault target. ``equiv-top-final-bad`` plants an
+inverted input on one register of the routed top and must find it::
+
+    no instance u_offset.clear_addr[3]$_DFF_PP0_ in .../eqcheck_final_bad/layout.v
+
+The register is now ``u_offset.clear_addr[3]$_DFF_PN0_``, since the reset
+bypass cell changed how synthesis names the flops behind it. With the name
+mended (``6c599d8``, tools only), the target run on the same build gave::
+
+    diagnosis: suspect: u_offset.clear_addr[3]$_DFF_PN0_ (sg13g2_sdfrbpq_1) net at its data, should be the golden's _811_[3]
+    Verdict: NOT-EQUIVALENT (exit 1)
 
 The release bars, in the same clone::
 

@@ -15,11 +15,15 @@ The stripe as routed in run S27 (release 1.4): bank 0, bank 1 and the feature bu
 column on the west, the raw buffer in the north-east corner, the main logic
 below and the passage east of the column.
 
-**Release 1.4, commit `608a269`, is signed off: both levels give SIGNOFF
-PASS, `signoff run --release` passes on both, and every own check passes,
-in one uninterrupted `make signoff` from a clean clone of that commit (runs
-S27 and T54, `runs/release_1_4.rst`).** Release 1.3 (`2b69b43`) was the
-signed-off release before it.
+**Release 1.4 is commit `608a269` with the tools fix `6c599d8`. In one
+uninterrupted `make signoff` from a clean clone of `608a269` (runs S27 and
+T54, `runs/release_1_4.rst`) both levels give SIGNOFF PASS, `signoff run
+--release` passes on both, and every own check passes but one planted-fault
+target, `equiv-top-final-bad`, which named its register by release 1.3's
+netlist and could not plant its fault. With the name mended (`6c599d8`,
+tools only) that target finds its fault on the same build. A whole run of
+`6c599d8` (S28 and T55) had not ended when this was written.** Release 1.3
+(`2b69b43`) was the signed-off release before it.
 
 Release 1.4 mends five RTL defects that running the top against the
 specification found, each at its cause and each with a bench case that
@@ -126,9 +130,11 @@ offset field (`doc/spec.rst`, Offset learning; review rows O1 to O8).
 
 Closed:
 
-- Release 1.4: both levels give SIGNOFF PASS and pass the release bars, and
-  every own check passes, in one uninterrupted `make signoff` of `608a269`
-  (runs S27 and T54, `runs/release_1_4.rst`).
+- Release 1.4: both levels give SIGNOFF PASS and pass the release bars,
+  and every own check passes, in one uninterrupted `make signoff` of
+  `608a269` (runs S27 and T54, `runs/release_1_4.rst`), but for the
+  planted-fault target `equiv-top-final-bad`, mended in `6c599d8` and
+  passing on the same build.
 - The five RTL defects of release 1.4, each mended at its cause with a
   bench case that fails on release 1.3's RTL (`runs/bench_1_4.rst`): BIST
   starts that cut a row (`+test=bist_frames`, and `+test=bist_rows` in an
@@ -166,7 +172,10 @@ Open:
 - Nothing stands in `signoff/pending`.
 - Sign-off's sum of the twelve bench runs came out at 61 s (stripe) and
   70 s (top) in S27 and T54, against 45 s and 44 s in S22 and T50, well
-  above its 40 s mark. BENCHTIME
+  above its 40 s mark. Run in turn under the same load, release 1.3's
+  bench took 56 and 53 s and release 1.4's 57 and 57 s, about 5% more, in
+  line with its 146,000 added cycles; the rest of the rise follows the
+  machine's load (`runs/bench_1_4.rst`, Bench time).
 - At a release the top's mutant 96 still survives, because only the top's
   second extra bench reaches it (below).
 - Review rows O1, O5, O6 and O8 (`doc/design_review.rst`) name rules that
@@ -229,7 +238,7 @@ Weaknesses found and listed, not mended:
 - Sign-off gives the twelve bench runs 61 s (stripe) and 70 s (top) in
   runs S27 and T54, over its 40 s mark, beyond which it notes that
   gate-level runs and mutants are slow. The figure follows the machine's
-  load (BENCHAB). Release 1.4 added about 146,000 cycles to the twelve
+  load (above). Release 1.4 added about 146,000 cycles to the twelve
   runs, and about 1.8 million in the top's extra bench. About 27% of the
   3.25 million simulated cycles of release 1.3's twelve runs are the
   240-line first frame that every configured run must send
@@ -291,7 +300,7 @@ their settings are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included until setup keeps 0.25 ns and hold 0.05 ns, `signoff run` on each level with `--record`, the hand-off views, the equivalence runs of both routed levels and of the top's units, and every own check on its real and its planted bad input; one uninterrupted run from a clean clone took RUNMIN minutes with `SIGNOFF_JOBS=4` (runs S27 and T54) |
+| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included until setup keeps 0.25 ns and hold 0.05 ns, `signoff run` on each level with `--record`, the hand-off views, the equivalence runs of both routed levels and of the top's units, and every own check on its real and its planted bad input; one uninterrupted run from a clean clone took 142 minutes with `SIGNOFF_JOBS=4` beside other runs (runs S27 and T54) |
 | `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, cases, bench, coverage and mutants at both levels, the four-state reset check, the stripe through global placement with its constraint and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
 | `make place-stripe`, `make route-stripe`, `make final-stripe` | the stripe to placement, global route, GDS |
 | `make eco-stripe`, `make eco-top` | an ECO round on a routed level, on the parasitics of the last sign-off run (`SIGNOFF_PARASITICS`, `TOP_SIGNOFF_PARASITICS`), in the constraints of one mode (`ECO_SDC`) |
