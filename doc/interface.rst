@@ -382,7 +382,8 @@ codes select ``BYPASS``.
 Data registers shift least significant bit first. A write takes effect at
 Update-DR. ``BIST_STATUS`` and ``STATUS`` are captured at Capture-DR from
 registers synchronized into the TCK domain. Flags are sticky and cleared by
-``rst_n``. The fail map reads 0 until ``done``.
+``rst_n``. The fail map reads 0 until ``done``, and ``rst_n`` does not
+clear it.
 
 Fail map bits: ``[0]`` offset SRAM, ``[1]`` weight SRAM, and for stripe
 ``s``: ``[2+4s]`` raw buffer, ``[3+4s]`` feature buffer, ``[4+4s]`` bank 0,
@@ -427,3 +428,6 @@ Requests that meet
    * - TAP and ``rst_n``
      - a BIST start during reset
      - Ignored. The start bit must be seen low after reset before a rising edge counts.
+   * - TAP and ``rst_n``
+     - a ``BIST_STATUS`` capture while ``rst_n`` clears ``done``
+     - The capture reads ``done`` 1 with the last run's fail map, or ``done`` 0, depending on where the synchronizer stands; never ``done`` with a cleared map.
