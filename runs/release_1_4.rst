@@ -1,4 +1,4 @@
-Release 1.4 (S23 to S27, T51 to T54)
+Release 1.4 (S23 to S28, T51 to T55)
 ====================================
 
 Release 1.4 mends five RTL defects (:doc:`bench_1_4`) and gives both
@@ -40,6 +40,13 @@ The outlines, macros, floorplan and grid are those of release 1.3.
        minutes): both levels SIGNOFF PASS; every step passed but
        ``equiv-top-final-bad``; ``signoff run --release`` PASS on both
        levels
+   * - S28, T55
+     - ``6c599d8``
+     - one ``make signoff`` from a clean clone, from 14:06: both levels
+       SIGNOFF PASS with the layouts of S27 and T54 (equal DEFs), the
+       hand-off views, the five equivalence runs and the own checks up to
+       ``check-scan-shift`` passed; it was still in ``check-bist-netlist``
+       at 15:54 and did not end before the session closed
 
 The crossing check of T51
 -------------------------
