@@ -45,8 +45,9 @@ The outlines, macros, floorplan and grid are those of release 1.3.
      - one ``make signoff`` from a clean clone, from 14:06: both levels
        SIGNOFF PASS with the layouts of S27 and T54 (equal DEFs), the
        hand-off views, the five equivalence runs and the own checks up to
-       ``check-scan-shift`` passed; it was still in ``check-bist-netlist``
-       at 15:54 and did not end before the session closed
+       ``check-shift-ir`` (the BIST netlist run included) passed; it was in
+       ``check-throughput`` at 16:03 and did not end before the session
+       closed
 
 The crossing check of T51
 -------------------------
