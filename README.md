@@ -242,14 +242,10 @@ Weaknesses found and listed, not mended:
   check of the first cycles after a reset of minimum length was tried for
   stripe 0's reset stage and cannot see it, since the stage never moves the
   release edge.
-- Sign-off gives the twelve bench runs 61 s (stripe) and 70 s (top) in
-  runs S27 and T54, over its 40 s mark, beyond which it notes that
-  gate-level runs and mutants are slow. The figure follows the machine's
-  load (above). Release 1.4 added about 146,000 cycles to the twelve
-  runs, and about 1.8 million in the top's extra bench. About 27% of the
-  3.25 million simulated cycles of release 1.3's twelve runs are the
-  240-line first frame that every configured run must send
-  (runs/bench_time.rst).
+- The bench's time (Open, above) makes gate-level runs and mutants slow.
+  Release 1.4 added about 1.8 million cycles to the top's extra bench, and
+  about 27% of the twelve runs' cycles are the 240-line first frame that
+  every configured run must send (runs/bench_time.rst).
 - The bench's tap run resets the design after its partial load, so
   nothing tests what a partial load leaves behind. A memory test after a
   scan load must start from that reset (doc/clocking.rst, Scan).
