@@ -764,7 +764,7 @@ macros. The records beside this file give the paths and the fixes.
    * - S28, T55
      - both
      - ``6c599d8``
-     - ``make signoff`` from a clean clone: stripe and top SIGNOFF PASS, every step up to ``check-shift-ir`` passed; not ended when the session closed; layouts as S27 and T54 (equal DEFs)
+     - ``make signoff`` from a clean clone: stripe and top SIGNOFF PASS, every step through ``check-throughput`` and four planted-fault targets passed; stopped in ``check-scan-shift-bad`` to end the session; layouts as S27 and T54 (equal DEFs)
      - stripe +0.367, top +0.795 (sign-off, final)
      - 0
      - stripe +0.106, top +0.079 (sign-off, final)

@@ -44,10 +44,12 @@ The outlines, macros, floorplan and grid are those of release 1.3.
      - ``6c599d8``
      - one ``make signoff`` from a clean clone, from 14:06: both levels
        SIGNOFF PASS with the layouts of S27 and T54 (equal DEFs), the
-       hand-off views, the five equivalence runs and the own checks up to
-       ``check-shift-ir`` (the BIST netlist run included) passed; it was in
-       ``check-throughput`` at 16:03 and did not end before the session
-       closed
+       hand-off views, the five equivalence runs, every own check and the
+       planted-fault targets of the SRAM model, floorplan, flat timing and
+       shift clocks passed; it was stopped at 16:10 in
+       ``check-scan-shift-bad`` to end the session, so the remaining
+       planted-fault targets, ``equiv-top-final-bad`` among them, did not
+       run in it
 
 The crossing check of T51
 -------------------------

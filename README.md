@@ -23,8 +23,9 @@ target, `equiv-top-final-bad`, which named its register by release 1.3's
 netlist and could not plant its fault. With the name mended (`6c599d8`,
 tools only) that target finds its fault on the same build. A whole run of
 `6c599d8` (S28 and T55, the same layouts) gave SIGNOFF PASS at both levels
-and passed every step up to the shift IR check; the throughput check and
-the planted-fault targets had not ended when the session closed, so release 1.4 is not yet signed off in one
+and passed every step through the throughput check and the first four
+planted-fault targets; it was stopped in the fifth (`check-scan-shift-bad`)
+to end the session, so release 1.4 is not yet signed off in one
 uninterrupted run.** Release 1.3
 (`2b69b43`) was the signed-off release before it.
 
@@ -176,7 +177,8 @@ Open:
 - Release 1.4 still needs one uninterrupted `make signoff` that passes every
   step: S27 and T54 (`608a269`) failed only `equiv-top-final-bad`, and S28
   and T55 (`6c599d8`, which mends it) had passed both sign-offs and every
-  step up to `check-shift-ir` when the session closed.
+  step through `check-throughput` and four planted-fault targets when it
+  was stopped to end the session.
 - Sign-off's sum of the twelve bench runs came out at 61 s (stripe) and
   70 s (top) in S27 and T54, against 45 s and 44 s in S22 and T50, well
   above its 40 s mark. Run in turn under the same load, release 1.3's
