@@ -330,11 +330,12 @@ module tnr_tb;
   // a transfer seen at the falling edge counts at the next rising edge if no reset came between
   bit          seen_transfer;
   logic [63:0] seen_data;
-  bit          seen_sof;
-  bit          seen_prev_bad;
+  logic        seen_sof;
+  logic        seen_prev_bad;
   bit          stall_pending;
   logic [65:0] stall_word;
   bit          rst_low_before;
+  bit          reset_seen;
   longint      reset_release_cycle;
   bit          in_clear_pass;
 
@@ -352,11 +353,16 @@ module tnr_tb;
       fail("out_valid high in the clear pass after reset");
     rst_low_before = !rst_n;
 
+    // out_valid known once reset has acted (four-state runs)
+    if (rst_n && reset_seen && $isunknown(out_valid))
+      fail("out_valid unknown after reset");
+    if (!rst_n) reset_seen = 1'b1;
+
     // a word on offer stays until it is taken
     if (stall_pending && rst_n) begin
       if (!out_valid)
         fail("out_valid fell before the word was taken");
-      else if ({out_prev_bad, out_sof, out_data} != stall_word)
+      else if ({out_prev_bad, out_sof, out_data} !== stall_word)
         fail($sformatf("word changed while waiting: %h, then %h", stall_word, {out_prev_bad, out_sof, out_data}));
     end
 
@@ -476,7 +482,7 @@ module tnr_tb;
     checker_done = frame_left == 0 && expect_mem[expect_pc][71:68] == KIND_END;
   endfunction
 
-  function automatic void take_word(input logic [63:0] data, input bit sof, input bit prev_bad);
+  function automatic void take_word(input logic [63:0] data, input logic sof, input logic prev_bad);
     logic [71:0] entry;
     words_taken++;
     segment_words++;
@@ -496,15 +502,15 @@ module tnr_tb;
         continue;
       end
       if ((frame_policy == WHOLE_ROWS || frame_policy == ANY_WORDS) && frame_pos == 0 &&
-          {entry[65:64], entry[63:0]} != {prev_bad, sof, data}) begin
+          {entry[65:64], entry[63:0]} !== {prev_bad, sof, data}) begin
         end_frame(1'b0);
         continue;
       end
       for (int s = 0; s < 4; s++)
-        if (data[16 * s + 14 +: 2] != 2'b00)
+        if (data[16 * s + 14 +: 2] !== 2'b00)
           fail($sformatf("frame %0d.%0d word %0d: stripe %0d pixel %h has bits 15:14 set", frame_label >> 8,
                          frame_label & 255, frame_pos, s, data[16 * s +: 16]));
-      if (entry[63:0] != data || entry[64] != sof || entry[65] != prev_bad) begin
+      if (entry[63:0] !== data || entry[64] !== sof || entry[65] !== prev_bad) begin
         fail($sformatf("frame %0d.%0d row %0d word %0d: got %h sof %0d prev_bad %0d, expected %h sof %0d prev_bad %0d",
                        frame_label >> 8, frame_label & 255, frame_pos / ROW_WORDS, frame_pos % ROW_WORDS,
                        data, sof, prev_bad, entry[63:0], entry[64], entry[65]));
