@@ -52,6 +52,32 @@ tools-check-reset-x-bad:
 	grep -q '^FAIL  reset-x' $(RESET_X_BAD)/sim/sim.log
 	grep -q '^out_valid is x' $(RESET_X_BAD)/sim/sim.log
 
+# Every run of tb/tnr_tb.sv that the top's sign-off makes, in four states
+# from power-up, on our SRAM model as in sign-off. An unknown out_valid or
+# output word fails the bench.
+BENCH_X_OUT := $(CHECKS_OUT)/bench_x
+bench_x_models := -nospecify $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v $(PROJECT)/tb/tnr_sram_model.sv
+bench_x = mkdir -p $(1) && \
+  python3 $(PROJECT)/scripts/bench_runs.py $(PROJECT)/designs/tnr_top.json $(PROJECT)/signoff/tnr_top.toml $(3) > $(1)/runs.txt && \
+  bash $(PROJECT)/tools/bench_x.sh $(1) $(1)/runs.txt $(PROJECT) $(bench_x_models) $(2) $(PROJECT)/tb/tnr_tb.sv
+
+.PHONY: tools-check-bench-x tools-check-bench-x-bad
+tools-check-bench-x:
+	@$(call bench_x,$(BENCH_X_OUT)/rtl,$(TOP_RTL),)
+
+# The check must fail on a copy of the RTL with the next line's slot left out
+# of reset (tests/cases), on the config run alone
+BENCH_X_BAD := $(BENCH_X_OUT)/slot_reset
+tools-check-bench-x-bad:
+	rm -rf $(BENCH_X_BAD) && mkdir -p $(BENCH_X_BAD)
+	cp -r $(PROJECT)/rtl $(BENCH_X_BAD)/rtl
+	patch -s -p1 -d $(BENCH_X_BAD) < $(PROJECT)/tests/cases/parser_slot_reset.patch
+	@! ( $(call bench_x,$(BENCH_X_BAD)/sim,$(patsubst $(PROJECT)/%,$(BENCH_X_BAD)/%,$(TOP_RTL)),config) ) > $(BENCH_X_BAD)/result.txt
+	cat $(BENCH_X_BAD)/result.txt
+	test "$$(cat $(BENCH_X_BAD)/sim/config/exit_status)" -ne 0
+	grep -q '^FAIL  bench-x config' $(BENCH_X_BAD)/result.txt
+	grep -q '^BENCH FAIL' $(BENCH_X_BAD)/sim/config/sim.log
+
 # The testbench's exit status alone must tell its verdict. The config case
 # must end with exit 0, and its copy with one expected word changed
 # (tests/cases) with a non-zero exit, and no line of either log is read. The
