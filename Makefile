@@ -75,12 +75,14 @@ check-sram-model-bad:
 	grep -q '^FAIL  sram-model' $(SRAM_MODEL_OUT)/one_clock/sim/sim.log
 
 # Own checks beside sign-off, each with a run on a bad input
-.PHONY: checks check-reset-x check-reset-x-netlist check-reset-x-bad check-bench-status-bad check-hold-area check-hold-area-bad check-channels check-channels-bad check-throughput check-throughput-bad
-checks: check-reset-x check-reset-x-netlist check-reset-x-bad check-bench-status-bad check-hold-area check-hold-area-bad check-channels check-channels-bad
+.PHONY: checks check-reset-x check-reset-x-netlist check-reset-x-bad check-bench-x check-bench-x-bad check-bench-status-bad check-hold-area check-hold-area-bad check-channels check-channels-bad check-throughput check-throughput-bad
+checks: check-reset-x check-reset-x-netlist check-reset-x-bad check-bench-x check-bench-x-bad check-bench-status-bad check-hold-area check-hold-area-bad check-channels check-channels-bad
 
 check-reset-x: tools-check-reset-x
 check-reset-x-netlist: tools-check-reset-x-netlist
 check-reset-x-bad: tools-check-reset-x-bad
+check-bench-x: tools-check-bench-x
+check-bench-x-bad: tools-check-bench-x-bad
 check-bench-status-bad: tools-check-bench-status-bad
 
 # Hold repair ends at global route, so that stage is read at both levels.

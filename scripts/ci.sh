@@ -33,6 +33,7 @@ step sram-model make check-sram-model check-sram-model-bad
 step signoff-stripe verdict signoff/tnr_stripe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_stripe
 step signoff-top verdict signoff/tnr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step reset-x make check-reset-x check-reset-x-bad
+step bench-x make check-bench-x check-bench-x-bad
 step flow make ci-flow
 step equivalence make equiv-stripe
 step early-stripe verdict signoff/tnr_stripe.toml --early build/tnr_stripe/placed.def --out build/signoff/ci_early_stripe
