@@ -65,18 +65,26 @@ bench_x = mkdir -p $(1) && \
 tools-check-bench-x:
 	@$(call bench_x,$(BENCH_X_OUT)/rtl,$(TOP_RTL),)
 
-# The check must fail on a copy of the RTL with the next line's slot left out
-# of reset (tests/cases), on the config run alone
-BENCH_X_BAD := $(BENCH_X_OUT)/slot_reset
+# The check must fail on the config run of three copies of the RTL
+# (tests/cases): the next line's slot left out of reset, where no word comes
+# out; an unknown bit in every output word, which the bench must not take as
+# equal; and the output stage's valid bits left out of reset.
+# $(1) patch name, $(2) the bench's first error
+bench_x_bad = rm -rf $(BENCH_X_OUT)/$(1) && mkdir -p $(BENCH_X_OUT)/$(1) && \
+  cp -r $(PROJECT)/rtl $(BENCH_X_OUT)/$(1)/rtl && \
+  patch -s -p1 -d $(BENCH_X_OUT)/$(1) < $(PROJECT)/tests/cases/$(1).patch && \
+  { ! ( $(call bench_x,$(BENCH_X_OUT)/$(1)/sim,$(patsubst $(PROJECT)/%,$(BENCH_X_OUT)/$(1)/%,$(TOP_RTL)),config) ) \
+    > $(BENCH_X_OUT)/$(1)/result.txt; } && \
+  cat $(BENCH_X_OUT)/$(1)/result.txt && \
+  test "$$(cat $(BENCH_X_OUT)/$(1)/sim/config/exit_status)" -ne 0 && \
+  grep -q '^FAIL  bench-x config' $(BENCH_X_OUT)/$(1)/result.txt && \
+  grep -q '^BENCH FAIL' $(BENCH_X_OUT)/$(1)/sim/config/sim.log && \
+  grep -m1 '^BENCH ERROR' $(BENCH_X_OUT)/$(1)/sim/config/sim.log | grep -q '$(2)'
+
 tools-check-bench-x-bad:
-	rm -rf $(BENCH_X_BAD) && mkdir -p $(BENCH_X_BAD)
-	cp -r $(PROJECT)/rtl $(BENCH_X_BAD)/rtl
-	patch -s -p1 -d $(BENCH_X_BAD) < $(PROJECT)/tests/cases/parser_slot_reset.patch
-	@! ( $(call bench_x,$(BENCH_X_BAD)/sim,$(patsubst $(PROJECT)/%,$(BENCH_X_BAD)/%,$(TOP_RTL)),config) ) > $(BENCH_X_BAD)/result.txt
-	cat $(BENCH_X_BAD)/result.txt
-	test "$$(cat $(BENCH_X_BAD)/sim/config/exit_status)" -ne 0
-	grep -q '^FAIL  bench-x config' $(BENCH_X_BAD)/result.txt
-	grep -q '^BENCH FAIL' $(BENCH_X_BAD)/sim/config/sim.log
+	@$(call bench_x_bad,parser_slot_reset,watchdog after [0-9]* cycles: stream done, 0 words taken)
+	@$(call bench_x_bad,output_word_unknown,row 0 word 0: got [0-9a-f]*X sof)
+	@$(call bench_x_bad,reset_x_stage_valid,out_valid unknown after reset)
 
 # The testbench's exit status alone must tell its verdict. The config case
 # must end with exit 0, and its copy with one expected word changed
