@@ -49,9 +49,11 @@ Where an entry says "none", no run covers it.
      - high
      - A conv1-only pass over row 0 at the start of every frame. Conv1
        positions outside the image are forced to 0.
-     - ``+test=workload`` with very different first and last rows, and the
+     - ``+test=workload`` with very different first and last rows, the
        four-state reset check (``make check-reset-x``, RTL and the stripe's
-       netlist), which finds no unknown control output
+       netlist), which finds no unknown control output, and every run of
+       the bench in four states from power-up (``make check-bench-x``,
+       RTL), which compares every frame of each run with the model
    * - R3
      - The last rows run in blanking and read the weight SRAM every cycle. A
        weight packet sent right after the last line found no free cycle and

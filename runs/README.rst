@@ -794,6 +794,8 @@ the figures before and after, :doc:`bench_1_3` the bench changes that let
 it sign off, and :doc:`release_1_3` its release runs. :doc:`bench_1_4` gives
 release 1.4's mends and the bench cases that show them, and
 :doc:`release_1_4` its runs (S23 to S28, T51 to T55).
+:doc:`bench_four_state` gives the runs of the testbench in four states and
+the faults that only they show.
 Pictures: ``tnr_stripe_final.png``
 (routed, S27), ``tnr_top_final.png`` (routed, T54), ``tnr_stripe_placed.png`` (S2), ``tnr_top_placed.png`` (T5),
 ``tnr_stripe_global_route.png`` (S9) and ``tnr_top_global_route.png`` (T15), the last two as guide use per

@@ -112,6 +112,7 @@ slack of at least +0.25 ns (3% of the period) and hold of at least
 | memory BIST from the TAP on the final netlist | all 18 memories pass | 64 backgrounds in 328,360 CLK cycles, fail map 0, all 18 memories reached | `make check-bist-netlist`, S27 and T54 |
 | scan shift through every chain at the staggered clocks | every chain | all 20 chains and the stripe's 4, untimed and with delays at the slow and fast corners | `make check-scan-shift`, S27 and T54 |
 | four-state reset, SCLK stopped | no control output unknown after reset | 0 of 20,085 samples unknown (RTL, and the stripe's netlist) | `make check-reset-x`, S27 |
+| four-state testbench, every sign-off run of `tnr_tb` from power-up | no control output unknown after reset | 15 of 15 runs pass, with no unknown `out_valid` and every word equal to the model | `make check-bench-x` on `ed9518f` |
 | coverage | 90% of lines and branches | stripe 99.7% and 99.5%; top 97.9% and 95.0% with its extra benches, 97.4% and 94.7% at a release | runs S27, T54, release bars |
 | mutants | 26 of 30 and 14 of 20 caught | stripe 29 and 17; top 27 and 19 with its extra benches, 27 and 18 at a release | runs S27, T54, release bars |
 | stripe cells (plan 18,000) | within the locked ceiling | 15,380 at synthesis, 20,010 routed | run S27 |
@@ -156,9 +157,11 @@ Closed:
   call for a frame that keeps the offsets from before a late update.
 - The RTL of both levels (`rtl/`). The testbench (`tb/tnr_tb.sv`) and its
   twelve runs pass on the RTL and on both netlists of each level from every
-  start that sign-off uses. Benches of the top cover test-mode clocking,
-  four-state reset, scan shift, BIST on the netlist and full-frame
-  throughput, and every bench exits non-zero when it fails.
+  start that sign-off uses. The fifteen runs that the top's sign-off makes
+  of it also pass in four states from power-up (`make check-bench-x`,
+  `runs/bench_four_state.rst`). Benches of the top cover test-mode
+  clocking, four-state reset, scan shift, BIST on the netlist and
+  full-frame throughput, and every bench exits non-zero when it fails.
 - Margins at their cause: setup +0.795 ns and hold +0.079 ns at the top in
   sign-off with no ECO round, the stripe +0.367 ns and +0.106 ns after the
   flow's one ECO round, flat timing +0.367 ns and +0.076 ns.
@@ -306,14 +309,14 @@ their settings are described in [tools/README.rst](tools/README.rst).
 | command | what it does |
 |---|---|
 | `make signoff` | both levels from a clean checkout to GDS, ECO rounds included until setup keeps 0.25 ns and hold 0.05 ns, `signoff run` on each level with `--record`, the hand-off views, the equivalence runs of both routed levels and of the top's units, and every own check on its real and its planted bad input; one uninterrupted run from a clean clone took 142 minutes with `SIGNOFF_JOBS=4` beside other runs (runs S27 and T54) |
-| `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, cases, bench, coverage and mutants at both levels, the four-state reset check, the stripe through global placement with its constraint and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
+| `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, cases, bench, coverage and mutants at both levels, the four-state reset check, every run of the top's testbench in four states, the stripe through global placement with its constraint and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
 | `make place-stripe`, `make route-stripe`, `make final-stripe` | the stripe to placement, global route, GDS |
 | `make eco-stripe`, `make eco-top` | an ECO round on a routed level, on the parasitics of the last sign-off run (`SIGNOFF_PARASITICS`, `TOP_SIGNOFF_PARASITICS`), in the constraints of one mode (`ECO_SDC`) |
 | `make stripe-views`, `make stripe-final-views` | the stripe's abstract and timing views for the top, from global route or final |
 | `make synth-top place-top route-top` | the top to placement and global route |
 | `make final-top STRIPE_VIEWS=$PWD/build/tnr_stripe` | the top to GDS on the stripe's final views |
 | `make handoff STRIPE_VIEWS=$PWD/build/tnr_stripe` | GDS, LEF, timing models, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make checks` | four-state reset, hold buffer area and channel width, each with its planted bad input, and the testbench's exit status on a case with one expected word changed (`check-bench-status-bad`) |
+| `make checks` | four-state reset, the top's testbench in four states (`check-bench-x`), hold buffer area and channel width, each with its planted bad input, and the testbench's exit status on a case with one expected word changed (`check-bench-status-bad`) |
 | `make check-flat-timing`, `check-shift-clocks`, `check-scan-shift`, `check-bist-netlist`, `check-shift-ir` | the own checks on the final netlists and sign-off's parasitics (`TOP_SIGNOFF`, `STRIPE_SIGNOFF` name the sign-off folders); each has a `-bad` target |
 | `make check-floorplan` | the floorplan and scan targets of the placed stripe |
 | `make equiv-stripe`, `make equiv-stripe-final`, `make equiv-stripe-capture` | equivalence of the placed and of the routed stripe with its RTL, in functional mode, and of the routed stripe in capture mode |
