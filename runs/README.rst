@@ -771,6 +771,16 @@ macros. The records beside this file give the paths and the fixes.
      - as S26
      - not run
      - stripe 386,594; top 465,922
+   * - S29, T56
+     - both
+     - ``e565d45``
+     - release 1.4: one uninterrupted ``make signoff`` from a clean clone (156 minutes): stripe and top SIGNOFF PASS, every step passed, the four-state runs of the testbench among them; ``signoff run --release`` PASS on both levels; sign-off figures as S27 and T54
+     - stripe +0.367, top +0.795 (sign-off, final)
+     - 0
+     - stripe +0.106, top +0.079 (sign-off, final)
+     - as S26
+     - 0
+     - stripe 386,594; top 465,922
 
 Records: :doc:`stripe_first_pass` (S1), :doc:`top_placement` (T1 to T3),
 :doc:`capture_registers` (S2, T4), :doc:`top_band` (T5), :doc:`first_gds` (S3, T6), :doc:`stripe_signoff_1` (sign-off of S3). S4 and T7 are the same flow after that run's fixes, and :doc:`eco_and_top_signoff` gives S5, T7's sign-off and T8, and
@@ -793,7 +803,7 @@ gives release 1.3's clock gates in the top, their layouts (T39 to T47) and
 the figures before and after, :doc:`bench_1_3` the bench changes that let
 it sign off, and :doc:`release_1_3` its release runs. :doc:`bench_1_4` gives
 release 1.4's mends and the bench cases that show them, and
-:doc:`release_1_4` its runs (S23 to S28, T51 to T55).
+:doc:`release_1_4` its runs (S23 to S29, T51 to T56).
 :doc:`bench_four_state` gives the runs of the testbench in four states and
 the faults that only they show.
 Pictures: ``tnr_stripe_final.png``

@@ -1,13 +1,16 @@
-Release 1.4 (S23 to S28, T51 to T55)
+Release 1.4 (S23 to S29, T51 to T56)
 ====================================
 
 Release 1.4 mends five RTL defects (:doc:`bench_1_4`) and gives both
-levels a new layout. In runs S27 and T54, one uninterrupted ``make
-signoff`` from a clean clone of ``608a269``, both levels give SIGNOFF PASS,
-``signoff run --release`` passes on both levels in the same clone, and
-every own check passes but the planted-fault target ``equiv-top-final-bad``
-(below), which was mended in ``6c599d8`` and then passed on the same build.
-The outlines, macros, floorplan and grid are those of release 1.3.
+levels a new layout. In runs S29 and T56, one uninterrupted ``make
+signoff`` from a clean clone of ``e565d45``, both levels give SIGNOFF PASS,
+every own check and every planted-fault target passes, and ``signoff run
+--release`` passes on both levels in the same clone. The RTL, constraints
+and layout scripts are those of ``608a269`` (S27 and T54), in which every
+step passed but the planted-fault target ``equiv-top-final-bad`` (below).
+The commits between mend that target (``6c599d8``) and add the four-state
+runs of the testbench (:doc:`bench_four_state`). The outlines, macros,
+floorplan and grid are those of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +53,11 @@ The outlines, macros, floorplan and grid are those of release 1.3.
        ``check-scan-shift-bad`` to end the session, so the remaining
        planted-fault targets, ``equiv-top-final-bad`` among them, did not
        run in it
+   * - S29, T56
+     - ``e565d45``
+     - one uninterrupted ``make signoff`` from a clean clone (156
+       minutes): both levels SIGNOFF PASS, every step passed;
+       ``signoff run --release`` PASS on both levels
 
 The crossing check of T51
 -------------------------
@@ -118,6 +126,33 @@ The release bars, in the same clone::
 
     SIGNOFF PASS tnr_stripe: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS tnr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release run (S29, T56)
+--------------------------
+
+S29 and T56 ran from 03:49 to 06:25 in a clean clone of ``e565d45`` with
+``SIGNOFF_JOBS=4``, beside one CI run and, from the end of each level's
+sign-off step, that level's release bars::
+
+    SIGNOFF PASS tnr_stripe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS tnr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    PASS  bench-x 15 of 15 runs
+    PASS  every level and every own check
+
+The release bars, in the same clone::
+
+    SIGNOFF PASS tnr_stripe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tnr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The figures that ``runs/signoff.csv`` keeps for each level (slacks, cells,
+area, power, drop and wire length among them) came out as in S27 and T54,
+so the ``--record`` runs left the file unchanged. The own checks gave the
+same figures too (flat timing +0.367 and +0.076 ns, hold buffers 0.65% and
+3.36%, channels 30.24, 29.76 and 30.24 um, 0 of 20,085 samples unknown in
+the four-state reset check). The top's release bars caught 27 of 30
+mutants and 18 of 20 in control logic, with coverage of 97.4% of lines and
+94.65% of branches. Sign-off counted 66 s (stripe) and 68 s (top) for the
+twelve bench runs under the load of the run.
 
 Figures against release 1.3 (S22, T50), from sign-off and the own checks:
 

@@ -15,19 +15,15 @@ The stripe as routed in run S27 (release 1.4): bank 0, bank 1 and the feature bu
 column on the west, the raw buffer in the north-east corner, the main logic
 below and the passage east of the column.
 
-**Release 1.4 is commit `608a269` with the tools fix `6c599d8`. In one
-uninterrupted `make signoff` from a clean clone of `608a269` (runs S27 and
-T54, `runs/release_1_4.rst`) both levels give SIGNOFF PASS, `signoff run
---release` passes on both, and every own check passes but one planted-fault
-target, `equiv-top-final-bad`, which named its register by release 1.3's
-netlist and could not plant its fault. With the name mended (`6c599d8`,
-tools only) that target finds its fault on the same build. A whole run of
-`6c599d8` (S28 and T55, the same layouts) gave SIGNOFF PASS at both levels
-and passed every step through the throughput check and the first four
-planted-fault targets; it was stopped in the fifth (`check-scan-shift-bad`)
-to end the session, so release 1.4 is not yet signed off in one
-uninterrupted run.** Release 1.3
-(`2b69b43`) was the signed-off release before it.
+**Release 1.4 is commit `e565d45`. In one uninterrupted `make signoff`
+from a clean clone of it (runs S29 and T56, `runs/release_1_4.rst`) both
+levels give SIGNOFF PASS, every own check and every planted-fault target
+passes, and `signoff run --release` passes on both levels.** Its RTL,
+constraints and layout scripts are those of `608a269` (runs S27 and T54,
+whose figures S29 and T56 repeat). The commits after `608a269` mend one
+planted-fault target and add the four-state runs of the testbench (`make
+check-bench-x`, `runs/bench_four_state.rst`). Release 1.3 (`2b69b43`) was
+the signed-off release before it.
 
 Release 1.4 mends five RTL defects that running the top against the
 specification found, each at its cause and each with a bench case that
@@ -89,14 +85,15 @@ hold at the fast corner too. Runs are in [runs/](runs/README.rst). Since
 release 1.1 the project also holds every level, mode and corner to setup
 slack of at least +0.25 ns (3% of the period) and hold of at least
 +0.05 ns. The measured column is release 1.4's runs S27 and T54 (commit
-`608a269`); release 1.3's own figures are in the table above and in
+`608a269`), whose figures the release runs S29 and T56 (`e565d45`) gave
+again; release 1.3's own figures are in the table above and in
 `runs/release_1_3.rst`.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | stripe sign-off, all modes and corners | SIGNOFF PASS | PASS, 29 checks; setup +0.367 ns, hold +0.106 ns after one ECO round | run S27 |
 | top sign-off, all modes and corners | SIGNOFF PASS | PASS, 30 checks; setup +0.795 ns, hold +0.079 ns, no ECO round | run T54 |
-| release bars | SIGNOFF PASS with nothing open | stripe PASS (30 checks), top PASS (31 checks), nothing open | `signoff run --release` in the clone of S27 and T54 |
+| release bars | SIGNOFF PASS with nothing open | stripe PASS (30 checks), top PASS (31 checks), nothing open | `signoff run --release` in the clones of S27 and T54 and of S29 and T56 |
 | flat timing across the hierarchy, every mode, slow and fast | met | setup +0.367 ns (func, slow), hold +0.076 ns (func, fast) | `make check-flat-timing`, S27 and T54 |
 | throughput, frames of 16 lines | at least 4.608 Mpix/s (60 Hz) | 4.942 Mpix/s at the minimum blanking | bench `+test=workload`, S27 |
 | throughput, full 320x240 frames | at least 4.608 Mpix/s | 5.594 Mpix/s, frame period 1,647,519 cycles (13.73 ms) | `make check-throughput`, run of S27 and T54 |
@@ -136,10 +133,9 @@ offset field (`doc/spec.rst`, Offset learning; review rows O1 to O8).
 Closed:
 
 - Release 1.4: both levels give SIGNOFF PASS and pass the release bars,
-  and every own check passes, in one uninterrupted `make signoff` of
-  `608a269` (runs S27 and T54, `runs/release_1_4.rst`), but for the
-  planted-fault target `equiv-top-final-bad`, mended in `6c599d8` and
-  passing on the same build.
+  and every own check and planted-fault target passes, in one
+  uninterrupted `make signoff` of `e565d45` (runs S29 and T56,
+  `runs/release_1_4.rst`).
 - The five RTL defects of release 1.4, each mended at its cause with a
   bench case that fails on release 1.3's RTL (`runs/bench_1_4.rst`): BIST
   starts that cut a row (`+test=bist_frames`, and `+test=bist_rows` in an
@@ -177,17 +173,13 @@ Closed:
 Open:
 
 - Nothing stands in `signoff/pending`.
-- Release 1.4 still needs one uninterrupted `make signoff` that passes every
-  step: S27 and T54 (`608a269`) failed only `equiv-top-final-bad`, and S28
-  and T55 (`6c599d8`, which mends it) had passed both sign-offs and every
-  step through `check-throughput` and four planted-fault targets when it
-  was stopped to end the session.
 - Sign-off's sum of the twelve bench runs came out at 61 s (stripe) and
-  70 s (top) in S27 and T54, against 45 s and 44 s in S22 and T50, well
-  above its 40 s mark. Run in turn under the same load, release 1.3's
-  bench took 56 and 53 s and release 1.4's 57 and 57 s, about 5% more, in
-  line with its 146,000 added cycles; the rest of the rise follows the
-  machine's load (`runs/bench_1_4.rst`, Bench time).
+  70 s (top) in S27 and T54, and 66 s and 68 s in S29 and T56, against
+  45 s and 44 s in S22 and T50, well above its 40 s mark. Run in turn
+  under the same load, release 1.3's bench took 56 and 53 s and release
+  1.4's 57 and 57 s, about 5% more, in line with its 146,000 added cycles;
+  the rest of the rise follows the machine's load (`runs/bench_1_4.rst`,
+  Bench time).
 - At a release the top's mutant 96 still survives, because only the top's
   second extra bench reaches it (below).
 - Review rows O1, O5, O6 and O8 (`doc/design_review.rst`) name rules that
@@ -308,7 +300,7 @@ their settings are described in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included until setup keeps 0.25 ns and hold 0.05 ns, `signoff run` on each level with `--record`, the hand-off views, the equivalence runs of both routed levels and of the top's units, and every own check on its real and its planted bad input; one uninterrupted run from a clean clone took 142 minutes with `SIGNOFF_JOBS=4` beside other runs (runs S27 and T54) |
+| `make signoff` | both levels from a clean checkout to GDS, ECO rounds included until setup keeps 0.25 ns and hold 0.05 ns, `signoff run` on each level with `--record`, the hand-off views, the equivalence runs of both routed levels and of the top's units, and every own check on its real and its planted bad input; one uninterrupted run from a clean clone took 156 minutes with `SIGNOFF_JOBS=4` beside a CI run and the release bars (runs S29 and T56) |
 | `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, cases, bench, coverage and mutants at both levels, the four-state reset check, every run of the top's testbench in four states, the stripe through global placement with its constraint and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
 | `make place-stripe`, `make route-stripe`, `make final-stripe` | the stripe to placement, global route, GDS |
 | `make eco-stripe`, `make eco-top` | an ECO round on a routed level, on the parasitics of the last sign-off run (`SIGNOFF_PARASITICS`, `TOP_SIGNOFF_PARASITICS`), in the constraints of one mode (`ECO_SDC`) |
