@@ -36,7 +36,9 @@ threads each::
     PASS  bench-x late_blanking cycles 732142
     PASS  bench-x 15 of 15 runs
 
-The fifteen runs simulate 5.2 million CLK cycles in about one minute.
+The fifteen runs simulate 5.2 million CLK cycles in about one minute. The
+``make signoff`` of runs S29 and T56 (``e565d45``) gave the same lines, and
+its bad target failed on all three planted inputs as required.
 
 The bad target runs the config case on three planted copies of the RTL
 (``tests/cases``) and needs each to fail at the error it names. The
