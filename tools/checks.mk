@@ -82,7 +82,7 @@ bench_x_bad = rm -rf $(BENCH_X_OUT)/$(1) && mkdir -p $(BENCH_X_OUT)/$(1) && \
   grep -m1 '^BENCH ERROR' $(BENCH_X_OUT)/$(1)/sim/config/sim.log | grep -q '$(2)'
 
 tools-check-bench-x-bad:
-	@$(call bench_x_bad,parser_slot_reset,watchdog after [0-9]* cycles: stream done, 0 words taken)
+	@$(call bench_x_bad,parser_slot_reset,watchdog after [0-9]* cycles: stream done$(comma) 0 words taken)
 	@$(call bench_x_bad,output_word_unknown,row 0 word 0: got [0-9a-f]*X sof)
 	@$(call bench_x_bad,reset_x_stage_valid,out_valid unknown after reset)
 
